@@ -1,0 +1,346 @@
+Kalyke-SBC interface
+====================
+
+Kalyke-SBC sits between the load-return crossbar (north) and the L2 slices (south) of one GPU L2 port. It
+has eight identical slices, one per L2 slice port, and a small top level that decodes configuration
+packets, keeps the compression windows and carries credit, configuration and reset stations. Everything
+runs on the one clock ``clk``. This page gives what is seen at the pins: ports, header fields, the
+compressed beat, credits, reset, configuration and the order of requests that meet. It is written so that
+a testbench can be built from it alone.
+
+Conventions
+-----------
+
+Time is counted in rising edges of ``clk``. "Sampled at edge E" means the value at the pin just before
+edge E. A beat that the block samples at its input pins at edge E and that the neighbour samples at
+the block's output pins at edge E+L has a latency of L cycles.
+
+Top-level buses are flattened by slice. For a per-slice field of width W, slice i owns bits
+``[i*W +: W]``. ``SLICES`` is 8. A slice has the same port names without the slice dimension.
+
+A sector is 32 bytes. Byte b of a sector is ``data[8*b +: 8]``. Sector addresses are 35 bits wide
+(byte address bits [39:5]).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits per slice
+     - meaning
+   * - ``clk``
+     - in
+     - (1 in all)
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - (1 in all)
+     - reset, active low, synchronous
+   * - ``scan_en``
+     - in
+     - (1 in all)
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 (top: 8 per slice and 2 more)
+     - scan chains; top bits ``[8*i +: 8]`` are slice i, ``[8*SLICES +: 2]`` are the top's own
+   * - ``n_st_valid``, ``n_st_data``, ``n_st_be``, ``n_st_hdr``
+     - in
+     - 1, 256, 32, 48
+     - store in, from the crossbar
+   * - ``n_st_credit``
+     - out
+     - 1
+     - store-in credit to the crossbar
+   * - ``n_ld_valid``, ``n_ld_data``, ``n_ld_hdr``
+     - out
+     - 1, 256, 40
+     - load out, dense sectors to the crossbar
+   * - ``n_ld_credit``
+     - in
+     - 1
+     - load-out credit from the crossbar
+   * - ``s_st_valid``, ``s_st_data``, ``s_st_hdr``
+     - out
+     - 1, 256, 48
+     - store out, to the L2 slice
+   * - ``s_st_credit``
+     - in
+     - 1
+     - store-out credit from the L2 slice
+   * - ``s_ld_valid``, ``s_ld_data``, ``s_ld_hdr``
+     - in
+     - 1, 256, 40
+     - load in, load returns and merge returns from the L2 slice
+   * - ``s_ld_credit``
+     - out
+     - 1
+     - load-in credit for load returns (8-entry load FIFO)
+   * - ``s_ld_merge_credit``
+     - out
+     - 1
+     - load-in credit for merge returns (4-entry merge-return buffer)
+
+A slice has these ports as well. They are internal to the top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``cfg_out_valid``, ``cfg_out_data``
+     - out
+     - 1, 96
+     - a configuration beat diverted from store in (bits [95:0] of its data)
+   * - ``cfg_in_valid``, ``cfg_in_index``, ``cfg_in_window``
+     - in
+     - 1, 4, 73
+     - a window write broadcast from the top
+
+Header fields
+-------------
+
+Element formats are coded in two bits everywhere.
+
+==== ===========================================
+code format
+==== ===========================================
+00   none (the sector is passed dense)
+01   FP8 E4M3, 32 elements of one byte
+10   FP8 E5M2, 32 elements of one byte
+11   BF16, 16 elements of two bytes (little endian)
+==== ===========================================
+
+Classes are coded as 00 dense, 01 2:4 structured, 10 bitmask. Code 11 is not used.
+
+Store in (``n_st_hdr``, 48 bits):
+
+======== ======================================================================
+bits     field
+======== ======================================================================
+[1:0]    opcode: 00 store, 11 configuration; 01 and 10 are reserved and are handled as 00
+[36:2]   sector address
+[47:37]  ignored
+======== ======================================================================
+
+Store out (``s_st_hdr``, 48 bits):
+
+======== ======================================================================
+bits     field
+======== ======================================================================
+[1:0]    opcode: 00 write, 01 merge read, 10 merged write (11 is never sent)
+[36:2]   sector address
+[38:37]  class
+[40:39]  format
+[46:41]  length in bytes of the stored sector, 1 to 32 (0 for a merge read)
+[47]     0
+======== ======================================================================
+
+A merge read carries zero data, class 00 and format 00.
+
+Load in (``s_ld_hdr``, 40 bits):
+
+======== ======================================================================
+bits     field
+======== ======================================================================
+[34:0]   sector address
+[36:35]  class of the returned sector
+[38:37]  format of the returned sector
+[39]     kind: 0 load return, 1 merge return
+======== ======================================================================
+
+Load out (``n_ld_hdr``, 40 bits):
+
+======== ======================================================================
+bits     field
+======== ======================================================================
+[34:0]   sector address
+[36:35]  format, copied from load in
+[39:37]  0
+======== ======================================================================
+
+Compression
+-----------
+
+A store-in beat whose byte enables are all set and whose sector address lies in an enabled window with
+a format other than 00 is compressed. Other full stores go out dense with format 00. Partial stores are
+described under Partial writes below.
+
+Zero elements
+^^^^^^^^^^^^^
+
+An element is zero when every bit of it is 0: byte 0x00 for FP8 E4M3 and E5M2, and halfword 0x0000 for
+BF16. Negative zero (0x80, 0x8000) is kept as a nonzero value, so that expansion gives back exactly the
+stored bits. The two FP8 formats therefore classify alike. They differ only in the format code that
+travels in the header.
+
+Classes
+^^^^^^^
+
+The elements form groups of four consecutive elements (8 groups for FP8, 4 for BF16). Let n be the
+number of nonzero elements of the sector.
+
+* 2:4 is possible when no group holds more than two nonzero elements. Each group keeps exactly two
+  elements, so the values take 16 bytes in both widths. The metadata take 2 bits per kept element:
+  32 bits (4 bytes) for FP8 and 16 bits (2 bytes) for BF16. Length: 20 bytes (FP8), 18 bytes (BF16).
+* Bitmask keeps every nonzero element. The metadata are one bit per element: 4 bytes for FP8 and
+  2 bytes for BF16. Length: 4 + n bytes (FP8), 2 + 2n bytes (BF16).
+* Dense is the sector as it is. Length: 32 bytes.
+
+The class is chosen as follows: 2:4 if it is possible and its length is not greater than the bitmask
+length; else bitmask if its length is below 32; else dense.
+
+Compressed beat layout
+^^^^^^^^^^^^^^^^^^^^^^
+
+The kept values are packed from byte 0 upwards in element order. Metadata sit in bits [255:224] in
+every compressed beat. All other bits of the beat are 0.
+
+* 2:4: group g has two kept element positions p0 < p1 (0 to 3 within the group). They are stored at
+  metadata bits ``[4g+1:4g]`` = p0 and ``[4g+3:4g+2]`` = p1, that is beat bits ``224+4g`` upwards.
+  For BF16, metadata bits [31:16] are 0. A group with fewer than two nonzero elements is padded with
+  its lowest zero positions: no nonzero gives (0, 1); one nonzero at p gives (0, 1) for p = 0 or 1,
+  (0, 2) for p = 2 and (0, 3) for p = 3. Padded values are the zero elements themselves.
+* Bitmask: metadata bit i is 1 when element i is nonzero. For BF16, bits [31:16] are 0.
+
+Examples (FP8):
+
+* Bytes 01 00 00 02 | 00 00 00 00 | ... all other groups zero. 2:4 is possible (length 20); bitmask
+  has n = 2 and length 6, so bitmask wins. Data bytes 0 and 1 are 01 and 02, metadata = 0x0000_0009.
+* Bytes 01 02 00 00 repeated in all 8 groups: n = 16. 2:4 length 20, bitmask length 20, so 2:4.
+  Values are 01 02 in each pair, metadata nibbles 0b0100 (p0 = 0, p1 = 1), so metadata = 0x4444_4444.
+* Every byte nonzero: neither compressed class fits, so dense with length 32.
+
+Expansion
+^^^^^^^^^
+
+Load returns and merge returns are expanded by the class and format in their own header, with no window
+lookup. A dense return (class 00) is passed unchanged. Expansion puts each kept value back at its element
+position and zero in every other element.
+
+Credits and links
+-----------------
+
+Every link is a credit-based valid link. A beat is sent only against a credit of its class; each credit
+pulse is worth one beat. Credits are one-cycle pulses, at most one per cycle per line.
+
+================== ================== ===========================================
+link               credits given       by the receiver for
+================== ================== ===========================================
+store in           8                   the store-in FIFO of each slice
+load in, returns   8                   the load FIFO of each slice (``s_ld_credit``)
+load in, merges    4                   the merge-return buffer (``s_ld_merge_credit``)
+store out          C, at least 2       the L2 slice's store buffer
+load out           any, at least 1     the crossbar
+================== ================== ===========================================
+
+The L2 slice sends a merge return only against a ``s_ld_merge_credit`` and a load return only against a
+``s_ld_credit``. A merge return with kind 1 is never counted against the load credits.
+
+Rules the block keeps:
+
+* A new store or merge read takes a store-out credit before it leaves the store-in FIFO, and only when
+  at least two credits are held. The last credit is kept for merged writes, so that merged writes can
+  always drain.
+* A merge return leaves the merge-return buffer only after it has taken a store-out credit for its
+  merged write.
+* A load leaves the load FIFO only after it has taken a load-out credit.
+
+So no beat waits inside the shared pipeline stages, and a load that waits for the crossbar never holds
+the scatter crossbar that merge returns need.
+
+Latency
+-------
+
+With the FIFOs empty and credits held, a store takes 6 cycles from ``n_st_*`` to ``s_st_*`` and a load
+return 5 cycles from ``s_ld_*`` to ``n_ld_*``. Every slice has the same latency.
+
+Reset
+-----
+
+``rst_n`` resets the whole L2 port: the block, the crossbar's port and the L2 slice's port. It is
+synchronous and must be held low for at least 8 consecutive edges. Edge E0 is the first edge at which
+``rst_n`` is sampled high. The block leaves reset in one cycle everywhere, at edge E0+4, because the
+reset passes a two-stage pipeline in the top and another two stages in each slice.
+
+Credits after reset (R = 8):
+
+* The block's credit outputs are low until the neighbour can sample the first credit pulse at edge
+  E0+R+1. The block then returns one pulse per cycle for each free entry: 8 on ``n_st_credit`` and on
+  ``s_ld_credit``, 4 on ``s_ld_merge_credit``, sampled at edges E0+9 to E0+16 (E0+9 to E0+12).
+* The block ignores any credit pulse that it samples at or before edge E0+R. The neighbours must not
+  send credits that arrive earlier, and must ignore the block's credits until then too.
+* A reset discards every beat in flight, every staged partial write and every held credit. The store-out
+  and load-out credit counters restart at zero.
+
+While its logic is in reset no port accepts a beat: none can be sent, because no credit has been given.
+
+Configuration
+-------------
+
+A store-in beat on slice 0 with opcode 11 is a configuration beat. Its byte enables and sector address
+are ignored. The slice diverts it to the top, returns its store-in credit and sends nothing on store out.
+Configuration beats on other slices are discarded in the same way and have no effect.
+
+Data bits of a configuration beat:
+
+========= ===================================================
+bits      field
+========= ===================================================
+[3:0]     window index
+[4]       enable
+[6:5]     format
+[7]       0
+[42:8]    base sector address
+[77:43]   limit sector address
+[95:78]   0
+========= ===================================================
+
+The top checks the beat and drops it without effect when a reserved bit is 1 or when enable is 1 and
+base is not below limit. Otherwise it writes window ``index`` with {enable, format, limit, base}.
+A sector address A lies in window w when w is enabled and base <= A < limit. Where several windows hold
+A, the lowest index wins. After reset every window is disabled.
+
+Timing of a window write (K = 6): let slice 0 sample the configuration beat at edge E. Every slice
+applies the write at edge E+K. A store uses the windows in force in the cycle of its window match,
+which is the cycle before its second pipeline register is loaded. A store whose second stage is loaded
+at edge E+K+1 or later sees the new window, one loaded at E+K or earlier sees the old one. After slice 0
+diverts a configuration beat it holds its store path so that the next store on its channel is matched at
+E+K+1 at the earliest.
+
+Partial writes
+--------------
+
+A store whose byte enables are not all set is merged, in or out of a window, because the store-out link
+has no byte enables. A partial store that finds no staged entry for its sector allocates one, and the
+slice sends a merge read for the sector in the store's own place in the store-out stream. The L2 slice
+answers with a merge return of the sector's current contents. The slice expands it, puts the staged bytes
+over it, compresses the result with the format that the window gave at allocation and sends a merged
+write, which frees the entry.
+
+The L2 slice takes a merge read as the start of a read-modify-write. It must hold every later load of
+that sector, and only of that sector, until the merged write has arrived, so a load never returns the
+bytes from before a staged store.
+
+Order where requests meet
+-------------------------
+
+================================================== =========================================================
+case                                               outcome
+================================================== =========================================================
+stores and merge reads of one slice                leave store out in the order they arrived
+merged write and new store at classify             the merged write goes first
+merge return and load return at the scatter        the merge return goes first
+full store to a sector with a pending entry        written into the entry; all byte enables set; no write
+partial store to a pending entry                   its bytes are merged into the entry
+store to a sector whose entry is merging           waits at the FIFO head until the merged write is sent
+partial store to a full set                        waits at the FIFO head until a way of the set is freed
+merge return with no pending entry                 dropped; its merge credit is returned
+stores on different slices                         no order between slices
+loads and stores                                   no order inside the block; the L2 orders them
+================================================== =========================================================

@@ -1,0 +1,27 @@
+# Kalyke-SBC slice partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 54000                  # ceiling: twice the planned 27,000 cells of one slice
+
+[limits]
+ir_drop_pct = 1.0              # the slice's share of the 3% static drop per rail
+
+[routing]
+top_layer = "M6"               # slices route on M1 to M6
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_64x256 = 5.0
+macro_mw.fakeram_256x64 = 5.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
