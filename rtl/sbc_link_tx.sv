@@ -1,0 +1,83 @@
+// Send side of a credit link: credit port register, credit counter and output port register
+module sbc_link_tx #(
+  parameter int WIDTH = 304,
+  parameter int MAX_CREDITS = 31
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             credit_accept,
+
+  // pins
+  input  logic             credit,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_payload,
+
+  // credit use
+  input  logic [1:0]       take,
+  output logic             held_one,
+  output logic             held_two,
+  output logic             held_three,
+
+  // beat to send
+  input  logic             send_valid,
+  input  logic [WIDTH-1:0] send_payload
+);
+
+  localparam int COUNT_BITS = $clog2(MAX_CREDITS + 1);
+
+  // credit port register
+  logic credit_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_port <= 1'b0;
+    end else begin
+      credit_port <= credit;
+    end
+  end
+
+  // credit counter
+  // The held flags are registered from the next count, so that the issue decisions compare nothing.
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+
+  assign count_next = count + COUNT_BITS'(credit_port & credit_accept) - COUNT_BITS'(take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      held_one <= 1'b0;
+      held_two <= 1'b0;
+      held_three <= 1'b0;
+    end else begin
+      count <= count_next;
+      held_one <= (count_next >= COUNT_BITS'(1));
+      held_two <= (count_next >= COUNT_BITS'(2));
+      held_three <= (count_next >= COUNT_BITS'(3));
+    end
+  end
+
+  // output port register
+  logic payload_clk;
+
+  sbc_clock_gate u_payload_gate (
+    .clk(clk),
+    .enable(send_valid),
+    .test_enable(scan_en),
+    .gated_clk(payload_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= send_valid;
+    end
+  end
+
+  always_ff @(posedge payload_clk) begin
+    out_payload <= send_payload;
+  end
+
+endmodule
