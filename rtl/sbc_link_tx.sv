@@ -1,7 +1,8 @@
 // Send side of a credit link: credit port register, credit counter and output port register
 module sbc_link_tx #(
   parameter int WIDTH = 304,
-  parameter int MAX_CREDITS = 31
+  parameter int MAX_CREDITS = 31,
+  parameter int LEVELS = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -15,9 +16,7 @@ module sbc_link_tx #(
 
   // credit use
   input  logic [1:0]       take,
-  output logic             held_one,
-  output logic             held_two,
-  output logic             held_three,
+  output logic [LEVELS-1:0] held,
 
   // beat to send
   input  logic             send_valid,
@@ -38,7 +37,8 @@ module sbc_link_tx #(
   end
 
   // credit counter
-  // The held flags are registered from the next count, so that the issue decisions compare nothing.
+  // held[k] is set while more than k credits are held. The flags are registered from the next count, so
+  // that the issue decisions compare nothing.
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
 
@@ -47,14 +47,12 @@ module sbc_link_tx #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-      held_one <= 1'b0;
-      held_two <= 1'b0;
-      held_three <= 1'b0;
+      held <= '0;
     end else begin
       count <= count_next;
-      held_one <= (count_next >= COUNT_BITS'(1));
-      held_two <= (count_next >= COUNT_BITS'(2));
-      held_three <= (count_next >= COUNT_BITS'(3));
+      for (int k = 0; k < LEVELS; k++) begin
+        held[k] <= (count_next > COUNT_BITS'(k));
+      end
     end
   end
 
