@@ -37,4 +37,390 @@ module sbc_top
   output logic [SLICES-1:0]                s_ld_merge_credit
 );
 
+  localparam int COLUMNS = SLICES / 2;
+  localparam int CFG_PAYLOAD_BITS = 4 + WINDOW_BITS;
+
+  // slice-side credit lines
+  logic [SLICES-1:0] slice_n_st_credit;
+  logic [SLICES-1:0] slice_n_ld_credit;
+  logic [SLICES-1:0] slice_s_st_credit;
+  logic [SLICES-1:0] slice_s_ld_credit;
+  logic [SLICES-1:0] slice_s_ld_merge_credit;
+
+  // configuration
+  logic                     cfg_out_valid;
+  logic [CFG_DATA_BITS-1:0] cfg_out_data;
+  logic                     write_valid;
+  logic [3:0]               write_index;
+  logic [WINDOW_BITS-1:0]   write_window;
+  logic                     broadcast_valid;
+  logic [3:0]               broadcast_index;
+  logic [WINDOW_BITS-1:0]   broadcast_window;
+  logic [COLUMNS-1:0]       cfg_in_valid;
+  logic [COLUMNS-1:0][3:0]  cfg_in_index;
+  logic [COLUMNS-1:0][WINDOW_BITS-1:0] cfg_in_window;
+
+  // Only slice 0 carries configuration. The other slices discard configuration beats, so their
+  // cfg_out ports are left unread.
+  logic [SLICES-1:1]                   unused_cfg_out_valid;
+  logic [SLICES-1:1][CFG_DATA_BITS-1:0] unused_cfg_out_data;
+
+  // resets
+  logic [COLUMNS-1:0] column_rst_n;
+  logic               top_rst_n;
+
+  sbc_reset_tree #(
+    .COLUMNS(COLUMNS)
+  ) u_reset_tree (
+    .clk(clk),
+    .rst_n(rst_n),
+    .column_rst_n(column_rst_n),
+    .top_rst_n(top_rst_n)
+  );
+
+  // configuration decode and broadcast root
+  sbc_cfg_decode u_cfg_decode (
+    .clk(clk),
+    .rst_n(top_rst_n),
+    .scan_en(scan_en),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_data(cfg_out_data),
+    .write_valid(write_valid),
+    .write_index(write_index),
+    .write_window(write_window)
+  );
+
+  sbc_window_master u_window_master (
+    .clk(clk),
+    .rst_n(top_rst_n),
+    .scan_en(scan_en),
+    .write_valid(write_valid),
+    .write_index(write_index),
+    .write_window(write_window),
+    .broadcast_valid(broadcast_valid),
+    .broadcast_index(broadcast_index),
+    .broadcast_window(broadcast_window)
+  );
+
+  // broadcast stations, one per column
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    sbc_station u_cfg_valid (
+      .clk(clk),
+      .rst_n(top_rst_n),
+      .d(broadcast_valid),
+      .q(cfg_in_valid[c])
+    );
+
+    // The payload is qualified by cfg_in_valid and needs no reset.
+    sbc_station #(
+      .WIDTH(CFG_PAYLOAD_BITS)
+    ) u_cfg_payload (
+      .clk(clk),
+      .rst_n(1'b1),
+      .d({broadcast_index, broadcast_window}),
+      .q({cfg_in_index[c], cfg_in_window[c]})
+    );
+  end
+
+  // Every credit line passes one station, near-row slices included, so all slices see the same
+  // credit round trip.
+  for (genvar i = 0; i < SLICES; i++) begin : g_credit
+    sbc_station u_n_st_credit (
+      .clk(clk),
+      .rst_n(top_rst_n),
+      .d(slice_n_st_credit[i]),
+      .q(n_st_credit[i])
+    );
+
+    sbc_station u_s_ld_credit (
+      .clk(clk),
+      .rst_n(top_rst_n),
+      .d(slice_s_ld_credit[i]),
+      .q(s_ld_credit[i])
+    );
+
+    sbc_station u_s_ld_merge_credit (
+      .clk(clk),
+      .rst_n(top_rst_n),
+      .d(slice_s_ld_merge_credit[i]),
+      .q(s_ld_merge_credit[i])
+    );
+
+    sbc_station u_n_ld_credit (
+      .clk(clk),
+      .rst_n(top_rst_n),
+      .d(n_ld_credit[i]),
+      .q(slice_n_ld_credit[i])
+    );
+
+    sbc_station u_s_st_credit (
+      .clk(clk),
+      .rst_n(top_rst_n),
+      .d(s_st_credit[i]),
+      .q(slice_s_st_credit[i])
+    );
+  end
+
+  // The top's own chains are stitched by the flow.
+  logic [1:0] unused_top_scan_in;
+
+  assign unused_top_scan_in = scan_in[SLICES*SCAN_CHAINS +: 2];
+  assign scan_out[SLICES*SCAN_CHAINS +: 2] = '0;
+
+  // slice 0, column 0
+  sbc_slice u_slice0 (
+    .clk(clk),
+    .rst_n(column_rst_n[0]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[0*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(scan_out[0*SCAN_CHAINS +: SCAN_CHAINS]),
+    .n_st_valid(n_st_valid[0]),
+    .n_st_data(n_st_data[0*DATA_BITS +: DATA_BITS]),
+    .n_st_be(n_st_be[0*BE_BITS +: BE_BITS]),
+    .n_st_hdr(n_st_hdr[0*ST_HDR_BITS +: ST_HDR_BITS]),
+    .n_st_credit(slice_n_st_credit[0]),
+    .n_ld_valid(n_ld_valid[0]),
+    .n_ld_data(n_ld_data[0*DATA_BITS +: DATA_BITS]),
+    .n_ld_hdr(n_ld_hdr[0*LD_HDR_BITS +: LD_HDR_BITS]),
+    .n_ld_credit(slice_n_ld_credit[0]),
+    .s_st_valid(s_st_valid[0]),
+    .s_st_data(s_st_data[0*DATA_BITS +: DATA_BITS]),
+    .s_st_hdr(s_st_hdr[0*ST_HDR_BITS +: ST_HDR_BITS]),
+    .s_st_credit(slice_s_st_credit[0]),
+    .s_ld_valid(s_ld_valid[0]),
+    .s_ld_data(s_ld_data[0*DATA_BITS +: DATA_BITS]),
+    .s_ld_hdr(s_ld_hdr[0*LD_HDR_BITS +: LD_HDR_BITS]),
+    .s_ld_credit(slice_s_ld_credit[0]),
+    .s_ld_merge_credit(slice_s_ld_merge_credit[0]),
+    .cfg_out_valid(cfg_out_valid),
+    .cfg_out_data(cfg_out_data),
+    .cfg_in_valid(cfg_in_valid[0]),
+    .cfg_in_index(cfg_in_index[0]),
+    .cfg_in_window(cfg_in_window[0])
+  );
+
+  // slice 1, column 1
+  sbc_slice u_slice1 (
+    .clk(clk),
+    .rst_n(column_rst_n[1]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[1*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(scan_out[1*SCAN_CHAINS +: SCAN_CHAINS]),
+    .n_st_valid(n_st_valid[1]),
+    .n_st_data(n_st_data[1*DATA_BITS +: DATA_BITS]),
+    .n_st_be(n_st_be[1*BE_BITS +: BE_BITS]),
+    .n_st_hdr(n_st_hdr[1*ST_HDR_BITS +: ST_HDR_BITS]),
+    .n_st_credit(slice_n_st_credit[1]),
+    .n_ld_valid(n_ld_valid[1]),
+    .n_ld_data(n_ld_data[1*DATA_BITS +: DATA_BITS]),
+    .n_ld_hdr(n_ld_hdr[1*LD_HDR_BITS +: LD_HDR_BITS]),
+    .n_ld_credit(slice_n_ld_credit[1]),
+    .s_st_valid(s_st_valid[1]),
+    .s_st_data(s_st_data[1*DATA_BITS +: DATA_BITS]),
+    .s_st_hdr(s_st_hdr[1*ST_HDR_BITS +: ST_HDR_BITS]),
+    .s_st_credit(slice_s_st_credit[1]),
+    .s_ld_valid(s_ld_valid[1]),
+    .s_ld_data(s_ld_data[1*DATA_BITS +: DATA_BITS]),
+    .s_ld_hdr(s_ld_hdr[1*LD_HDR_BITS +: LD_HDR_BITS]),
+    .s_ld_credit(slice_s_ld_credit[1]),
+    .s_ld_merge_credit(slice_s_ld_merge_credit[1]),
+    .cfg_out_valid(unused_cfg_out_valid[1]),
+    .cfg_out_data(unused_cfg_out_data[1]),
+    .cfg_in_valid(cfg_in_valid[1]),
+    .cfg_in_index(cfg_in_index[1]),
+    .cfg_in_window(cfg_in_window[1])
+  );
+
+  // slice 2, column 2
+  sbc_slice u_slice2 (
+    .clk(clk),
+    .rst_n(column_rst_n[2]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[2*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(scan_out[2*SCAN_CHAINS +: SCAN_CHAINS]),
+    .n_st_valid(n_st_valid[2]),
+    .n_st_data(n_st_data[2*DATA_BITS +: DATA_BITS]),
+    .n_st_be(n_st_be[2*BE_BITS +: BE_BITS]),
+    .n_st_hdr(n_st_hdr[2*ST_HDR_BITS +: ST_HDR_BITS]),
+    .n_st_credit(slice_n_st_credit[2]),
+    .n_ld_valid(n_ld_valid[2]),
+    .n_ld_data(n_ld_data[2*DATA_BITS +: DATA_BITS]),
+    .n_ld_hdr(n_ld_hdr[2*LD_HDR_BITS +: LD_HDR_BITS]),
+    .n_ld_credit(slice_n_ld_credit[2]),
+    .s_st_valid(s_st_valid[2]),
+    .s_st_data(s_st_data[2*DATA_BITS +: DATA_BITS]),
+    .s_st_hdr(s_st_hdr[2*ST_HDR_BITS +: ST_HDR_BITS]),
+    .s_st_credit(slice_s_st_credit[2]),
+    .s_ld_valid(s_ld_valid[2]),
+    .s_ld_data(s_ld_data[2*DATA_BITS +: DATA_BITS]),
+    .s_ld_hdr(s_ld_hdr[2*LD_HDR_BITS +: LD_HDR_BITS]),
+    .s_ld_credit(slice_s_ld_credit[2]),
+    .s_ld_merge_credit(slice_s_ld_merge_credit[2]),
+    .cfg_out_valid(unused_cfg_out_valid[2]),
+    .cfg_out_data(unused_cfg_out_data[2]),
+    .cfg_in_valid(cfg_in_valid[2]),
+    .cfg_in_index(cfg_in_index[2]),
+    .cfg_in_window(cfg_in_window[2])
+  );
+
+  // slice 3, column 3
+  sbc_slice u_slice3 (
+    .clk(clk),
+    .rst_n(column_rst_n[3]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[3*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(scan_out[3*SCAN_CHAINS +: SCAN_CHAINS]),
+    .n_st_valid(n_st_valid[3]),
+    .n_st_data(n_st_data[3*DATA_BITS +: DATA_BITS]),
+    .n_st_be(n_st_be[3*BE_BITS +: BE_BITS]),
+    .n_st_hdr(n_st_hdr[3*ST_HDR_BITS +: ST_HDR_BITS]),
+    .n_st_credit(slice_n_st_credit[3]),
+    .n_ld_valid(n_ld_valid[3]),
+    .n_ld_data(n_ld_data[3*DATA_BITS +: DATA_BITS]),
+    .n_ld_hdr(n_ld_hdr[3*LD_HDR_BITS +: LD_HDR_BITS]),
+    .n_ld_credit(slice_n_ld_credit[3]),
+    .s_st_valid(s_st_valid[3]),
+    .s_st_data(s_st_data[3*DATA_BITS +: DATA_BITS]),
+    .s_st_hdr(s_st_hdr[3*ST_HDR_BITS +: ST_HDR_BITS]),
+    .s_st_credit(slice_s_st_credit[3]),
+    .s_ld_valid(s_ld_valid[3]),
+    .s_ld_data(s_ld_data[3*DATA_BITS +: DATA_BITS]),
+    .s_ld_hdr(s_ld_hdr[3*LD_HDR_BITS +: LD_HDR_BITS]),
+    .s_ld_credit(slice_s_ld_credit[3]),
+    .s_ld_merge_credit(slice_s_ld_merge_credit[3]),
+    .cfg_out_valid(unused_cfg_out_valid[3]),
+    .cfg_out_data(unused_cfg_out_data[3]),
+    .cfg_in_valid(cfg_in_valid[3]),
+    .cfg_in_index(cfg_in_index[3]),
+    .cfg_in_window(cfg_in_window[3])
+  );
+
+  // slice 4, column 0
+  sbc_slice u_slice4 (
+    .clk(clk),
+    .rst_n(column_rst_n[0]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[4*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(scan_out[4*SCAN_CHAINS +: SCAN_CHAINS]),
+    .n_st_valid(n_st_valid[4]),
+    .n_st_data(n_st_data[4*DATA_BITS +: DATA_BITS]),
+    .n_st_be(n_st_be[4*BE_BITS +: BE_BITS]),
+    .n_st_hdr(n_st_hdr[4*ST_HDR_BITS +: ST_HDR_BITS]),
+    .n_st_credit(slice_n_st_credit[4]),
+    .n_ld_valid(n_ld_valid[4]),
+    .n_ld_data(n_ld_data[4*DATA_BITS +: DATA_BITS]),
+    .n_ld_hdr(n_ld_hdr[4*LD_HDR_BITS +: LD_HDR_BITS]),
+    .n_ld_credit(slice_n_ld_credit[4]),
+    .s_st_valid(s_st_valid[4]),
+    .s_st_data(s_st_data[4*DATA_BITS +: DATA_BITS]),
+    .s_st_hdr(s_st_hdr[4*ST_HDR_BITS +: ST_HDR_BITS]),
+    .s_st_credit(slice_s_st_credit[4]),
+    .s_ld_valid(s_ld_valid[4]),
+    .s_ld_data(s_ld_data[4*DATA_BITS +: DATA_BITS]),
+    .s_ld_hdr(s_ld_hdr[4*LD_HDR_BITS +: LD_HDR_BITS]),
+    .s_ld_credit(slice_s_ld_credit[4]),
+    .s_ld_merge_credit(slice_s_ld_merge_credit[4]),
+    .cfg_out_valid(unused_cfg_out_valid[4]),
+    .cfg_out_data(unused_cfg_out_data[4]),
+    .cfg_in_valid(cfg_in_valid[0]),
+    .cfg_in_index(cfg_in_index[0]),
+    .cfg_in_window(cfg_in_window[0])
+  );
+
+  // slice 5, column 1
+  sbc_slice u_slice5 (
+    .clk(clk),
+    .rst_n(column_rst_n[1]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[5*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(scan_out[5*SCAN_CHAINS +: SCAN_CHAINS]),
+    .n_st_valid(n_st_valid[5]),
+    .n_st_data(n_st_data[5*DATA_BITS +: DATA_BITS]),
+    .n_st_be(n_st_be[5*BE_BITS +: BE_BITS]),
+    .n_st_hdr(n_st_hdr[5*ST_HDR_BITS +: ST_HDR_BITS]),
+    .n_st_credit(slice_n_st_credit[5]),
+    .n_ld_valid(n_ld_valid[5]),
+    .n_ld_data(n_ld_data[5*DATA_BITS +: DATA_BITS]),
+    .n_ld_hdr(n_ld_hdr[5*LD_HDR_BITS +: LD_HDR_BITS]),
+    .n_ld_credit(slice_n_ld_credit[5]),
+    .s_st_valid(s_st_valid[5]),
+    .s_st_data(s_st_data[5*DATA_BITS +: DATA_BITS]),
+    .s_st_hdr(s_st_hdr[5*ST_HDR_BITS +: ST_HDR_BITS]),
+    .s_st_credit(slice_s_st_credit[5]),
+    .s_ld_valid(s_ld_valid[5]),
+    .s_ld_data(s_ld_data[5*DATA_BITS +: DATA_BITS]),
+    .s_ld_hdr(s_ld_hdr[5*LD_HDR_BITS +: LD_HDR_BITS]),
+    .s_ld_credit(slice_s_ld_credit[5]),
+    .s_ld_merge_credit(slice_s_ld_merge_credit[5]),
+    .cfg_out_valid(unused_cfg_out_valid[5]),
+    .cfg_out_data(unused_cfg_out_data[5]),
+    .cfg_in_valid(cfg_in_valid[1]),
+    .cfg_in_index(cfg_in_index[1]),
+    .cfg_in_window(cfg_in_window[1])
+  );
+
+  // slice 6, column 2
+  sbc_slice u_slice6 (
+    .clk(clk),
+    .rst_n(column_rst_n[2]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[6*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(scan_out[6*SCAN_CHAINS +: SCAN_CHAINS]),
+    .n_st_valid(n_st_valid[6]),
+    .n_st_data(n_st_data[6*DATA_BITS +: DATA_BITS]),
+    .n_st_be(n_st_be[6*BE_BITS +: BE_BITS]),
+    .n_st_hdr(n_st_hdr[6*ST_HDR_BITS +: ST_HDR_BITS]),
+    .n_st_credit(slice_n_st_credit[6]),
+    .n_ld_valid(n_ld_valid[6]),
+    .n_ld_data(n_ld_data[6*DATA_BITS +: DATA_BITS]),
+    .n_ld_hdr(n_ld_hdr[6*LD_HDR_BITS +: LD_HDR_BITS]),
+    .n_ld_credit(slice_n_ld_credit[6]),
+    .s_st_valid(s_st_valid[6]),
+    .s_st_data(s_st_data[6*DATA_BITS +: DATA_BITS]),
+    .s_st_hdr(s_st_hdr[6*ST_HDR_BITS +: ST_HDR_BITS]),
+    .s_st_credit(slice_s_st_credit[6]),
+    .s_ld_valid(s_ld_valid[6]),
+    .s_ld_data(s_ld_data[6*DATA_BITS +: DATA_BITS]),
+    .s_ld_hdr(s_ld_hdr[6*LD_HDR_BITS +: LD_HDR_BITS]),
+    .s_ld_credit(slice_s_ld_credit[6]),
+    .s_ld_merge_credit(slice_s_ld_merge_credit[6]),
+    .cfg_out_valid(unused_cfg_out_valid[6]),
+    .cfg_out_data(unused_cfg_out_data[6]),
+    .cfg_in_valid(cfg_in_valid[2]),
+    .cfg_in_index(cfg_in_index[2]),
+    .cfg_in_window(cfg_in_window[2])
+  );
+
+  // slice 7, column 3
+  sbc_slice u_slice7 (
+    .clk(clk),
+    .rst_n(column_rst_n[3]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[7*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(scan_out[7*SCAN_CHAINS +: SCAN_CHAINS]),
+    .n_st_valid(n_st_valid[7]),
+    .n_st_data(n_st_data[7*DATA_BITS +: DATA_BITS]),
+    .n_st_be(n_st_be[7*BE_BITS +: BE_BITS]),
+    .n_st_hdr(n_st_hdr[7*ST_HDR_BITS +: ST_HDR_BITS]),
+    .n_st_credit(slice_n_st_credit[7]),
+    .n_ld_valid(n_ld_valid[7]),
+    .n_ld_data(n_ld_data[7*DATA_BITS +: DATA_BITS]),
+    .n_ld_hdr(n_ld_hdr[7*LD_HDR_BITS +: LD_HDR_BITS]),
+    .n_ld_credit(slice_n_ld_credit[7]),
+    .s_st_valid(s_st_valid[7]),
+    .s_st_data(s_st_data[7*DATA_BITS +: DATA_BITS]),
+    .s_st_hdr(s_st_hdr[7*ST_HDR_BITS +: ST_HDR_BITS]),
+    .s_st_credit(slice_s_st_credit[7]),
+    .s_ld_valid(s_ld_valid[7]),
+    .s_ld_data(s_ld_data[7*DATA_BITS +: DATA_BITS]),
+    .s_ld_hdr(s_ld_hdr[7*LD_HDR_BITS +: LD_HDR_BITS]),
+    .s_ld_credit(slice_s_ld_credit[7]),
+    .s_ld_merge_credit(slice_s_ld_merge_credit[7]),
+    .cfg_out_valid(unused_cfg_out_valid[7]),
+    .cfg_out_data(unused_cfg_out_data[7]),
+    .cfg_in_valid(cfg_in_valid[3]),
+    .cfg_in_index(cfg_in_index[3]),
+    .cfg_in_window(cfg_in_window[3])
+  );
+
 endmodule
