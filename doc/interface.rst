@@ -295,16 +295,16 @@ bits      field
 [3:0]     window index
 [4]       enable
 [6:5]     format
-[7]       keep range: 1 updates only enable and format
+[7]       keep: 1 changes only the enable bit
 [42:8]    base sector address
 [77:43]   limit sector address
 [95:78]   0
 ========= ===================================================
 
-The top keeps the sixteen windows and broadcasts every write to the slices, which keep copies for their
-window match. With keep range 0 the beat gives the whole window. With keep range 1 only enable and format
-change, base and limit are taken from the top's table, and bits [77:8] must be 0 (this turns a window on
-or off, or changes its format, without resending its range). The top drops a beat without effect when a
+The top keeps the format and range of the sixteen windows and broadcasts every write to the slices, which
+keep whole copies for their window match. With keep 0 the beat gives the whole window. With keep 1 only
+the enable bit changes, format, base and limit are taken from the top's table, and bits [77:5] must be 0
+(this turns a window on or off without resending it). The top drops a beat without effect when a
 reserved bit is 1, or when the resulting window is enabled and its base is not below its limit. Otherwise
 it writes window ``index`` with {enable, format, limit, base} and broadcasts it.
 A sector address A lies in window w when w is enabled and base <= A < limit. Where several windows hold

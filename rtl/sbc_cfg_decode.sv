@@ -1,8 +1,8 @@
-// Configuration beat decode and checks
+// Configuration beat decode
 //
-// Slice 0's diverted configuration beat is registered here once. The reserved bits are folded
-// into one flag ahead of the register, and the base and limit compare runs after it. A beat with a
-// reserved bit set, or enabled with base not below limit, is dropped and writes nothing.
+// Slice 0's diverted configuration beat is registered here once. The reserved bits are folded into
+// one flag ahead of the register. The range check needs the window table for keep writes, so it
+// is made in the window master.
 module sbc_cfg_decode
   import sbc_pkg::*;
 (
@@ -14,19 +14,21 @@ module sbc_cfg_decode
   input  logic [CFG_DATA_BITS-1:0] cfg_out_data,
 
   output logic                     write_valid,
+  output logic                     write_keep_range,
   output logic [3:0]               write_index,
-  output logic [WINDOW_BITS-1:0]   write_window
+  output logic                     write_enable,
+  output logic [1:0]               write_format,
+  output logic [ADDR_BITS-1:0]     write_base,
+  output logic [ADDR_BITS-1:0]     write_limit
 );
 
   logic beat_valid;
   logic beat_reserved_clear;
-  logic [3:0] beat_index;
-  logic beat_enable;
-  logic [1:0] beat_format;
-  logic [ADDR_BITS-1:0] beat_base;
-  logic [ADDR_BITS-1:0] beat_limit;
   logic beat_clk;
-  logic range_ok;
+  logic reserved_clear;
+
+  // reserved bits: the top bits always, format and range too in a keep write
+  assign reserved_clear = (cfg_out_data[95:78] == '0) && (!cfg_out_data[7] || ((cfg_out_data[77:8] == '0) && (cfg_out_data[6:5] == '0)));
 
   // beat register
   always_ff @(posedge clk) begin
@@ -45,18 +47,15 @@ module sbc_cfg_decode
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_reserved_clear <= !cfg_out_data[7] && (cfg_out_data[95:78] == '0);
-    beat_index <= cfg_out_data[3:0];
-    beat_enable <= cfg_out_data[4];
-    beat_format <= cfg_out_data[6:5];
-    beat_base <= cfg_out_data[42:8];
-    beat_limit <= cfg_out_data[77:43];
+    beat_reserved_clear <= reserved_clear;
+    write_keep_range <= cfg_out_data[7];
+    write_index <= cfg_out_data[3:0];
+    write_enable <= cfg_out_data[4];
+    write_format <= cfg_out_data[6:5];
+    write_base <= cfg_out_data[42:8];
+    write_limit <= cfg_out_data[77:43];
   end
 
-  // checks
-  assign range_ok = !beat_enable || (beat_base < beat_limit);
-  assign write_valid = beat_valid && beat_reserved_clear && range_ok;
-  assign write_index = beat_index;
-  assign write_window = {beat_enable, beat_format, beat_limit, beat_base};
+  assign write_valid = beat_valid && beat_reserved_clear;
 
 endmodule

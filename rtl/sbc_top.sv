@@ -52,7 +52,11 @@ module sbc_top
   logic [CFG_DATA_BITS-1:0] cfg_out_data;
   logic                     write_valid;
   logic [3:0]               write_index;
-  logic [WINDOW_BITS-1:0]   write_window;
+  logic                     write_keep_range;
+  logic                     write_enable;
+  logic [1:0]               write_format;
+  logic [ADDR_BITS-1:0]     write_base;
+  logic [ADDR_BITS-1:0]     write_limit;
   logic                     broadcast_valid;
   logic [3:0]               broadcast_index;
   logic [WINDOW_BITS-1:0]   broadcast_window;
@@ -86,8 +90,12 @@ module sbc_top
     .cfg_out_valid(cfg_out_valid),
     .cfg_out_data(cfg_out_data),
     .write_valid(write_valid),
+    .write_keep_range(write_keep_range),
     .write_index(write_index),
-    .write_window(write_window)
+    .write_enable(write_enable),
+    .write_format(write_format),
+    .write_base(write_base),
+    .write_limit(write_limit)
   );
 
   sbc_window_master u_window_master (
@@ -95,8 +103,12 @@ module sbc_top
     .rst_n(top_rst_n),
     .scan_en(scan_en),
     .write_valid(write_valid),
+    .write_keep_range(write_keep_range),
     .write_index(write_index),
-    .write_window(write_window),
+    .write_enable(write_enable),
+    .write_format(write_format),
+    .write_base(write_base),
+    .write_limit(write_limit),
     .broadcast_valid(broadcast_valid),
     .broadcast_index(broadcast_index),
     .broadcast_window(broadcast_window)
