@@ -192,8 +192,10 @@ number of nonzero elements of the sector.
   2 bytes for BF16. Length: 4 + n bytes (FP8), 2 + 2n bytes (BF16).
 * Dense is the sector as it is. Length: 32 bytes.
 
-The class is chosen as follows: 2:4 if it is possible and its length is not greater than the bitmask
-length; else bitmask if its length is below 32; else dense.
+The class is chosen as follows: 2:4 whenever it is possible, because consumers of structured sparsity
+read it directly; else bitmask if its length is below 32; else dense. A sector in a window keeps the
+window's format code in its header even when it goes out dense. Only sectors outside every window, or in
+a window of format 00, carry format 00.
 
 Compressed beat layout
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -208,13 +210,20 @@ every compressed beat. All other bits of the beat are 0.
   (0, 2) for p = 2 and (0, 3) for p = 3. Padded values are the zero elements themselves.
 * Bitmask: metadata bit i is 1 when element i is nonzero. For BF16, bits [31:16] are 0.
 
-Examples (FP8):
+Examples (FP8, bytes listed from byte 0):
 
-* Bytes 01 00 00 02 | 00 00 00 00 | ... all other groups zero. 2:4 is possible (length 20); bitmask
-  has n = 2 and length 6, so bitmask wins. Data bytes 0 and 1 are 01 and 02, metadata = 0x0000_0009.
-* Bytes 01 02 00 00 repeated in all 8 groups: n = 16. 2:4 length 20, bitmask length 20, so 2:4.
-  Values are 01 02 in each pair, metadata nibbles 0b0100 (p0 = 0, p1 = 1), so metadata = 0x4444_4444.
-* Every byte nonzero: neither compressed class fits, so dense with length 32.
+* 01 00 00 02, then 28 zero bytes. Every group holds at most two nonzero elements, so the class is 2:4
+  with length 20. Group 0 keeps positions 0 and 3; the seven empty groups keep the padding positions 0
+  and 1. Value bytes 0 to 15 are 01 02 followed by fourteen zero bytes, and metadata = 0x4444_44C4
+  (group 0 nibble 0b1100: p0 = 0, p1 = 3; other nibbles 0b0100: p0 = 0, p1 = 1).
+* 00 00 05 00, then 28 zero bytes: group 0 has one nonzero at position 2, padded to (0, 2), so its
+  nibble is 0b1000 and the values of group 0 are 00 05.
+* 01 02 03 00, then 28 zero bytes: group 0 holds three nonzero elements, so 2:4 is not possible. Bitmask
+  with n = 3 has length 7: value bytes 01 02 03, metadata = 0x0000_0007.
+* Every byte nonzero: neither compressed class fits (bitmask would need 36 bytes), so dense, length 32.
+
+In BF16 an element is a byte pair, so the same rules apply to 16 elements in 4 groups, and each kept
+element moves its two bytes together.
 
 Expansion
 ^^^^^^^^^

@@ -1,9 +1,9 @@
 // Store-path classification: zero flags, class choice, keep mask and the distance every byte lane moves
-// The first cycle flags zero bytes and counts the nonzero elements for both element widths, because the
-// window format only settles late in that cycle. The second cycle picks the class and stored length and
-// builds the keep mask with, for every kept lane, the number of dropped lanes below it. 2:4 can only win
-// when every group holds exactly two nonzero elements (any sparser sector has a shorter bitmask), so both
-// compressed classes keep exactly the nonzero elements and no padding is ever needed.
+// The first cycle flags zero bytes, counts the nonzero elements and builds the padded 2:4 keep mask for
+// both element widths, because the window format only settles late in that cycle. The second cycle picks
+// the class and stored length and, for every kept lane, counts the dropped lanes below it. A 2:4 sector
+// keeps exactly two elements per group, so groups with fewer nonzero elements keep their lowest zero
+// positions as padding.
 module sbc_classify
   import sbc_pkg::*;
 #(
@@ -60,6 +60,17 @@ module sbc_classify
     reach = value | (value >> 1) | (value >> 2) | (value >> 3) | (value >> 4) | (value >> 5);
   endfunction
 
+  // two kept positions of a group: its nonzero elements, padded with its lowest zero positions
+  function automatic logic [3:0] pad_group(input logic [3:0] nonzero, input logic [2:0] count);
+    if (count == 3'd0) begin
+      pad_group = 4'b0011;
+    end else if (count == 3'd1) begin
+      pad_group = nonzero | (nonzero[0] ? 4'b0010 : 4'b0001);
+    end else begin
+      pad_group = nonzero;
+    end
+  endfunction
+
   // zero flags per byte and per BF16 element
 
   logic [LANES-1:0]   byte_zero;
@@ -92,11 +103,30 @@ module sbc_classify
     end
     byte_two_of_four = 1'b1;
     for (int group = 0; group < 8; group++) begin
-      byte_two_of_four = byte_two_of_four && (byte_group_count[group] == 3'd2);
+      byte_two_of_four = byte_two_of_four && (byte_group_count[group] <= 3'd2);
     end
     half_two_of_four = 1'b1;
     for (int group = 0; group < 4; group++) begin
-      half_two_of_four = half_two_of_four && (half_group_count[group] == 3'd2);
+      half_two_of_four = half_two_of_four && (half_group_count[group] <= 3'd2);
+    end
+  end
+
+  // padded 2:4 keep masks in byte lanes
+
+  logic [LANES-1:0] byte_keep_two;
+  logic [LANES-1:0] half_keep_two;
+
+  always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      byte_keep_two[4*group +: 4] = pad_group(~byte_zero[4*group +: 4], byte_group_count[group]);
+    end
+    for (int group = 0; group < 4; group++) begin
+      logic [3:0] elements;
+      elements = pad_group(~half_zero[4*group +: 4], half_group_count[group]);
+      for (int element = 0; element < 4; element++) begin
+        half_keep_two[8*group + 2*element] = elements[element];
+        half_keep_two[8*group + 2*element + 1] = elements[element];
+      end
     end
   end
 
@@ -127,6 +157,8 @@ module sbc_classify
   logic [4:0]           s2_half_count;
   logic                 s2_byte_two_of_four;
   logic                 s2_half_two_of_four;
+  logic [LANES-1:0]     s2_byte_keep_two;
+  logic [LANES-1:0]     s2_half_keep_two;
   logic [SIDE_BITS-1:0] s2_side;
 
   always_ff @(posedge clk) begin
@@ -152,6 +184,8 @@ module sbc_classify
     s2_half_count <= half_count;
     s2_byte_two_of_four <= byte_two_of_four;
     s2_half_two_of_four <= half_two_of_four;
+    s2_byte_keep_two <= byte_keep_two;
+    s2_half_keep_two <= half_keep_two;
     s2_side <= in_side;
   end
 
@@ -203,12 +237,22 @@ module sbc_classify
     end
   end
 
-  assign zeros_below = count_below(lane_zero);
+  logic [LANES-1:0]      lane_dropped;
+
+  always_comb begin
+    if (sector_class == CLASS_2OF4) begin
+      lane_dropped = half_words ? ~s2_half_keep_two : ~s2_byte_keep_two;
+    end else begin
+      lane_dropped = lane_zero;
+    end
+  end
+
+  assign zeros_below = count_below(lane_dropped);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      keep[lane] = !compressed || !lane_zero[lane];
-      shift[lane] = (compressed && !lane_zero[lane]) ? zeros_below[lane] : 5'd0;
+      keep[lane] = !compressed || !lane_dropped[lane];
+      shift[lane] = (compressed && !lane_dropped[lane]) ? zeros_below[lane] : 5'd0;
     end
   end
 
