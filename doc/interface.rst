@@ -214,7 +214,7 @@ Examples (FP8, bytes listed from byte 0):
 
 * 01 00 00 02, then 28 zero bytes. Every group holds at most two nonzero elements, so the class is 2:4
   with length 20. Group 0 keeps positions 0 and 3; the seven empty groups keep the padding positions 0
-  and 1. Value bytes 0 to 15 are 01 02 followed by fourteen zero bytes, and metadata = 0x4444_44C4
+  and 1. Value bytes 0 to 15 are 01 02 followed by fourteen zero bytes, and metadata = 0x4444_444C
   (group 0 nibble 0b1100: p0 = 0, p1 = 3; other nibbles 0b0100: p0 = 0, p1 = 1).
 * 00 00 05 00, then 28 zero bytes: group 0 has one nonzero at position 2, padded to (0, 2), so its
   nibble is 0b1000 and the values of group 0 are 00 05.
