@@ -85,12 +85,30 @@ package sbc_model_pkg;
     return data;
   endfunction
 
+  // A keep write (bit 7) changes only the enable bit; format and range come from the table.
   function automatic window_table_t apply_config(window_table_t table_value, logic [95:0] data);
-    config_write_t write;
-    write = decode_config(data);
-    if (write.accepted) begin
-      table_value[write.index] = write.window;
+    logic [3:0] index;
+    window_t window;
+    index = data[3:0];
+    if (data[95:78] != '0) begin
+      return table_value;
     end
+    if (data[7]) begin
+      if (data[77:5] != '0) begin
+        return table_value;
+      end
+      window = table_value[index];
+      window.enable = data[4];
+    end else begin
+      window.enable = data[4];
+      window.format = data[6:5];
+      window.base = data[42:8];
+      window.limit = data[77:43];
+    end
+    if (window.enable && !(window.base < window.limit)) begin
+      return table_value;
+    end
+    table_value[index] = window;
     return table_value;
   endfunction
 
@@ -169,7 +187,7 @@ package sbc_model_pkg;
     result.beat = '0;
     metadata = '0;
     position = 0;
-    if (fits_2of4 && length_2of4 <= length_bitmask) begin
+    if (fits_2of4) begin
       result.class_code = CLASS_2OF4;
       result.length = 6'(length_2of4);
       for (int g = 0; g < groups; g++) begin
