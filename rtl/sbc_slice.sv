@@ -43,7 +43,6 @@ module sbc_slice
 );
 
   // queue entries and side bits
-  // Store-in header bits [47:37] are ignored and never enter the slice.
   localparam int STORE_WIDTH = 2 + ADDR_BITS + BE_BITS + DATA_BITS;
   localparam int LOAD_WIDTH = LD_HDR_BITS + DATA_BITS;
   localparam int STORE_SIDE_BITS = 2 + ADDR_BITS;
@@ -64,7 +63,6 @@ module sbc_slice
   logic [DATA_BITS-1:0]     store_head_data;
   logic [ADDR_BITS-1:0]     store_head_address;
   logic                     store_head_config;
-  logic                     store_head_partial;
   logic [1:0]               store_head_format;
   logic                     store_pop;
   logic                     store_issue;
@@ -119,7 +117,6 @@ module sbc_slice
   assign store_head_be = store_head_payload[DATA_BITS +: BE_BITS];
   assign store_head_data = store_head_payload[DATA_BITS-1:0];
   assign store_head_config = (store_head_opcode == OP_IN_CONFIG);
-  assign store_head_partial = ~&store_head_be;
 
   // window match
   sbc_window_table u_windows (
@@ -133,20 +130,59 @@ module sbc_slice
     .lookup_format(store_head_format)
   );
 
+  // partial-write staging
+  logic                 head_out;
+  logic                 head_read;
+  logic                 head_wait;
+  logic                 return_match;
+  logic                 merge_pop;
+  logic                 classify_busy;
+  logic                 merged_valid;
+  logic [DATA_BITS-1:0] merged_data;
+  logic [1:0]           merged_format;
+  logic                 scatter_valid;
+  logic [DATA_BITS-1:0] scatter_data;
+
+  sbc_merge u_merge (
+    .clk(clk),
+    .rst_n(slice_rst_n),
+    .scan_en(scan_en),
+    .head_valid(store_head_valid & ~store_head_config),
+    .head_address(store_head_address),
+    .head_be(store_head_be),
+    .head_data(store_head_data),
+    .head_format(store_head_format),
+    .head_out(head_out),
+    .head_read(head_read),
+    .head_wait(head_wait),
+    .head_pop(store_pop),
+    .head_issue(store_issue),
+    .return_valid(load_head_valid[1]),
+    .return_address(load_head_payload[1][DATA_BITS +: ADDR_BITS]),
+    .return_match(return_match),
+    .return_issue(merge_issue),
+    .expanded_data(scatter_data),
+    .classify_busy(classify_busy),
+    .merged_valid(merged_valid),
+    .merged_data(merged_data),
+    .merged_format(merged_format)
+  );
+
   // issue choice
   sbc_store_arb u_arb (
     .store_valid(store_head_valid),
     .store_config(store_head_config),
-    .store_out(~store_head_partial),
-    .store_wait(1'b0),
+    .store_out(head_out),
+    .store_wait(head_wait),
     .config_hold(config_hold),
-    .classify_busy(1'b0),
+    .classify_busy(classify_busy),
     .store_pop(store_pop),
     .store_issue(store_issue),
     .divert(divert),
     .merge_valid(load_head_valid[1]),
-    .merge_wait(1'b0),
+    .merge_match(return_match),
     .merge_issue(merge_issue),
+    .merge_pop(merge_pop),
     .load_valid(load_head_valid[0]),
     .load_issue(load_issue),
     .store_held_one(store_held[0]),
@@ -158,15 +194,20 @@ module sbc_slice
   );
 
   // compress path
+  // A merged write has the classify input to itself; a merge read enters with zero data and format 00.
   logic                       classify_valid;
   logic [DATA_BITS-1:0]       classify_data;
   logic [1:0]                 classify_format;
   logic [STORE_SIDE_BITS-1:0] classify_side;
+  logic [ADDR_BITS-1:0]       merged_address;
+  logic                       issue_read;
 
-  assign classify_valid = store_issue;
-  assign classify_data = store_head_data;
-  assign classify_format = store_head_format;
-  assign classify_side = {store_head_address, OP_OUT_WRITE};
+  assign issue_read = store_issue & head_read;
+  assign classify_valid = merged_valid | store_issue;
+  assign classify_data = merged_valid ? merged_data : (store_head_data & {DATA_BITS{~head_read}});
+  assign classify_format = merged_valid ? merged_format : (store_head_format & {2{~head_read}});
+  assign classify_side = merged_valid ? {merged_address, OP_OUT_MERGED_WRITE}
+                                      : {store_head_address, issue_read ? OP_OUT_MERGE_READ : OP_OUT_WRITE};
 
   logic                       gather_valid;
   logic [DATA_BITS-1:0]       gather_data;
@@ -279,15 +320,13 @@ module sbc_slice
     .pop(load_pop)
   );
 
-  assign load_pop = {merge_issue, load_issue};
+  assign load_pop = {merge_pop, load_issue};
 
   // expand path
   // Merge returns win the scatter. The side bits carry the kind, format and address of the return.
   logic [LD_HDR_BITS-2:0]    scatter_hdr;
   logic [DATA_BITS-1:0]      scatter_in_data;
   logic [LOAD_SIDE_BITS-1:0] scatter_in_side;
-  logic                      scatter_valid;
-  logic [DATA_BITS-1:0]      scatter_data;
   logic [LOAD_SIDE_BITS-1:0] scatter_side;
 
   assign scatter_hdr = merge_issue ? load_head_payload[1][DATA_BITS +: LD_HDR_BITS-1] : load_head_payload[0][DATA_BITS +: LD_HDR_BITS-1];
@@ -315,6 +354,7 @@ module sbc_slice
   logic [LD_HDR_BITS-1:0] load_out_hdr;
 
   assign load_out_valid = scatter_valid & ~scatter_side[LOAD_SIDE_BITS-1];
+  assign merged_address = scatter_side[ADDR_BITS-1:0];
   assign load_out_hdr = {3'b000, scatter_side[ADDR_BITS +: 2], scatter_side[ADDR_BITS-1:0]};
 
   sbc_link_tx #(
@@ -333,7 +373,14 @@ module sbc_slice
     .send_payload({load_out_hdr, scatter_data})
   );
 
-  // scan chains are stitched after placement
+  // Scan chains are stitched after placement, and store-in header bits [47:37] are ignored.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SCAN_CHAINS-1:0]               unused_scan_in;
+  logic [ST_HDR_BITS-1:2+ADDR_BITS]     unused_header_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign unused_scan_in = scan_in;
+  assign unused_header_bits = n_st_hdr[ST_HDR_BITS-1:2+ADDR_BITS];
   assign scan_out = '0;
 
 endmodule

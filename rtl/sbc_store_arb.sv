@@ -1,9 +1,11 @@
 // Issue choice at the queue heads: merge returns, then the store-in head, and loads on the scatter
 //
 // A head only leaves its queue when everything down its path is free in the cycles it will need it, so
-// nothing waits inside the pipeline. A merge return takes a store-out credit for its merged write, and a new
-// store or merge read takes one only while two or more are held, which keeps the last credit for merged
-// writes. Merge returns win the scatter over loads, and a merged write owns classify in its cycle there.
+// nothing waits inside the pipeline. A merge return takes a store-out credit for its merged write before
+// the store-in head counts what is left, and a new store or merge read takes one only while two or more
+// are held, which keeps the last credit for merged writes. Merge returns win the scatter over loads, and a
+// merged write owns the classify input in its cycle there. Stores that only go into the staging table
+// need neither.
 module sbc_store_arb (
   // store-in head
   input  logic       store_valid,
@@ -18,8 +20,9 @@ module sbc_store_arb (
 
   // merge-return head
   input  logic       merge_valid,
-  input  logic       merge_wait,
+  input  logic       merge_match,
   output logic       merge_issue,
+  output logic       merge_pop,
 
   // load-return head
   input  logic       load_valid,
@@ -35,7 +38,9 @@ module sbc_store_arb (
 );
 
   // merge returns
-  assign merge_issue = merge_valid & ~merge_wait & store_held_one;
+  // A return with no pending entry is dropped at once, and its merge credit goes back.
+  assign merge_issue = merge_valid & merge_match & store_held_one;
+  assign merge_pop = merge_issue | (merge_valid & ~merge_match);
 
   // store-in head
   // A configuration beat is diverted during the fence as well; only stores are held back by it.

@@ -1,0 +1,327 @@
+// Partial-write staging: tag and state flops, staging SRAMs, head decisions and the merge of returned sectors
+//
+// The store-in head and the merge-return head are both looked up against all 128 tags at once in the
+// cycle in which they decide. A partial store allocates the lowest free way of its folded set and writes
+// its bytes, a store into a pending entry writes it (full) or reads it and writes the merged word in the
+// next cycle (partial). An accepted merge return marks its entry merging, reads the entry's data and
+// metadata while the return is in scatter stage 2, lays the staged bytes over the expanded return in stage
+// 3 and hands the merged write to classify, which frees the entry at the next edge.
+module sbc_merge
+  import sbc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // store-in head
+  input  logic                 head_valid,
+  input  logic [ADDR_BITS-1:0] head_address,
+  input  logic [BE_BITS-1:0]   head_be,
+  input  logic [DATA_BITS-1:0] head_data,
+  input  logic [1:0]           head_format,
+  output logic                 head_out,
+  output logic                 head_read,
+  output logic                 head_wait,
+  input  logic                 head_pop,
+  input  logic                 head_issue,
+
+  // merge-return head
+  input  logic                 return_valid,
+  input  logic [ADDR_BITS-1:0] return_address,
+  output logic                 return_match,
+  input  logic                 return_issue,
+
+  // merge pipeline beside the scatter
+  input  logic [DATA_BITS-1:0] expanded_data,
+  output logic                 classify_busy,
+  output logic                 merged_valid,
+  output logic [DATA_BITS-1:0] merged_data,
+  output logic [1:0]           merged_format
+);
+
+  localparam int SETS = STAGING_SETS;
+  localparam int ENTRIES = STAGING_SETS * STAGING_WAYS;
+  localparam int SET_BITS = $clog2(STAGING_SETS);
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+
+  // entry states
+  localparam logic [1:0] FREE = 2'b00;
+  localparam logic [1:0] PENDING = 2'b01;
+  localparam logic [1:0] MERGING = 2'b10;
+
+  // set index
+  // Sector-address bits [4:2] select the L2 slice and are the same for every sector of a slice, so they are
+  // left out. The other 32 bits are folded into 6 by XOR, so power-of-two strides spread over the sets.
+  function automatic logic [SET_BITS-1:0] set_of(input logic [ADDR_BITS-4:0] kept_bits);
+    logic [35:0] folded;
+    logic [SET_BITS-1:0] index;
+    folded = {4'b0000, kept_bits};
+    index = '0;
+    for (int chunk = 0; chunk < 6; chunk++) begin
+      index = index ^ folded[SET_BITS*chunk +: SET_BITS];
+    end
+    return index;
+  endfunction
+
+  // Entry e is way e / 64 of set e % 64.
+  logic [ENTRIES-1:0][ADDR_BITS-1:0] tag;
+  logic [ENTRIES-1:0][1:0]           state;
+  logic [ENTRIES-1:0][1:0]           format;
+
+  // merge pipeline registers
+  logic                  stage1_valid;
+  logic [ENTRY_BITS-1:0] stage1_entry;
+  logic                  stage2_valid;
+  logic [ENTRY_BITS-1:0] stage2_entry;
+  logic                  stage3_valid;
+  logic [ENTRY_BITS-1:0] stage3_entry;
+
+  // read-modify-write register
+  logic                  modify_valid;
+  logic [ENTRY_BITS-1:0] modify_entry;
+  logic [BE_BITS-1:0]    modify_be;
+  logic [DATA_BITS-1:0]  modify_data;
+
+  // store-in head lookup
+  logic [ENTRIES-1:0]    head_match;
+  logic                  head_hit;
+  logic                  head_pending;
+  logic                  head_merging;
+  logic                  head_hit_way;
+  logic                  head_full;
+  logic [SET_BITS-1:0]   head_set;
+  logic                  free_way0;
+  logic                  free_way1;
+  logic [ENTRY_BITS-1:0] head_entry;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_match[e] = (state[e] != FREE) && (tag[e] == head_address);
+    end
+  end
+
+  always_comb begin
+    head_pending = 1'b0;
+    head_merging = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      head_pending = head_pending | (head_match[e] & state[e][0]);
+      head_merging = head_merging | (head_match[e] & state[e][1]);
+    end
+  end
+
+  assign head_hit = |head_match;
+  assign head_hit_way = |head_match[ENTRIES-1:SETS];
+  assign head_full = &head_be;
+  assign head_set = set_of({head_address[34:5], head_address[1:0]});
+  assign free_way0 = (state[{1'b0, head_set}] == FREE);
+  assign free_way1 = (state[{1'b1, head_set}] == FREE);
+  assign head_entry = {head_hit ? head_hit_way : ~free_way0, head_set};
+
+  // head decisions
+  // SRAM use at the head waits for a merge return that reads in this cycle (stage 2), and a read-modify-
+  // write also for one that reads in the next (stage 1). The cycle after a read-modify-write read is its
+  // write, and the head is blocked in it.
+  logic head_write;
+  logic head_modify;
+  logic head_allocate;
+
+  assign head_out = ~head_hit & (head_full | free_way0 | free_way1);
+  assign head_read = ~head_full;
+  assign head_wait = modify_valid
+                   | head_merging
+                   | (head_pending & head_full & stage2_valid)
+                   | (head_pending & ~head_full & (stage1_valid | stage2_valid))
+                   | (~head_hit & ~head_full & (stage2_valid | ~(free_way0 | free_way1)));
+
+  assign head_write = head_valid & head_pop & head_pending & head_full;
+  assign head_modify = head_valid & head_pop & head_pending & ~head_full;
+  assign head_allocate = head_issue & ~head_hit & ~head_full;
+
+  // merge-return head lookup
+  logic [ENTRIES-1:0]    return_hit;
+  logic [ENTRY_BITS-1:0] return_entry;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      return_hit[e] = (state[e] == PENDING) && (tag[e] == return_address);
+    end
+  end
+
+  always_comb begin
+    return_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      return_entry = return_entry | ({ENTRY_BITS{return_hit[e]}} & ENTRY_BITS'(e));
+    end
+  end
+
+  assign return_match = return_valid & (|return_hit);
+
+  // tags and formats
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                 tag_clk;
+    logic [ADDR_BITS-1:0] entry_tag;
+    logic [1:0]           entry_format;
+
+    sbc_clock_gate u_tag_gate (
+      .clk(clk),
+      .enable(head_allocate & (head_entry == ENTRY_BITS'(e))),
+      .test_enable(scan_en),
+      .gated_clk(tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      entry_tag <= head_address;
+      entry_format <= head_format;
+    end
+
+    assign tag[e] = entry_tag;
+    assign format[e] = entry_format;
+
+    // state
+    // An allocation takes a free entry, an accepted return a pending one and a merged write a merging one,
+    // so at most one of the three meets an entry in a cycle.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[e] <= FREE;
+      end else if (head_allocate && (head_entry == ENTRY_BITS'(e))) begin
+        state[e] <= PENDING;
+      end else if (return_issue && (return_entry == ENTRY_BITS'(e))) begin
+        state[e] <= MERGING;
+      end else if (stage3_valid && (stage3_entry == ENTRY_BITS'(e))) begin
+        state[e] <= FREE;
+      end
+    end
+  end
+
+  // merge pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
+    end else begin
+      stage1_valid <= return_issue;
+      stage2_valid <= stage1_valid;
+      stage3_valid <= stage2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_entry <= return_entry;
+    stage2_entry <= stage1_entry;
+    stage3_entry <= stage2_entry;
+  end
+
+  // read-modify-write
+  logic modify_clk;
+
+  sbc_clock_gate u_modify_gate (
+    .clk(clk),
+    .enable(head_modify),
+    .test_enable(scan_en),
+    .gated_clk(modify_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      modify_valid <= 1'b0;
+    end else begin
+      modify_valid <= head_modify;
+    end
+  end
+
+  always_ff @(posedge modify_clk) begin
+    modify_entry <= head_entry;
+    modify_be <= head_be;
+    modify_data <= head_data;
+  end
+
+  // staging SRAMs
+  // In a cycle at most one of these uses the macros: a stage 2 read, the write of a read-modify-write, or
+  // the head's write or read.
+  logic [1:0][DATA_BITS-1:0] way_read_data;
+  logic [63:0]               meta_read_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:BE_BITS+2]       unused_meta_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [DATA_BITS-1:0]      staged_data;
+  logic [BE_BITS-1:0]        staged_be;
+  logic [1:0]                staged_format;
+  logic [DATA_BITS-1:0]      modified_data;
+  logic [ENTRY_BITS-1:0]     access_entry;
+  logic                      access_enable;
+  logic                      access_write;
+  logic [DATA_BITS-1:0]      write_data;
+  logic [63:0]               meta_write_data;
+  logic                      read_way;
+
+  assign access_entry = stage2_valid ? stage2_entry : (modify_valid ? modify_entry : head_entry);
+  assign access_enable = stage2_valid | modify_valid | head_write | head_modify | head_allocate;
+  assign access_write = modify_valid | head_write | head_allocate;
+
+  // staged bytes lie over the word just read, for both the merge and the read-modify-write
+  assign staged_data = read_way ? way_read_data[1] : way_read_data[0];
+  assign staged_be = meta_read_data[BE_BITS-1:0];
+  assign staged_format = meta_read_data[BE_BITS +: 2];
+  assign unused_meta_bits = meta_read_data[63:BE_BITS+2];
+
+  always_comb begin
+    for (int b = 0; b < BE_BITS; b++) begin
+      modified_data[8*b +: 8] = modify_be[b] ? modify_data[8*b +: 8] : staged_data[8*b +: 8];
+      merged_data[8*b +: 8] = staged_be[b] ? staged_data[8*b +: 8] : expanded_data[8*b +: 8];
+    end
+  end
+
+  // A new entry keeps zero in its unset bytes.
+  always_comb begin
+    for (int b = 0; b < BE_BITS; b++) begin
+      write_data[8*b +: 8] = modify_valid ? modified_data[8*b +: 8] : (head_data[8*b +: 8] & {8{head_be[b]}});
+    end
+  end
+
+  always_comb begin
+    meta_write_data = '0;
+    if (modify_valid) begin
+      meta_write_data[BE_BITS-1:0] = staged_be | modify_be;
+      meta_write_data[BE_BITS +: 2] = staged_format;
+    end else if (head_allocate) begin
+      meta_write_data[BE_BITS-1:0] = head_be;
+      meta_write_data[BE_BITS +: 2] = head_format;
+    end else begin
+      meta_write_data[BE_BITS-1:0] = '1;
+      meta_write_data[BE_BITS +: 2] = format[head_entry];
+    end
+  end
+
+  // The read data are used only in the cycle after their read, so the way is simply kept for one cycle.
+  always_ff @(posedge clk) begin
+    read_way <= access_entry[ENTRY_BITS-1];
+  end
+
+  for (genvar w = 0; w < STAGING_WAYS; w++) begin : g_way
+    sbc_sram_64x256 u_data (
+      .clk(clk),
+      .enable(access_enable & (access_entry[ENTRY_BITS-1] == 1'(w))),
+      .write(access_write),
+      .address(access_entry[SET_BITS-1:0]),
+      .write_data(write_data),
+      .read_data(way_read_data[w])
+    );
+  end
+
+  sbc_sram_256x64 u_meta (
+    .clk(clk),
+    .enable(access_enable),
+    .write(access_write),
+    .address({1'b0, access_entry}),
+    .write_data(meta_write_data),
+    .read_data(meta_read_data)
+  );
+
+  // merged write
+  // The merged write owns the classify input in stage 3, so the head issues no beat to classify then.
+  assign classify_busy = stage3_valid;
+  assign merged_valid = stage3_valid;
+  assign merged_format = staged_format;
+
+endmodule
