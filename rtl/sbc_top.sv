@@ -1,8 +1,8 @@
-// Kalyke-SBC top level: eight slices, configuration decode and window broadcast, credit and reset stations
+// Kalyke-SBC top level: six slices in two rows of three, configuration decode and window broadcast, credit and reset stations
 module sbc_top
   import sbc_pkg::*;
 #(
-  parameter int SLICES = 8
+  parameter int SLICES = 6
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -275,10 +275,10 @@ module sbc_top
     .cfg_in_window(cfg_in_window[2])
   );
 
-  // slice 3, column 3
+  // slice 3, column 0
   sbc_slice u_slice3 (
     .clk(clk),
-    .rst_n(column_rst_n[3]),
+    .rst_n(column_rst_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[3*SCAN_CHAINS +: SCAN_CHAINS]),
     .scan_out(scan_out[3*SCAN_CHAINS +: SCAN_CHAINS]),
@@ -302,15 +302,15 @@ module sbc_top
     .s_ld_merge_credit(slice_s_ld_merge_credit[3]),
     .cfg_out_valid(unused_cfg_out_valid[3]),
     .cfg_out_data(unused_cfg_out_data[3]),
-    .cfg_in_valid(cfg_in_valid[3]),
-    .cfg_in_index(cfg_in_index[3]),
-    .cfg_in_window(cfg_in_window[3])
+    .cfg_in_valid(cfg_in_valid[0]),
+    .cfg_in_index(cfg_in_index[0]),
+    .cfg_in_window(cfg_in_window[0])
   );
 
-  // slice 4, column 0
+  // slice 4, column 1
   sbc_slice u_slice4 (
     .clk(clk),
-    .rst_n(column_rst_n[0]),
+    .rst_n(column_rst_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[4*SCAN_CHAINS +: SCAN_CHAINS]),
     .scan_out(scan_out[4*SCAN_CHAINS +: SCAN_CHAINS]),
@@ -334,15 +334,15 @@ module sbc_top
     .s_ld_merge_credit(slice_s_ld_merge_credit[4]),
     .cfg_out_valid(unused_cfg_out_valid[4]),
     .cfg_out_data(unused_cfg_out_data[4]),
-    .cfg_in_valid(cfg_in_valid[0]),
-    .cfg_in_index(cfg_in_index[0]),
-    .cfg_in_window(cfg_in_window[0])
+    .cfg_in_valid(cfg_in_valid[1]),
+    .cfg_in_index(cfg_in_index[1]),
+    .cfg_in_window(cfg_in_window[1])
   );
 
-  // slice 5, column 1
+  // slice 5, column 2
   sbc_slice u_slice5 (
     .clk(clk),
-    .rst_n(column_rst_n[1]),
+    .rst_n(column_rst_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[5*SCAN_CHAINS +: SCAN_CHAINS]),
     .scan_out(scan_out[5*SCAN_CHAINS +: SCAN_CHAINS]),
@@ -366,73 +366,9 @@ module sbc_top
     .s_ld_merge_credit(slice_s_ld_merge_credit[5]),
     .cfg_out_valid(unused_cfg_out_valid[5]),
     .cfg_out_data(unused_cfg_out_data[5]),
-    .cfg_in_valid(cfg_in_valid[1]),
-    .cfg_in_index(cfg_in_index[1]),
-    .cfg_in_window(cfg_in_window[1])
-  );
-
-  // slice 6, column 2
-  sbc_slice u_slice6 (
-    .clk(clk),
-    .rst_n(column_rst_n[2]),
-    .scan_en(scan_en),
-    .scan_in(scan_in[6*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(scan_out[6*SCAN_CHAINS +: SCAN_CHAINS]),
-    .n_st_valid(n_st_valid[6]),
-    .n_st_data(n_st_data[6*DATA_BITS +: DATA_BITS]),
-    .n_st_be(n_st_be[6*BE_BITS +: BE_BITS]),
-    .n_st_hdr(n_st_hdr[6*ST_HDR_BITS +: ST_HDR_BITS]),
-    .n_st_credit(slice_n_st_credit[6]),
-    .n_ld_valid(n_ld_valid[6]),
-    .n_ld_data(n_ld_data[6*DATA_BITS +: DATA_BITS]),
-    .n_ld_hdr(n_ld_hdr[6*LD_HDR_BITS +: LD_HDR_BITS]),
-    .n_ld_credit(slice_n_ld_credit[6]),
-    .s_st_valid(s_st_valid[6]),
-    .s_st_data(s_st_data[6*DATA_BITS +: DATA_BITS]),
-    .s_st_hdr(s_st_hdr[6*ST_HDR_BITS +: ST_HDR_BITS]),
-    .s_st_credit(slice_s_st_credit[6]),
-    .s_ld_valid(s_ld_valid[6]),
-    .s_ld_data(s_ld_data[6*DATA_BITS +: DATA_BITS]),
-    .s_ld_hdr(s_ld_hdr[6*LD_HDR_BITS +: LD_HDR_BITS]),
-    .s_ld_credit(slice_s_ld_credit[6]),
-    .s_ld_merge_credit(slice_s_ld_merge_credit[6]),
-    .cfg_out_valid(unused_cfg_out_valid[6]),
-    .cfg_out_data(unused_cfg_out_data[6]),
     .cfg_in_valid(cfg_in_valid[2]),
     .cfg_in_index(cfg_in_index[2]),
     .cfg_in_window(cfg_in_window[2])
-  );
-
-  // slice 7, column 3
-  sbc_slice u_slice7 (
-    .clk(clk),
-    .rst_n(column_rst_n[3]),
-    .scan_en(scan_en),
-    .scan_in(scan_in[7*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(scan_out[7*SCAN_CHAINS +: SCAN_CHAINS]),
-    .n_st_valid(n_st_valid[7]),
-    .n_st_data(n_st_data[7*DATA_BITS +: DATA_BITS]),
-    .n_st_be(n_st_be[7*BE_BITS +: BE_BITS]),
-    .n_st_hdr(n_st_hdr[7*ST_HDR_BITS +: ST_HDR_BITS]),
-    .n_st_credit(slice_n_st_credit[7]),
-    .n_ld_valid(n_ld_valid[7]),
-    .n_ld_data(n_ld_data[7*DATA_BITS +: DATA_BITS]),
-    .n_ld_hdr(n_ld_hdr[7*LD_HDR_BITS +: LD_HDR_BITS]),
-    .n_ld_credit(slice_n_ld_credit[7]),
-    .s_st_valid(s_st_valid[7]),
-    .s_st_data(s_st_data[7*DATA_BITS +: DATA_BITS]),
-    .s_st_hdr(s_st_hdr[7*ST_HDR_BITS +: ST_HDR_BITS]),
-    .s_st_credit(slice_s_st_credit[7]),
-    .s_ld_valid(s_ld_valid[7]),
-    .s_ld_data(s_ld_data[7*DATA_BITS +: DATA_BITS]),
-    .s_ld_hdr(s_ld_hdr[7*LD_HDR_BITS +: LD_HDR_BITS]),
-    .s_ld_credit(slice_s_ld_credit[7]),
-    .s_ld_merge_credit(slice_s_ld_merge_credit[7]),
-    .cfg_out_valid(unused_cfg_out_valid[7]),
-    .cfg_out_data(unused_cfg_out_data[7]),
-    .cfg_in_valid(cfg_in_valid[3]),
-    .cfg_in_index(cfg_in_index[3]),
-    .cfg_in_window(cfg_in_window[3])
   );
 
 endmodule
