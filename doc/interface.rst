@@ -2,7 +2,7 @@ Kalyke-SBC interface
 ====================
 
 Kalyke-SBC sits between the load-return crossbar (north) and the L2 slices (south) of one GPU L2 port. It
-has eight identical slices, one per L2 slice port, and a small top level that decodes configuration
+has six identical slices, one per L2 slice port, and a small top level that decodes configuration
 packets, keeps the compression windows and carries credit, configuration and reset stations. Everything
 runs on the one clock ``clk``. This page gives what is seen at the pins: ports, header fields, the
 compressed beat, credits, reset, configuration and the order of requests that meet. It is written so that
@@ -16,7 +16,7 @@ edge E. A beat that the block samples at its input pins at edge E and that the n
 the block's output pins at edge E+L has a latency of L cycles.
 
 Top-level buses are flattened by slice. For a per-slice field of width W, slice i owns bits
-``[i*W +: W]``. ``SLICES`` is 8. A slice has the same port names without the slice dimension.
+``[i*W +: W]``. ``SLICES`` is 6, so the top has 50 scan chains. A slice has the same port names without the slice dimension.
 
 A sector is 32 bytes. Byte b of a sector is ``data[8*b +: 8]``. Sector addresses are 35 bits wide
 (byte address bits [39:5]).
