@@ -1,9 +1,8 @@
 // Receive side of a credit link: port register, up to two credit classes with their own flop queue and credit line
 //
-// Every beat is sampled into the port register and, in the same cycle, written into the free entry at the
-// write pointer of its class queue. When that queue is empty the port register is also the queue head, so a
-// beat that is taken at once bypasses the queue and its entry write is simply not kept. A taken head frees an
-// entry and owes one credit pulse. The credit line first pays the queue depth once credit_enable rises after
+// Every beat is sampled into the port register. When its class queue is empty the port register is also
+// the queue head, so a beat that is taken at once bypasses the queue. A taken head frees an entry and owes
+// one credit pulse. The credit line first pays the queue depth once credit_enable rises after
 // reset, then one pulse for each freed entry, at most one pulse per cycle.
 module sbc_link_rx #(
   parameter int WIDTH = 336,
@@ -45,20 +44,30 @@ module sbc_link_rx #(
   end
 
   // one queue per credit class
+  // The oldest beat of a class sits in its head register, the others in a ring of QDEPTH-1 entries. The
+  // head register is refilled from the ring, or from the port register when the ring is empty, so the
+  // head is always a flop or the port register and the issue logic behind it starts early.
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
     localparam int QDEPTH = (c == 0) ? DEPTH : SECOND_DEPTH;
-    localparam int PTR_BITS = $clog2(QDEPTH);
+    localparam int RING = QDEPTH - 1;
+    localparam int PTR_BITS = $clog2(RING);
     localparam int COUNT_BITS = $clog2(QDEPTH + 1);
 
     logic                  arrive;
     logic                  bypass;
+    logic                  refill;
+    logic                  from_ring;
+    logic                  from_port;
     logic                  push;
-    logic                  nonempty;
+    logic                  ring_nonempty;
     logic [PTR_BITS-1:0]   write_pointer;
     logic [PTR_BITS-1:0]   read_pointer;
-    logic [COUNT_BITS-1:0] count;
-    logic [COUNT_BITS-1:0] count_next;
-    logic [QDEPTH-1:0][WIDTH-1:0] entry;
+    logic [COUNT_BITS-1:0] ring_count;
+    logic [COUNT_BITS-1:0] ring_count_next;
+    logic [RING-1:0][WIDTH-1:0] entry;
+    logic                  head_full;
+    logic [WIDTH-1:0]      head;
+    logic                  head_clk;
 
     if (CLASSES == 1) begin : g_single
       assign arrive = port_valid;
@@ -68,13 +77,16 @@ module sbc_link_rx #(
       assign arrive = port_valid & port_payload[CLASS_BIT];
     end
 
-    assign bypass = ~nonempty & pop[c];
-    assign push = arrive & ~bypass;
+    assign bypass = ~head_full & pop[c];
+    assign refill = ~head_full | pop[c];
+    assign from_ring = refill & ring_nonempty;
+    assign from_port = refill & ~ring_nonempty & arrive & ~bypass;
+    assign push = arrive & ~bypass & ~from_port;
 
-    // queue entries
-    // The entry at the write pointer is written for every arriving beat, whether it bypasses or not, so that
-    // the late pop decision stays off the clock-gate enables. The pointer only advances on a real push.
-    for (genvar e = 0; e < QDEPTH; e++) begin : g_entry
+    // ring entries
+    // The entry at the write pointer is written for every arriving beat, whether it is kept there or not,
+    // so that the late pop decision stays off the clock-gate enables. The pointer only advances on a push.
+    for (genvar e = 0; e < RING; e++) begin : g_entry
       logic             entry_clk;
       logic [WIDTH-1:0] value;
 
@@ -93,29 +105,48 @@ module sbc_link_rx #(
     end
 
     // pointers and count
-    assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop[c] & nonempty);
+    assign ring_count_next = ring_count + COUNT_BITS'(push) - COUNT_BITS'(from_ring);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_pointer <= '0;
         read_pointer <= '0;
-        count <= '0;
-        nonempty <= 1'b0;
+        ring_count <= '0;
+        ring_nonempty <= 1'b0;
       end else begin
         if (push) begin
-          write_pointer <= (write_pointer == PTR_BITS'(QDEPTH - 1)) ? '0 : write_pointer + 1'b1;
+          write_pointer <= (write_pointer == PTR_BITS'(RING - 1)) ? '0 : write_pointer + 1'b1;
         end
-        if (pop[c] & nonempty) begin
-          read_pointer <= (read_pointer == PTR_BITS'(QDEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        if (from_ring) begin
+          read_pointer <= (read_pointer == PTR_BITS'(RING - 1)) ? '0 : read_pointer + 1'b1;
         end
-        count <= count_next;
-        nonempty <= (count_next != '0);
+        ring_count <= ring_count_next;
+        ring_nonempty <= (ring_count_next != '0);
       end
     end
 
-    // head
-    assign head_valid[c] = nonempty | arrive;
-    assign head_payload[c] = nonempty ? entry[read_pointer] : port_payload;
+    // head register
+    sbc_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(refill),
+      .test_enable(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head <= ring_nonempty ? entry[read_pointer] : port_payload;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_full <= 1'b0;
+      end else begin
+        head_full <= (head_full & ~pop[c]) | from_ring | from_port;
+      end
+    end
+
+    assign head_valid[c] = head_full | arrive;
+    assign head_payload[c] = head_full ? head : port_payload;
 
     // credit return
     // owed starts at the queue depth, so the first QDEPTH pulses after credit_enable are the initial credits.

@@ -22,8 +22,9 @@ module sbc_merge
   output logic                 head_out,
   output logic                 head_read,
   output logic                 head_wait,
-  input  logic                 head_pop,
-  input  logic                 head_issue,
+  input  logic                 config_hold,
+  input  logic                 store_held_two,
+  input  logic                 store_held_three,
 
   // merge-return head
   input  logic                 return_valid,
@@ -49,13 +50,17 @@ module sbc_merge
   localparam logic [1:0] PENDING = 2'b01;
   localparam logic [1:0] MERGING = 2'b10;
 
-  // set index
+  // set index and tag
   // Sector-address bits [4:2] select the L2 slice and are the same for every sector of a slice, so they are
-  // left out. The other 32 bits are folded into 6 by XOR, so power-of-two strides spread over the sets.
-  function automatic logic [SET_BITS-1:0] set_of(input logic [ADDR_BITS-4:0] kept_bits);
+  // left out of the index. The other 32 bits are folded into 6 by XOR, so power-of-two strides spread over
+  // the sets. Given the set, bits [8:5] and [1:0] follow from the others, so the tag keeps bits [34:9]
+  // and [4:2] only.
+  localparam int TAG_BITS = ADDR_BITS - SET_BITS;
+
+  function automatic logic [SET_BITS-1:0] fold(input logic [ADDR_BITS-4:0] kept);
     logic [35:0] folded;
     logic [SET_BITS-1:0] index;
-    folded = {4'b0000, kept_bits};
+    folded = {4'b0000, kept};
     index = '0;
     for (int chunk = 0; chunk < 6; chunk++) begin
       index = index ^ folded[SET_BITS*chunk +: SET_BITS];
@@ -64,7 +69,7 @@ module sbc_merge
   endfunction
 
   // Entry e is way e / 64 of set e % 64.
-  logic [ENTRIES-1:0][ADDR_BITS-1:0] tag;
+  logic [ENTRIES-1:0][TAG_BITS-1:0] tag;
   logic [ENTRIES-1:0][1:0]           state;
   logic [ENTRIES-1:0][1:0]           format;
 
@@ -83,6 +88,8 @@ module sbc_merge
   logic [DATA_BITS-1:0]  modify_data;
 
   // store-in head lookup
+  logic [SETS-1:0]       head_in_set;
+  logic [TAG_BITS-1:0]   head_tag;
   logic [ENTRIES-1:0]    head_match;
   logic                  head_hit;
   logic                  head_pending;
@@ -94,9 +101,15 @@ module sbc_merge
   logic                  free_way1;
   logic [ENTRY_BITS-1:0] head_entry;
 
+  assign head_set = fold({head_address[34:5], head_address[1:0]});
+  assign head_tag = {head_address[34:9], head_address[4:2]};
+
   always_comb begin
+    for (int set = 0; set < SETS; set++) begin
+      head_in_set[set] = (head_set == SET_BITS'(set));
+    end
     for (int e = 0; e < ENTRIES; e++) begin
-      head_match[e] = (state[e] != FREE) && (tag[e] == head_address);
+      head_match[e] = (state[e] != FREE) && head_in_set[e % SETS] && (tag[e] == head_tag);
     end
   end
 
@@ -112,10 +125,18 @@ module sbc_merge
   assign head_hit = |head_match;
   assign head_hit_way = |head_match[ENTRIES-1:SETS];
   assign head_full = &head_be;
-  assign head_set = set_of({head_address[34:5], head_address[1:0]});
   assign free_way0 = (state[{1'b0, head_set}] == FREE);
   assign free_way1 = (state[{1'b1, head_set}] == FREE);
   assign head_entry = {head_hit ? head_hit_way : ~free_way0, head_set};
+
+  // the way that an allocation takes, one bit per entry
+  logic [ENTRIES-1:0] allocate_entry;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      allocate_entry[e] = head_allocate && head_in_set[e % SETS] && ((e >= SETS) == ~free_way0);
+    end
+  end
 
   // head decisions
   // SRAM use at the head waits for a merge return that reads in this cycle (stage 2), and a read-modify-
@@ -133,17 +154,35 @@ module sbc_merge
                    | (head_pending & ~head_full & (stage1_valid | stage2_valid))
                    | (~head_hit & ~head_full & (stage2_valid | ~(free_way0 | free_way1)));
 
-  assign head_write = head_valid & head_pop & head_pending & head_full;
-  assign head_modify = head_valid & head_pop & head_pending & ~head_full;
-  assign head_allocate = head_issue & ~head_hit & ~head_full;
+  // The head's SRAM actions repeat the issue choice for the cases that use an SRAM, term by term, so that
+  // the macro enables do not wait for the whole choice. Only the return lookup and the head lookup are
+  // late here.
+  logic head_go;
+  logic allocate_credit;
+
+  assign head_go = head_valid & ~config_hold & ~modify_valid;
+  assign allocate_credit = store_held_two & (store_held_three | ~return_match);
+  assign head_write = head_go & head_pending & head_full & ~stage2_valid;
+  assign head_modify = head_go & head_pending & ~head_full & ~stage1_valid & ~stage2_valid;
+  assign head_allocate = head_go & ~head_hit & ~head_full & (free_way0 | free_way1) & ~stage2_valid
+                       & ~stage3_valid & allocate_credit;
 
   // merge-return head lookup
+  logic [SET_BITS-1:0]   return_set;
+  logic [TAG_BITS-1:0]   return_tag;
+  logic [SETS-1:0]       return_in_set;
   logic [ENTRIES-1:0]    return_hit;
   logic [ENTRY_BITS-1:0] return_entry;
 
+  assign return_set = fold({return_address[34:5], return_address[1:0]});
+  assign return_tag = {return_address[34:9], return_address[4:2]};
+
   always_comb begin
+    for (int set = 0; set < SETS; set++) begin
+      return_in_set[set] = (return_set == SET_BITS'(set));
+    end
     for (int e = 0; e < ENTRIES; e++) begin
-      return_hit[e] = (state[e] == PENDING) && (tag[e] == return_address);
+      return_hit[e] = (state[e] == PENDING) && return_in_set[e % SETS] && (tag[e] == return_tag);
     end
   end
 
@@ -158,19 +197,19 @@ module sbc_merge
 
   // tags and formats
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic                 tag_clk;
-    logic [ADDR_BITS-1:0] entry_tag;
-    logic [1:0]           entry_format;
+    logic                tag_clk;
+    logic [TAG_BITS-1:0] entry_tag;
+    logic [1:0]          entry_format;
 
     sbc_clock_gate u_tag_gate (
       .clk(clk),
-      .enable(head_allocate & (head_entry == ENTRY_BITS'(e))),
+      .enable(allocate_entry[e]),
       .test_enable(scan_en),
       .gated_clk(tag_clk)
     );
 
     always_ff @(posedge tag_clk) begin
-      entry_tag <= head_address;
+      entry_tag <= head_tag;
       entry_format <= head_format;
     end
 
@@ -183,9 +222,9 @@ module sbc_merge
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[e] <= FREE;
-      end else if (head_allocate && (head_entry == ENTRY_BITS'(e))) begin
+      end else if (allocate_entry[e]) begin
         state[e] <= PENDING;
-      end else if (return_issue && (return_entry == ENTRY_BITS'(e))) begin
+      end else if (return_issue && return_hit[e]) begin
         state[e] <= MERGING;
       end else if (stage3_valid && (stage3_entry == ENTRY_BITS'(e))) begin
         state[e] <= FREE;
@@ -242,11 +281,10 @@ module sbc_merge
   logic [1:0][DATA_BITS-1:0] way_read_data;
   logic [63:0]               meta_read_data;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:BE_BITS+2]       unused_meta_bits;
+  logic [63:BE_BITS]         unused_meta_bits;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [DATA_BITS-1:0]      staged_data;
   logic [BE_BITS-1:0]        staged_be;
-  logic [1:0]                staged_format;
   logic [DATA_BITS-1:0]      modified_data;
   logic [ENTRY_BITS-1:0]     access_entry;
   logic                      access_enable;
@@ -262,8 +300,7 @@ module sbc_merge
   // staged bytes lie over the word just read, for both the merge and the read-modify-write
   assign staged_data = read_way ? way_read_data[1] : way_read_data[0];
   assign staged_be = meta_read_data[BE_BITS-1:0];
-  assign staged_format = meta_read_data[BE_BITS +: 2];
-  assign unused_meta_bits = meta_read_data[63:BE_BITS+2];
+  assign unused_meta_bits = meta_read_data[63:BE_BITS];
 
   always_comb begin
     for (int b = 0; b < BE_BITS; b++) begin
@@ -279,17 +316,15 @@ module sbc_merge
     end
   end
 
+  // A full store into an entry sets every byte enable, so its metadata word needs no read.
   always_comb begin
     meta_write_data = '0;
     if (modify_valid) begin
       meta_write_data[BE_BITS-1:0] = staged_be | modify_be;
-      meta_write_data[BE_BITS +: 2] = staged_format;
-    end else if (head_allocate) begin
-      meta_write_data[BE_BITS-1:0] = head_be;
-      meta_write_data[BE_BITS +: 2] = head_format;
-    end else begin
+    end else if (head_pending) begin
       meta_write_data[BE_BITS-1:0] = '1;
-      meta_write_data[BE_BITS +: 2] = format[head_entry];
+    end else begin
+      meta_write_data[BE_BITS-1:0] = head_be;
     end
   end
 
@@ -322,6 +357,6 @@ module sbc_merge
   // The merged write owns the classify input in stage 3, so the head issues no beat to classify then.
   assign classify_busy = stage3_valid;
   assign merged_valid = stage3_valid;
-  assign merged_format = staged_format;
+  assign merged_format = format[stage3_entry];
 
 endmodule
