@@ -65,6 +65,7 @@ module sbc_link_rx #(
     logic [COUNT_BITS-1:0] ring_count;
     logic [COUNT_BITS-1:0] ring_count_next;
     logic [RING-1:0][WIDTH-1:0] entry;
+    logic [WIDTH-1:0]      ring_head;
     logic                  head_full;
     logic [WIDTH-1:0]      head;
     logic                  head_clk;
@@ -126,6 +127,14 @@ module sbc_link_rx #(
     end
 
     // head register
+    // The ring is not a power of two deep, so its head is selected by an AND-OR over the entries.
+    always_comb begin
+      ring_head = '0;
+      for (int e = 0; e < RING; e++) begin
+        ring_head = ring_head | (entry[e] & {WIDTH{read_pointer == PTR_BITS'(e)}});
+      end
+    end
+
     sbc_clock_gate u_head_gate (
       .clk(clk),
       .enable(refill),
@@ -134,7 +143,7 @@ module sbc_link_rx #(
     );
 
     always_ff @(posedge head_clk) begin
-      head <= ring_nonempty ? entry[read_pointer] : port_payload;
+      head <= ring_nonempty ? ring_head : port_payload;
     end
 
     always_ff @(posedge clk) begin

@@ -100,6 +100,9 @@ module sbc_merge
   logic                  free_way0;
   logic                  free_way1;
   logic [ENTRY_BITS-1:0] head_entry;
+  logic                  head_write;
+  logic                  head_modify;
+  logic                  head_allocate;
 
   assign head_set = fold({head_address[34:5], head_address[1:0]});
   assign head_tag = {head_address[34:9], head_address[4:2]};
@@ -142,10 +145,6 @@ module sbc_merge
   // SRAM use at the head waits for a merge return that reads in this cycle (stage 2), and a read-modify-
   // write also for one that reads in the next (stage 1). The cycle after a read-modify-write read is its
   // write, and the head is blocked in it.
-  logic head_write;
-  logic head_modify;
-  logic head_allocate;
-
   assign head_out = ~head_hit & (head_full | free_way0 | free_way1);
   assign head_read = ~head_full;
   assign head_wait = modify_valid
