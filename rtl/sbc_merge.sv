@@ -1,11 +1,11 @@
 // Partial-write staging: tag and state flops, staging SRAMs, head decisions and the merge of returned sectors
 //
-// The store-in head and the merge-return head are both looked up against all 128 tags at once in the
-// cycle in which they decide. A partial store allocates the lowest free way of its folded set and writes
-// its bytes, a store into a pending entry writes it (full) or reads it and writes the merged word in the
-// next cycle (partial). An accepted merge return marks its entry merging, reads the entry's data and
-// metadata while the return is in scatter stage 2, lays the staged bytes over the expanded return in stage
-// 3 and hands the merged write to classify, which frees the entry at the next edge.
+// The store-in head and the merge-return head are both looked up against all 128 tags in the cycle in
+// which they decide. A partial store allocates the lowest free way of its folded set and writes its bytes,
+// and a store into a pending entry writes it (full) or reads it and writes the merged word in the next
+// cycle (partial). An accepted merge return marks its entry merging, reads the entry's data and byte
+// enables while the return is in scatter stage 2, lays the staged bytes over the expanded return in stage
+// 3 and hands the merged write to classify with the format kept since allocation, which frees the entry.
 module sbc_merge
   import sbc_pkg::*;
 (

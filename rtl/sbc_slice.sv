@@ -330,8 +330,10 @@ module sbc_slice
   logic [LOAD_SIDE_BITS-1:0] scatter_in_side;
   logic [LOAD_SIDE_BITS-1:0] scatter_side;
 
-  assign scatter_hdr = merge_issue ? load_head_payload[1][DATA_BITS +: LD_HDR_BITS-1] : load_head_payload[0][DATA_BITS +: LD_HDR_BITS-1];
-  assign scatter_in_data = merge_issue ? load_head_payload[1][DATA_BITS-1:0] : load_head_payload[0][DATA_BITS-1:0];
+  assign scatter_hdr = merge_issue ? load_head_payload[1][DATA_BITS +: LD_HDR_BITS-1]
+                                   : load_head_payload[0][DATA_BITS +: LD_HDR_BITS-1];
+  assign scatter_in_data = merge_issue ? load_head_payload[1][DATA_BITS-1:0]
+                                       : load_head_payload[0][DATA_BITS-1:0];
   assign scatter_in_side = {merge_issue, scatter_hdr[38:37], scatter_hdr[34:0]};
 
   sbc_scatter #(

@@ -4,8 +4,7 @@
 // nothing waits inside the pipeline. A merge return takes a store-out credit for its merged write before
 // the store-in head counts what is left, and a new store or merge read takes one only while two or more
 // are held, which keeps the last credit for merged writes. Merge returns win the scatter over loads, and a
-// merged write owns the classify input in its cycle there. Stores that only go into the staging table
-// need neither.
+// merged write owns the classify input in its cycle there.
 module sbc_store_arb (
   // store-in head
   input  logic       store_valid,
