@@ -244,8 +244,8 @@ link               credits given       by the receiver for
 store in           8                   the store-in FIFO of each slice
 load in, returns   8                   the load FIFO of each slice (``s_ld_credit``)
 load in, merges    4                   the merge-return buffer (``s_ld_merge_credit``)
-store out          C, at least 2       the L2 slice's store buffer
-load out           any, at least 1     the crossbar
+store out          C, 2 to 31          the L2 slice's store buffer
+load out           1 to 31             the crossbar
 ================== ================== ===========================================
 
 The L2 slice sends a merge return only against a ``s_ld_merge_credit`` and a load return only against a
@@ -294,7 +294,8 @@ Configuration
 
 A store-in beat on slice 0 with opcode 11 is a configuration beat. Its byte enables and sector address
 are ignored. The slice diverts it to the top, returns its store-in credit and sends nothing on store out.
-Configuration beats on other slices are discarded in the same way and have no effect.
+Configuration beats on other slices are discarded in the same way and change no window, but they hold
+that slice's store path for K cycles as on slice 0, because a slice does not know its own index.
 
 Data bits of a configuration beat:
 

@@ -15,13 +15,21 @@ The table has 64 sets of two ways. Tags and entry states are flops, so a lookup 
 and metadata are in single-port SRAMs, and each macro takes at most one access per cycle. The data of a
 read are available in the cycle after the read edge.
 
+The L2 slice is selected by sector-address bits [4:2], which are therefore equal for every sector that a
+slice sees and are left out of the set index. The set index is the XOR of the six 6-bit chunks of the
+36-bit value {A[34:5], A[1:0]} (zero-extended), so power-of-two strides spread over the sets. The tag is
+{A[34:9], A[4:2]}, which together with the set gives the whole address back. Entry e = way x 64 + set.
+The format sits in flops beside the tag, so that a full store into an entry writes constant metadata.
+The metadata word of entry e holds its byte enables, so the upper 128 words of the macro are not used.
+
 ============== ========================================== ====================================
 item           storage                                    contents
 ============== ========================================== ====================================
-tag, state     flops                                      sector address, free, pending or merging
-data, way 0    ``sbc_sram_64x256``                        staged bytes, unset bytes zero
-data, way 1    ``sbc_sram_64x256``                        staged bytes, unset bytes zero
-metadata       ``sbc_sram_256x64``, shared by both ways   byte enables and format
+tag, state     flops                                      tag bits, free, pending or merging
+format         flops                                      format from the window at allocation
+data, way 0    ``sbc_sram_64x256``, address = set         staged bytes, unset bytes zero
+data, way 1    ``sbc_sram_64x256``, address = set         staged bytes, unset bytes zero
+metadata       ``sbc_sram_256x64``, address = entry       byte enables (bits [31:0])
 ============== ========================================== ====================================
 
 Decisions at the FIFO head
@@ -61,11 +69,11 @@ a          accepted at the buffer head, entry set to merging
 a+1        scatter stage 1
 a+2        scatter stage 2, data SRAM of the entry's way and metadata SRAM read
 a+3        scatter stage 3, SRAM data available, staged bytes laid over the returned bytes
-edge a+4   merged write loaded into the classify register, entry freed
+edge a+4   merged write loaded into the first classify register, entry freed
 ========== ===================================================================================
 
-A new store from the head is loaded into the first pipeline register at edge t+1 and into the classify
-register at edge t+2. The store pipeline is in order and never stalls, so everything that the head issues
+A new store from the head in cycle t is loaded into the first classify register at edge t+1, so the head
+must not issue in cycle a+3. The store pipeline is in order and never stalls, so everything that the head issues
 after the merged write leaves store out after it.
 
 Three rules keep the head off the resources that an accepted merge return has taken:
@@ -73,8 +81,10 @@ Three rules keep the head off the resources that an accepted merge return has ta
 * A store at the head waits when it needs an SRAM in a cycle in which a merge return reads it. Every merge
   return reads the metadata SRAM, so a full store into an entry and an allocation wait while a merge return
   is in scatter stage 2, and a partial store into an entry waits while one is in stage 1 or 2.
-* The head issues no write or merge read while a merge return is in scatter stage 2, because the merged
-  write takes the classify register two edges later, at the same edge as the head's beat would.
+* The head issues no write or merge read while a merge return is in scatter stage 3, because the merged
+  write takes the first classify register at the next edge, as the head's beat would. (The protocol model
+  has one more pipeline register ahead of classify and holds the head in stage 2; the order and the
+  credits are the same.)
 * In a cycle in which a merge return is accepted, it takes its store-out credit before the head counts the
   credits that are left.
 
