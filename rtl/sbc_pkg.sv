@@ -14,8 +14,6 @@ package sbc_pkg;
 
   // element formats
   localparam logic [1:0] FMT_NONE = 2'b00;
-  localparam logic [1:0] FMT_E4M3 = 2'b01;
-  localparam logic [1:0] FMT_E5M2 = 2'b10;
   localparam logic [1:0] FMT_BF16 = 2'b11;
 
   // sector classes
@@ -24,7 +22,6 @@ package sbc_pkg;
   localparam logic [1:0] CLASS_BITMASK = 2'b10;
 
   // store-in opcodes
-  localparam logic [1:0] OP_IN_STORE = 2'b00;
   localparam logic [1:0] OP_IN_CONFIG = 2'b11;
 
   // store-out opcodes
