@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in
+it. They worked concrete cases through the plan and reported only faults that they could show, each with
+its failing case. A second reading of the plan added three cases (rows 9 to 11). The plan was fixed for
+each fault. The last column names the bench run, model or layout run that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A full store F and then a partial store P to one sector. P's merge read outranked new stores,
+       reached the L2 before F, and P's merged write overwrote F with old bytes.
+     - high
+     - New stores and merge reads leave store out in arrival order; a merge read travels in its own store's
+       pipeline slot. Only merged writes have priority.
+     - bench run ``review`` (F then P with store-out credits withheld and released); message model order check
+   * - 2
+     - Partial writes with no load traffic. The L2 spent load-in credits on merge returns, ran out, and the
+       store channel stopped at the first conflict.
+     - high
+     - A second load-in credit class, ``s_ld_merge_credit``, for a 4-entry merge-return buffer.
+     - bench run ``review`` (back-to-back partial writes, load-out credits withheld); message model deadlock check
+   * - 3
+     - Partial stores to bytes 0 to 15 and 16 to 31 of one sector in consecutive cycles. The single-port
+       SRAMs have no write mask, so the second whole-word write replaced the first one's bytes.
+     - high
+     - Tags and states are flops; coalescing is a read-modify-write, and each macro takes one access per
+       cycle. The staging section gives the schedule and the partial-store rate.
+     - bench run ``partial`` (two halves in consecutive cycles, longer runs to one sector,
+       FIGURE partial_stores_per_cycle)
+   * - 4
+     - The merge pipeline read entry e for sector X, and a store to X two cycles later coalesced into e. The
+       merged write carried the older word and freed e, so the store was lost.
+     - high
+     - A merging state is set when the return is accepted; a store to a merging sector waits at the FIFO
+       head until the merged write has left.
+     - bench run ``review`` (a store to X in each cycle 0 to 8 after X's merge return); merge-pipeline model
+   * - 5
+     - Partial stores 4 KB apart all mapped to one entry, and the blocked store held classify and gather,
+       which the merge needed.
+     - medium
+     - Two ways with an XOR-folded set index that leaves out the slice-select bits; the lookup is decided at
+       the FIFO head; merges have priority; merge returns have their own credits.
+     - bench run ``partial`` (4 KB stride, distinct sectors); message model with three sectors in one set
+   * - 6
+     - ``rst_n`` pulsed in mid-traffic while the neighbours kept running; credit counts on both sides
+       disagreed afterwards and stale merge returns arrived.
+     - high
+     - ``rst_n`` resets both ends of every link; receivers send their first credit R = 8 cycles after
+       release and senders ignore credits until then; a merge return with no pending entry is dropped.
+     - bench run ``reset``; bench run ``review`` (unexpected merge return)
+   * - 7
+     - The slice was sized at 27,000 cells of 0.13 um2, but its flops alone take 4,600 um2, so the core at
+       46% came out 45% too small.
+     - high
+     - Area derived from the flop count and reset from the first synthesis, which also decides ``SLICES``.
+     - first synthesis of both levels, recorded in runs/
+   * - 8
+     - Slice 7 load out to a north die pin with the output delay counted from the die's clock pin; the top's
+       insertion delay was counted against the path.
+     - medium
+     - Port delays count from the mean clock arrival at the registers; the top's registers sit at the
+       slices' register arrival.
+     - flat timing at the slow and fast corners over die-pin to far-row slice paths
+   * - 9
+     - Twelve partial stores miss in different sets. Merge reads take every store-out credit, the L2's
+       buffer fills with merge reads whose returns wait for store-out credits, and the port hangs.
+     - high
+     - A new store or merge read leaves the FIFO only while at least two store-out credits are held; the
+       last is kept for merged writes. The L2 slice gives at least two credits.
+     - bench run ``review`` (twelve partial stores, L2 with 8 entries and 4 merge credits); message model
+   * - 10
+     - A load of sector A returns the old bytes while a partial store to A is staged, because the L2 still
+       holds the old sector between the merge read and the merged write.
+     - high
+     - The merge read starts a read-modify-write at the L2 slice, which holds later loads of that sector
+       until the merged write arrives (interface, Partial writes).
+     - bench run ``review`` (load of a staged sector, L2 model holding loads)
+   * - 11
+     - The crossbar stops returning load-out credits; a load stalls at the scatter input, which a merge
+       return then cannot use, and the store channel blocks behind the merging entry.
+     - medium
+     - A load leaves its FIFO only after taking a load-out credit, and a merge return only after taking a
+       store-out credit.
+     - bench run ``backpressure`` (load-out credits stopped during merges)

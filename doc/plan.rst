@@ -1,0 +1,202 @@
+Kalyke-SBC implementation plan
+==============================
+
+Kalyke-SBC is the sparse block compressor of one GPU L2 port. Stores from the load-return crossbar are
+compressed sector by sector before they reach the L2 slices, and load returns are expanded on their way
+back. The block has six identical slices, one per L2 slice port, each moving one 256-bit beat per cycle in
+each direction (32 B/cycle, 256 GB/s per direction at 1.0 GHz). A small top level decodes in-band
+configuration packets, keeps the sixteen compression windows and carries the credit, configuration and
+reset stations. The GPU carries twelve instances of the block.
+
+This document is the specification of the implementation: its units, pipelines, floorplan, clocking, power
+and budgets. What is seen at the pins is in the Kalyke-SBC interface document, and the staging of partial
+writes in its own section (Partial-write staging). The target ASAP7 corner for setup is SS, 0.63 V, 100 C,
+and FF for hold.
+
+Data flow
+---------
+
+A store arrives on the north edge (``n_st_*``), waits in the slice's 8-entry store-in FIFO only when the
+slice cannot take it, and is then compressed: its window gives the element format, every element is tested
+for zero, the class is chosen, and a byte-lane gather network compacts the kept values. The beat leaves on
+the south edge (``s_st_*``) with the class, format and length in its header.
+
+A load return arrives on the south edge (``s_ld_*``) already marked with its class and format, passes a
+32-lane byte scatter crossbar driven by the packed indices, and leaves dense on the north edge
+(``n_ld_*``).
+
+Partial stores cannot go straight to the L2, because the store-out link has no byte enables. They are
+staged in the slice, the current sector is fetched with a merge read, and the merged sector goes out as a
+merged write. The merge return shares the scatter crossbar with load returns, and the merged write shares
+classify and gather with new stores. The merge always wins, so the staging table always drains.
+
+Slice pipeline
+--------------
+
+Each slice port is registered at the slice edge, with nothing but a buffer between pin and flop, so no
+slice path crosses the boundary. Latency counts register stages from the input pin sample to the
+neighbour's sample of the output.
+
+===== ================================================ ==========================================
+cycle store path                                        load path
+===== ================================================ ==========================================
+1     store-in port register (FIFO bypassed when empty) load-in port register
+2     window match, element zero flags                  header decode, mask or index unpack
+3     class choice, keep mask, prefix counts            source index per lane
+4     gather, first half of the stages                  scatter crossbar
+5     gather, second half, metadata packing             load-out port register
+6     store-out port register
+===== ================================================ ==========================================
+
+Stores therefore take 6 cycles and loads 5, against the bound of 9, in every slice alike. The top adds no
+station on a data bus, so near and far slices have the same cycle count. The far-row wire gets the time
+that the port budgets leave (see Budgets).
+
+Nothing stalls inside the pipeline. A beat leaves its FIFO or buffer only when the credit that it needs at
+the far end is already taken and its shared stage is free in that cycle. This removes the hold-and-wait
+that a load without load-out credit would otherwise create at the scatter input.
+
+==================== =========================================================================
+unit                  job
+==================== =========================================================================
+``sbc_link_rx``       port register, FIFO with bypass, credit return (store in; load in with the
+                      load FIFO and the merge-return buffer)
+``sbc_link_tx``       credit counter and output port register (store out, load out)
+``sbc_window_table``  the slice's copy of the 16 windows, written from ``cfg_in``
+``sbc_classify``      zero flags, 2:4 check, nonzero count, class choice, keep mask, prefix counts
+``sbc_gather``        log-depth compaction of 32 byte lanes and metadata packing
+``sbc_scatter``       index decode and the 32-lane byte scatter crossbar
+``sbc_merge``         staging table, merge read issue, merge of returned and staged bytes
+``sbc_store_arb``     issue choice for classify and store-out credit reservation
+``sbc_slice_ctrl``    reset pipeline, credit start, configuration fence
+==================== =========================================================================
+
+Top level
+---------
+
+===================== ======================================================================
+unit                   job
+===================== ======================================================================
+``sbc_cfg_decode``     registers slice 0's diverted configuration beat and checks it
+``sbc_window_master``  broadcast root of window writes
+``sbc_station``        one register stage on a credit, configuration or reset line
+``sbc_reset_tree``     reset pipeline of equal depth to every slice
+===================== ======================================================================
+
+Every credit line passes exactly one top station, so every slice sees the same credit round trip of six
+cycles (neighbour's output register, slice port register, slice credit register, top station, neighbour's
+credit register, its counter). The 8-entry FIFOs cover that round trip with two cycles to spare for the
+neighbour's own logic.
+
+A window write passes the decode register, the root station and one column station, then the slice's own
+``cfg_in`` port register and its table, so all slices apply it in the same cycle, K = 6 cycles after slice
+0 sampled the beat.
+
+Size and slice count
+--------------------
+
+The first synthesis of the whole slice (runs, First synthesis of the slice and the slice count) gave about
+54,000 cells, of which 16,040 are registers, against the 27,000 cells that the plan had estimated. Most of
+the flops are named by the plan: the two 8-entry FIFOs (8 x 337 and 8 x 297 bits), the merge-return buffer
+(4 x 297), the window copy (16 x 73), the staging tags, states and formats, and the pipeline registers. The
+gates above the estimate are the two 128-entry tag lookups and the scatter crossbar.
+
+``SLICES`` is chosen to come nearest the 228,000 cells of the requirements. Eight slices would give about
+445,000 cells and six about 336,000 (with the top's 12,000), so the block has six slices: slices 0 to 2 in
+the north row and 3 to 5 in the south row, with column c holding slices c and c+3. Throughput scales at
+32 B/cycle per slice, 192 B/cycle in each direction for the block.
+
+Floorplan
+---------
+
+The die holds two rows of three slices. A 24 um top-logic strip at the west end holds the decoder, the
+window master, the reset tree, the clock root and the scan ports, beside slice 0, whose store channel brings
+the configuration. A 12 um spine between the rows carries the broadcast and credit stations. The channels
+between columns are 12 um wide and carry only clock, reset, configuration and scan wiring with their
+buffers. Edge gaps of 4 um hold the near-row credit stations and the port buffers.
+
+The outline must be about 3:1 to match the neighbours' pitch. With slice width w and height h,
+
+   die width = 24 + 3w + 2 x 12 + 6,   die height = 2h + 12 + 2 x 4,
+
+and a ratio of 3 gives w = 2h + 2. At 46% starting utilization (cells, taps and SRAMs over the core) the
+slice's placed netlist needs about 29,650 um2, so the slice core is about 244 x 121 um and the die about
+787 x 262 um. The exact figures come from the floorplan scripts, which derive them from the synthesized
+area, and are listed in the README with the run that made them.
+
+Inside a slice the store path runs north to south in the west part and the load path south to north beside
+it. The two 64x256 SRAMs (33.25 x 46.8 um each) stand stacked against the east edge, 93.6 um in all, with
+their pins on their west side facing the load and merge logic. The 256x64 SRAM (16.72 x 42.0 um) stands
+against the west edge in the north half, mirrored so that its pins face east towards the store-in lookup.
+The SRAMs obstruct M1 to M4 only, so M5 and M6 route over them.
+
+Pins
+^^^^
+
+A slice has 636 signal pins on its north edge (store in and load out) and 605 on its south edge (store out
+and load in). They are on M5, in the western part of the edge, clear of the SRAM column. North-edge pins
+sit on even M7 tracks and south-edge pins on odd ones (M7 pitch 64 nm), so that in the spine the
+north-bound wires of a south-row slice and the south-bound wires of the north-row slice above it never
+share a track. M7 columns at a regular pitch are kept free of pins for the power vias. The west edge holds
+clock, reset, scan and configuration pins on M4 and M6.
+
+About 630 bits of each slice reach the die edge beyond the other row. They run at the top on M7, which is
+vertical and free over the slices, without buffers. A near-row slice's die pin is on M5 straight above its
+slice pin, and a far-row slice's pin at the same x is on M7. Over a 244 um slice M7 offers about 3,800
+tracks, so the crossing takes about 17% of them.
+
+The top has 3,816 signal pins on the north edge (6 x 636) and 3,630 on the south edge (6 x 605). The pin
+order of both edges is generated from the slice's pin placement and handed to the neighbours.
+
+Clocking
+--------
+
+There is one clock, ``clk``, at 1.0 GHz in functional mode and 100 MHz in scan shift. It enters at the west
+edge in the spine. A scripted trunk runs along the spine to a balanced tree whose taps sit where the spine
+meets the column channels; each tap drives the clock pins of its two slices, which are on their west edges
+at mid height. The top's own registers are clocked at the slices' internal register arrival, so that the
+top's port budgets and the flat timing agree.
+
+Inside a slice the tree serves the registers within 30 ps of its mean. Port delays count from the mean
+clock arrival at the registers, as sign-off does, so the insertion delay of the tree does not eat into the
+port budgets. The integration notes give the insertion delay that the neighbours' registers must match.
+
+Reset and scan
+--------------
+
+``rst_n`` is synchronous. It passes two register stages in the top (an input register and a column
+station) and two in each slice, so the whole block leaves reset at the same edge. Scan uses SDFH flops,
+swapped in after the floorplan and stitched by placement after the first global placement: 8 balanced
+chains per slice and 2 in the top, 50 in all. The chains invert, because SDFH has only an inverted output.
+``scan_en`` has its own buffer tree and also drives the test enable of every clock gate. Scan flops have no
+asynchronous reset, which is one reason the reset is synchronous.
+
+Power
+-----
+
+Slices use M1 and M2 rails, M5 and M6 straps, and an M4 to M5 grid over each SRAM, with supply pins on the
+M6 straps. The top puts M8 straps over the slices' M6 straps, joined by stacked vias through M7 in the
+reserved columns, and M9 straps above, fed from bumps at a fixed pitch that the power sources of sign-off
+repeat. The 3% static drop is shared as 1.0% in the slice and 2.0% in the top, since the drops of the two
+levels add, with 5 mW for each SRAM.
+
+Budgets
+-------
+
+============================ =======================================================================
+item                         figure
+============================ =======================================================================
+clock                        1.0 ns; setup uncertainty 30 ps, hold 10 ps; 5% OCV; SS 0.63 V 100 C
+                             for setup, FF for hold; 10% on the SRAMs, which have a typical view only
+top port delays              north 500 ps, south 400 ps, in and out
+slice port budgets           north 600 ps, south 500 ps, in and out; 100 ps left for the far-row wire
+configuration, reset         500 ps at the slice's west edge, from the top's stations
+layers                       slice M1 to M6; top signals to M7; M8 and M9 for power
+Vt                           LVT for flops and clock buffers; SLVT at most 25% of cells at each level
+utilization                  46% starting in the slice
+channels                     12 um between partitions
+static drop                  1.0% slice, 2.0% top
+============================ =======================================================================
+
+The far-row wire is about 121 + 12 um of M7, some 15 ps with its load, so the 100 ps between the top's
+and the slice's budgets leaves room for the port buffer at the die pin as well.
