@@ -1,0 +1,23 @@
+# Tool command lines of the flow. The root Makefile includes this file and names no tool itself.
+
+THREADS ?= 6
+
+# synthesis
+SYNTH_RUN = gatesyn tools/synth.tcl
+SYNTH_REFERENCE = gatesyn ref --threads $(THREADS)
+
+# place and route: a script of OpenROAD commands, run once and then left
+PNR_RUN = laypnr -threads $(THREADS) -no_init -no_splash -exit
+
+# pictures and DEF reading
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# equivalence
+EQUIV_RUN = eqcheck --config
+
+# versions, for the run records
+TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; openroad -version
+
+# Messages in a layout log that stop the flow: a constraint that names nothing, or an exception
+# left empty by it
+PNR_LOG_FAILURES = \[WARNING STA-03[0-9][0-9]\] .* not found|\[WARNING STA-0473\]
