@@ -1,0 +1,168 @@
+# Kalyke-SBC build: slice implementation flow, its checks and views. Tool command lines are in tools/.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+-include flow/sbc_top/top.mk
+
+export THREADS
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export SLICE_BUILD := build/sbc_slice
+export SLICE_REPORTS := $(SLICE_BUILD)/reports
+
+B := $(SLICE_BUILD)
+STAMP := $(B)/stamps
+
+.PHONY: all slice synth floorplan place views eqcheck ci ci-slice check-floorplan early-slice pictures clean-slice tool-versions FORCE
+all: slice
+slice: place
+
+# RTL of the slice, in the order of its design description. A missing file stops the build,
+# unless RTL_MISSING_OK=1 is given while the RTL is being written.
+SLICE_RTL_LISTED := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sbc_slice.json'))['files']))")
+ifeq ($(RTL_MISSING_OK),1)
+SLICE_RTL := $(wildcard $(SLICE_RTL_LISTED))
+else
+SLICE_RTL := $(SLICE_RTL_LISTED)
+endif
+
+# libraries: slow corner for synthesis and setup, fast corner for hold
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+VT_SYNTH ?= LVT
+lib_files = $(foreach vt,$(2),$(foreach group,$(CELL_GROUPS),$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))
+MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x64.lib
+export SLOW_LIBS := $(call lib_files,SS,LVT SLVT) $(MACRO_LIBS)
+export FAST_LIBS := $(call lib_files,FF,LVT SLVT) $(patsubst $(LIB_DIR)/%.lib,$(B)/libs/%_fast.lib,$(MACRO_LIBS))
+SYNTH_LIBS := $(call lib_files,SS,$(VT_SYNTH)) $(MACRO_LIBS)
+
+# Cells that synthesis must not use: the kit's bars, flops without a scan twin, latches and
+# scan cells, which come in only by the scan swap
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF*
+
+# The SRAMs have one typical view. The fast corner reads a copy under another library name,
+# since a library name is read only once.
+$(B)/libs/%_fast.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	sed -e 's/^library *( *$*/library ($*_fast/' $< > $@
+
+# layout libraries
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+export SLICE_FUNC_SDC := constraints/sbc_slice.func.sdc
+export SLICE_SHIFT_SDC := constraints/sbc_slice.shift.sdc
+
+# Each stage has a stamp that holds the content hashes of its inputs. The stamp is rewritten only
+# when a hash changes, so a stage reruns for new content and never for a new date alone.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# A stage fails on the log messages that tools/tools.mk lists.
+define check_log
+	@if grep -E '$(PNR_LOG_FAILURES)' $(1); then echo "$(1): constraint faults above" >&2; exit 1; fi
+endef
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+SETUP := flow/sbc_slice/setup.tcl $(FLOW_LIB)
+
+# synthesis
+$(STAMP)/1_synth: $(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(call write_stamp,$(SLICE_RTL) $(SLICE_FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE))
+
+$(B)/1_synth.v: $(STAMP)/1_synth
+	@mkdir -p $(SLICE_REPORTS) $(B)/logs $(B)/synth_stages
+	SYNTH_TOP=sbc_slice SYNTH_OUTPUT=$@ SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_FUNC_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(B)/synth_stages SYNTH_REPORTS=$(SLICE_REPORTS) \
+	$(SYNTH_RUN) 2>&1 | tee $(B)/logs/1_synth.log
+	@test -s $@
+
+synth: $(B)/1_synth.v
+
+# floorplan: die, macros, pins, taps, power grid, scan flops
+FLOORPLAN_INPUTS := $(B)/1_synth.v $(SETUP) $(SLICE_FUNC_SDC) rtl/sbc_top.sv flow/sbc_slice/floorplan.tcl \
+	flow/sbc_slice/pins.tcl flow/sbc_slice/pdn.tcl flow/lib/scan.tcl
+$(STAMP)/2_floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(call write_stamp,$(FLOORPLAN_INPUTS),$(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+
+$(B)/2_floorplan.odb: $(STAMP)/2_floorplan | $(FAST_LIBS)
+	@mkdir -p $(SLICE_REPORTS) $(B)/logs
+	$(PNR_RUN) -log $(B)/logs/2_floorplan.log flow/sbc_slice/floorplan.tcl
+	$(call check_log,$(B)/logs/2_floorplan.log)
+	@test -s $@ && test -s $(B)/2_floorplan.def
+
+floorplan: $(B)/2_floorplan.odb
+
+# global placement, scan stitching and repair
+PLACE_INPUTS := $(B)/2_floorplan.odb $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/place.tcl flow/lib/scan.tcl
+$(STAMP)/3_place: $(PLACE_INPUTS) FORCE
+	$(call write_stamp,$(PLACE_INPUTS))
+
+$(B)/3_place.odb: $(STAMP)/3_place | $(FAST_LIBS)
+	@mkdir -p $(SLICE_REPORTS) $(B)/logs
+	$(PNR_RUN) -log $(B)/logs/3_place.log flow/sbc_slice/place.tcl
+	$(call check_log,$(B)/logs/3_place.log)
+	@test -s $@ && test -s $(B)/3_place.def
+
+place: $(B)/3_place.odb
+
+# Abstract views for the top, from the latest slice database: a LEF, and a timing model per
+# corner, each corner in a session of its own.
+VIEW_SOURCE ?= $(B)/3_place.odb
+export VIEW_SOURCE
+VIEW_INPUTS := $(VIEW_SOURCE) $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/views.tcl
+$(STAMP)/views: $(VIEW_INPUTS) FORCE
+	$(call write_stamp,$(VIEW_INPUTS))
+
+$(B)/views/sbc_slice.lef: $(STAMP)/views | $(FAST_LIBS)
+	@mkdir -p $(B)/views $(B)/logs
+	grep -v '^ *set_driving_cell' $(SLICE_FUNC_SDC) > $(B)/views/sbc_slice.views.sdc
+	VIEW_CORNER=slow $(PNR_RUN) -log $(B)/logs/views_slow.log flow/sbc_slice/views.tcl
+	VIEW_CORNER=fast $(PNR_RUN) -log $(B)/logs/views_fast.log flow/sbc_slice/views.tcl
+	@test -s $(B)/views/sbc_slice_slow.lib && test -s $(B)/views/sbc_slice_fast.lib && test -s $@
+
+views: $(B)/views/sbc_slice.lef
+
+# floorplan and scan targets of the placed slice
+check-floorplan: $(B)/3_place.odb
+	CHECK_STAGE=floorplan $(PNR_RUN) -log $(B)/logs/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_STAGE=place $(PNR_RUN) -log $(B)/logs/check_placed.log scripts/check_floorplan.tcl
+
+# early sign-off on the placed slice
+early-slice: $(B)/3_place.def
+	signoff run signoff/sbc_slice.toml --early $(B)/3_place.def
+
+$(B)/3_place.def: $(B)/3_place.odb
+
+# equivalence of the placed netlist with the RTL
+eqcheck: $(B)/eqcheck/passed
+$(B)/eqcheck/passed: $(B)/3_place.odb $(SLICE_RTL) tools/eqcheck.sh
+	bash tools/eqcheck.sh $(B)/3_place.odb "$(SLICE_RTL)" $(B)/eqcheck
+	@touch $@
+
+# pictures of the placed slice
+pictures: $(B)/3_place.def
+	@mkdir -p $(B)/pictures
+	$(VIEWER_RUN) flow/sbc_slice/picture.tcl
+
+# landing check: the slice through global placement, its floorplan check, early sign-off and equivalence
+CI_TARGETS += ci-slice
+ci: $(CI_TARGETS)
+ci-slice: place check-floorplan early-slice eqcheck
+
+clean-slice:
+	rm -rf $(B)
+
+FORCE:
+
+tool-versions:
+	@$(TOOL_VERSIONS)

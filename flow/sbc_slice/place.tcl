@@ -1,0 +1,45 @@
+# Slice placement: a first global placement, scan chains by location, then a timing-driven
+# global placement, repair at the slow corner and legal placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib checks.tcl]
+
+open_stage 2_floorplan
+set placement_density 0.60
+
+# first placement, for the chain order
+global_placement -skip_io -density $placement_density
+
+# scan chains and the enable tree
+set lengths [scan_stitch_chains $scan_chains scan_in scan_out SDFH* $scan_buffer [file join $build sbc_slice.scan_chains.tsv]]
+puts "place: scan chain lengths $lengths"
+set levels [scan_buffer_tree scan_en $scan_buffer 24]
+puts "place: scan enable tree of $levels levels"
+
+# port buffers, then the placement that counts
+buffer_ports -inputs -outputs
+global_placement -timing_driven -density $placement_density
+
+# repair at the slow corner, with both corners loaded
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose -report_file_name [file join $reports 3_place.placement.rpt]
+
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_stage_timing 3_place
+report_check_types -violators > [file join $reports 3_place.electrical.rpt]
+report_design_area
+report_cell_usage > [file join $reports 3_place.cells.rpt]
+
+# checks that stop the flow
+check_constraints [file join $reports 3_place.check_setup.rpt]
+check_macros {fakeram7_64x256 R0 fakeram_256x64 MY} [file join $reports 3_place.macros.rpt]
+check_supplies {VDD VSS} [file join $reports 3_place.supplies.rpt]
+
+save_stage 3_place
