@@ -4,7 +4,6 @@ THREADS := 6
 
 # synthesis
 SYNTH_RUN = gatesyn tools/synth.tcl
-SYNTH_REFERENCE = gatesyn ref --threads $(THREADS)
 
 # place and route: a script of OpenROAD commands, run once and then left
 PNR_RUN = laypnr -threads $(THREADS) -no_init -no_splash -exit
@@ -12,8 +11,8 @@ PNR_RUN = laypnr -threads $(THREADS) -no_init -no_splash -exit
 # pictures and DEF reading
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# equivalence
-EQUIV_RUN = eqcheck --config
+# equivalence of a database's netlist with the RTL
+EQUIV_RUN = bash tools/eqcheck.sh
 
 # versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; openroad -version
