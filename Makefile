@@ -145,8 +145,8 @@ $(B)/3_place.def: $(B)/3_place.odb
 
 # equivalence of the placed netlist with the RTL
 eqcheck: $(B)/eqcheck/passed
-$(B)/eqcheck/passed: $(B)/3_place.odb $(SLICE_RTL) tools/eqcheck.sh
-	bash tools/eqcheck.sh $(B)/3_place.odb "$(SLICE_RTL)" $(B)/eqcheck
+$(B)/eqcheck/passed: $(B)/3_place.odb $(SLICE_RTL)
+	$(EQUIV_RUN) $(B)/3_place.odb "$(SLICE_RTL)" $(B)/eqcheck
 	@touch $@
 
 # pictures of the placed slice
