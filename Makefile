@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/sbc_top/top.mk
+include signoff/checks.mk
 
 export THREADS
 FLOW_HOME ?= /opt/orfs/flow

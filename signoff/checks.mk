@@ -1,0 +1,15 @@
+# Runs of the sign-off command and the project's own short checks, for the landing check and make signoff
+
+SIGNOFF_OUT := build/signoff-runs
+
+.PHONY: ci-function reset-xcheck
+
+# testbench, design description and lock on the RTL
+CI_TARGETS += ci-function
+ci-function:
+	signoff run signoff/sbc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# no control output unknown after the minimum reset, in four-state simulation
+CI_TARGETS += reset-xcheck
+reset-xcheck:
+	tools/run_reset_xcheck.sh
