@@ -8,7 +8,7 @@ database=$1
 rtl=$2
 folder=$3
 root=$(pwd -P)
-threads=${THREADS:-6}
+threads=${THREADS:-8}
 
 # eqcheck refuses paths through links and inputs in its own folder: work in the real folder,
 # with the inputs one folder below.

@@ -1,6 +1,6 @@
 # Tool command lines of the flow. The root Makefile includes this file and names no tool itself.
 
-THREADS := 6
+THREADS := 8
 
 # synthesis
 SYNTH_RUN = gatesyn tools/synth.tcl
