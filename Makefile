@@ -18,9 +18,10 @@ export SLICE_REPORTS := $(SLICE_BUILD)/reports
 B := $(SLICE_BUILD)
 STAMP := $(B)/stamps
 
-.PHONY: all slice synth floorplan place views eqcheck ci ci-slice check-floorplan early-slice pictures clean-slice tool-versions FORCE
+.PHONY: all slice synth floorplan place cts grt route eco final gds views eqcheck ci ci-slice check-floorplan \
+	early-slice pictures clean-slice tool-versions signoff signoff-slice signoff-slice-quick FORCE
 all: slice
-slice: place
+slice: gds views
 
 # RTL of the slice, in the order of its design description. A missing file stops the build,
 # unless RTL_MISSING_OK=1 is given while the RTL is being written.
@@ -39,6 +40,7 @@ lib_files = $(foreach vt,$(2),$(foreach group,$(CELL_GROUPS),$(firstword $(wildc
 MACRO_LIBS := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x64.lib
 export SLOW_LIBS := $(call lib_files,SS,LVT SLVT) $(MACRO_LIBS)
 export FAST_LIBS := $(call lib_files,FF,LVT SLVT) $(patsubst $(LIB_DIR)/%.lib,$(B)/libs/%_fast.lib,$(MACRO_LIBS))
+export TYPICAL_LIBS := $(call lib_files,TT,LVT SLVT) $(MACRO_LIBS)
 SYNTH_LIBS := $(call lib_files,SS,$(VT_SYNTH)) $(MACRO_LIBS)
 
 # Cells that synthesis must not use: the kit's bars, flops without a scan twin, latches and
@@ -116,11 +118,55 @@ $(B)/3_place.odb: $(STAMP)/3_place | $(FAST_LIBS)
 
 place: $(B)/3_place.odb
 
-# Abstract views for the top, from the latest slice database: a LEF, and a timing model per
-# corner, each corner in a session of its own.
-VIEW_SOURCE ?= $(B)/3_place.odb
+# A stage from the routed side of the flow: $(1) stage name, $(2) script, $(3) inputs
+define layout_stage
+$(STAMP)/$(1): $(3) FORCE
+	$$(call write_stamp,$(3))
+
+$(B)/$(1).odb: $(STAMP)/$(1) | $(FAST_LIBS)
+	@mkdir -p $(SLICE_REPORTS) $(B)/logs
+	$(PNR_RUN) -log $(B)/logs/$(1).log $(2)
+	$$(call check_log,$(B)/logs/$(1).log)
+	@test -s $$@ && test -s $(B)/$(1).def
+
+$(B)/$(1).def: $(B)/$(1).odb
+endef
+
+# clock tree, timing repair against it
+$(eval $(call layout_stage,4_cts,flow/sbc_slice/clock.tcl,$(B)/3_place.odb $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/clock.tcl flow/lib/checks.tcl))
+cts: $(B)/4_cts.odb
+
+# global route and repair; the stage fails on overflow or setup far from met
+$(eval $(call layout_stage,5_1_grt,flow/sbc_slice/global_route.tcl,$(B)/4_cts.odb $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/global_route.tcl flow/lib/checks.tcl))
+grt: $(B)/5_1_grt.odb
+
+# detailed route
+$(eval $(call layout_stage,5_2_route,flow/sbc_slice/route.tcl,$(B)/5_1_grt.odb $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/route.tcl))
+route: $(B)/5_2_route.odb
+$(B)/5_2_route.spef: $(B)/5_2_route.odb
+
+# repair of the last hold, slew and setup misses on the routed slice
+$(eval $(call layout_stage,5_3_eco,flow/sbc_slice/eco.tcl,$(B)/5_2_route.odb $(B)/5_2_route.spef $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/eco.tcl))
+eco: $(B)/5_3_eco.odb
+
+# fill, final database, netlist and parasitics
+$(eval $(call layout_stage,6_final,flow/sbc_slice/finish.tcl,$(B)/5_3_eco.odb $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/finish.tcl flow/lib/checks.tcl))
+final: $(B)/6_final.odb
+$(B)/6_final.v $(B)/6_final.spef: $(B)/6_final.odb
+
+# GDS: the final DEF with the kit's cell layouts merged in. The SRAMs have no layout and stay
+# empty cells, as signoff takes them for black boxes.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(B)/6_final.gds: $(B)/6_final.def scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py --def $< --tech-lef $(TECH_LEF) --lef "$(CELL_LEFS) $(MACRO_LEFS)" \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --gds "$(CELL_GDS)" --empty 'fakeram*' --out $@ 2>&1 | tee $(B)/logs/6_gds.log
+gds: $(B)/6_final.gds
+
+# Abstract views for the top, from the final slice database: a LEF, and a timing model per
+# corner, each corner in a session of its own. VIEW_SOURCE=$(B)/3_place.odb gives early views.
+VIEW_SOURCE ?= $(B)/6_final.odb
 export VIEW_SOURCE
-VIEW_INPUTS := $(VIEW_SOURCE) $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/views.tcl
+VIEW_INPUTS := $(VIEW_SOURCE) $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/views.tcl $(wildcard $(basename $(VIEW_SOURCE)).spef)
 $(STAMP)/views: $(VIEW_INPUTS) FORCE
 	$(call write_stamp,$(VIEW_INPUTS))
 
@@ -128,8 +174,10 @@ $(B)/views/sbc_slice.lef: $(STAMP)/views | $(FAST_LIBS)
 	@mkdir -p $(B)/views $(B)/logs
 	grep -v '^ *set_driving_cell' $(SLICE_FUNC_SDC) > $(B)/views/sbc_slice.views.sdc
 	VIEW_CORNER=slow $(PNR_RUN) -log $(B)/logs/views_slow.log flow/sbc_slice/views.tcl
+	VIEW_CORNER=typical $(PNR_RUN) -log $(B)/logs/views_typical.log flow/sbc_slice/views.tcl
 	VIEW_CORNER=fast $(PNR_RUN) -log $(B)/logs/views_fast.log flow/sbc_slice/views.tcl
-	@test -s $(B)/views/sbc_slice_slow.lib && test -s $(B)/views/sbc_slice_fast.lib && test -s $@
+	@test -s $(B)/views/sbc_slice_slow.lib && test -s $(B)/views/sbc_slice_typical.lib && \
+		test -s $(B)/views/sbc_slice_fast.lib && test -s $@
 
 views: $(B)/views/sbc_slice.lef
 
@@ -150,15 +198,25 @@ $(B)/eqcheck/passed: $(B)/3_place.odb $(SLICE_RTL)
 	$(EQUIV_RUN) $(B)/3_place.odb "$(SLICE_RTL)" $(B)/eqcheck
 	@touch $@
 
-# pictures of the placed slice
-pictures: $(B)/3_place.def
+# pictures of the placed and the final slice
+pictures: $(B)/3_place.def $(B)/6_final.def
 	@mkdir -p $(B)/pictures
 	$(VIEWER_RUN) flow/sbc_slice/picture.tcl
+	PICTURE_STAGE=6_final $(VIEWER_RUN) flow/sbc_slice/picture.tcl
 
 # landing check: the slice through global placement, its floorplan check, early sign-off and equivalence
 CI_TARGETS += ci-slice
 ci: $(CI_TARGETS)
 ci-slice: place check-floorplan early-slice eqcheck
+
+# Sign-off of the slice, from a clean build to GDS with its ECO: the whole run, and a quick one
+# of slack and electrical checks between layouts
+signoff: signoff-slice
+signoff-slice: gds views
+	signoff run signoff/sbc_slice.toml --out build/signoff-slice
+
+signoff-slice-quick: gds
+	signoff run signoff/sbc_slice.toml --only slack,electrical --out build/signoff-slice-quick
 
 clean-slice:
 	rm -rf $(B)

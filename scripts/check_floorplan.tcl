@@ -80,8 +80,11 @@ foreach inst $data_srams {
     lappend stack [list [$box yMin] [$box yMax]]
 }
 set stack [lsort -integer -index 0 $stack]
-if {[llength $stack] == 2 && [lindex $stack 0 1] != [lindex $stack 1 0]} { set ok 0 }
-result data_srams $ok "[llength $data_srams] fakeram7_64x256, R0, stacked against the east edge"
+if {[llength $stack] == 2} {
+    set gap [microns [expr {[lindex $stack 1 0] - [lindex $stack 0 1]}]]
+    if {$gap < 0 || $gap > 2.16 + 1e-6} { set ok 0 }
+}
+result data_srams $ok "[llength $data_srams] fakeram7_64x256, R0, stacked against the east edge at most 2.16 um apart"
 set ok [expr {[llength $meta_srams] == 1}]
 foreach inst $meta_srams {
     set box [$inst getBBox]
@@ -112,9 +115,10 @@ foreach sram [concat $data_srams $meta_srams] {
 }
 result keep_outs [expr {$intruders == 0}] "$intruders cells within [lindex $macro_halo 0] x [lindex $macro_halo 1] um of an SRAM"
 
-# Pins: sides, layers, M7 track parity, reserved columns, clear of the SRAM column
+# Pins: sides, layers, M7 track parity, M5 tracks, reserved columns, clear of the SRAM column
 set m7_pitch [[$tech findLayer M7] getPitch]
 set m7_offset_dbu [expr {round($m7_offset * [$block getDbUnitsPerMicron])}]
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] m5_offset_dbu m5_count m5_pitch
 set sram_west [$core xMax]
 foreach inst $data_srams { set sram_west [expr {min($sram_west, [[$inst getBBox] xMin])}] }
 if {$fault eq "pin_side"} {
@@ -148,10 +152,11 @@ foreach bterm [$block getBTerms] {
     set side [expr {[$box yMax] == [$die yMax] ? "north" : [$box yMin] == [$die yMin] ? "south" : [$box xMin] == [$die xMin] ? "west" : [$box xMax] == [$die xMax] ? "east" : "inside"}]
     if {$side ne $edge || $layer ni $layers} { lappend misplaced "$name on $side $layer"; continue }
     if {$edge ne "west"} {
-        set track [expr {($x - $m7_offset_dbu) / double($m7_pitch)}]
+        set track [expr {round(($x - $m7_offset_dbu) / double($m7_pitch))}]
         set parity [expr {$edge eq "north" ? 0 : 1}]
-        if {$track != round($track) || int($track) % 2 != $parity} { lappend misplaced "$name off its M7 track parity"; continue }
-        if {int($track) % $m7_pitch_tracks < $m7_reserved_tracks} { lappend misplaced "$name in a reserved M7 column"; continue }
+        if {abs($x - $m7_offset_dbu - $track * $m7_pitch) > $m5_pitch / 2 || $track % 2 != $parity} { lappend misplaced "$name off its M7 track parity"; continue }
+        if {($x - $m5_offset_dbu) % $m5_pitch} { lappend misplaced "$name off the M5 tracks"; continue }
+        if {$track % $m7_pitch_tracks < $m7_reserved_tracks} { lappend misplaced "$name in a reserved M7 column"; continue }
         if {[$box xMax] > $sram_west} { lappend misplaced "$name over the SRAM column"; continue }
     }
     dict incr counts $edge

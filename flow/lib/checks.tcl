@@ -79,3 +79,12 @@ proc check_supplies {nets file} {
         check_power_grid -net $net -error_file [file rootname $file].$net.rpt
     }
 }
+
+# Setup WNS at global route above the floor (ps), or the flow stops here. Overflow stops the
+# global router itself, which runs without -allow_congestion.
+proc check_global_route {wns floor} {
+    puts [format "global route: no overflow, setup WNS %.1f ps" $wns]
+    if {$wns < $floor} {
+        error [format "global route: setup WNS %.1f ps is under %.1f ps" $wns $floor]
+    }
+}

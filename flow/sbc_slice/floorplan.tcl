@@ -45,7 +45,9 @@ foreach inst [$block getInsts] {
 proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
 
-# SRAM positions: the data SRAMs stacked at the east edge, centred in height; the metadata SRAM
+# SRAM positions: the data SRAMs stacked at the east edge, centred in height, one grid step
+# apart, since a wire into the pins at the bottom of one SRAM broke spacing to the pins at the
+# top of the other where they abutted; the metadata SRAM
 # at the west edge below the north edge, mirrored so that its pins face east. Heights snap to
 # 2.16 um, where rows (0.27) and M4 tracks (0.048) meet, so the SRAM pins sit on M4 tracks.
 proc place_srams {} {
@@ -55,7 +57,7 @@ proc place_srams {} {
     foreach inst [concat $data_srams $meta_srams] {
         $inst setPlacementStatus PLACED
     }
-    set stack 0.0
+    set stack [expr {$grid * ([llength $data_srams] - 1)}]
     foreach inst $data_srams {
         set stack [expr {$stack + double([[$inst getMaster] getHeight]) / $micron}]
     }
@@ -64,7 +66,7 @@ proc place_srams {} {
         set master [$inst getMaster]
         set x [snap_down [expr {$right - double([$master getWidth]) / $micron}] $site_width]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-        set y [expr {$y + double([$master getHeight]) / $micron}]
+        set y [expr {$y + double([$master getHeight]) / $micron + $grid}]
     }
     foreach inst $meta_srams {
         set master [$inst getMaster]

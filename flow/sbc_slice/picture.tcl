@@ -1,9 +1,17 @@
-# Picture of the placed slice from its DEF
+# Picture of a slice stage from its DEF (PICTURE_STAGE, 3_place by default)
 
 set build $::env(SLICE_BUILD)
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place"}]
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def [file join $build 3_place.def]
-save_image -width 1600 [file join $build pictures 3_place.png]
+read_def [file join $build $stage.def]
+
+# The final picture leaves out the fill, at a size for the documents.
+if {$stage eq "6_final"} {
+    gui::set_display_controls "Instances/Physical/*" visible false
+    save_image -width 1000 [file join $build pictures $stage.png]
+} else {
+    save_image -width 1600 [file join $build pictures $stage.png]
+}

@@ -1,9 +1,11 @@
 # Pin plan of the slice edges, written to the pin order file and placed on the die.
 #
-# North and south pins stand on M5 at the x of M7 tracks, north on even and south on odd
+# North and south pins stand on M5 under M7 tracks, north under even and south under odd
 # tracks, so that the top's M7 wires of the two directions never share a track. The top must
 # place the slice at an x that is a multiple of two M7 pitches to keep that parity. Columns of
-# M7 tracks at a regular pitch stay free of pins for the top's power vias.
+# M7 tracks at a regular pitch stay free of pins for the top's power vias. No M7 track lies on an
+# M5 track, and the router allows M5 only on its tracks, so each pin takes the M5 track nearest
+# its M7 track, at most 20 nm away.
 
 set m7_pitch_tracks 160
 set m7_reserved_tracks 16
@@ -71,6 +73,17 @@ proc track_y {layer y} {
     return $best
 }
 
+# Nearest vertical track of a layer, from its first track pattern
+proc track_x {layer x} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    lassign [$grid getGridPatternX 0] origin count step
+    set index [expr {round(($x * $micron - $origin) / double($step))}]
+    set index [expr {max(0, min($count - 1, $index))}]
+    expr {double($origin + $index * $step) / $micron}
+}
+
 # {name edge layer x y track} for every pin
 proc pin_plan {x_low x_high} {
     set block [ord::get_db_block]
@@ -92,7 +105,8 @@ proc pin_plan {x_low x_high} {
             set index 0
             foreach pin $group {
                 set slot [lindex $group_slots [expr {$index * $used / [llength $group]}]]
-                lappend plan [list $pin $edge $::edge_pin_layer [lindex $slot 1] $y [lindex $slot 0]]
+                set x [track_x $::edge_pin_layer [lindex $slot 1]]
+                lappend plan [list $pin $edge $::edge_pin_layer $x $y [lindex $slot 0]]
                 incr index
             }
         }

@@ -35,9 +35,40 @@ set tap_distance 25
 # pins. The SRAMs lie against the core edge on their other side.
 set macro_halo {5.4 1.08}
 
-# routing
+# clock tree, in ps. The platform's clock wire estimate is far above M5, on which the tree's
+# upper levels run. The skew bound holds a reserve for routing under the 30 ps that the port
+# registers may stray from the mean, and the slew aim at the slow corner keeps the typical corner
+# under its 60 ps limit.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 50
+set sram_clock_levels_up 0
+
+# Repair margins in ps. The hold margin covers the few ps that flat timing at the top reads worse
+# than the block alone.
+set setup_margin 10
+set hold_margin 10
+
+# Every input port register misses hold by 20 to 35 ps at the fast corner, since the inputs'
+# minimum delay is 0 at the mean arrival, and scan links between gated branches miss by up to
+# 20. The kit's delay cells, which the bar on *xp* cells takes out, serve there with fewer cells
+# than buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# The ECO on the routed slice repairs what extraction shows to these margins, in ps.
+set eco_setup_margin 0
+set eco_hold_margin 5
+
+# fill
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# routing; detailed routing starts only above this setup WNS at global route (ps)
 set min_routing_layer M2
 set max_routing_layer M6
+set grt_wns_floor -20
 
 # Flops and clock buffers stay LVT. SLVT is loaded for later swaps and barred until a stage allows it.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG* *_ASAP7_75t_SL}

@@ -7,11 +7,24 @@ set views [file join $build views]
 
 read_db $::env(VIEW_SOURCE)
 
-# The view's constraints lack the driving cells, which would count into every arc.
+# The view's constraints lack the driving cells, which would count into every arc. Behind the
+# tree the port delays count from the registers' mean arrival, as in the flow.
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf*]] > 0}]
 read_sdc [file join $views sbc_slice.views.sdc]
 source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 set_layers
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# A routed source has its extracted wires beside it.
+set spef [file rootname $::env(VIEW_SOURCE)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -corner $corner -library_name sbc_slice_$corner -cell_name sbc_slice [file join $views sbc_slice_$corner.lib]
 if {$corner eq "slow"} {

@@ -1,0 +1,116 @@
+# Slice clock tree: register tree from the west-edge clock pin, SRAM clocks hung on it, then
+# timing repair against the propagated clock and legal placement
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib checks.tcl]
+
+open_stage 3_place
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked far from the
+# registers. Their clock pins are taken off the clock before the tree and hung on it after.
+set block [ord::get_db_block]
+set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach sram $srams {
+    [$sram findITerm clk] disconnect
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
+
+# Leaves of the free tree: buffers reached from the clock pin through buffers alone that
+# drive registers. A gated leaf would stop the SRAM clock with its gate.
+set clock_net [[$block findBTerm clk] getNet]
+set free_leaves {}
+set frontier [list $clock_net]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm Y] getNet]
+            lappend next $out
+            foreach load [$out getITerms] {
+                if {[[[$load getInst] getMaster] isSequential]} {
+                    lappend free_leaves $inst
+                    break
+                }
+            }
+        }
+    }
+    set frontier $next
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the
+# nearest free leaf, so that it sits at the leaves' level. sram_clock_levels_up moves the
+# driver that many levels towards the root, each about one buffer earlier.
+set micron [$block getDbUnitsPerMicron]
+set leaf_master [[lindex $free_leaves 0] getMaster]
+foreach sram $srams {
+    set pin [$sram findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set nearest ""
+    foreach leaf $free_leaves {
+        lassign [[$leaf findITerm Y] getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set source [[$nearest findITerm A] getNet]
+    for {set level 0} {$level < $sram_clock_levels_up} {incr level} {
+        set driver [[$source getFirstOutput] getInst]
+        set source [[$driver findITerm A] getNet]
+    }
+    set net [odb::dbNet_create $block [$block makeNewNetName clknet_sram]]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $leaf_master [$block makeNewInstName clkbuf_sram]]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {$x - round(8.0 * $micron)}] $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: [$sram getName] hung on [$source getName] through [$buffer getName], %.1f um from the nearest free leaf" \
+              [expr {double($nearest_distance) / $micron}]]
+}
+detailed_placement
+
+# Port budgets now count from the registers' mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage_timing 4_cts_tree
+report_clock_tree 4_cts_tree
+
+# SRAM sides at the tree, before repair
+set sram_cells [get_cells -hierarchical *u_ram]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
+puts "clock: SRAM inputs setup [path_slack max -to $sram_inputs] ps, hold [path_slack min -to $sram_inputs] ps;\
+    SRAM reads setup [path_slack max -from $sram_cells] ps, hold [path_slack min -from $sram_cells] ps"
+foreach sram $sram_cells {
+    with_output_to_variable arrival { report_arrival -scene slow -digits 1 [get_pins [get_full_name $sram]/clk] }
+    puts "clock: [get_full_name $sram] clock arrival at slow [lindex [split $arrival \n] 0]"
+}
+
+# repair against the tree, slow and fast corners loaded
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name [file join $reports 4_cts.placement.rpt]
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_stage_timing 4_cts
+report_clock_tree 4_cts
+report_check_types -violators > [file join $reports 4_cts.electrical.rpt]
+report_design_area
+report_cell_usage > [file join $reports 4_cts.cells.rpt]
+
+check_constraints [file join $reports 4_cts.check_setup.rpt]
+check_supplies {VDD VSS} [file join $reports 4_cts.supplies.rpt]
+
+save_stage 4_cts
