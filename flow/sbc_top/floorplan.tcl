@@ -1,0 +1,95 @@
+# sbc_top floorplan: two rows of slices, pins at their edges, taps and power grid
+source flow/sbc_top/setup.tcl
+
+read_verilog $build/1_synth.v
+link_design sbc_top
+read_sdc $::env(TOP_FUNC_SDC)
+source $platform/setRC.tcl
+
+# Sizes are worked in database units. Slice origins sit on a 0.384 um grid, which holds both the
+# M5 tracks and the even M7 tracks, so slice pins stay on the top's tracks with their parity.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc to_dbu {microns} { expr {round($microns * $::dbu)} }
+proc to_um {units} { expr {double($units) / $::dbu} }
+set track_grid [to_dbu 0.384]
+set row_height [to_dbu 0.270]
+set slices [slice_instances]
+set slice_count [llength $slices]
+set columns [expr {$slice_count / 2}]
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [$slice_master getWidth]
+set slice_height [$slice_master getHeight]
+
+# Pitch of the slices' M6 straps, which the top's M8 straps lie over
+set strap_rows {}
+foreach mterm [$slice_master getMTerms] {
+    if {[$mterm getName] ne "VDD"} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M6"} {
+                lappend strap_rows [list [$box yMin] [$box yMax]]
+            }
+        }
+    }
+}
+set strap_rows [lsort -integer -index 0 $strap_rows]
+if {[llength $strap_rows] < 2} {
+    error "sbc_slice has fewer than two VDD straps on M6"
+}
+set slice_strap_pitch [expr {[lindex $strap_rows 1 0] - [lindex $strap_rows 0 0]}]
+
+# West strip, channels, spine and edge gaps. The channel is the widest up to 12 um that keeps the
+# slice pitch a multiple of the power columns, and the spine the widest up to 12 um that keeps
+# both rows' straps on one pitch.
+set column_pitch [to_dbu $power_column_pitch]
+set west_strip [expr {round(double([to_dbu 24]) / $track_grid) * $track_grid}]
+set slice_pitch_x [expr {(($slice_width + [to_dbu 12]) / $column_pitch) * $column_pitch}]
+set channel [expr {$slice_pitch_x - $slice_width}]
+proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
+set strap_pitch_rows [expr {$slice_strap_pitch / [gcd $slice_strap_pitch $row_height] * $row_height}]
+set slice_pitch_y [expr {(($slice_height + [to_dbu 12]) / $strap_pitch_rows) * $strap_pitch_rows}]
+set spine [expr {$slice_pitch_y - $slice_height}]
+set edge_gap [expr {(([to_dbu 4] + $row_height - 1) / $row_height) * $row_height}]
+set east_gap [to_dbu 4]
+if {$channel < [to_dbu 6] || $spine < [to_dbu 6]} {
+    error "slice size [to_um $slice_width] x [to_um $slice_height] leaves a channel of [to_um $channel] and a spine of [to_um $spine] um"
+}
+
+set site_width [to_dbu 0.054]
+set die_width [expr {$west_strip + ($columns - 1) * $slice_pitch_x + $slice_width + $east_gap}]
+set die_width [expr {(($die_width + $site_width - 1) / $site_width) * $site_width}]
+set die_height [expr {2 * $edge_gap + $slice_height + $slice_pitch_y}]
+initialize_floorplan -die_area [list 0 0 [to_um $die_width] [to_um $die_height]] \
+    -core_area [list 0 0 [to_um $die_width] [to_um $die_height]] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# Slices: north row 0 to columns-1, south row below it, column c holding c and c+columns, all R0
+set south_y $edge_gap
+set north_y [expr {$edge_gap + $slice_pitch_y}]
+foreach inst $slices {
+    regexp {(\d+)$} [$inst getName] -> index
+    set column [expr {$index % $columns}]
+    set y [expr {$index < $columns ? $north_y : $south_y}]
+    place_macro -macro_name [$inst getName] -location [list [to_um [expr {$west_strip + $column * $slice_pitch_x}]] [to_um $y]] \
+        -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+}
+
+set floorplan_report [open $reports/floorplan.rpt w]
+puts $floorplan_report "slice [to_um $slice_width] x [to_um $slice_height] um, straps on M6 every [to_um $slice_strap_pitch] um"
+puts $floorplan_report "die [to_um $die_width] x [to_um $die_height] um, ratio [format %.2f [expr {double($die_width) / $die_height}]]"
+puts $floorplan_report "west strip [to_um $west_strip] um, channels [to_um $channel] um, spine [to_um $spine] um, edge gaps [to_um $edge_gap] um, east gap [to_um [expr {$die_width - $west_strip - ($columns - 1) * $slice_pitch_x - $slice_width}]] um"
+close $floorplan_report
+
+# taps
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x 0.432 -halo_width_y 0.27 -row_min_width 0
+
+source scripts/die_pin_order.tcl
+source flow/sbc_top/pins.tcl
+source flow/sbc_top/pdn.tcl
+
+report_design_area
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

@@ -1,0 +1,100 @@
+# Power grid: the slices' M6 straps, M8 straps right over them, stacked vias through M7 in the
+# columns that the slices leave free, M9 straps to the bumps
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# slice straps as the slice's abstract gives them: the lowest of each net
+proc lowest_strap {master net} {
+    set lowest {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getName] ne $net} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M6" && ($lowest eq {} || [$box yMin] < [lindex $lowest 0])} {
+                    set lowest [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    return $lowest
+}
+set vdd_strap [lowest_strap $slice_master VDD]
+set vss_strap [lowest_strap $slice_master VSS]
+if {[lindex $vdd_strap 0] < [lindex $vss_strap 0]} {
+    lassign [list POWER $vdd_strap $vss_strap] strap_first first_strap second_strap
+} else {
+    lassign [list GROUND $vss_strap $vdd_strap] strap_first first_strap second_strap
+}
+set strap_width [to_um [expr {[lindex $first_strap 1] - [lindex $first_strap 0]}]]
+set strap_spacing [to_um [expr {[lindex $second_strap 0] - [lindex $first_strap 1]}]]
+set strap_pitch [to_um $slice_strap_pitch]
+set strap_offset [to_um [expr {($south_y + [lindex $first_strap 0]) % $slice_strap_pitch}]]
+
+# power columns, VDD and VSS in turn, centred where the slices leave M7 free
+set column_centre [expr {[to_um $west_strip] + $power_column_offset}]
+set pair_pitch [expr {2 * $power_column_pitch}]
+proc column_offset {centre width pitch} {
+    expr {fmod($centre - $width / 2.0 + 100 * $pitch, $pitch)}
+}
+proc column_stripe {layer width} {
+    global column_centre pair_pitch power_column_pitch
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing [expr {$power_column_pitch - $width}] \
+        -pitch $pair_pitch -offset [column_offset $column_centre $width $pair_pitch]
+}
+
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+
+# cell rails
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M5, M7 and M9 in the power columns, M6 and M8 on the slices' strap rows
+column_stripe M5 0.12
+add_pdn_stripe -grid top -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
+    -starts_with $strap_first
+column_stripe M7 0.544
+add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
+    -starts_with $strap_first
+column_stripe M9 1.6
+
+# The kit's default via arrays above M6 break the cut spacing, so the cuts get a pitch.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# slice supply pins on M6 to the columns' M7
+define_pdn_grid -name slices -macro -cells sbc_slice -voltage_domains CORE
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
+
+pdngen
+
+# Bumps: each rail on a grid of four columns by 43.2 um, VSS one column over and half a row up.
+# A bump's 16 um pad covers one M9 strap of its rail, fed at four points along it.
+set bump_pitch_x [expr {4 * $power_column_pitch}]
+set bump_pitch_y 43.2
+set sources {VDD {} VSS {}}
+foreach net {VDD VSS} shift_x [list 0 $power_column_pitch] shift_y [list 0 [expr {$bump_pitch_y / 2}]] {
+    for {set x [expr {$column_centre + $shift_x}]} {$x < [to_um $die_width]} {set x [expr {$x + $bump_pitch_x}]} {
+        for {set y [expr {$bump_pitch_y / 2 + $shift_y}]} {$y + 8 < [to_um $die_height]} {set y [expr {$y + $bump_pitch_y}]} {
+            foreach step {-6 -2 2 6} {
+                dict lappend sources $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
+            }
+        }
+    }
+}
+set sources_file [open $build/power_sources.toml w]
+puts $sources_file "# M9 feed points under the bumps, written by the floorplan of sbc_top"
+foreach net {VDD VSS} {
+    puts $sources_file "sources.$net = \[[join [dict get $sources $net] {, }]\]"
+}
+close $sources_file

@@ -1,0 +1,155 @@
+# sbc_top placement: port buffers and stations held to their strips, then global placement
+source flow/sbc_top/setup.tcl
+load_stage $build/2_floorplan.odb
+
+set block [ord::get_db_block]
+set slices [slice_instances]
+set columns [expr {[llength $slices] / 2}]
+set die [$block getDieArea]
+set north_row_bottom [[lindex $slices 0] getBBox]
+set south_row_top [[lindex $slices $columns] getBBox]
+
+# Strips: the west strip, and east of it the edge gaps and the spine between the rows
+proc strip {name x0 y0 x1 y1} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    return $region
+}
+set strip_end [lindex [[lindex $slices 0] getLocation] 0]
+set strips [dict create \
+    west [strip west_strip [$die xMin] [$die yMin] $strip_end [$die yMax]] \
+    north [strip north_gap $strip_end [$north_row_bottom yMax] [$die xMax] [$die yMax]] \
+    south [strip south_gap $strip_end [$die yMin] [$die xMax] [$south_row_top yMin]] \
+    spine [strip spine $strip_end [$south_row_top yMax] [$die xMax] [$north_row_bottom yMin]]]
+proc hold_in {strip inst} {
+    set region [dict get $::strips $strip]
+    $region addInst $inst
+}
+
+# A buffer on every port, in the edge gap beside its die pin. Far-row wires then cross the near
+# row on M7 from that buffer with no buffer of their own.
+# The buffers and their wires to the slice pins are held as they are: repair would move a port
+# buffer out of its gap, and no cell can stand over a slice.
+buffer_ports -buffer_cell $port_buffer_cell
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set edge [string map {n_ north s_ south} [string range [$bterm getName] 0 1]]
+    if {$edge ni {north south}} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne $port_buffer_cell} continue
+        hold_in $edge $inst
+        set_dont_touch [get_cells [$inst getName]]
+        incr port_buffers
+        foreach buffer_pin [$inst getITerms] {
+            set net [$buffer_pin getNet]
+            if {[$buffer_pin getSigType] eq "SIGNAL" && $net ne "NULL"} {
+                set_dont_touch [get_nets [$net getName]]
+            }
+        }
+    }
+}
+puts "place: $port_buffers port buffers held to the edge gaps"
+
+# Each credit line passes one station: a near-row slice's in the edge gap at its own edge, a far
+# row slice's in the spine, next to the slice pin. The station's register and the gates on both
+# sides of it are found by tracing from the slice pin to the port buffer.
+proc station_cells {slice pin} {
+    set iterm [$slice findITerm $pin]
+    set forward [$iterm isOutputSignal]
+    set nets [list [$iterm getNet]]
+    set found {}
+    set registers 0
+    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $slice || $cell in $found || [[$cell getMaster] getName] eq $::port_buffer_cell} continue
+                if {$forward != [$other isInputSignal]} continue
+                lappend found $cell
+                if {[[$cell getMaster] isSequential]} {
+                    incr registers
+                }
+                foreach cell_pin [$cell getITerms] {
+                    set net [$cell_pin getNet]
+                    if {[$cell_pin isOutputSignal] != $forward || $net eq "NULL" || [$cell_pin isClocked]} continue
+                    # The reset of a station fans out to many; the station itself never does.
+                    if {[llength [$net getITerms]] <= 4} {
+                        lappend next $net
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    if {$registers != 1} {
+        error "place: [$slice getName]/$pin passes $registers registers on its way to the port"
+    }
+    return $found
+}
+
+set credit_pins {n_st_credit north n_ld_credit north s_st_credit south s_ld_credit south s_ld_merge_credit south}
+set stations 0
+foreach inst $slices {
+    regexp {(\d+)$} [$inst getName] -> index
+    set row [expr {$index < $columns ? "north" : "south"}]
+    dict for {pin edge} $credit_pins {
+        foreach cell [station_cells $inst $pin] {
+            hold_in [expr {$row eq $edge ? $edge : "spine"}] $cell
+        }
+        incr stations
+    }
+}
+puts "place: $stations credit stations held to the edge gaps and the spine"
+
+# The broadcast and column reset stations go into the spine, where the placer pulls each to its
+# column. Synthesis keeps only the registers' names, so a station is found by its register and
+# taken with the gates that the register drives.
+set spine_registers 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isSequential] && ([string match "u_reset_tree.g_column*" $name] || [string match "g_column*" $name])} {
+        hold_in spine $inst
+        incr spine_registers
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                set cell [$load getInst]
+                if {[$load isInputSignal] && [$cell getRegion] eq "NULL" && [[$cell getMaster] getType] eq "CORE"} {
+                    hold_in spine $cell
+                }
+            }
+        }
+    }
+}
+puts "place: $spine_registers broadcast and reset stations held to the spine"
+
+# All other logic (decoder, window master, reset root and the gates of the stations' inputs)
+# stands in the west strip beside slice 0, whose store channel brings the configuration.
+# Left free, the window master's registers spread along the spine towards the column stations
+# and crowd it.
+set west_cells 0
+foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
+    hold_in west $inst
+    incr west_cells
+}
+puts "place: $west_cells cells of the top's own logic held to the west strip"
+
+global_placement -timing_driven -density 0.6
+
+# electrical and timing repair, legal places
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+report_design_area
+report_stage_timing 3_place
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
