@@ -56,17 +56,20 @@ if {$channel < [to_dbu 6] || $spine < [to_dbu 6]} {
     error "slice size [to_um $slice_width] x [to_um $slice_height] leaves a channel of [to_um $channel] and a spine of [to_um $spine] um"
 }
 
+# The core stands one row inside the die, so that the outer rails and straps end within it.
 set site_width [to_dbu 0.054]
-set die_width [expr {$west_strip + ($columns - 1) * $slice_pitch_x + $slice_width + $east_gap}]
+set core_margin $row_height
+set die_width [expr {$west_strip + ($columns - 1) * $slice_pitch_x + $slice_width + $east_gap + $core_margin}]
 set die_width [expr {(($die_width + $site_width - 1) / $site_width) * $site_width}]
-set die_height [expr {2 * $edge_gap + $slice_height + $slice_pitch_y}]
+set die_height [expr {2 * ($core_margin + $edge_gap) + $slice_height + $slice_pitch_y}]
 initialize_floorplan -die_area [list 0 0 [to_um $die_width] [to_um $die_height]] \
-    -core_area [list 0 0 [to_um $die_width] [to_um $die_height]] -site asap7sc7p5t
+    -core_area [list [to_um $core_margin] [to_um $core_margin] [to_um [expr {$die_width - $core_margin}]] \
+                    [to_um [expr {$die_height - $core_margin}]]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # Slices: north row 0 to columns-1, south row below it, column c holding c and c+columns, all R0
-set south_y $edge_gap
-set north_y [expr {$edge_gap + $slice_pitch_y}]
+set south_y [expr {$core_margin + $edge_gap}]
+set north_y [expr {$south_y + $slice_pitch_y}]
 foreach inst $slices {
     regexp {(\d+)$} [$inst getName] -> index
     set column [expr {$index % $columns}]
@@ -79,7 +82,7 @@ foreach inst $slices {
 set floorplan_report [open $reports/floorplan.rpt w]
 puts $floorplan_report "slice [to_um $slice_width] x [to_um $slice_height] um, straps on M6 every [to_um $slice_strap_pitch] um"
 puts $floorplan_report "die [to_um $die_width] x [to_um $die_height] um, ratio [format %.2f [expr {double($die_width) / $die_height}]]"
-puts $floorplan_report "west strip [to_um $west_strip] um, channels [to_um $channel] um, spine [to_um $spine] um, edge gaps [to_um $edge_gap] um, east gap [to_um [expr {$die_width - $west_strip - ($columns - 1) * $slice_pitch_x - $slice_width}]] um"
+puts $floorplan_report "west strip [to_um $west_strip] um, channels [to_um $channel] um, spine [to_um $spine] um, edge gaps [to_um $edge_gap] um, east gap [to_um [expr {$die_width - $core_margin - $west_strip - ($columns - 1) * $slice_pitch_x - $slice_width}]] um, core margin [to_um $core_margin] um"
 close $floorplan_report
 
 # taps

@@ -35,18 +35,19 @@ if {[lindex $vdd_strap 0] < [lindex $vss_strap 0]} {
 set strap_width [to_um [expr {[lindex $first_strap 1] - [lindex $first_strap 0]}]]
 set strap_spacing [to_um [expr {[lindex $second_strap 0] - [lindex $first_strap 1]}]]
 set strap_pitch [to_um $slice_strap_pitch]
-set strap_offset [to_um [expr {($south_y + [lindex $first_strap 0]) % $slice_strap_pitch}]]
+set strap_offset [to_um [expr {($south_y - $core_margin + [lindex $first_strap 0]) % $slice_strap_pitch}]]
 
 # power columns, VDD and VSS in turn, centred where the slices leave M7 free
 set column_centre [expr {[to_um $west_strip] + $power_column_offset}]
+set core_column_centre [expr {$column_centre - [to_um $core_margin]}]
 set pair_pitch [expr {2 * $power_column_pitch}]
 proc column_offset {centre width pitch} {
     expr {fmod($centre - $width / 2.0 + 100 * $pitch, $pitch)}
 }
 proc column_stripe {layer width} {
-    global column_centre pair_pitch power_column_pitch
+    global core_column_centre pair_pitch power_column_pitch
     add_pdn_stripe -grid top -layer $layer -width $width -spacing [expr {$power_column_pitch - $width}] \
-        -pitch $pair_pitch -offset [column_offset $column_centre $width $pair_pitch]
+        -pitch $pair_pitch -offset [column_offset $core_column_centre $width $pair_pitch]
 }
 
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9

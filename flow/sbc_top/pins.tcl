@@ -14,7 +14,7 @@ close $order_file
 
 # The clock enters in the spine, with reset and scan enable beside it. Scan ports of the north
 # row's slices lie above it, those of the south row below, the top's own two chains nearest.
-set spine_middle [expr {$edge_gap + $slice_height + $spine / 2}]
+set spine_middle [expr {$south_y + $slice_height + $spine / 2}]
 set west_pitch [to_dbu 0.384]
 set west_pins {clk rst_n scan_en}
 set top_chains [expr {$slice_count * 8}]
