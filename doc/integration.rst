@@ -1,0 +1,84 @@
+Integration notes
+=================
+
+These notes are for the teams that place Kalyke-SBC between the load-return crossbar and the L2 slices.
+The pins, headers, credits, reset and configuration are specified in the Kalyke-SBC interface document.
+Sizes, floorplan and budgets are derived in the implementation plan.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the repository into build/handoff/. None of them is committed.
+
+=============================== ======================================================================
+view                            contents
+=============================== ======================================================================
+sbc_top.gds, sbc_slice.gds      layout of the top with its slices, and of one slice
+sbc_slice.lef                   the slice abstract (pins on M4 to M6, obstructions to M6)
+sbc_slice_{slow,typical,fast}   the slice's timing model per corner, each written in a session of its own
+  .lib
+sbc_top.v, sbc_slice.v          final netlists
+sbc_top.spef, sbc_slice.spef    extracted parasitics of each level per corner
+sbc_top.{func,shift}.sdc        the constraints by mode (times in ps, capacitance in fF)
+die_pin_order.csv               both edges' pin order, generated from the slice's pin plan
+slice port budgets              signoff/sbc_slice.toml, section timing.port
+=============================== ======================================================================
+
+The pin order of both edges is also in the repository as doc/die_pin_order.csv, with the generator and
+the slice abstract that it was made from named in its first lines. Each row gives the edge, the position
+along it, the port bit, the layer (M5 for near-row slices, M7 for far-row slices) and x in um.
+
+What the neighbours must do
+---------------------------
+
+Load-return crossbar (north):
+
+* Send a store beat only against a ``n_st_credit`` pulse. The block gives 8 credits per slice after reset.
+* Return load-out credits on ``n_ld_credit``, one pulse per freed entry, between 1 and 31 in all.
+* Configuration packets go to slice 0's store channel only, with opcode 11. A keep write is sent only for
+  a window that has had a whole write since reset.
+
+L2 slice (south):
+
+* Give at least two store-out credits (``s_st_credit``) and at most 31. The block keeps the last credit
+  for merged writes, so one credit would stop new stores for good.
+* Answer every merge read (opcode 01) with one merge return (``s_ld_hdr[39]`` = 1), sent only against a
+  ``s_ld_merge_credit`` pulse; send load returns only against ``s_ld_credit``.
+* Take a merge read as the start of a read-modify-write of its sector: hold every later load of that
+  sector, and no other, until the merged write (opcode 10) has arrived.
+* Store a compressed sector as its header gives it (class, format, length) and return it with the same
+  class and format on load in. The block expands it without a window lookup.
+* The slice-select bits of the sector address are bits [4:2]. The staging table's set index leaves them
+  out, so a slice that sees other slice-select values still works but uses fewer sets.
+
+Both neighbours:
+
+* ``rst_n`` resets the whole port, the neighbours' link logic included. Hold it low for at least 8 cycles.
+  Send no credit that the block would sample before edge E0+9, and ignore the block's credits until then
+  (E0 is the first edge with ``rst_n`` high at the pins).
+* Register every link signal at the port. The block's port budgets count from the mean clock arrival at
+  the block's registers, so the neighbours' registers on these links must be clocked at that arrival too.
+  The insertion delay from the ``clk`` pin to the registers is given in the README with the run that
+  measured it.
+
+Port budgets
+------------
+
+The top's ports are timed with 500 ps of the cycle outside the block on the north edge and 400 ps on the
+south edge, in and out. The slice ports are timed with 600 ps and 500 ps, which leaves 100 ps for the top's
+port buffer and the M7 wire across the other row. Configuration, reset and scan pins of a slice get
+500 ps in functional mode. In scan shift every port gets 4.0 ns of the 10 ns cycle.
+
+Power
+-----
+
+The supplies are VDD and VSS. The top's power enters on M9 straps from bumps, whose coordinates are the
+power sources of the top's sign-off configuration. The static drop budget is 2.0% in the top and 1.0% in
+each slice, 3% in all, with 5 mW per SRAM.
+
+Scan
+----
+
+There are 50 scan chains: 8 per slice (``scan_in[8*i +: 8]``) and 2 in the top (``scan_in[49:48]``).
+``scan_en`` is 0 in functional mode. Each chain inverts, because the scan flops have only an inverted
+output; the chain lengths and the parity are in the flow's chain report. Shift runs at 100 MHz.
