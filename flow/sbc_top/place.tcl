@@ -89,19 +89,62 @@ proc station_cells {slice pin} {
     return $found
 }
 
-set credit_pins {n_st_credit north n_ld_credit north s_st_credit south s_ld_credit south s_ld_merge_credit south}
+# The placer would draw the stations towards the reset root in the west strip, whose net is long
+# and late, so each station is placed by script in a row beside its slice pin and fixed there.
+# Stations of one slice edge take every other row from the slice outwards.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] getType] eq "BLOCK"} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc place_beside {cell x y} {
+    global occupied
+    set width [[$cell getMaster] getWidth]
+    set site [[$cell getMaster] getSite]
+    set x [expr {($x / [$site getWidth]) * [$site getWidth]}]
+    set spans [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span left right
+        if {$x < $right && $x + $width > $left} {
+            set x [expr {$right}]
+        }
+    }
+    $cell setOrient [dict get $::row_orient $y]
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    dict lappend occupied $y [list $x [expr {$x + $width}]]
+    return [expr {$x + $width}]
+}
+
+set credit_pins {n_st_credit {north 0} n_ld_credit {north 1} s_st_credit {south 0} s_ld_credit {south 1} s_ld_merge_credit {south 2}}
 set stations 0
 foreach inst $slices {
     regexp {(\d+)$} [$inst getName] -> index
     set row [expr {$index < $columns ? "north" : "south"}]
-    dict for {pin edge} $credit_pins {
+    set slice_box [$inst getBBox]
+    dict for {pin place} $credit_pins {
+        lassign $place edge order
+        set pin_box [[$inst findITerm $pin] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {$edge eq "north"} {
+            set y [expr {[$slice_box yMax] + (1 + 2 * $order) * $row_height}]
+        } else {
+            set y [expr {[$slice_box yMin] - (2 + 2 * $order) * $row_height}]
+        }
         foreach cell [station_cells $inst $pin] {
             hold_in [expr {$row eq $edge ? $edge : "spine"}] $cell
+            set x [place_beside $cell $x $y]
         }
         incr stations
     }
 }
-puts "place: $stations credit stations held to the edge gaps and the spine"
+puts "place: $stations credit stations placed beside their slice pins"
 
 # The broadcast and column reset stations go into the spine, where the placer pulls each to its
 # column. Synthesis keeps only the registers' names, so a station is found by its register and
