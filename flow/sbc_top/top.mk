@@ -18,6 +18,9 @@ export TOP_SLOW_LIBS = $(call lib_files,SS,LVT SLVT) $(TOP_SLICE_SLOW_LIB)
 export TOP_FAST_LIBS = $(call lib_files,FF,LVT SLVT) $(TOP_SLICE_FAST_LIB)
 TOP_SYNTH_LIBS = $(call lib_files,SS,$(VT_SYNTH))
 
+# The slice flow writes its timing views together with the abstract.
+$(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB): $(TOP_SLICE_LEF) ;
+
 TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TOP_SETUP := flow/sbc_top/setup.tcl flow/sbc_top/top.mk
 
