@@ -24,8 +24,9 @@ $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB): $(TOP_SLICE_LEF) ;
 TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TOP_SETUP := flow/sbc_top/setup.tcl flow/sbc_top/top.mk
 
-# Every top stage runs on four threads, so that runs repeat.
-top-synth top-floorplan top-place top-grt top-clock-plan top-picture $(TOP_B)/%: THREADS = 4
+# Every top stage runs on four threads, so that runs repeat. The setting is private, so a slice
+# stage that a top target brings up to date keeps the slice's own thread count.
+$(TOP_B)/% top-clock-plan top-picture: private THREADS = 4
 
 .PHONY: top top-synth top-floorplan top-place top-grt top-clock-plan top-picture top-pin-order early-top clean-top
 top: top-place
