@@ -135,39 +135,40 @@ module sbc_top
   end
 
   // Every credit line passes one station, near-row slices included, so all slices see the same
-  // credit round trip.
+  // credit round trip. The stations need no reset: the slices' credit registers are reset, and a
+  // slice ignores incoming credits until the neighbours may send them (R cycles after reset).
   for (genvar i = 0; i < SLICES; i++) begin : g_credit
     sbc_station u_n_st_credit (
       .clk(clk),
-      .rst_n(top_rst_n),
+      .rst_n(1'b1),
       .d(slice_n_st_credit[i]),
       .q(n_st_credit[i])
     );
 
     sbc_station u_s_ld_credit (
       .clk(clk),
-      .rst_n(top_rst_n),
+      .rst_n(1'b1),
       .d(slice_s_ld_credit[i]),
       .q(s_ld_credit[i])
     );
 
     sbc_station u_s_ld_merge_credit (
       .clk(clk),
-      .rst_n(top_rst_n),
+      .rst_n(1'b1),
       .d(slice_s_ld_merge_credit[i]),
       .q(s_ld_merge_credit[i])
     );
 
     sbc_station u_n_ld_credit (
       .clk(clk),
-      .rst_n(top_rst_n),
+      .rst_n(1'b1),
       .d(n_ld_credit[i]),
       .q(slice_n_ld_credit[i])
     );
 
     sbc_station u_s_st_credit (
       .clk(clk),
-      .rst_n(top_rst_n),
+      .rst_n(1'b1),
       .d(s_st_credit[i]),
       .q(slice_s_st_credit[i])
     );
@@ -179,13 +180,24 @@ module sbc_top
   assign unused_top_scan_in = scan_in[SLICES*SCAN_CHAINS +: 2];
   assign scan_out[SLICES*SCAN_CHAINS +: 2] = '0;
 
+  // Scan stages at the west edge. The scan pins of the far columns are about 500 um from the die's
+  // scan ports, more than the port budgets leave in functional mode, so every slice chain gets one
+  // register at each end of that wire. They lengthen each chain by two.
+  logic [SLICES*SCAN_CHAINS-1:0] slice_scan_in;
+  logic [SLICES*SCAN_CHAINS-1:0] slice_scan_out;
+
+  always_ff @(posedge clk) begin
+    slice_scan_in <= scan_in[SLICES*SCAN_CHAINS-1:0];
+    scan_out[SLICES*SCAN_CHAINS-1:0] <= slice_scan_out;
+  end
+
   // slice 0, column 0
   sbc_slice u_slice0 (
     .clk(clk),
     .rst_n(column_rst_n[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[0*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(scan_out[0*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_in(slice_scan_in[0*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(slice_scan_out[0*SCAN_CHAINS +: SCAN_CHAINS]),
     .n_st_valid(n_st_valid[0]),
     .n_st_data(n_st_data[0*DATA_BITS +: DATA_BITS]),
     .n_st_be(n_st_be[0*BE_BITS +: BE_BITS]),
@@ -216,8 +228,8 @@ module sbc_top
     .clk(clk),
     .rst_n(column_rst_n[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[1*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(scan_out[1*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_in(slice_scan_in[1*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(slice_scan_out[1*SCAN_CHAINS +: SCAN_CHAINS]),
     .n_st_valid(n_st_valid[1]),
     .n_st_data(n_st_data[1*DATA_BITS +: DATA_BITS]),
     .n_st_be(n_st_be[1*BE_BITS +: BE_BITS]),
@@ -248,8 +260,8 @@ module sbc_top
     .clk(clk),
     .rst_n(column_rst_n[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[2*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(scan_out[2*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_in(slice_scan_in[2*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(slice_scan_out[2*SCAN_CHAINS +: SCAN_CHAINS]),
     .n_st_valid(n_st_valid[2]),
     .n_st_data(n_st_data[2*DATA_BITS +: DATA_BITS]),
     .n_st_be(n_st_be[2*BE_BITS +: BE_BITS]),
@@ -280,8 +292,8 @@ module sbc_top
     .clk(clk),
     .rst_n(column_rst_n[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[3*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(scan_out[3*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_in(slice_scan_in[3*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(slice_scan_out[3*SCAN_CHAINS +: SCAN_CHAINS]),
     .n_st_valid(n_st_valid[3]),
     .n_st_data(n_st_data[3*DATA_BITS +: DATA_BITS]),
     .n_st_be(n_st_be[3*BE_BITS +: BE_BITS]),
@@ -312,8 +324,8 @@ module sbc_top
     .clk(clk),
     .rst_n(column_rst_n[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[4*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(scan_out[4*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_in(slice_scan_in[4*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(slice_scan_out[4*SCAN_CHAINS +: SCAN_CHAINS]),
     .n_st_valid(n_st_valid[4]),
     .n_st_data(n_st_data[4*DATA_BITS +: DATA_BITS]),
     .n_st_be(n_st_be[4*BE_BITS +: BE_BITS]),
@@ -344,8 +356,8 @@ module sbc_top
     .clk(clk),
     .rst_n(column_rst_n[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[5*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(scan_out[5*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_in(slice_scan_in[5*SCAN_CHAINS +: SCAN_CHAINS]),
+    .scan_out(slice_scan_out[5*SCAN_CHAINS +: SCAN_CHAINS]),
     .n_st_valid(n_st_valid[5]),
     .n_st_data(n_st_data[5*DATA_BITS +: DATA_BITS]),
     .n_st_be(n_st_be[5*BE_BITS +: BE_BITS]),
