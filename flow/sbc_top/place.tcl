@@ -1,6 +1,13 @@
 # sbc_top placement: port buffers and stations held to their strips, then global placement
 source flow/sbc_top/setup.tcl
+source flow/sbc_top/scan.tcl
 load_stage $build/2_floorplan.odb
+
+# Scan flops for the top's own registers. The registers that the RTL puts at both ends of each
+# slice chain's west-edge wire are stages of the slice chains already, so they stay plain flops.
+set scan_twins {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_stage_registers {slice_scan_in* scan_out*}
+puts "place: [top_scan_swap $scan_twins scan_en $scan_stage_registers] flops swapped for scan flops"
 
 set block [ord::get_db_block]
 set slices [slice_instances]
@@ -31,16 +38,16 @@ proc hold_in {strip inst} {
 # The buffers and their wires to the slice pins are held as they are: repair would move a port
 # buffer out of its gap, and no cell can stand over a slice.
 buffer_ports -buffer_cell $port_buffer_cell
-set port_buffers 0
+set port_buffers {}
 foreach bterm [$block getBTerms] {
     set edge [string map {n_ north s_ south} [string range [$bterm getName] 0 1]]
     if {$edge ni {north south}} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     foreach iterm [[$bterm getNet] getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] getName] ne $port_buffer_cell} continue
-        hold_in $edge $inst
         set_dont_touch [get_cells [$inst getName]]
-        incr port_buffers
+        lappend port_buffers [list $inst $edge [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
         foreach buffer_pin [$inst getITerms] {
             set net [$buffer_pin getNet]
             if {[$buffer_pin getSigType] eq "SIGNAL" && $net ne "NULL"} {
@@ -49,7 +56,6 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-puts "place: $port_buffers port buffers held to the edge gaps"
 
 # Each credit line passes one station: a near-row slice's in the edge gap at its own edge, a far
 # row slice's in the spine, next to the slice pin. The station's register and the gates on both
@@ -99,7 +105,7 @@ foreach row [$block getRows] {
 }
 set occupied [dict create]
 foreach inst [$block getInsts] {
-    if {![$inst isPlaced] || [[$inst getMaster] getType] eq "BLOCK"} continue
+    if {![$inst isFixed] || [[$inst getMaster] getType] eq "BLOCK"} continue
     set box [$inst getBBox]
     dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
@@ -138,7 +144,6 @@ foreach inst $slices {
             set y [expr {[$slice_box yMin] - (2 + 2 * $order) * $row_height}]
         }
         foreach cell [station_cells $inst $pin] {
-            hold_in [expr {$row eq $edge ? $edge : "spine"}] $cell
             set x [place_beside $cell $x $y]
         }
         incr stations
@@ -146,27 +151,74 @@ foreach inst $slices {
 }
 puts "place: $stations credit stations placed beside their slice pins"
 
-# The broadcast and column reset stations go into the spine, where the placer pulls each to its
-# column. Synthesis keeps only the registers' names, so a station is found by its register and
-# taken with the gates that the register drives.
+# Port buffers are placed by script under their die pins, taking the gap's rows in turn along
+# the edge, and fixed there. Global placement left a few dozen of them up to 80 um from their
+# pins, since nothing but the two fixed pins holds them.
+set core [$block getCoreArea]
+set gap_rows {north {} south {}}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    # rows cut by the slices' halo are left out
+    if {[$box xMax] - [$box xMin] < [$core dx] / 2} continue
+    if {[$box yMin] >= [$north_row_bottom yMax] && [$box yMax] <= [$core yMax]} {
+        dict lappend gap_rows north [$box yMin]
+    } elseif {[$box yMax] <= [$south_row_top yMin] && [$box yMin] >= [$core yMin]} {
+        dict lappend gap_rows south [$box yMin]
+    }
+}
+set buffer_width [[[ord::get_db] findMaster $port_buffer_cell] getWidth]
+foreach edge {north south} {
+    set rows [lsort -integer -unique [dict get $gap_rows $edge]]
+    set turn 0
+    foreach entry [lsort -integer -index 2 [lsearch -all -inline -index 1 $port_buffers $edge]] {
+        lassign $entry inst edge x
+        place_beside $inst [expr {$x - $buffer_width / 2}] [lindex $rows [expr {$turn % [llength $rows]}]]
+        incr turn
+    }
+    puts "place: $turn port buffers placed under their pins in the $edge gap's [llength $rows] rows"
+}
+
+# The scan stages of the slice chains stand at the west edge, each in the row of its die port,
+# so that the port paths are short and the whole cycle is left for the wire to the slice.
+set core_x [[$block getCoreArea] xMin]
+set core_y [[$block getCoreArea] yMin]
+set scan_stages 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(slice_scan_in|scan_out)\\?\[(\d+)\\?\]} $name -> kind bit]} continue
+    set port [expr {$kind eq "scan_out" ? "scan_out\[$bit\]" : "scan_in\[$bit\]"}]
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set y [expr {$core_y + round(double([$pin_box yMin] - $core_y) / $row_height) * $row_height}]
+    place_beside $inst $core_x $y
+    incr scan_stages
+}
+puts "place: $scan_stages scan stages of the slice chains placed beside their die ports"
+
+# The broadcast and column reset stations of columns 1 and up go into the spine, where the placer
+# pulls each to its column. Those of column 0 stay in the west strip, which its slices' west
+# edges face: in the spine they stood in its mouth, and their wires to both slices took the
+# tracks through which every other spine wire enters.
+# Synthesis keeps only the registers' names, so a station is found by its register and taken with
+# the gates that the register drives.
 set spine_registers 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[[$inst getMaster] isSequential] && ([string match "u_reset_tree.g_column*" $name] || [string match "g_column*" $name])} {
-        hold_in spine $inst
+    if {[[$inst getMaster] isSequential] && [regexp {^(u_reset_tree\.)?g_column\\?\[(\d+)\\?\]} $name -> tree column]} {
+        set strip [expr {$column == 0 ? "west" : "spine"}]
+        hold_in $strip $inst
         incr spine_registers
         foreach output [$inst getITerms] {
             if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
             foreach load [[$output getNet] getITerms] {
                 set cell [$load getInst]
                 if {[$load isInputSignal] && [$cell getRegion] eq "NULL" && [[$cell getMaster] getType] eq "CORE"} {
-                    hold_in spine $cell
+                    hold_in $strip $cell
                 }
             }
         }
     }
 }
-puts "place: $spine_registers broadcast and reset stations held to the spine"
+puts "place: $spine_registers broadcast and reset station registers held to their strips"
 
 # All other logic (decoder, window master, reset root and the gates of the stations' inputs)
 # stands in the west strip beside slice 0, whose store channel brings the configuration.
@@ -182,10 +234,23 @@ puts "place: $west_cells cells of the top's own logic held to the west strip"
 
 global_placement -timing_driven -density 0.6
 
-# electrical and timing repair, legal places
+# scan chains of the top's own registers by location, and the scan enable's tree
+set lengths [top_scan_stitch SDFH* 48 2 $build/sbc_top.scan_chains.tsv]
+puts "place: top chains 48 and 49 of [join $lengths { and }] flops"
+set enable_buffers [top_scan_enable_tree scan_en $port_buffer_cell 24]
+puts "place: scan enable tree of [llength $enable_buffers] buffers"
+
+# Electrical and timing repair, legal places, and repair again on the legal places. New cells join
+# their strips before each legalization.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
+puts "place: [hold_new_cells] new cells held to their strips"
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+puts "place: [hold_new_cells] new cells held to their strips"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

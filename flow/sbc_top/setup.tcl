@@ -50,6 +50,39 @@ proc load_stage {db} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Cells that repair, scan or the clock tree added join the strip they stand in, or the nearest
+# one. Every free site of the die lies in some strip, so the legalizer would carry a cell of no
+# strip far away, as it did with the broadcast's repair buffers.
+proc hold_new_cells {} {
+    set block [ord::get_db_block]
+    set strips {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend strips [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest {}
+        foreach strip $strips {
+            lassign $strip region x0 y0 x1 y1
+            set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+            set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+            set distance [expr {$dx + $dy}]
+            if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+                set nearest [list $region $distance]
+            }
+        }
+        [lindex $nearest 0] addInst $inst
+        incr held
+    }
+    return $held
+}
+
 proc slice_instances {} {
     set slices {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -61,7 +61,7 @@ $(TOP_B)/2_floorplan.odb: $(TOP_STAMP)/2_floorplan
 top-floorplan: $(TOP_B)/2_floorplan.odb
 
 # port buffers, station regions and global placement
-TOP_PLACE_INPUTS := $(TOP_B)/2_floorplan.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/place.tcl
+TOP_PLACE_INPUTS := $(TOP_B)/2_floorplan.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/place.tcl flow/sbc_top/scan.tcl
 $(TOP_STAMP)/3_place: $(TOP_PLACE_INPUTS) FORCE
 	$(call write_stamp,$(TOP_PLACE_INPUTS))
 
