@@ -36,7 +36,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=partial", "+test=config", "+test=backpressure", "+test=reset", "+test=order", "+test=hazard", "+test=stride", "+test=unexpected", "+test=drain", "+test=loadhold", "+test=mergecredit"]
   },
   "spec": "doc/interface.rst",
   "model": "model/sbc_model_pkg.sv",

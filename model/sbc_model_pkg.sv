@@ -40,15 +40,10 @@ package sbc_model_pkg;
     sector_data_t beat;
   } packed_sector_t;
 
-  typedef struct packed {
-    logic accepted;
-    logic [3:0] index;
-    window_t window;
-  } config_write_t;
-
   // windows
 
   function automatic window_table_t reset_windows();
+    /*verilator no_inline_task*/
     window_table_t table_value;
     for (int w = 0; w < WINDOW_COUNT; w++) begin
       table_value[w] = '0;
@@ -56,25 +51,9 @@ package sbc_model_pkg;
     return table_value;
   endfunction
 
-  function automatic config_write_t decode_config(logic [95:0] data);
-    config_write_t result;
-    result.index = data[3:0];
-    result.window.enable = data[4];
-    result.window.format = data[6:5];
-    result.window.base = data[42:8];
-    result.window.limit = data[77:43];
-    result.accepted = 1'b1;
-    if (data[7] != 1'b0 || data[95:78] != '0) begin
-      result.accepted = 1'b0;
-    end
-    if (result.window.enable && !(result.window.base < result.window.limit)) begin
-      result.accepted = 1'b0;
-    end
-    return result;
-  endfunction
-
   function automatic logic [95:0] encode_config(logic [3:0] index, logic enable, logic [1:0] format,
                                                 sector_address_t base, sector_address_t limit);
+    /*verilator no_inline_task*/
     logic [95:0] data;
     data = '0;
     data[3:0] = index;
@@ -85,8 +64,20 @@ package sbc_model_pkg;
     return data;
   endfunction
 
-  // A keep write (bit 7) changes only the enable bit; format and range come from the table.
+  function automatic logic [95:0] encode_keep(logic [3:0] index, logic enable);
+    /*verilator no_inline_task*/
+    logic [95:0] data;
+    data = '0;
+    data[3:0] = index;
+    data[4] = enable;
+    data[7] = 1'b1;
+    return data;
+  endfunction
+
+  // A keep write (bit 7) changes only the enable bit and takes format and range from the table. Its other
+  // field bits must be 0, and a beat with any of them set is dropped like one with a reserved bit set.
   function automatic window_table_t apply_config(window_table_t table_value, logic [95:0] data);
+    /*verilator no_inline_task*/
     logic [3:0] index;
     window_t window;
     index = data[3:0];
@@ -94,7 +85,7 @@ package sbc_model_pkg;
       return table_value;
     end
     if (data[7]) begin
-      if (data[77:5] != '0) begin
+      if (data[77:8] != '0 || data[6:5] != '0) begin
         return table_value;
       end
       window = table_value[index];
@@ -113,6 +104,7 @@ package sbc_model_pkg;
   endfunction
 
   function automatic logic [1:0] lookup_format(window_table_t table_value, sector_address_t address);
+    /*verilator no_inline_task*/
     for (int w = 0; w < WINDOW_COUNT; w++) begin
       if (table_value[w].enable && table_value[w].base <= address && address < table_value[w].limit) begin
         return table_value[w].format;
@@ -124,14 +116,17 @@ package sbc_model_pkg;
   // element access
 
   function automatic int element_count(logic [1:0] format);
+    /*verilator no_inline_task*/
     return (format == FORMAT_BF16) ? 16 : 32;
   endfunction
 
   function automatic int element_bytes(logic [1:0] format);
+    /*verilator no_inline_task*/
     return (format == FORMAT_BF16) ? 2 : 1;
   endfunction
 
   function automatic logic [15:0] get_element(sector_data_t data, logic [1:0] format, int index);
+    /*verilator no_inline_task*/
     if (format == FORMAT_BF16) begin
       return data[16*index +: 16];
     end
@@ -139,6 +134,7 @@ package sbc_model_pkg;
   endfunction
 
   function automatic logic [31:0] nonzero_mask(sector_data_t data, logic [1:0] format);
+    /*verilator no_inline_task*/
     logic [31:0] mask;
     mask = '0;
     for (int e = 0; e < element_count(format); e++) begin
@@ -150,6 +146,7 @@ package sbc_model_pkg;
   // classify and compress
 
   function automatic packed_sector_t compress(sector_data_t data, logic [1:0] format);
+    /*verilator no_inline_task*/
     packed_sector_t result;
     logic [31:0] mask;
     int elements;
@@ -244,6 +241,7 @@ package sbc_model_pkg;
   // expand
 
   function automatic sector_data_t expand(sector_data_t beat, logic [1:0] class_code, logic [1:0] format);
+    /*verilator no_inline_task*/
     sector_data_t data;
     int elements;
     int width;
@@ -286,6 +284,7 @@ package sbc_model_pkg;
   // partial merge
 
   function automatic sector_data_t merge_bytes(sector_data_t old_data, sector_data_t new_data, byte_enable_t enables);
+    /*verilator no_inline_task*/
     sector_data_t result;
     for (int b = 0; b < SECTOR_BYTES; b++) begin
       result[8*b +: 8] = enables[b] ? new_data[8*b +: 8] : old_data[8*b +: 8];
@@ -296,6 +295,7 @@ package sbc_model_pkg;
   // headers
 
   function automatic logic [47:0] store_out_header(logic [1:0] opcode, sector_address_t address, packed_sector_t sector);
+    /*verilator no_inline_task*/
     logic [47:0] header;
     header = '0;
     header[1:0] = opcode;
@@ -310,10 +310,12 @@ package sbc_model_pkg;
 
   function automatic logic [39:0] load_in_header(sector_address_t address, logic [1:0] class_code,
                                                  logic [1:0] format, logic merge_return);
+    /*verilator no_inline_task*/
     return {merge_return, format, class_code, address};
   endfunction
 
   function automatic logic [39:0] load_out_header(sector_address_t address, logic [1:0] format);
+    /*verilator no_inline_task*/
     return {3'b000, format, address};
   endfunction
 
