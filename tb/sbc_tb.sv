@@ -563,14 +563,15 @@ module sbc_tb;
     end
   endfunction
 
-  // no store of the sector in flight anywhere, so the L2 must hold exactly the reference data
+  // No store of the sector in flight anywhere, so the L2 must hold exactly the reference data. An optional
+  // item writes the bytes that the sector already holds, so it cannot change them either way.
   function automatic bit quiescent(int slice, sector_address_t address);
     slice_lane lane = lanes[slice];
     if (stage.exists(make_key(slice, address)) || l2_merge_open.exists(make_key(slice, address))) begin
       return 1'b0;
     end
     for (int i = 0; i < lane.order_queue.size(); i++) begin
-      if (lane.order_queue[i].address == address && !lane.order_queue[i].skip) begin
+      if (lane.order_queue[i].address == address && !lane.order_queue[i].skip && !lane.order_queue[i].optional) begin
         return 1'b0;
       end
     end
