@@ -41,7 +41,9 @@ Load-return crossbar (north):
 L2 slice (south):
 
 * Give at least two store-out credits (``s_st_credit``) and at most 31. The block keeps the last credit
-  for merged writes, so one credit would stop new stores for good.
+  for merged writes, so one credit would stop new stores for good. A new store takes its credit when it
+  leaves the store-in FIFO, about nine cycles before the credit can come back, so full rate (one beat per
+  cycle) needs at least 10 credits. With 8 the testbench measured 24.9 B/cycle.
 * Answer every merge read (opcode 01) with one merge return (``s_ld_hdr[39]`` = 1), sent only against a
   ``s_ld_merge_credit`` pulse; send load returns only against ``s_ld_credit``.
 * Take a merge read as the start of a read-modify-write of its sector: hold every later load of that

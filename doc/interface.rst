@@ -313,7 +313,8 @@ bits      field
 
 The top keeps the format and range of the sixteen windows and broadcasts every write to the slices, which
 keep whole copies for their window match. With keep 0 the beat gives the whole window. With keep 1 only
-the enable bit changes, format, base and limit are taken from the top's table, and bits [77:5] must be 0
+the enable bit changes, format, base and limit are taken from the top's table, and bits [77:8] and [6:5]
+must be 0
 (this turns a window on or off without resending it). A keep write is defined only for a window that
 has had a whole write since reset, because the top's table holds no range until then. The top drops a beat without effect when a
 reserved bit is 1, or when the resulting window is enabled and its base is not below its limit. Otherwise
