@@ -61,3 +61,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["n_st_hdr[37]", "n_st_hdr[38]", "n_st_hdr[39]", "n_st_hdr[40]", "n_st_hdr[41]", "n_st_hdr[42]", "n_st_hdr[43]", "n_st_hdr[44]", "n_st_hdr[45]", "n_st_hdr[46]", "n_st_hdr[47]"]
+reason = "the specification's store-in header leaves bits 47 to 37 ignored"

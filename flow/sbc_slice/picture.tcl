@@ -8,10 +8,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def [file join $build $stage.def]
 
-# The final picture leaves out the fill, at a size for the documents.
+# The final picture shows the cells and the lower layers, at a size for the documents.
 if {$stage eq "6_final"} {
-    gui::set_display_controls "Instances/Physical/*" visible false
-    save_image -width 1000 [file join $build pictures $stage.png]
+    save_image -width 900 -display_option {{Instances/Physical/Fill cell} false} \
+        -display_option {Layers/M6 false} -display_option {Layers/M5 false} \
+        [file join $build pictures $stage.png]
 } else {
     save_image -width 1600 [file join $build pictures $stage.png]
 }
