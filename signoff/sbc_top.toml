@@ -1,5 +1,5 @@
 # Top level: eight hardened slices under the configuration, credit and reset logic
-include = "signoff/sbc_top.limits.toml"
+include = ["signoff/sbc_top.limits.toml", "signoff/sbc_top.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -18,7 +18,7 @@ sdc = ["constraints/sbc_top.shift.sdc"]
 
 [[macro]]
 name = "sbc_slice"
-lef = "build/sbc_slice/views/sbc_slice.lef"
+lef = "build/sbc_top/sbc_slice.lef"
 gds = "build/sbc_slice/6_final.gds"
 lib = { slow = "build/sbc_slice/views/sbc_slice_slow.lib", typical = "build/sbc_slice/views/sbc_slice_typical.lib", fast = "build/sbc_slice/views/sbc_slice_fast.lib" }
 

@@ -61,14 +61,19 @@ set site_width [to_dbu 0.054]
 set core_margin $row_height
 set die_width [expr {$west_strip + ($columns - 1) * $slice_pitch_x + $slice_width + $east_gap + $core_margin}]
 set die_width [expr {(($die_width + $site_width - 1) / $site_width) * $site_width}]
-set die_height [expr {2 * ($core_margin + $edge_gap) + $slice_height + $slice_pitch_y}]
+# The slices' west-edge pins lie on M4 and M6 tracks of their own, 0.048 and 0.064 um apart, so
+# a slice row stands on a multiple of 0.192 um, and the die grows to whole rows above it.
+set pin_grid [to_dbu 0.192]
+set south_y [expr {(($core_margin + $edge_gap + $pin_grid - 1) / $pin_grid) * $pin_grid}]
+set core_height [expr {$south_y + $slice_pitch_y + $slice_height + $edge_gap - $core_margin}]
+set core_height [expr {(($core_height + $row_height - 1) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -die_area [list 0 0 [to_um $die_width] [to_um $die_height]] \
     -core_area [list [to_um $core_margin] [to_um $core_margin] [to_um [expr {$die_width - $core_margin}]] \
                     [to_um [expr {$die_height - $core_margin}]]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # Slices: north row 0 to columns-1, south row below it, column c holding c and c+columns, all R0
-set south_y [expr {$core_margin + $edge_gap}]
 set north_y [expr {$south_y + $slice_pitch_y}]
 foreach inst $slices {
     regexp {(\d+)$} [$inst getName] -> index

@@ -1,16 +1,39 @@
-# sbc_top global routing: congestion of the far-row crossing and the edge gaps
+# sbc_top global route on M2 to M7, repair against the routed wires, and the condition for
+# detailed routing
 source flow/sbc_top/setup.tcl
-load_stage $build/3_place.odb
+set ::clock_tree_built 1
+load_stage $build/4_cts.odb
 
-# The slices' own wiring takes M1 to M6 under them, which their abstract blocks. Over the slices
-# the top has only M7, so the router sees the crossing as it is.
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0.10
-global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose
+route_globally -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# repair against the global routes, slow and fast corners loaded
 estimate_parasitics -global_routing
+report_stage_timing 5_1_grt_first
+# No electrical repair here: on the routed estimate it strung some 16 buffers along each far scan
+# wire and cost 80 ps; the placement's repair holds.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
+puts "global route: [hold_new_cells] new cells held to their strips"
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion.rpt
 
 # reports
+estimate_parasitics -global_routing
+report_clock_levels 5_1_grt
+report_design_area
 report_stage_timing 5_1_grt
+report_check_types -violators > $reports/5_1_grt_electrical.rpt
 
-write_db $build/5_1_grt.odb
-write_def $build/5_1_grt.def
+save_stage 5_1_grt
+
+# Detailed routing starts only from setup nearly met.
+set wns [sta::worst_slack -max]
+puts [format "global route: no overflow, setup WNS %.1f ps" $wns]
+if {$wns < $grt_wns_floor} {
+    error [format "global route: setup WNS %.1f ps is under the floor of %.1f ps for detailed routing" $wns $grt_wns_floor]
+}

@@ -48,9 +48,17 @@ foreach bterm [$block getBTerms] {
         if {[[$inst getMaster] getName] ne $port_buffer_cell} continue
         set_dont_touch [get_cells [$inst getName]]
         lappend port_buffers [list $inst $edge [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        # A credit port's net to its station stays free, so that hold repair can lengthen it.
         foreach buffer_pin [$inst getITerms] {
             set net [$buffer_pin getNet]
-            if {[$buffer_pin getSigType] eq "SIGNAL" && $net ne "NULL"} {
+            if {[$buffer_pin getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+            set to_station 0
+            foreach other [$net getITerms] {
+                if {[$other getInst] ne $inst && ![[[$other getInst] getMaster] isBlock]} {
+                    set to_station 1
+                }
+            }
+            if {!$to_station} {
                 set_dont_touch [get_nets [$net getName]]
             }
         }
@@ -138,10 +146,14 @@ foreach inst $slices {
         lassign $place edge order
         set pin_box [[$inst findITerm $pin] getBBox]
         set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        # every other whole row from the slice outwards, clear of the slice's halo
+        set core_y [[$block getCoreArea] yMin]
         if {$edge eq "north"} {
-            set y [expr {[$slice_box yMax] + (1 + 2 * $order) * $row_height}]
+            set first [expr {$core_y + (([$slice_box yMax] + $row_height - $core_y + $row_height - 1) / $row_height) * $row_height}]
+            set y [expr {$first + 2 * $order * $row_height}]
         } else {
-            set y [expr {[$slice_box yMin] - (2 + 2 * $order) * $row_height}]
+            set first [expr {$core_y + (([$slice_box yMin] - 2 * $row_height - $core_y) / $row_height) * $row_height}]
+            set y [expr {$first - 2 * $order * $row_height}]
         }
         foreach cell [station_cells $inst $pin] {
             set x [place_beside $cell $x $y]
@@ -234,6 +246,97 @@ puts "place: $west_cells cells of the top's own logic held to the west strip"
 
 global_placement -timing_driven -density 0.6
 
+# Broadcast repeaters. Each net into the spine stations runs east along the spine through a
+# repeater every $repeater_pitch um, placed by script, and each station takes the repeater just
+# west of it. Left to repair, the 520 um to column 2 became some twenty small buffers and 800 ps.
+set repeater_pitch 60.0
+set dbu [$block getDefUnits]
+set repeater_cell BUFx6f_ASAP7_75t_L
+set spine_box [lindex [[dict get $strips spine] getBoundaries] 0]
+set spine_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [$spine_box yMin] && [$box yMax] <= [$spine_box yMax] && [$box xMax] - [$box xMin] > [$core dx] / 2} {
+        lappend spine_rows [$box yMin]
+    }
+}
+# Global placement buffers some of these nets already. Each station is taken back to the net
+# ahead of such buffers, and buffers left without loads go.
+set broadcast_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {^g_column\\?\[([12])\\?\]} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set pin [$inst findITerm D]
+    set net [$pin getNet]
+    while {[$net getFirstOutput] ne "NULL" && [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    $pin connect $net
+    if {$net ni $broadcast_nets} {
+        lappend broadcast_nets $net
+    }
+}
+proc remove_idle_buffers {} {
+    set block [ord::get_db_block]
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [$output getBTermCount] == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                set removed 1
+            }
+        }
+    }
+}
+remove_idle_buffers
+set repeaters 0
+set turn 0
+set segments {}
+foreach net $broadcast_nets {
+    set stations {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lindex [[$iterm getInst] getLocation] 0] > $strip_end} {
+            lappend stations [list $iterm [lindex [$iterm getAvgXY] 1]]
+        }
+    }
+    set stations [lsort -integer -index 1 $stations]
+    set far [lindex $stations end 1]
+    set source $net
+    set x [expr {$strip_end + round($repeater_pitch * $dbu / 2)}]
+    set next_station 0
+    while {$x < $far} {
+        # stations west of this repeater hang on the net before it
+        while {$next_station < [llength $stations] && [lindex $stations $next_station 1] < $x} {
+            set iterm [lindex $stations $next_station 0]
+            $iterm connect $source
+            incr next_station
+        }
+        set output [odb::dbNet_create $block [$block makeNewNetName broadcast]]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_cell] [$block makeNewInstName broadcast_repeater]]
+        [$repeater findITerm A] connect $source
+        [$repeater findITerm Y] connect $output
+        $repeater setLocation $x [lindex $spine_rows [expr {$turn % [llength $spine_rows]}]]
+        $repeater setPlacementStatus PLACED
+        hold_in spine $repeater
+        set_dont_touch [get_cells [$repeater getName]]
+        lappend segments $output
+        incr turn
+        incr repeaters
+        set source $output
+        set x [expr {$x + round($repeater_pitch * $dbu)}]
+    }
+    foreach station [lrange $stations $next_station end] {
+        [lindex $station 0] connect $source
+    }
+}
+foreach segment $segments {
+    set_dont_touch [get_nets [$segment getName]]
+}
+puts "place: [llength $broadcast_nets] broadcast nets through $repeaters repeaters along the spine"
+
 # scan chains of the top's own registers by location, and the scan enable's tree
 set lengths [top_scan_stitch SDFH* 48 2 $build/sbc_top.scan_chains.tsv]
 puts "place: top chains 48 and 49 of [join $lengths { and }] flops"
@@ -243,12 +346,12 @@ puts "place: scan enable tree of [llength $enable_buffers] buffers"
 # Electrical and timing repair, legal places, and repair again on the legal places. New cells join
 # their strips before each legalization.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap
 puts "place: [hold_new_cells] new cells held to their strips"
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap
 puts "place: [hold_new_cells] new cells held to their strips"
 detailed_placement

@@ -3,7 +3,7 @@ set build $::env(TOP_BUILD)
 set reports $build/reports
 set platform $::env(PLATFORM_DIR)
 file mkdir $reports
-set_thread_count $::env(THREADS)
+set_thread_count $::env(TOP_THREADS)
 
 # layout views
 read_lef $::env(TECH_LEF)
@@ -23,7 +23,9 @@ foreach lib $::env(TOP_FAST_LIBS) {
 
 # Cells the top never uses. Port buffers are most of the top's cells, so the top stays in LVT to
 # keep SLVT under a quarter of its cells, and buys speed by size instead.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF*}
+# Repair strings the two smallest buffers 25 um apart along the long wires at 50 ps each, so it
+# gets the larger ones only.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* BUFx2_* BUFx3_*}
 
 # Top signals stop at M7 and M8 and M9 carry power only. The clock keeps off M2 and M3.
 set signal_layers M2-M7
@@ -41,18 +43,162 @@ set power_column_half_width 0.48
 set port_buffer_cell BUFx4_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
 
-proc load_stage {db} {
-    global platform dont_use_cells signal_layers clock_layers
-    read_db $db
+# Clock, in ps. The trunk and the register tree's estimates take M5, since the platform's clock
+# wire value lies far above it. The skew bound leaves room within the 30 ps that the top's
+# registers may stray from the slices' register arrival.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+# The delay chains' buffers stand this far apart (um), so that wire takes the share of their
+# delay that it takes in the slices' own tree, and the chains track the slices at both corners.
+set clock_delay_pitch 40
+set clock_max_skew 15
+set clock_max_slew 50
+
+# Repair buffers long wires every 25 um unless told otherwise, which cost the 500 um scan wires
+# 800 ps. A repeater every 150 um of M4 to M7 keeps their slew under 60 ps.
+set max_wire_length 150
+
+# Repair margins in ps, and the kit's delay cells for hold, which the bar on *xp* cells takes out
+set setup_margin 10
+set hold_margin 10
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Detailed routing starts only above this setup WNS at global route, in ps.
+set grt_wns_floor -50
+
+# fill
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Behind the tree the port delays count from the registers' mean arrival, so the constraints are
+# read once the clock is propagated.
+proc read_constraints {} {
+    global platform dont_use_cells clock_wire_layer
     read_sdc $::env(TOP_FUNC_SDC)
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer $clock_wire_layer
     set_dont_use $dont_use_cells
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+proc load_stage {db} {
+    global signal_layers clock_layers
+    read_db $db
+    read_constraints
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
-# Cells that repair, scan or the clock tree added join the strip they stand in, or the nearest
-# one. Every free site of the die lies in some strip, so the legalizer would carry a cell of no
-# strip far away, as it did with the broadcast's repair buffers.
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+}
+
+# Parasitics of the routed wires, kept as a SPEF beside the stage. Extraction drops the router's
+# patches from the database, so it comes after save_stage.
+proc read_extracted {name} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $::build/$name.spef
+    read_spef $::build/$name.spef
+}
+
+# Global route. The slices' own wiring takes M1 to M6 under them, which their abstract blocks.
+# Over the slices the top has only M7, so the router sees the crossing as it is.
+proc route_globally {args} {
+    set_global_routing_layer_adjustment M2-M6 0.25
+    set_global_routing_layer_adjustment M7 0.10
+    global_route {*}$args
+}
+
+# Arrival of the rising clock edge at a pin, midway between early and late, in ps
+proc clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    set at [string first "(clk ^) r " $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+        error "clock: no rising clock arrival at [get_full_name $pin] at the $corner corner"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# The slice's internal register arrival behind its clock pin, from its timing model's clock tree
+# paths: midway between the shortest and the longest, at the pin's slew.
+proc slice_insertion {corner slew} {
+    set lib [lsearch -inline $::env(TOP_[string toupper $corner]_LIBS) *sbc_slice*]
+    set channel [open $lib]
+    set text [read $channel]
+    close $channel
+    regexp {lu_table_template\(template_6\) \{[^\}]*index_1\("([^"]*)"\)} $text -> index
+    set clock_pin [string range $text [string first {pin("clk")} $text] end]
+    set index [split $index ,]
+    set sum 0.0
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set arc [string range $clock_pin [string first "timing_type : $type" $clock_pin] end]
+        regexp {cell_rise\(template_6\) \{\s*values\("([^"]*)"\)} $arc -> values
+        set values [split $values ,]
+        set value [lindex $values end]
+        for {set i 1} {$i < [llength $index]} {incr i} {
+            set upper [lindex $index $i]
+            if {$slew <= $upper} {
+                set lower [lindex $index $i-1]
+                set fraction [expr {($slew - $lower) / ($upper - $lower)}]
+                set value [expr {[lindex $values $i-1] + $fraction * ([lindex $values $i] - [lindex $values $i-1])}]
+                break
+            }
+        }
+        set sum [expr {$sum + $value}]
+    }
+    expr {$sum / 2.0}
+}
+
+# Clock insertion of both levels at every corner: each slice's clock pin, its internal register
+# arrival, and the spread of the top's own registers. Returns {corner {top_mean slice_mean}}.
+proc report_clock_levels {stage} {
+    set file [open $::reports/${stage}_clock_levels.rpt w]
+    set top_pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne "sbc_slice"} {
+            lappend top_pins $pin
+        }
+    }
+    set means {}
+    foreach corner {slow fast} {
+        puts $file "corner $corner"
+        set slice_sum 0.0
+        foreach slice [slice_instances] {
+            set pin [get_pins [$slice getName]/clk]
+            set slew [get_property $pin slew_max_rise]
+            # The timer shows a block's clock pin early by the block's own insertion, so the
+            # pin's arrival is read at the tap net's driver, and the wire to the pin added.
+            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            set at_driver [clock_arrival $driver $corner]
+            set insertion [slice_insertion $corner $slew]
+            set internal [expr {$at_driver + $insertion}]
+            set slice_sum [expr {$slice_sum + $internal}]
+            puts $file [format "  %-10s clock pin %7.1f ps (slew %5.1f), insertion %6.1f, registers %7.1f" \
+                            [$slice getName] $at_driver $slew $insertion $internal]
+        }
+        set slice_mean [expr {$slice_sum / [llength [slice_instances]]}]
+        set arrivals [lmap pin $top_pins { clock_arrival $pin $corner }]
+        set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        puts $file [format "  slices' registers mean %7.1f ps" $slice_mean]
+        puts $file [format "  top's %d registers min %7.1f, mean %7.1f, max %7.1f ps, skew %5.1f ps, mean minus slices' %+6.1f ps" \
+                        [llength $arrivals] $low $top_mean $high [expr {$high - $low}] [expr {$top_mean - $slice_mean}]]
+        puts $file [format "  top's registers from the slices' mean: %+6.1f to %+6.1f ps" [expr {$low - $slice_mean}] [expr {$high - $slice_mean}]]
+        dict set means $corner [list $top_mean $slice_mean]
+    }
+    close $file
+    return $means
+}
+
+# Cells that repair or scan added join the strip they stand in. Every free site of the strips
+# lies in some strip, so the legalizer would carry a cell of no strip far away, as it did with
+# the broadcast's repair buffers. Cells in the channels between columns stay free, since the
+# channels' rows belong to no strip.
 proc hold_new_cells {} {
     set block [ord::get_db_block]
     set strips {}
@@ -67,18 +213,14 @@ proc hold_new_cells {} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set nearest {}
         foreach strip $strips {
             lassign $strip region x0 y0 x1 y1
-            set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
-            set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
-            set distance [expr {$dx + $dy}]
-            if {$nearest eq {} || $distance < [lindex $nearest 1]} {
-                set nearest [list $region $distance]
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $region addInst $inst
+                incr held
+                break
             }
         }
-        [lindex $nearest 0] addInst $inst
-        incr held
     }
     return $held
 }

@@ -1,0 +1,102 @@
+# Flat timing of the top with every slice as its own netlist and parasitics, one mode and one
+# corner a session: FLAT_MODE (func or shift), FLAT_CORNER (slow or fast), FLAT_LIBS,
+# FLAT_NETLISTS (top first), FLAT_TOP_SPEF, FLAT_SLICE_SPEF, FLAT_SDC and FLAT_REPORTS.
+# Prints one summary line and exits 1 on any setup or hold violation.
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set reports $::env(FLAT_REPORTS)
+file mkdir $reports
+set prefix $reports/$mode.$corner
+
+foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design sbc_top
+
+# parasitics: the top's own wires, then each slice's under its instance
+set slices [lsort -dictionary [get_full_name [get_cells -filter "ref_name == sbc_slice" u_slice*]]]
+if {[llength $slices] == 0} {
+    error "flat timing: no slice instance"
+}
+read_spef $::env(FLAT_TOP_SPEF)
+foreach slice $slices {
+    read_spef -path $slice $::env(FLAT_SLICE_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# every endpoint, then the paths of the far-row crossing: north pins to the south row and south
+# pins to the north row, both ways
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $prefix.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $prefix.hold.rpt
+set columns [expr {[llength $slices] / 2}]
+set crossing [open $prefix.far_row.rpt w]
+foreach slice $slices {
+    regexp {(\d+)$} $slice -> index
+    set far_edge [expr {$index < $columns ? "s" : "n"}]
+    set inputs [get_ports -filter "direction == input" ${far_edge}_*]
+    set outputs [get_ports -filter "direction == output" ${far_edge}_*]
+    set slice_pins [get_pins $slice/${far_edge}_*]
+    foreach delay {max min} {
+        foreach {direction ends} [list from $inputs to $outputs] {
+            set paths [find_timing_paths -path_delay $delay -$direction $ends -through $slice_pins -group_path_count 1]
+            if {[llength $paths]} {
+                set slack [get_property [lindex $paths 0] slack]
+                puts $crossing [format "%-9s %-4s %-4s die pins %s: worst slack %.1f ps" $slice $delay $direction $far_edge $slack]
+            } else {
+                puts $crossing [format "%-9s %-4s %-4s die pins %s: no path" $slice $delay $direction $far_edge]
+            }
+        }
+    }
+    report_checks -path_delay max -from $inputs -through $slice_pins -format full_clock_expanded >> $prefix.far_row_paths.rpt
+    report_checks -path_delay max -through $slice_pins -to $outputs -format full_clock_expanded >> $prefix.far_row_paths.rpt
+}
+close $crossing
+
+# Clock insertion of both levels: the mean rising arrival at the top's own registers and at each
+# slice's registers, midway between early and late
+proc arrival {pin} {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    set at [string first "(clk ^) r " $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+        return {}
+    }
+    expr {($early + $late) / 2.0}
+}
+set levels [open $prefix.clock.rpt w]
+set groups [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set group [expr {[regexp {^(u_slice\d+)/} $name -> slice] ? $slice : "top"}]
+    set time [arrival $pin]
+    if {$time ne {}} {
+        dict lappend groups $group $time
+    }
+}
+dict for {group times} $groups {
+    puts $levels [format "%-9s %6d registers, clock arrival min %7.1f, mean %7.1f, max %7.1f ps" $group [llength $times] \
+                      [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+}
+foreach slice $slices {
+    puts $levels [format "%-9s clock pin %7.1f ps" $slice [arrival [get_pins $slice/clk]]]
+}
+close $levels
+
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set setup_ps [expr {$setup * 1e12}]
+set hold_ps [expr {$hold * 1e12}]
+set tns_ps [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+puts [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $mode $corner $setup_ps $tns_ps $hold_ps]
+set summary [open $prefix.summary w]
+puts $summary [format "%s %s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" $mode $corner $setup_ps $tns_ps $hold_ps]
+close $summary
+if {$setup < 0 || $hold < 0} {
+    exit 1
+}
+exit 0
