@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include flow/sbc_top/top.mk
 include signoff/checks.mk
+include signoff/targets.mk
 
 export THREADS
 FLOW_HOME ?= /opt/orfs/flow

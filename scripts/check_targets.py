@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+"""Table of the block's targets that sign-off does not judge, from the layout figures and reports."""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+SLICES = 6
+START_UTILIZATION_PCT = 46.0
+START_UTILIZATION_TOLERANCE = 0.5
+OUTLINE_RATIO = 3.0
+OUTLINE_TOLERANCE = 0.15
+CHANNEL_MAX_UM = 12.0
+SLVT_MAX_PCT = 25.0
+CLOCK_WINDOW_PS = 30.0
+IR_SLICE_PCT = 1.0
+IR_TOP_PCT = 2.0
+IR_TOTAL_PCT = 3.0
+
+
+class NotRun(Exception):
+    pass
+
+
+def read_figures(path):
+    if not path.is_file():
+        raise NotRun(str(path))
+    figures = {}
+    for line in path.read_text().splitlines():
+        name, _, value = line.partition("\t")
+        if not value:
+            raise NotRun(f"{path}: unparsed line '{line}'")
+        figures.setdefault(name, []).append(value)
+    return figures
+
+
+def number(figures, name, path):
+    if name not in figures:
+        raise NotRun(f"{name} in {path}")
+    return float(figures[name][0])
+
+
+def signoff_figure(report, name):
+    if not report.is_file():
+        raise NotRun(str(report))
+    data = json.loads(report.read_text())
+    value = data.get("figures", {}).get(name)
+    if isinstance(value, dict):
+        value = value.get("value")
+    if value is None:
+        status = data.get("checks", {}).get("ir", {}).get("status", "absent")
+        raise NotRun(f"{name} in {report} (ir check: {status})")
+    return float(value)
+
+
+def check_utilization(checks):
+    path = checks / "floorplan.figures"
+    figures = read_figures(path)
+    value = number(figures, "start_utilization_pct", path)
+    ok = abs(value - START_UTILIZATION_PCT) <= START_UTILIZATION_TOLERANCE
+    return f"{value:.2f} %", f"{START_UTILIZATION_PCT:.0f} +- {START_UTILIZATION_TOLERANCE} %", ok
+
+
+def check_outline(checks):
+    path = checks / "top.figures"
+    figures = read_figures(path)
+    width = number(figures, "die_width_um", path)
+    height = number(figures, "die_height_um", path)
+    ratio = width / height
+    ok = abs(ratio - OUTLINE_RATIO) <= OUTLINE_TOLERANCE
+    return (f"{ratio:.3f} ({width:.1f} x {height:.1f} um)",
+            f"{OUTLINE_RATIO:.1f} +- {OUTLINE_TOLERANCE}", ok)
+
+
+def check_channels(checks):
+    path = checks / "top.figures"
+    figures = read_figures(path)
+    count = int(number(figures, "slice_instances", path))
+    if count != SLICES:
+        return f"{count} slices placed", f"{SLICES} slices, <= {CHANNEL_MAX_UM} um", False
+    widths = {}
+    for entry in figures.get("channel_um", []):
+        first, second, width = entry.split()
+        widths[tuple(sorted((first, second)))] = float(width)
+    if not widths:
+        raise NotRun(f"channel_um in {path}")
+    widest = max(widths, key=widths.get)
+    value = widths[widest]
+    return (f"{value:.2f} um ({widest[0]}, {widest[1]}); {len(widths)} channels",
+            f"<= {CHANNEL_MAX_UM} um", value <= CHANNEL_MAX_UM)
+
+
+def check_slvt(checks, level):
+    path = checks / f"{level}.figures"
+    figures = read_figures(path)
+    logic = number(figures, "logic_cells", path)
+    slvt = number(figures, "slvt_cells", path)
+    if logic <= 0:
+        raise NotRun(f"logic_cells in {path}")
+    share = 100.0 * slvt / logic
+    return f"{share:.2f} % ({slvt:.0f} of {logic:.0f})", f"<= {SLVT_MAX_PCT} %", share <= SLVT_MAX_PCT
+
+
+def register_figures(figures, path):
+    mean = number(figures, "register_arrival_mean_ps", path)
+    low = number(figures, "register_arrival_min_ps", path)
+    high = number(figures, "register_arrival_max_ps", path)
+    count = number(figures, "registers", path)
+    return mean, low, high, count
+
+
+def check_clock_slice(checks):
+    path = checks / "slice.figures"
+    figures = read_figures(path)
+    mean, low, high, count = register_figures(figures, path)
+    spread = max(high - mean, mean - low)
+    return (f"mean {mean:.1f}, min {low:.1f}, max {high:.1f} ps over {count:.0f} registers",
+            f"every register within {CLOCK_WINDOW_PS:.0f} ps of the mean", spread <= CLOCK_WINDOW_PS)
+
+
+def slice_clock_pins(figures, path):
+    pins = {}
+    for entry in figures.get("slice_clock_ps", []):
+        name, value = entry.split()
+        pins[name] = float(value)
+    if len(pins) != SLICES:
+        raise NotRun(f"{SLICES} slice clock pins in {path}, {len(pins)} found")
+    return pins
+
+
+def check_clock_top(checks):
+    """The top's own registers are clocked at the slices' register arrival (slice pin plus the
+    slice's own insertion), within the same window."""
+    slice_path = checks / "slice.figures"
+    top_path = checks / "top.figures"
+    slice_figures = read_figures(slice_path)
+    top_figures = read_figures(top_path)
+    slice_mean = register_figures(slice_figures, slice_path)[0]
+    mean, low, high, count = register_figures(top_figures, top_path)
+    pins = slice_clock_pins(top_figures, top_path)
+    slice_registers = [pin + slice_mean for pin in pins.values()]
+    target = sum(slice_registers) / len(slice_registers)
+    spread = max(abs(high - target), abs(low - target), *(abs(value - target) for value in slice_registers))
+    return (f"top mean {mean:.1f}, min {low:.1f}, max {high:.1f} ps ({count:.0f} registers); "
+            f"slice registers {min(slice_registers):.1f} to {max(slice_registers):.1f} ps",
+            f"within {CLOCK_WINDOW_PS:.0f} ps of the slices' mean {target:.1f} ps", spread <= CLOCK_WINDOW_PS)
+
+
+def check_port_registers_top(checks):
+    """Registers on the top's port paths sit inside the slices, where the top's own sign-off does
+    not see them: each slice's port registers are placed at the top's arrival at its clock pin."""
+    slice_path = checks / "slice.figures"
+    top_path = checks / "top.figures"
+    slice_figures = read_figures(slice_path)
+    top_figures = read_figures(top_path)
+    slice_mean, _, _, slice_count = register_figures(slice_figures, slice_path)
+    port_low = number(slice_figures, "port_register_arrival_min_ps", slice_path)
+    port_high = number(slice_figures, "port_register_arrival_max_ps", slice_path)
+    top_mean, _, _, top_count = register_figures(top_figures, top_path)
+    pins = slice_clock_pins(top_figures, top_path)
+
+    total = top_count + SLICES * slice_count
+    flat_mean = (top_mean * top_count + sum((pin + slice_mean) * slice_count for pin in pins.values())) / total
+    ends = [pin + port_low for pin in pins.values()] + [pin + port_high for pin in pins.values()]
+    if "port_register_arrival_min_ps" in top_figures:
+        ends += [number(top_figures, "port_register_arrival_min_ps", top_path),
+                 number(top_figures, "port_register_arrival_max_ps", top_path)]
+    worst = max(ends, key=lambda value: abs(value - flat_mean))
+    return (f"{min(ends):.1f} to {max(ends):.1f} ps against the mean {flat_mean:.1f} ps (worst {worst - flat_mean:+.1f})",
+            f"within {CLOCK_WINDOW_PS:.0f} ps of the mean", abs(worst - flat_mean) <= CLOCK_WINDOW_PS)
+
+
+def check_ir(slice_report, top_report):
+    slice_drop = signoff_figure(slice_report, "ir_drop_pct")
+    top_drop = signoff_figure(top_report, "ir_drop_pct")
+    total = slice_drop + top_drop
+    return (f"{slice_drop:.2f} + {top_drop:.2f} = {total:.2f} %",
+            f"<= {IR_TOTAL_PCT} % ({IR_SLICE_PCT} + {IR_TOP_PCT})", total <= IR_TOTAL_PCT)
+
+
+def check_port_budgets(flat):
+    """Every slice's port paths in the flat run, both rows, meet the top's budgets at both corners."""
+    slacks = []
+    missing = []
+    for corner in ("slow", "fast"):
+        report = flat / f"func.{corner}.far_row.rpt"
+        summary = flat / f"func.{corner}.summary"
+        for path in (report, summary):
+            if not path.is_file():
+                raise NotRun(str(path))
+        for line in report.read_text().splitlines():
+            match = re.match(r"(\S+)\s+(max|min)\s+(from|to)\s+die pins (\w): (worst slack (\S+) ps|no path)", line)
+            if not match:
+                raise NotRun(f"{report}: unparsed line '{line}'")
+            if match.group(6) is None:
+                missing.append(f"{match.group(1)} {match.group(2)} {match.group(3)} {corner}")
+            else:
+                slacks.append((float(match.group(6)), f"{match.group(1)} {match.group(2)} {match.group(3)} {corner}"))
+    if not slacks:
+        raise NotRun(f"slack lines in {flat}")
+    worst = min(slacks)
+    ok = worst[0] >= 0 and not missing
+    text = f"worst slack {worst[0]:.1f} ps ({worst[1]})"
+    if missing:
+        text += f"; no path: {', '.join(missing)}"
+    return text, "slack >= 0 in every slice", ok
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--checks", type=Path, default=Path("build/checks"))
+    parser.add_argument("--slice-signoff", type=Path, default=Path("build/signoff-slice/report.json"))
+    parser.add_argument("--top-signoff", type=Path, default=Path("build/signoff-top/report.json"))
+    parser.add_argument("--flat", type=Path, default=Path("build/sbc_top/flat"))
+    parser.add_argument("--out", type=Path, default=Path("build/checks/targets.txt"))
+    arguments = parser.parse_args()
+    checks = arguments.checks
+
+    rows = [
+        ("slice starting utilization", lambda: check_utilization(checks)),
+        ("outline ratio", lambda: check_outline(checks)),
+        ("channel width between slices", lambda: check_channels(checks)),
+        ("SLVT share, slice", lambda: check_slvt(checks, "slice")),
+        ("SLVT share, top", lambda: check_slvt(checks, "top")),
+        ("clock insertion and skew, slice", lambda: check_clock_slice(checks)),
+        ("clock insertion and skew, top", lambda: check_clock_top(checks)),
+        ("port registers near the mean, top", lambda: check_port_registers_top(checks)),
+        ("static IR drop, slice + top", lambda: check_ir(arguments.slice_signoff, arguments.top_signoff)),
+        ("slice port budgets, flat", lambda: check_port_budgets(arguments.flat)),
+    ]
+
+    sources = []
+    for level in ("floorplan", "slice", "top"):
+        path = checks / f"{level}.figures"
+        if path.is_file():
+            first = path.read_text().splitlines()[:1]
+            sources.append(f"{level}: {first[0].partition(chr(9))[2] if first else 'empty'}")
+
+    lines = []
+    failures = 0
+    for target, check in rows:
+        try:
+            measured, limit, ok = check()
+        except NotRun as missing:
+            measured, limit, ok = f"not run: {missing}", "", False
+        except (ValueError, KeyError, ZeroDivisionError) as error:
+            measured, limit, ok = f"not run: {type(error).__name__} {error}", "", False
+        failures += not ok
+        lines.append((target, measured, limit, "PASS" if ok else "FAIL"))
+
+    widths = [max(len(row[column]) for row in lines + [("target", "measured", "limit", "result")]) for column in range(4)]
+    text = []
+    for row in [("target", "measured", "limit", "result")] + lines:
+        text.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    text += [f"databases: {source}" for source in sources]
+    text.append(f"targets: {len(lines) - failures} of {len(lines)} pass")
+    report = "\n".join(text) + "\n"
+    arguments.out.parent.mkdir(parents=True, exist_ok=True)
+    arguments.out.write_text(report)
+    sys.stdout.write(report)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
