@@ -1,6 +1,7 @@
 # Flat timing of the top with every slice as its own netlist and parasitics, one mode and one
 # corner a session: FLAT_MODE (func or shift), FLAT_CORNER (slow or fast), FLAT_LIBS,
-# FLAT_NETLISTS (top first), FLAT_TOP_SPEF, FLAT_SLICE_SPEF, FLAT_SDC and FLAT_REPORTS.
+# FLAT_NETLISTS (top first), FLAT_TOP_SPEF (empty before the top is routed), FLAT_SLICE_SPEF,
+# FLAT_SDC and FLAT_REPORTS.
 # Prints one summary line and exits 1 on any setup or hold violation.
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -17,11 +18,17 @@ foreach netlist $::env(FLAT_NETLISTS) {
 link_design sbc_top
 
 # parasitics: the top's own wires, then each slice's under its instance
-set slices [lsort -dictionary [get_full_name [get_cells -filter "ref_name == sbc_slice" u_slice*]]]
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == sbc_slice" u_slice*] { get_full_name $cell }]]
 if {[llength $slices] == 0} {
     error "flat timing: no slice instance"
 }
-read_spef $::env(FLAT_TOP_SPEF)
+# Before the top is routed its own wires are left unannotated, and the summary says so.
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    set top_wires extracted
+} else {
+    set top_wires "not annotated"
+}
 foreach slice $slices {
     read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
@@ -92,9 +99,10 @@ set hold [sta::worst_slack_cmd min]
 set setup_ps [expr {$setup * 1e12}]
 set hold_ps [expr {$hold * 1e12}]
 set tns_ps [expr {[sta::total_negative_slack_cmd max] * 1e12}]
-puts [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $mode $corner $setup_ps $tns_ps $hold_ps]
+puts [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (top netlist %s, top wires %s)" \
+          $mode $corner $setup_ps $tns_ps $hold_ps [file tail [lindex $::env(FLAT_NETLISTS) 0]] $top_wires]
 set summary [open $prefix.summary w]
-puts $summary [format "%s %s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f" $mode $corner $setup_ps $tns_ps $hold_ps]
+puts $summary [format "%s %s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f top_wires %s" $mode $corner $setup_ps $tns_ps $hold_ps [string map {" " _} $top_wires]]
 close $summary
 if {$setup < 0 || $hold < 0} {
     exit 1

@@ -4,15 +4,12 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-# At this scale the power straps and pin markers hide the floorplan, so only macros, cells and
-# signal wires are drawn. Display settings exist only in a session with the viewer, hence gui::show.
+# At this scale the power straps and pin markers hide the floorplan, so they are left out. Display settings exist only in a session with the viewer, hence gui::show.
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
 set draw [list \
-    {gui::set_display_controls "*" visible false} \
-    {gui::set_display_controls "Layers/*" visible true} \
-    {gui::set_display_controls "Nets/*" visible true} \
     {gui::set_display_controls "Nets/Power" visible false} \
     {gui::set_display_controls "Nets/Ground" visible false} \
-    {gui::set_display_controls "Instances/*" visible true} \
-    [list save_image -resolution [expr {$width / 1600.0}] $::env(LAYOUT_IMAGE)]]
+    {gui::set_display_controls "Misc/Instances/*" visible false} \
+    {gui::set_display_controls "Shape Types/Pins*" visible false} \
+    [list save_image -resolution [expr {$width / 1200.0}] $::env(LAYOUT_IMAGE)]]
 gui::show [join $draw "; "] false

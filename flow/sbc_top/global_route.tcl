@@ -30,6 +30,7 @@ report_stage_timing 5_1_grt
 report_check_types -violators > $reports/5_1_grt_electrical.rpt
 
 save_stage 5_1_grt
+write_verilog -remove_cells $tap_cell $build/5_1_grt.v
 
 # Detailed routing starts only from setup nearly met.
 set wns [sta::worst_slack -max]

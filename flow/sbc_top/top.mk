@@ -88,11 +88,12 @@ top-pin-order: $(TOP_B)/2_floorplan.odb
 	  echo "# the slice abstract $(SLICE_ABSTRACT) (sha256 $$(sha256sum $(SLICE_ABSTRACT) | cut -c1-16)). Do not edit."; \
 	  cat $(TOP_B)/die_pin_order.csv; } > doc/die_pin_order.csv
 
-# picture of the placed top
-top-picture: $(TOP_B)/3_place.def
+# picture of the top at a stage (TOP_PICTURE_STAGE, the final one by default)
+TOP_PICTURE_STAGE ?= 6_final
+top-picture: $(TOP_B)/$(TOP_PICTURE_STAGE).def
 	@mkdir -p $(TOP_B)/pictures
-	LAYOUT_DEF=$(TOP_B)/3_place.def LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF)" \
-	LAYOUT_IMAGE=$(TOP_B)/pictures/sbc_top_place.png $(VIEWER_RUN) scripts/layout_picture.tcl
+	LAYOUT_DEF=$< LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF)" \
+	LAYOUT_IMAGE=$(TOP_B)/pictures/sbc_top_$(TOP_PICTURE_STAGE).png $(VIEWER_RUN) scripts/layout_picture.tcl
 
 # early sign-off on the placed top
 early-top: $(TOP_B)/3_place.def
@@ -132,6 +133,7 @@ top-route: $(TOP_B)/5_2_route.odb
 $(eval $(call top_stage,6_final,flow/sbc_top/finish.tcl,$(TOP_B)/5_2_route.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/finish.tcl))
 top-final: $(TOP_B)/6_final.odb
 $(TOP_B)/6_final.v $(TOP_B)/6_final.spef: $(TOP_B)/6_final.odb
+$(TOP_B)/5_1_grt.v: $(TOP_B)/5_1_grt.odb
 
 # GDS: the final DEF with the slice's GDS and the kit's cell layouts
 SLICE_GDS := build/sbc_slice/6_final.gds
@@ -152,12 +154,15 @@ check-power-sources: $(TOP_B)/2_floorplan.odb
 FLAT_B := $(TOP_B)/flat
 FLAT_RUN = sta -no_init -no_splash -threads 1 -exit
 FLAT_CASES := func.slow func.fast shift.slow shift.fast
-FLAT_INPUTS := $(TOP_B)/6_final.v $(TOP_B)/6_final.spef build/sbc_slice/6_final.v build/sbc_slice/6_final.spef
+# FLAT_TOP_STAGE=5_1_grt times the globally routed top, whose wires are not annotated.
+FLAT_TOP_STAGE ?= 6_final
+FLAT_TOP_SPEF := $(if $(filter 6_final 5_2_route,$(FLAT_TOP_STAGE)),$(TOP_B)/$(FLAT_TOP_STAGE).spef)
+FLAT_INPUTS := $(TOP_B)/$(FLAT_TOP_STAGE).v $(FLAT_TOP_SPEF) build/sbc_slice/6_final.v build/sbc_slice/6_final.spef
 $(FLAT_B)/%.summary: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
 	@mkdir -p $(FLAT_B)
 	FLAT_MODE=$(firstword $(subst ., ,$*)) FLAT_CORNER=$(lastword $(subst ., ,$*)) FLAT_REPORTS=$(FLAT_B) \
 	FLAT_LIBS="$(if $(filter slow,$(lastword $(subst ., ,$*))),$(call lib_files,SS,LVT SLVT) $(MACRO_LIBS),$(call lib_files,FF,LVT SLVT) $(patsubst $(LIB_DIR)/%.lib,$(B)/libs/%_fast.lib,$(MACRO_LIBS)))" \
-	FLAT_NETLISTS="$(TOP_B)/6_final.v build/sbc_slice/6_final.v" FLAT_TOP_SPEF=$(TOP_B)/6_final.spef \
+	FLAT_NETLISTS="$(TOP_B)/$(FLAT_TOP_STAGE).v build/sbc_slice/6_final.v" FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" \
 	FLAT_SLICE_SPEF=build/sbc_slice/6_final.spef FLAT_SDC=constraints/sbc_top.$(firstword $(subst ., ,$*)).sdc \
 	$(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_B)/$*.log 2>&1; status=$$?; grep '^flat timing' $(FLAT_B)/$*.log; exit $$status
 
