@@ -292,6 +292,20 @@ package sbc_model_pkg;
     return result;
   endfunction
 
+  // staging set: XOR of the six 6-bit chunks of {A[34:5], A[1:0]}, leaving out the slice-select bits
+
+  function automatic logic [5:0] staging_set(sector_address_t address);
+    /*verilator no_inline_task*/
+    logic [35:0] folded;
+    logic [5:0] set;
+    folded = {4'b0000, address[34:5], address[1:0]};
+    set = '0;
+    for (int c = 0; c < 6; c++) begin
+      set = set ^ folded[6*c +: 6];
+    end
+    return set;
+  endfunction
+
   // headers
 
   function automatic logic [47:0] store_out_header(logic [1:0] opcode, sector_address_t address, packed_sector_t sector);

@@ -118,6 +118,7 @@ module sbc_tb;
     sector_address_t address;
     int ready_edge;
     logic unexpected;
+    logic holds_credit;
   } merge_job_t;
 
   typedef struct packed {
@@ -190,6 +191,7 @@ module sbc_tb;
   int l2_received[SLICES];
   int l2_drain_percent[SLICES];
   logic l2_hold[SLICES];
+  logic l2_early_credit[SLICES];
   logic l2_merge_open[key_t];
 
   // L2 slice load-in sender
@@ -772,7 +774,13 @@ module sbc_tb;
     if (beat.header[1:0] == OP_MERGE_READ) begin
       touch(s, beat.header[36:2]);
       l2_merge_open[key] = 1'b1;
-      lane.merge_jobs.push_back('{address: beat.header[36:2], ready_edge: t + merge_delay[s], unexpected: 1'b0});
+      lane.merge_jobs.push_back('{address: beat.header[36:2], ready_edge: t + merge_delay[s], unexpected: 1'b0,
+                                  holds_credit: !l2_early_credit[s]});
+      // an L2 that frees the buffer slot of a merge read as it takes it returns the credit now
+      if (l2_early_credit[s]) begin
+        l2_occupied[s]--;
+        l2_owed[s]++;
+      end
     end else begin
       memory[key] = '{class_code: beat.header[38:37], format: beat.header[40:39], beat: beat.data};
       if (beat.header[1:0] == OP_MERGED_WRITE) begin
@@ -838,8 +846,10 @@ module sbc_tb;
       if (job.unexpected) begin
         unexpected_sent[s]++;
       end else begin
-        l2_occupied[s]--;
-        l2_owed[s]++;
+        if (job.holds_credit) begin
+          l2_occupied[s]--;
+          l2_owed[s]++;
+        end
         if (stage.exists(key)) begin
           stage[key].returned = 1'b1;
           stage[key].old_data = memory_data(key);
@@ -1175,7 +1185,7 @@ module sbc_tb;
 
   task automatic push_unexpected(int s, sector_address_t address);
     slice_lane lane = lanes[s];
-    lane.merge_jobs.push_back('{address: on_slice(s, address), ready_edge: 0, unexpected: 1'b1});
+    lane.merge_jobs.push_back('{address: on_slice(s, address), ready_edge: 0, unexpected: 1'b1, holds_credit: 1'b0});
   endtask
 
   function automatic logic [1:0] region_format(sector_address_t address);
@@ -1225,6 +1235,208 @@ module sbc_tb;
   task automatic settle_after_reset();
     while (now_edge < reset_release_edge + 2 * CREDIT_START + 4 || reset_low_left > 0) begin
       @(posedge clk);
+    end
+  endtask
+
+  // sector of slice s in staging set `set`, taken from the 512-sector block `block` (address bits [34:9]);
+  // bits [8:5] and [1:0] make up the first chunk of the set index
+  function automatic sector_address_t sector_in_set(int slice, logic [25:0] block, logic [5:0] set);
+    /*verilator no_inline_task*/
+    sector_address_t address;
+    logic [5:0] low;
+    address = {block, 4'b0000, 3'(slice), 2'b00};
+    low = set ^ staging_set(address);
+    address[8:5] = low[5:2];
+    address[1:0] = low[1:0];
+    return address;
+  endfunction
+
+  task automatic wait_config_applied();
+    while (lanes[0].store_queue.size() > 0) begin
+      @(posedge clk);
+    end
+    wait_edges(CONFIG_HOLD + 4);
+  endtask
+
+  // window sweep: sixteen windows of 64 sectors each, window w in slot w, or in slot 15 - w when reversed
+  localparam sector_address_t SWEEP_BASE = 35'h2_0000;
+  localparam sector_address_t SWEEP_SIZE = 35'h40;
+
+  function automatic sector_address_t sweep_base(int window, bit reversed);
+    /*verilator no_inline_task*/
+    int slot;
+    slot = reversed ? WINDOW_COUNT - 1 - window : window;
+    return SWEEP_BASE + 35'(slot) * SWEEP_SIZE;
+  endfunction
+
+  function automatic sector_address_t sweep_address(int window, bit reversed);
+    /*verilator no_inline_task*/
+    return sweep_base(window, reversed) + 35'($urandom_range(0, 63));
+  endfunction
+
+  task automatic store_each_window(int full_count, bit partial, bit reversed);
+    for (int w = 0; w < WINDOW_COUNT; w++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        sector_address_t address;
+        logic [1:0] format;
+        for (int i = 0; i < full_count; i++) begin
+          address = sweep_address(w, reversed);
+          format = lookup_format(windows_now, on_slice(s, address));
+          if (format == FORMAT_NONE || $urandom_range(0, 3) == 0) begin
+            format = random_format();
+          end
+          push_store(s, address, random_sector(format, $urandom_range(0, 3)), '1);
+        end
+        if (partial) begin
+          address = sweep_address(w, reversed);
+          push_store(s, address, random_sector(random_format(), $urandom_range(0, 3)), random_partial_enables());
+        end
+      end
+    end
+  endtask
+
+  // Every window index gets every format over four rounds, by whole writes and then by keep writes that
+  // take format and range from the top's table. Every slice stores into every window after each step.
+  task automatic sweep_windows();
+    for (int round = 0; round < 4; round++) begin
+      bit reversed;
+      reversed = round % 2 == 1;
+      for (int w = 0; w < WINDOW_COUNT; w++) begin
+        push_window(w, 1'b1, 2'((w + round) % 4), sweep_base(w, reversed), sweep_base(w, reversed) + SWEEP_SIZE);
+      end
+      wait_config_applied();
+      store_each_window(2, 1'b1, reversed);
+      wait_idle(1500, "window sweep, whole writes");
+
+      // keep writes in a different index order each round
+      for (int i = 0; i < WINDOW_COUNT; i++) begin
+        push_config(0, encode_keep(4'((7 * i + round) % WINDOW_COUNT), 1'b0));
+      end
+      wait_config_applied();
+      store_each_window(1, 1'b0, reversed);
+      wait_idle(1500, "window sweep, windows kept off");
+      for (int i = 0; i < WINDOW_COUNT; i++) begin
+        push_config(0, encode_keep(4'((5 * i + round) % WINDOW_COUNT), 1'b1));
+      end
+      wait_config_applied();
+      store_each_window(2, 1'b1, reversed);
+      wait_idle(1500, "window sweep, windows kept on");
+    end
+  endtask
+
+  // Set sweep: on every slice, partial stores allocate both ways of all 64 sets while merge returns are
+  // held, a store coalesces into every entry, and a third sector waits at a full set. The L2 frees the
+  // buffer slot of a merge read as it takes it, so 128 merge reads can be open at once. Returns then come
+  // in a shuffled order, so each set sees both orders, some with a second return right behind that must
+  // be dropped. Every freed sector then gets a merge return that must be dropped, and a full and a partial
+  // store that must find no entry.
+  task automatic sweep_sets();
+    slice_lane lane;
+    sector_address_t sectors [SLICES][2*64];
+    int reads_before [SLICES];
+    int start;
+    bit settled;
+    for (int s = 0; s < SLICES; s++) begin
+      lane = lanes[s];
+      l2_early_credit[s] = 1'b1;
+      merge_hold[s] = 1'b1;
+      merge_release_edge[s] = 0;
+      reads_before[s] = merge_reads_seen[s];
+      for (int set = 0; set < 64; set++) begin
+        int first;
+        int second;
+        first = $urandom_range(8, 17);
+        second = 8 + (first - 8 + $urandom_range(1, 9)) % 10;
+        sectors[s][set] = sector_in_set(s, 26'(first), 6'(set));
+        sectors[s][64 + set] = sector_in_set(s, 26'(second), 6'(set));
+      end
+      for (int e = 0; e < 128; e++) begin
+        push_random_partial(s, sectors[s][e]);
+      end
+      for (int e = 0; e < 128; e++) begin
+        int entry;
+        entry = (e * 37 + s) % 128;
+        if ($urandom_range(0, 1) == 0) begin
+          push_random_partial(s, sectors[s][entry]);
+        end else begin
+          push_store(s, sectors[s][entry], random_sector(region_format(sectors[s][entry]), $urandom_range(0, 3)), '1);
+        end
+      end
+      begin
+        int set;
+        int third;
+        set = $urandom_range(0, 63);
+        third = 8;
+        while (sectors[s][set][34:9] == 26'(third) || sectors[s][64 + set][34:9] == 26'(third)) begin
+          third++;
+        end
+        push_random_partial(s, sector_in_set(s, 26'(third), 6'(set)));
+      end
+    end
+
+    // everything but the third sector is taken while the returns are held
+    start = now_edge;
+    settled = 1'b0;
+    while (!settled && now_edge - start < 2000) begin
+      settled = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        lane = lanes[s];
+        settled &= lane.store_queue.size() == 0 && store_credits[s] == STORE_CREDITS - 1 &&
+                   merge_reads_seen[s] - reads_before[s] == 128;
+      end
+      @(posedge clk);
+    end
+    wait_edges(40);
+    for (int s = 0; s < SLICES; s++) begin
+      lane = lanes[s];
+      if (lane.store_queue.size() != 0 || store_credits[s] != STORE_CREDITS - 1 ||
+          merge_reads_seen[s] - reads_before[s] != 128) begin
+        fail($sformatf("slice %0d: with 128 entries pending, %0d merge reads left, %0d stores unsent, %0d store-in credits held; expected 128, 0 and %0d",
+                       s, merge_reads_seen[s] - reads_before[s], lane.store_queue.size(), store_credits[s],
+                       STORE_CREDITS - 1));
+      end
+    end
+
+    // shuffled returns, some with a second return right behind
+    for (int s = 0; s < SLICES; s++) begin
+      merge_job_t jobs[$];
+      lane = lanes[s];
+      jobs = lane.merge_jobs;
+      for (int i = jobs.size() - 1; i > 0; i--) begin
+        int j;
+        merge_job_t swap;
+        j = $urandom_range(0, i);
+        swap = jobs[i];
+        jobs[i] = jobs[j];
+        jobs[j] = swap;
+      end
+      lane.merge_jobs.delete();
+      for (int i = 0; i < jobs.size(); i++) begin
+        lane.merge_jobs.push_back(jobs[i]);
+        if ($urandom_range(0, 3) == 0) begin
+          lane.merge_jobs.push_back('{address: jobs[i].address, ready_edge: 0, unexpected: 1'b1, holds_credit: 1'b0});
+        end
+      end
+      merge_hold[s] = 1'b0;
+    end
+    wait_idle(3000, "set sweep merges");
+
+    // freed entries keep their tags: a return to each must be dropped, then stores must find no entry
+    for (int s = 0; s < SLICES; s++) begin
+      for (int e = 0; e < 128; e++) begin
+        push_unexpected(s, sectors[s][e]);
+      end
+    end
+    wait_idle(2000, "set sweep, returns to freed entries");
+    for (int s = 0; s < SLICES; s++) begin
+      for (int e = 0; e < 128; e++) begin
+        push_store(s, sectors[s][e], random_sector(region_format(sectors[s][e]), $urandom_range(0, 3)), '1);
+        push_random_partial(s, sectors[s][e]);
+      end
+    end
+    wait_idle(3000, "set sweep, stores to freed entries");
+    for (int s = 0; s < SLICES; s++) begin
+      l2_early_credit[s] = 1'b0;
     end
   endtask
 
@@ -1418,6 +1630,8 @@ module sbc_tb;
       @(posedge clk);
     end
     wait_idle(800, "window priority");
+
+    sweep_windows();
 
     // rejected beats: a reserved bit, and an enabled window whose base is not below its limit
     push_window(0, 1'b1, FORMAT_E5M2, window_base, window_base + 35'h100);
@@ -1697,6 +1911,7 @@ module sbc_tb;
       end
       wait_idle(3000, "stride round");
     end
+    sweep_sets();
   endtask
 
   // review finding 6: merge returns that match no pending entry
@@ -1873,6 +2088,7 @@ module sbc_tb;
       l2_capacity[s] = 8;
       l2_drain_percent[s] = 100;
       l2_hold[s] = 1'b0;
+      l2_early_credit[s] = 1'b0;
       merge_delay[s] = 2;
       merge_use_limit[s] = MERGE_CREDITS;
       merge_hold[s] = 1'b0;
