@@ -64,6 +64,16 @@ foreach inst $slices {
             set layer M7
             set x [expr {$m7_offset + round(double($x - $m7_offset) / $m7_pitch) * $m7_pitch}]
         }
+        # A far-row pin whose nearest M7 track falls in a power column takes the next track out,
+        # since the columns move a little against the slices of the far columns.
+        if {$layer eq "M7" && [in_power_column $x]} {
+            foreach step [list $m7_pitch -$m7_pitch [expr {2 * $m7_pitch}] [expr {-2 * $m7_pitch}]] {
+                if {![in_power_column [expr {$x + $step}]]} {
+                    set x [expr {$x + $step}]
+                    break
+                }
+            }
+        }
         if {[in_power_column $x]} {
             puts "die pin order: $name of [$inst getName] lies in a power column"
             incr order_faults

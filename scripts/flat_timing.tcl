@@ -89,8 +89,12 @@ dict for {group times} $groups {
     puts $levels [format "%-9s %6d registers, clock arrival min %7.1f, mean %7.1f, max %7.1f ps" $group [llength $times] \
                       [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
 }
+# A slice's clock pin is a pin of the hierarchy, so its arrival is read at the buffer that drives it.
 foreach slice $slices {
-    puts $levels [format "%-9s clock pin %7.1f ps" $slice [arrival [get_pins $slice/clk]]]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $slice/clk]] -filter "direction == output"] 0]
+    set time [expr {$driver eq "" ? {} : [arrival $driver]}]
+    puts $levels [format "%-9s clock pin driven at %s ps by %s" $slice [expr {$time eq {} ? "no arrival" : [format %.1f $time]}] \
+                      [expr {$driver eq "" ? "no driver" : [get_full_name $driver]}]]
 }
 close $levels
 

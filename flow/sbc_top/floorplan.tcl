@@ -6,8 +6,8 @@ link_design sbc_top
 read_sdc $::env(TOP_FUNC_SDC)
 source $platform/setRC.tcl
 
-# Sizes are worked in database units. Slice origins sit on a 0.384 um grid, which holds both the
-# M5 tracks and the even M7 tracks, so slice pins stay on the top's tracks with their parity.
+# Sizes are worked in database units. Slice origins sit on the M5 track grid, so that slice pins
+# stay on the top's tracks.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 proc to_dbu {microns} { expr {round($microns * $::dbu)} }
@@ -45,6 +45,12 @@ set slice_strap_pitch [expr {[lindex $strap_rows 1 0] - [lindex $strap_rows 0 0]
 set column_pitch [to_dbu $power_column_pitch]
 set west_strip [expr {round(double([to_dbu 24]) / $track_grid) * $track_grid}]
 set slice_pitch_x [expr {(($slice_width + [to_dbu 12]) / $column_pitch) * $column_pitch}]
+# The slices' north and south pins stand on their own M5 tracks, 0.048 um apart, so the pitch is
+# cut to a whole number of them. A pitch of 256 um left columns 1 and 2 a third of a track off, and
+# the router met every one of their pins with a via patch that breaks the M5 rules. The power
+# columns then drift by 0.016 um a column, well inside their 0.24 um of room on each side.
+set m5_pitch [to_dbu 0.048]
+set slice_pitch_x [expr {($slice_pitch_x / $m5_pitch) * $m5_pitch}]
 set channel [expr {$slice_pitch_x - $slice_width}]
 proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
 set strap_pitch_rows [expr {$slice_strap_pitch / [gcd $slice_strap_pitch $row_height] * $row_height}]
