@@ -1,0 +1,18 @@
+name,figure,value
+sbc_slice,bench_latency_spread_cycles,0
+sbc_slice,bench_load_bytes_per_cycle_per_slice,32
+sbc_slice,bench_load_latency_cycles,5
+sbc_slice,bench_store_bytes_per_cycle_per_slice,32
+sbc_slice,bench_store_latency_cycles,6
+sbc_slice,cell_area_um2,11743.8
+sbc_slice,core_area_um2,29588.4
+sbc_slice,die_area_um2,30383.3
+sbc_slice,excepted_endpoints,0
+sbc_slice,exceptions,2
+sbc_slice,hold_slack_ns,0.009039
+sbc_slice,period_ns,1
+sbc_slice,power_mw,50.0168
+sbc_slice,setup_slack_ns,0.041544
+sbc_slice,synth_cells,54101
+sbc_slice,timed_endpoints,66938
+sbc_slice,wire_length_um,657775
