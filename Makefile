@@ -93,10 +93,12 @@ $(B)/1_synth.v: $(STAMP)/1_synth
 synth: $(B)/1_synth.v
 
 # floorplan: die, macros, pins, taps, power grid, scan flops
-FLOORPLAN_INPUTS := $(B)/1_synth.v $(SETUP) $(SLICE_FUNC_SDC) rtl/sbc_top.sv flow/sbc_slice/floorplan.tcl \
+# The outline follows the top's SLICES alone, so other edits of the top's RTL leave the slice be.
+TOP_SLICES := $(shell grep -oE 'parameter +int +SLICES *= *[0-9]+' rtl/sbc_top.sv)
+FLOORPLAN_INPUTS := $(B)/1_synth.v $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/floorplan.tcl \
 	flow/sbc_slice/pins.tcl flow/sbc_slice/pdn.tcl flow/lib/scan.tcl
-$(STAMP)/2_floorplan: $(FLOORPLAN_INPUTS) FORCE
-	$(call write_stamp,$(FLOORPLAN_INPUTS),$(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+$(STAMP)/2_floorplan: $(FLOORPLAN_INPUTS) rtl/sbc_top.sv FORCE
+	$(call write_stamp,$(FLOORPLAN_INPUTS),'$(TOP_SLICES)' $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
 $(B)/2_floorplan.odb: $(STAMP)/2_floorplan | $(FAST_LIBS)
 	@mkdir -p $(SLICE_REPORTS) $(B)/logs
