@@ -2,8 +2,15 @@ date,level,stage,commit,rtl,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-23,sbc_slice,3_place,90b7838,a192dec,46.8,0.0,-3.2,,,14382,2026-12-23-slice-placement.rst
 2026-12-23,sbc_top,3_place,96821e4,a192dec,-1452.0,-24262.5,-6.6,,,1464,2026-12-23-top-placement.rst
 2026-12-23,sbc_top,5_1_grt,96821e4,a192dec,-649.1,-23197.5,-6.8,15,,1464,2026-12-23-top-placement.rst
+2026-12-23,sbc_top,3_place,4762831,3e5b1b1,50.7,0.0,-11.9,,,1939,2026-12-23-top-route.rst
+2026-12-23,sbc_top,4_cts,4762831,3e5b1b1,7.8,0.0,-29.6,,,2294,2026-12-23-top-route.rst
+2026-12-23,sbc_top,5_1_grt,4762831,3e5b1b1,6.3,0.0,-52.6,0,,2320,2026-12-23-top-route.rst
+2026-12-23,sbc_top,5_2_route,4762831,3e5b1b1,,,,0,13922,2320,2026-12-23-top-route.rst
 2026-12-23,sbc_slice,4_cts,da325da,a192dec,1.6,0.0,10.0,,,15282,2026-12-23-slice-clock.rst
 2026-12-23,sbc_slice,5_1_grt,da325da,a192dec,10.3,0.0,10.0,0,,15544,2026-12-23-slice-route.rst
 2026-12-23,sbc_slice,5_2_route,da325da,a192dec,35.4,0.0,1.9,0,0,15544,2026-12-23-slice-route.rst
 2026-12-23,sbc_slice,5_3_eco,da325da,a192dec,35.3,0.0,10.1,0,0,15636,2026-12-23-slice-signoff.rst
 2026-12-23,sbc_slice,signoff,da325da,a192dec,41.5,0.0,9.0,0,0,15558,2026-12-23-slice-signoff.rst
+2026-12-24,sbc_top,5_1_grt,4bf2c19,3e5b1b1,5.7,0.0,-47.0,0,,2316,2026-12-23-top-route.rst
+2026-12-24,sbc_top,5_2_route,4bf2c19,3e5b1b1,-67.5,-356.6,-20.5,0,0,2316,2026-12-23-top-route.rst
+2026-12-24,sbc_top,6_final,4bf2c19,3e5b1b1,-67.1,-353.9,-20.5,0,0,2316,2026-12-23-top-route.rst

@@ -68,9 +68,10 @@ close $crossing
 # Clock insertion of both levels: the mean rising arrival at the top's own registers and at each
 # slice's registers, midway between early and late
 proc arrival {pin} {
-    with_output_to_variable text { report_arrival -digits 3 $pin }
-    set at [string first "(clk ^) r " $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
+    sta::redirect_string_begin
+    report_arrival -digits 3 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(clk \^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
         return {}
     }
     expr {($early + $late) / 2.0}
@@ -92,9 +93,17 @@ dict for {group times} $groups {
 # A slice's clock pin is a pin of the hierarchy, so its arrival is read at the buffer that drives it.
 foreach slice $slices {
     set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $slice/clk]] -filter "direction == output"] 0]
-    set time [expr {$driver eq "" ? {} : [arrival $driver]}]
-    puts $levels [format "%-9s clock pin driven at %s ps by %s" $slice [expr {$time eq {} ? "no arrival" : [format %.1f $time]}] \
-                      [expr {$driver eq "" ? "no driver" : [get_full_name $driver]}]]
+    if {$driver eq ""} {
+        puts $levels [format "%-9s clock pin without a driver at the top" $slice]
+        continue
+    }
+    set time [arrival $driver]
+    if {$time eq ""} {
+        set time "no arrival"
+    } else {
+        set time [format %.1f $time]
+    }
+    puts $levels [format "%-9s clock pin driven at %s ps by %s" $slice $time [get_full_name $driver]]
 }
 close $levels
 
