@@ -83,7 +83,10 @@ def main():
     orphans = [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
     for cell in orphans:
         cell.prune_cell()
-    layout.write(args.out)
+    # no time stamps, so that the same DEF always gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"stream_gds: {args.out}, top cell {top.name}, {merged} cells merged from the kit's layouts")
     return 0
 
