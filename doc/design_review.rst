@@ -21,13 +21,13 @@ each fault. The last column names the bench run, model or layout run that covers
      - high
      - New stores and merge reads leave store out in arrival order; a merge read travels in its own store's
        pipeline slot. Only merged writes have priority.
-     - bench run ``review`` (F then P with store-out credits withheld and released); message model order check
+     - bench run ``order`` (F then P with store-out credits withheld and released); message model order check
    * - 2
      - Partial writes with no load traffic. The L2 spent load-in credits on merge returns, ran out, and the
        store channel stopped at the first conflict.
      - high
      - A second load-in credit class, ``s_ld_merge_credit``, for a 4-entry merge-return buffer.
-     - bench run ``review`` (back-to-back partial writes, load-out credits withheld); message model deadlock check
+     - bench run ``mergecredit`` (back-to-back partial writes, load-out credits withheld); message model deadlock check
    * - 3
      - Partial stores to bytes 0 to 15 and 16 to 31 of one sector in consecutive cycles. The single-port
        SRAMs have no write mask, so the second whole-word write replaced the first one's bytes.
@@ -42,21 +42,22 @@ each fault. The last column names the bench run, model or layout run that covers
      - high
      - A merging state is set when the return is accepted; a store to a merging sector waits at the FIFO
        head until the merged write has left.
-     - bench run ``review`` (a store to X in each cycle 0 to 8 after X's merge return); merge-pipeline model
+     - bench run ``hazard`` (a store to X in each cycle from -1 to 8 after X's merge return); merge-pipeline model
    * - 5
      - Partial stores 4 KB apart all mapped to one entry, and the blocked store held classify and gather,
        which the merge needed.
      - medium
      - Two ways with an XOR-folded set index that leaves out the slice-select bits; the lookup is decided at
        the FIFO head; merges have priority; merge returns have their own credits.
-     - bench run ``partial`` (4 KB stride, distinct sectors); message model with three sectors in one set
+     - bench run ``stride`` (4 KB stride, distinct sectors, both ways of all 64 sets pending at once on every slice);
+       message model with three sectors in one set
    * - 6
      - ``rst_n`` pulsed in mid-traffic while the neighbours kept running; credit counts on both sides
        disagreed afterwards and stale merge returns arrived.
      - high
      - ``rst_n`` resets both ends of every link; receivers send their first credit R = 8 cycles after
        release and senders ignore credits until then; a merge return with no pending entry is dropped.
-     - bench run ``reset``; bench run ``review`` (unexpected merge return)
+     - bench run ``reset``; bench run ``unexpected`` (merge returns with no pending entry)
    * - 7
      - The slice was sized at 27,000 cells of 0.13 um2, but its flops alone take 4,600 um2, so the core at
        46% came out 45% too small.
@@ -76,18 +77,18 @@ each fault. The last column names the bench run, model or layout run that covers
      - high
      - A new store or merge read leaves the FIFO only while at least two store-out credits are held; the
        last is kept for merged writes. The L2 slice gives at least two credits.
-     - bench run ``review`` (twelve partial stores, L2 with 8 entries and 4 merge credits); message model
+     - bench run ``drain`` (twelve partial stores, L2 with 8 entries and 4 merge credits); message model
    * - 10
      - A load of sector A returns the old bytes while a partial store to A is staged, because the L2 still
        holds the old sector between the merge read and the merged write.
      - high
      - The merge read starts a read-modify-write at the L2 slice, which holds later loads of that sector
        until the merged write arrives (interface, Partial writes).
-     - bench run ``review`` (load of a staged sector, L2 model holding loads)
+     - bench run ``loadhold`` (load of a staged sector, L2 model holding loads)
    * - 11
      - The crossbar stops returning load-out credits; a load stalls at the scatter input, which a merge
        return then cannot use, and the store channel blocks behind the merging entry.
      - medium
      - A load leaves its FIFO only after taking a load-out credit, and a merge return only after taking a
        store-out credit.
-     - bench run ``backpressure`` (load-out credits stopped during merges)
+     - bench run ``mergecredit`` (load-out credits stopped during merges)

@@ -249,7 +249,9 @@ load out           1 to 31             the crossbar
 ================== ================== ===========================================
 
 The L2 slice sends a merge return only against a ``s_ld_merge_credit`` and a load return only against a
-``s_ld_credit``. A merge return with kind 1 is never counted against the load credits.
+``s_ld_credit``. A merge return with kind 1 is never counted against the load credits. The L2 slice may
+return a store-out credit as soon as it takes a beat off its store buffer, a merge read included; it need
+not wait for the merge return to leave.
 
 Rules the block keeps:
 
@@ -356,7 +358,8 @@ full store to a sector with a pending entry        written into the entry; all b
 partial store to a pending entry                   its bytes are merged into the entry
 store to a sector whose entry is merging           waits at the FIFO head until the merged write is sent
 partial store to a full set                        waits at the FIFO head until a way of the set is freed
-merge return with no pending entry                 dropped; its merge credit is returned
+merge return with no pending entry                 dropped; its merge credit is returned; this includes a
+                                                   second return for a sector whose entry is merging
 stores on different slices                         no order between slices
 loads and stores                                   no order inside the block; the L2 orders them
 ================================================== =========================================================
