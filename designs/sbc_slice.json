@@ -17,8 +17,18 @@
     "rtl/sbc_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sbc_tb",
     "files": [
@@ -37,13 +47,40 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=order",
+      "+test=hazard",
+      "+test=stride",
+      "+test=unexpected",
+      "+test=drain",
+      "+test=loadhold",
+      "+test=mergecredit"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sbc_model_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sbc_slice/setup.tcl", "sdc": ["constraints/sbc_slice.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sbc_slice/setup.tcl",
+    "sdc": [
+      "constraints/sbc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
