@@ -2,9 +2,10 @@
 
 An abstract written with its occupied layers bloated covers the edge pins with obstructions of
 their own layer, and the router then finds no way onto them. Each pin's shape, grown by 0.1 um,
-is taken out of every obstruction of the pins' layers (M4 to M6 here), since the router enters a
-pin by a via from the layer above or below; everything else stays as written. Cut out of their
-own layer alone, 4,964 pins still had no access point.
+is taken out of that layer's obstruction; everything else stays as written, so the top's wires
+reach a pin only along its own layer and touch none of the slice's metal on the layers beside it.
+Cut out of every layer, the top's vias met the slice's own wires in the GDS (79 shorts); grown
+by the layer's spacing alone, the notches left the router 21,525 spacing faults.
 """
 
 import argparse
@@ -53,9 +54,7 @@ def main():
             layer = words[1]
             lines.append(line)
         elif words[:1] == ["RECT"] and layer in pins:
-            holes = db.Region()
-            for region in pins.values():
-                holes += region
+            holes = pins[layer]
             shapes = db.Region(rect(words[1:5])) - holes.sized(grow)
             opened += 1
             for piece in shapes.decompose_trapezoids_to_region().each():

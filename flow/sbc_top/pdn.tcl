@@ -84,8 +84,16 @@ pdngen
 set bump_pitch_x [expr {4 * $power_column_pitch}]
 set bump_pitch_y 43.2
 set sources {VDD {} VSS {}}
+# The west strip holds most of the top's registers and their clock trees, and dropped 4.0% with
+# its nearest bumps beside it, so it gets a column of bumps of its own, half a bump pitch west.
+set bump_columns [list [expr {$column_centre - $bump_pitch_x / 2}]]
+for {set x $column_centre} {$x < [to_um $die_width]} {set x [expr {$x + $bump_pitch_x}]} {
+    lappend bump_columns $x
+}
 foreach net {VDD VSS} shift_x [list 0 $power_column_pitch] shift_y [list 0 [expr {$bump_pitch_y / 2}]] {
-    for {set x [expr {$column_centre + $shift_x}]} {$x < [to_um $die_width]} {set x [expr {$x + $bump_pitch_x}]} {
+    foreach column $bump_columns {
+        set x [expr {$column + $shift_x}]
+        if {$x >= [to_um $die_width]} continue
         for {set y [expr {$bump_pitch_y / 2 + $shift_y}]} {$y + 8 < [to_um $die_height]} {set y [expr {$y + $bump_pitch_y}]} {
             foreach step {-6 -2 2 6} {
                 dict lappend sources $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
