@@ -4,10 +4,10 @@ SIGNOFF_OUT := build/signoff-runs
 
 .PHONY: ci-function reset-xcheck
 
-# testbench, design description and lock on the RTL
+# testbench, its coverage and mutants, design description and lock on the RTL
 CI_TARGETS += ci-function
 ci-function:
-	signoff run signoff/sbc_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/sbc_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # no control output unknown after the minimum reset, in four-state simulation
 CI_TARGETS += reset-xcheck
