@@ -4,8 +4,8 @@ Slice ECO, final database and sign-off
 The routed slice of the flow at commit da325da (RTL a192dec) went through the ECO stage, fill, the
 final database, the GDS merge and the views, and then through the whole sign-off
 (``signoff run signoff/sbc_slice.toml``, configuration at commit 66b9ebb). The flow from the
-synthesized netlist to the GDS takes about two minutes on 8 threads. The sign-off took 33 minutes on
-4 cores, with the machine under 19 GB in use. The check lines are in ``2026-12-23-slice-signoff.txt``.
+synthesized netlist to the GDS takes about two minutes on 8 threads. A whole sign-off takes 33 to 38 minutes
+on 4 cores, and the machine stayed under 25 GB in use with other jobs beside it.
 
 ECO on the routed slice
 -----------------------
@@ -39,10 +39,12 @@ from its own extraction with one corner a session. They agree within 7 ps.
 Sign-off
 --------
 
-25 checks passed and two failed, both on the testbench: branch coverage (87.4%, at least 90) and
-mutants (13 of 30 caught, and 6 of 20 on control logic). Both stand in ``signoff/pending``. The
-structure check first failed on the 11 store-in header bits that the specification leaves
-ignored; they are now listed as unread inputs.
+The first whole run (with ``--record``) passed 25 checks and failed two, both on the testbench:
+branch coverage (87.4%, at least 90) and mutants (13 of 30 caught, and 6 of 20 on control logic).
+Both stand in ``signoff/pending``. An earlier run had also failed the structure check on the 11
+store-in header bits that the specification leaves ignored; they are now listed as unread inputs.
+The last run, on the same layout with the open items listed, ends in SIGNOFF OPEN with 26 checks
+passed. Its check lines are in ``2026-12-23-slice-signoff.txt``.
 
 ==================================== =========================== ==============
 figure                               result                      limit
