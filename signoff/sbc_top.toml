@@ -21,6 +21,7 @@ name = "sbc_slice"
 lef = "build/sbc_top/sbc_slice.lef"
 gds = "build/sbc_slice/6_final.gds"
 lib = { slow = "build/sbc_slice/views/sbc_slice_slow.lib", typical = "build/sbc_slice/views/sbc_slice_typical.lib", fast = "build/sbc_slice/views/sbc_slice_fast.lib" }
+report = "build/signoff-slice/report.json"
 
 [[macro]]
 name = "fakeram7_64x256"
