@@ -200,3 +200,18 @@ static drop                  1.0% slice, 2.0% top
 
 The far-row wire is about 121 + 12 um of M7, some 15 ps with its load, so the 100 ps between the top's
 and the slice's budgets leaves room for the port buffer at the die pin as well.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3e5b1b1, after the first whole sign-off runs of both levels had been
+prepared: the slice's RTL has not changed since commit a192dec, and 3e5b1b1 added the top's scan
+stages at the west edge and took the reset off the credit stations, both for the top's timing. From
+the freeze on, a change to rtl/ needs a reason from a report, a review or a failing test, given in
+its commit message and in a run record.
+
+The clock plan changed in one point during layout: the SRAM clock pins are clocked with the
+registers and not about 80 ps early. With the tree built, the SRAMs' input paths (the store-in
+head's decision to the SRAM enables, address and data) had +32.5 ps at the leaves' level and would
+miss by about 9 ps with the SRAMs 40 ps early, while the read side had +37.4 ps. The run record of
+the slice's clock tree gives the paths.
