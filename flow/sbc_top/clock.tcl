@@ -280,9 +280,11 @@ proc set_delay_chain {group length} {
 # 16 registers at the median of the longer side, level by level, with a buffer at each group's
 # centre. The tree builder, given these nets, put their buffers by the trunk's centre, 260 um
 # from the registers.
-proc clock_cluster_tree {root fanout} {
+proc clock_cluster_tree {root fanout {levels 0}} {
     global block clock_buffers
-    while 1 {
+    set level 0
+    while {$levels == 0 || $level < $levels} {
+        incr level
         set loads {}
         foreach iterm [$root getITerms] {
             if {[$iterm isInputSignal]} {
@@ -308,8 +310,14 @@ foreach group [dict keys $register_nets] {
     dict set lengths $group [expr {$group eq "trunk" ? 1 : ([string match west* $group] ? 20 : 6)}]
     set_delay_chain $group [dict get $lengths $group]
 }
+# A credit station of a small group gets a buffer of its own beside it: the few of a group stand
+# far apart along their edge, and driven from one net their clock pins' slew reached 274 ps.
 foreach group [dict keys $group_sinks] {
-    clock_cluster_tree [dict get $register_nets $group] 16
+    if {[llength [dict get $group_sinks $group]] <= 8} {
+        clock_cluster_tree [dict get $register_nets $group] 1 1
+    } else {
+        clock_cluster_tree [dict get $register_nets $group] 16
+    }
 }
 
 # Mean register arrival of each group and its slices' internal register arrival, at the slow
