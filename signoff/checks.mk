@@ -13,3 +13,11 @@ ci-function:
 CI_TARGETS += reset-xcheck
 reset-xcheck:
 	tools/run_reset_xcheck.sh
+
+# the project's own checks after both levels' sign-off runs: scan shift, flat timing, targets
+.PHONY: own-checks
+signoff: own-checks
+own-checks: signoff-top
+	$(MAKE) scan-shift
+	$(MAKE) flat-timing
+	$(MAKE) targets
