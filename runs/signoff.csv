@@ -2,6 +2,7 @@ name,figure,value
 sbc_slice,bench_latency_spread_cycles,0
 sbc_slice,bench_load_bytes_per_cycle_per_slice,32
 sbc_slice,bench_load_latency_cycles,5
+sbc_slice,bench_partial_stores_per_cycle,0.392
 sbc_slice,bench_store_bytes_per_cycle_per_slice,32
 sbc_slice,bench_store_latency_cycles,6
 sbc_slice,cell_area_um2,11743.8
