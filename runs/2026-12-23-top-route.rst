@@ -164,7 +164,7 @@ others      pass     lock, design, rtl, equiv, grid, placement, crossings, macro
                      exceptions, constrained, sdc, gatesim
 =========== ======== ===============================================================
 
-DRC, mutants and levels were still running. A leaf buffer beside every credit station of a small
+Mutants passed (2 of 2); DRC and levels were still running. A leaf buffer beside every credit station of a small
 group (commit f65f169) took the stations' worst clock-pin slew at the slow corner from 274 to 96 ps
 in a build-folder run; the sign-off figure for it is not yet made.
 
