@@ -362,9 +362,11 @@ proc settle_clock {} {
 
 # Each round sets every chain from the last round's figures.
 # The groups' trees and the slices' own scale apart between the corners, so each chain is set
-# to the middle of its offsets at the slow and the fast corner. The second round lengthens every
-# chain by two buffers to measure the delay of one, the later rounds move each chain by the
-# buffers its offset asks for, and the best round is kept.
+# on the slow corner, where setup binds, and the fast corner is left to hold repair. The global
+# route's estimate misses the routed clock by a shift of its own for each strip and column (see
+# setup), which is added to the offset. The second round lengthens every chain by two buffers to
+# measure the delay of one, the later rounds move each chain by the buffers its offset asks for,
+# and the best round is kept.
 set best_score {}
 set slopes [dict create]
 for {set round 0} {$round < 6} {incr round} {
@@ -381,7 +383,8 @@ for {set round 0} {$round < 6} {incr round} {
     dict for {group figures} $groups {
         lassign $figures mean target low high count
         lassign [dict get $fast_groups $group] fast_mean fast_target
-        set offset [expr {($mean - $target + $fast_mean - $fast_target) / 2}]
+        set shift [dict get $clock_routed_shift [expr {[string match west* $group] ? "west" : [string index $group 0]}]]
+        set offset [expr {$mean - $target + $shift}]
         set score [expr {max($score, abs($offset))}]
         set length [dict get $lengths $group]
         puts [format "clock: round %d, %-10s chain of %2d, %4d registers %+6.1f ps from their slices (%+.1f to %+.1f), %+6.1f at the fast corner" \
@@ -412,7 +415,7 @@ if {$lengths ne $best_lengths} {
     }
     settle_clock
 }
-puts [format "clock: chains %s, worst group %.1f ps from the middle of its corners" $best_lengths $best_score]
+puts [format "clock: chains %s, worst group %.1f ps from its slices at the slow corner once routed" $best_lengths $best_score]
 
 # repair against the tree, slow and fast corners loaded
 repair_design -max_wire_length $max_wire_length

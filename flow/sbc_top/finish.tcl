@@ -2,7 +2,7 @@
 # DEF, the netlist and the parasitics
 source flow/sbc_top/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/5_2_route.odb
+load_stage $build/5_3_eco.odb
 
 filler_placement [concat $decap_cells $filler_cells]
 global_connect

@@ -58,6 +58,12 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 
 # M5, M7 and M9 in the power columns, M6 and M8 on the slices' strap rows
 column_stripe M5 0.12
+# The west strip lies between two power columns, and its rails ran 20 um to the next M5 strap of
+# their net (a drop of 3.8% on a rail near its east end). It gets a strap of each net every 5.12 um, set
+# 1.28 um beside its columns' straps.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing [expr {$power_column_pitch / 4 - 0.12}] \
+    -pitch [expr {$power_column_pitch / 2}] -offset [column_offset [expr {$core_column_centre + $power_column_pitch / 8}] 0.12 $pair_pitch] \
+    -starts_with GROUND -number_of_straps 4
 add_pdn_stripe -grid top -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
     -starts_with $strap_first
 column_stripe M7 0.544

@@ -55,6 +55,11 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_pitch 40
 set clock_max_skew 15
 set clock_max_slew 50
+# Routed and extracted, each group's registers came this much later (ps, slow corner) than the
+# global route's estimate put them: the west strip's later, and every column's groups earlier.
+# The figures are the means of each strip's and column's groups, from the run record of the
+# top's closure round.
+set clock_routed_shift {west 24 0 -55 1 -39 2 -34}
 
 # Repair buffers long wires every 25 um unless told otherwise, which cost the 500 um scan wires
 # 800 ps. A repeater every 150 um of M4 to M7 keeps their slew under 60 ps.
@@ -64,6 +69,11 @@ set max_wire_length 150
 set setup_margin 10
 set hold_margin 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# The repair on routed wires keeps a smaller hold margin, since extraction leaves no estimate to
+# cover, and puts a repeater on a far-row wire whose slew comes this near the 320 ps limit.
+set eco_hold_margin 5
+set eco_repeater_slew 300
 
 # Detailed routing starts only above this setup WNS at global route, in ps.
 set grt_wns_floor -50

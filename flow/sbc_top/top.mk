@@ -35,7 +35,7 @@ TOP_SETUP := flow/sbc_top/setup.tcl flow/sbc_top/top.mk
 export TOP_THREADS := 4
 $(TOP_B)/% top-picture flat-timing: private THREADS = $(TOP_THREADS)
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-picture top-pin-order \
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-picture top-pin-order \
 	top-power-sources check-power-sources early-top flat-timing handoff signoff-top clean-top
 top: top-gds
 
@@ -129,8 +129,12 @@ top-grt: $(TOP_B)/5_1_grt.odb
 $(eval $(call top_stage,5_2_route,flow/sbc_top/route.tcl,$(TOP_B)/5_1_grt.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/route.tcl))
 top-route: $(TOP_B)/5_2_route.odb
 
+# repair on the extracted wires, with only the touched nets routed again
+$(eval $(call top_stage,5_3_eco,flow/sbc_top/eco.tcl,$(TOP_B)/5_2_route.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/eco.tcl))
+top-eco: $(TOP_B)/5_3_eco.odb
+
 # fill, final database, netlist and parasitics
-$(eval $(call top_stage,6_final,flow/sbc_top/finish.tcl,$(TOP_B)/5_2_route.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/finish.tcl))
+$(eval $(call top_stage,6_final,flow/sbc_top/finish.tcl,$(TOP_B)/5_3_eco.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/finish.tcl))
 top-final: $(TOP_B)/6_final.odb
 $(TOP_B)/6_final.v $(TOP_B)/6_final.spef: $(TOP_B)/6_final.odb
 $(TOP_B)/5_1_grt.v: $(TOP_B)/5_1_grt.odb
