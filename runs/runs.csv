@@ -14,3 +14,9 @@ date,level,stage,commit,rtl,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-24,sbc_top,5_1_grt,4bf2c19,3e5b1b1,5.7,0.0,-47.0,0,,2316,2026-12-23-top-route.rst
 2026-12-24,sbc_top,5_2_route,4bf2c19,3e5b1b1,-67.5,-356.6,-20.5,0,0,2316,2026-12-23-top-route.rst
 2026-12-24,sbc_top,6_final,4bf2c19,3e5b1b1,-67.1,-353.9,-20.5,0,0,2316,2026-12-23-top-route.rst
+2026-12-24,sbc_top,5_2_route,f65f169,3e5b1b1,-62.7,-398.2,-20.1,0,0,2316,2026-12-24-top-closure.rst
+2026-12-24,sbc_top,6_final,f65f169,3e5b1b1,-62.2,-394.7,-19.9,0,0,2316,2026-12-24-top-closure.rst
+2026-12-24,sbc_top,5_1_grt,0df5d08,3e5b1b1,-32.5,-456.8,-75.0,0,,2339,2026-12-24-top-closure.rst
+2026-12-24,sbc_top,5_2_route,0df5d08,3e5b1b1,-117.4,-909.0,-25.7,0,0,2339,2026-12-24-top-closure.rst
+2026-12-24,sbc_top,5_3_eco,0df5d08,3e5b1b1,8.7,0.0,5.0,0,0,2721,2026-12-24-top-closure.rst
+2026-12-24,sbc_top,6_final,0df5d08,3e5b1b1,8.3,0.0,5.0,0,0,2721,2026-12-24-top-closure.rst
