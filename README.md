@@ -14,12 +14,14 @@ stations. It is built on ASAP7 at a 1.0 GHz core clock.
 
 ## Status
 
-Both levels are implemented at full size, from RTL to GDS, on a designed floorplan. The slice has
-passed every check of the sign-off command but the two that waited for the testbench (coverage and
-mutants), which pass since; its whole run on the current commit is the next record. The top is
-routed to a clean final database, and its whole sign-off run lists setup, hold, clock, slew and
-static IR misses, so **the design is not signed off**. Every open item stands in
-[signoff/pending](signoff/pending) with its figure. The RTL is frozen at commit 3e5b1b1.
+Both levels are implemented at full size, from RTL to GDS, on a designed floorplan. **The slice is
+signed off**: its whole sign-off run gave SIGNOFF PASS (runs/2026-12-24-slice-signoff.rst). **The
+top is not signed off.** It routes to a clean final database and GDS, and flat timing across both
+levels meets setup and hold in both modes at both corners, but the sign-off command still finds
+hold misses at the die pins, clock skew and slew misses at the credit stations and a static drop
+over the top's share (runs/2026-12-24-top-closure.rst). The top's last whole run stopped in DRC
+without a verdict, so the top's DRC and the check of levels are not yet judged. Every open item
+stands in [signoff/pending](signoff/pending) with its figure. The RTL is frozen at commit 3e5b1b1.
 
 ## Targets and results
 
@@ -27,24 +29,27 @@ Figures name the run that made them; run records are in [runs/](runs/).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| throughput per slice, each direction | 32 B/cycle (lock: at least 31.5) | 32.0 store, 32.0 load | testbench workload, sign-off function run |
-| latency, store / load, pin to pin | at most 9 cycles, equal over slices | 6 / 5, spread 0 | testbench workload |
-| clock | 1.0 GHz, SS 0.63 V 100 C | slice setup +41.5 ps (SS), hold +9.0 ps (FF) | slice sign-off, runs/2026-12-23-slice-signoff.rst |
-| flat setup and hold, both levels | no violation | func SS setup -19.4 ps, FF hold -3.0 ps | flat timing, runs/2026-12-23-top-route.rst |
-| top setup / hold | no violation | -71.2 ps / -6.9 ps | top sign-off, runs/2026-12-23-top-route.rst |
-| north port delays | 500 ps top, 600 ps slice | met at both levels | slice sign-off; top sign-off (port paths) |
+| throughput per slice, each direction | 32 B/cycle | 32.0 store, 32.0 load | testbench workload in the slice's sign-off |
+| latency, store / load, pin to pin | at most 9 cycles, equal over slices | 6 / 5, spread 0 | same |
+| slice setup / hold, every mode and corner | no violation | +41.5 ps (SS) / +9.0 ps (FF) | runs/2026-12-24-slice-signoff.rst |
+| flat setup / hold, both levels, extracted | no violation | func: +22.1 ps (SS) / +10.1 ps (FF); shift: +5,427 / +11.1 ps | make flat-timing, runs/2026-12-24-top-closure.rst |
+| top setup / hold (sign-off, slice as its model) | no violation | +18.7 ps / **-7.8 ps** on 232 die-pin paths | runs/2026-12-24-top-closure.rst |
+| north port delays | 500 ps top, 600 ps slice | met at both levels | slice sign-off; top quick sign-off |
 | south port delays | 400 ps top, 500 ps slice | met at both levels | same |
-| slices | 8 planned, 6 accepted | 6 (about 54,100 cells each) | runs/2026-12-23-first-synthesis.rst |
-| cells | about 228,000 | 6 x 54,101 + 2,876 = 327,482 synthesized | slice and top synthesis |
+| die pin to far-row slice paths | met | setup +88.1 ps, hold +21.9 ps or better | make flat-timing, runs/2026-12-23-top-route.rst |
+| slices | 8 planned, 6 accepted | 6 | runs/2026-12-23-first-synthesis.rst |
+| cells | about 228,000 as placed | synthesized 6 x 54,101 + 2,876 = 327,482; placed 6 x 77,815 + 16,192 = 483,082 (taps and hold cells included) | slice sign-off; make targets |
+| SRAMs | 24 for eight slices | 18 (3 per slice) | slice sign-off |
 | outline | about 3:1, two rows | 787.8 x 261.4 um, 3.01:1, two rows of three | make targets |
-| channels between partitions | at most 12 um | 8.66 um (columns), 6.75 um (spine) | make targets |
-| slice starting utilization | 46% | 46.26% (final 52.8%) | slice floorplan, slice sign-off |
-| layers | slice M1-M6, top M7, M8/M9 power | held; sign-off routing check passes at the slice | slice sign-off |
+| channels between partitions | at most 12 um | 8.66 um between columns, 6.75 um spine | make targets |
+| slice starting utilization | 46% | 46.26% (52.8% final) | make targets; slice sign-off |
+| layers | slice M1-M6, top M7, M8/M9 power | held at both levels (routing checks pass) | slice sign-off; top quick sign-off |
 | SLVT share | at most 25% | 0% at both levels | make targets |
-| static IR drop | 3% per rail: 1.0% slice, 2.0% top | slice 0.45%; top 4.02% (3.76% after a fix, not yet signed off) | slice and top sign-off |
-| slice DRC, LVS, routing | clean | 0, clean, 0 violations | slice sign-off |
-| coverage | 90% lines and branches | 100% / 100% (slice level) | sign-off coverage run |
-| mutants | 85% and 70% caught | slice 96.7% / 95%; top 30 of 30 / 20 of 20 | sign-off mutants runs |
+| static IR drop | 3% per rail: 1.0% slice, 2.0% top | slice 0.45%; **top 4.53% (VDD), 4.92% (VSS)** | slice sign-off; top quick sign-off |
+| clock skew at port registers | sign-off: 5% or 30 ps | slice 16.5 ps; **top 72.3 ps (TT), 88.1 ps (FF)**, met at SS | same |
+| slice DRC, LVS, router | clean | 0, clean, 0 | slice sign-off |
+| coverage | 90% lines and branches | 100% / 100% | slice sign-off |
+| mutants | 85% all, 70% control | slice 96.7% / 95%; top 30 of 30 / 20 of 20 | slice sign-off; top sign-off function run |
 
 Power of one slice on the workload is 50.0 mW, 23.5 mW of it in the SRAMs at the stated 5 mW each.
 SRAM paths, power and drop rest on the SRAMs' typical-only views and are estimates.
