@@ -83,4 +83,7 @@ Scan
 
 There are 50 scan chains: 8 per slice (``scan_in[8*i +: 8]``) and 2 in the top (``scan_in[49:48]``).
 ``scan_en`` is 0 in functional mode. Each chain inverts, because the scan flops have only an inverted
-output; the chain lengths and the parity are in the flow's chain report. Shift runs at 100 MHz.
+output; the chain lengths and the parity are in the flow's chain report. Each slice chain passes one
+register beside the die's scan ports on the way in and one on the way out, so at the top a slice chain
+is two flops longer (2,007) than in the slice (2,005). The top's own chains hold 790 and 791 flops.
+Shift runs at 100 MHz.
