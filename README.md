@@ -51,7 +51,7 @@ Figures name the run that made them; run records are in [runs/](runs/).
 | coverage | 90% lines and branches | 100% / 100% | slice sign-off |
 | mutants | 85% all, 70% control | slice 96.7% / 95%; top 30 of 30 / 20 of 20 | slice sign-off; top sign-off function run |
 
-The clock insertion from the die's ``clk`` pin to the slices' registers is about 630 ps at the slow
+The clock insertion from the die's `clk` pin to the slices' registers is about 630 ps at the slow
 corner and 397 ps at the fast one (flat timing, runs/2026-12-23-top-route.rst). The port budgets count
 from that arrival, so the neighbours' link registers must be clocked at it (doc/integration.rst).
 
