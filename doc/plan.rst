@@ -111,9 +111,14 @@ Floorplan
 
 The die holds two rows of three slices. A 24 um top-logic strip at the west end holds the decoder, the
 window master, the reset tree, the clock root and the scan ports, beside slice 0, whose store channel brings
-the configuration. A 12 um spine between the rows carries the broadcast and credit stations. The channels
-between columns are 12 um wide and carry only clock, reset, configuration and scan wiring with their
-buffers. Edge gaps of 4 um hold the near-row credit stations and the port buffers.
+the configuration. A spine between the rows carries the broadcast and the far-row credit stations. The
+channels between columns carry only clock, reset, configuration and scan wiring with their buffers. Edge
+gaps of about 4 um hold the near-row credit stations and the port buffers, each buffer under its die pin.
+
+The plan allowed 12 um for the spine and the channels. As built they are 6.75 um and 8.66 um, because
+the top's M8 straps must lie over the slices' M6 straps in both rows (slice height plus spine a multiple
+of 5.4 um) and the slice pitch must be a whole number of M5 tracks close to a multiple of the 10.24 um
+power-via columns (255.984 um). Both fit the spine's stations and repeaters with room to spare.
 
 The outline must be about 3:1 to match the neighbours' pitch. With slice width w and height h,
 
@@ -152,10 +157,12 @@ Clocking
 --------
 
 There is one clock, ``clk``, at 1.0 GHz in functional mode and 100 MHz in scan shift. It enters at the west
-edge in the spine. A scripted trunk runs along the spine to a balanced tree whose taps sit where the spine
-meets the column channels; each tap drives the clock pins of its two slices, which are on their west edges
-at mid height. The top's own registers are clocked at the slices' internal register arrival, so that the
-top's port budgets and the flat timing agree.
+edge in the spine. A scripted trunk of large buffers runs along the spine to one tap per column, where the
+spine meets the column channel, balanced by construction; each tap drives a buffer beside the clock pin of
+its north and its south slice (on their west edges at mid height). The top's own registers are clocked at
+the slices' internal register arrival, so that the top's port budgets and the flat timing agree. They are
+in eleven groups (the west strip's gated and free registers, and each column's spine stations and edge-gap
+credit stations), each with its own small tree behind a chain of delay buffers that sets its arrival.
 
 Inside a slice the tree serves the registers within 30 ps of its mean. Port delays count from the mean
 clock arrival at the registers, as sign-off does, so the insertion delay of the tree does not eat into the
