@@ -54,6 +54,17 @@ merged write of the read-modify-write is the old word with the new bytes laid ov
 byte enables. No forwarding is needed, because the head is blocked in cycle t+1 and the next read of the
 macro comes in t+2 at the earliest.
 
+Partial-store rate
+------------------
+
+The metadata SRAM is the shared resource. A partial store into a pending entry uses it twice (read, then
+write), so coalescing partial stores go at most one every two cycles. An allocation uses it once and a
+full store into an entry once, and every accepted merge return reads it once. A slice therefore takes at
+most 0.5 partial stores per cycle while they coalesce, and allocations are further bounded by the
+staging entries and the L2's merge round trip. The testbench's partial run, a mix of allocations and
+coalescing stores, measures 0.392 partial stores per cycle (figure ``bench_partial_stores_per_cycle``
+of the slice's sign-off run of 2026-12-24).
+
 Merge pipeline
 --------------
 
