@@ -1,5 +1,5 @@
-# Power grid: the slices' M6 straps, M8 straps right over them, stacked vias through M7 in the
-# columns that the slices leave free, M9 straps to the bumps
+# Power grid: the slices' M6 straps, wide M8 straps over them, stacked vias of both nets through M7
+# in the columns that the slices leave free, M9 straps to the bumps
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -66,10 +66,23 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing [expr {$power_column_pit
     -starts_with GROUND -number_of_straps 4
 add_pdn_stripe -grid top -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
     -starts_with $strap_first
-column_stripe M7 0.544
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
+# The drop analysis puts a slice's whole current on each of its M6 straps at the slice's centre,
+# 0.5 um from a column of one net and 10.8 um from the nearest of the other, and that strap alone
+# dropped 4.5%. So every column carries an M7 strap of each net, and the M8 straps, which carry no
+# signals, are wide enough to feed the other net's stack from the M9 of its own net. Long M8 wires
+# need 1 um of spacing.
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch $power_column_pitch \
+    -offset [column_offset $core_column_centre 0.672 $power_column_pitch]
+set wide_strap_width 1.7
+set wide_strap_spacing [expr {$strap_pitch / 2 - $wide_strap_width}]
+set strap_pair_centre [expr {$strap_offset + $strap_width + $strap_spacing / 2}]
+add_pdn_stripe -grid top -layer M8 -width $wide_strap_width -spacing $wide_strap_spacing -pitch $strap_pitch \
+    -offset [expr {fmod($strap_pair_centre - $wide_strap_width - $wide_strap_spacing / 2 + $strap_pitch, $strap_pitch)}] \
     -starts_with $strap_first
-column_stripe M9 1.6
+# The offset of add_pdn_stripe places a strap's centre line. A wide M9 strap is centred on its
+# column, where the bumps' feed points lie.
+add_pdn_stripe -grid top -layer M9 -width 6.4 -spacing [expr {$power_column_pitch - 6.4}] -pitch $pair_pitch \
+    -offset [expr {fmod($core_column_centre + 100 * $pair_pitch, $pair_pitch)}]
 
 # The kit's default via arrays above M6 break the cut spacing, so the cuts get a pitch.
 add_pdn_connect -grid top -layers {M1 M2}
