@@ -148,3 +148,54 @@ either. Flat timing in the shift mode holds +35.3 ps (slow) and +11.1 ps (fast),
 by over 5.4 ns. Two comments of the flow (in its settings and its power grid script) were
 reworded after this build and before the commit, so a build from commit 0df5d08 runs every stage
 again, with the same commands.
+
+Power grid over the slices
+--------------------------
+
+With the slices at 50.0 mW each, the ``ir`` run (``--only ir -j 8``, ``build/signoff-top-ir``) found
+4.53% on VDD at u_slice4 and 4.92% on VSS at u_slice5. Its current files show where the drop
+builds up. The analysis puts a slice's whole current on each of its 23 M6 straps at the slice's
+centre, about 3.1 mA a strap. The centre lies 0.5 um from a power column of one net and 10.8 um
+from the nearest column of the other, so that net's current ran 10.8 um along a 0.288 um M6 strap
+(1.94 mA on the worst segment, some 28 mV of the 31.7). The M7 stacks, M8 and M9 added only a few
+millivolts. That is why u_slice4 missed on VDD and u_slice5 on VSS, whose centres are each beside a
+column of the other net.
+
+Every power column now carries an M7 strap of each net (0.288 um wide, 0.096 um apart, inside the
+column the slices leave free), so both nets reach each M6 strap within 0.5 um of the centre. The
+M8 straps, which carry no signals, went from 0.288 to 1.7 um (long M8 wires need 1 um of spacing),
+so that the stack of the other net can be fed sideways from its own M9. M9 went from 1.6 to 6.4 um
+and is now centred on its column, so the bumps' feed points stay on it and the power sources in
+sign-off did not change (``make check-power-sources``). A first try with 0.16 um M7 straps and
+3.2 um M9 left VSS at 2.33%, and an uncentred 6.4 um M9 lost the west strip's VDD bump column
+off the die's edge. The via cut pitches stayed as they were.
+
+The top was taken again from floorplan to GDS with the flow of commit b58483b on 8 threads
+(``make top-gds TOP_THREADS=8``) and judged with ``signoff run signoff/sbc_top.toml --only
+ir,grid,routing -j 8`` (``build/signoff-top-ir``)::
+
+   PASS  grid         7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   drop/VDD pass 1.4913 % (at most 2), 10.4 mV at input2367 (651.915, 3.78)
+   drop/VSS pass 1.6176 % (at most 2), 11.3 mV at input2822 (412.857, 3.51)
+
+=============================== ================== ==================
+figure                          before (0df5d08)   after (b58483b)
+=============================== ================== ==================
+sign-off ir: VDD, worst         4.53% (u_slice4)   1.49% (south edge)
+sign-off ir: VDD, u_slice4      31.7 mV            7.2 mV
+sign-off ir: VSS, worst         4.92% (u_slice5)   1.62% (south edge)
+sign-off ir: VSS, u_slice5      34.4 mV            8.3 mV
+flow, final: setup WNS / TNS    +8.3 / 0.0 ps      +9.7 / 0.0 ps
+flow, final: hold WNS           +5.0 ps            +5.0 ps
+flow, detailed route: setup     -117.4 ps          -146.2 ps
+router violations, final        0                  0
+=============================== ================== ==================
+
+The worst nodes are now cells in the south edge gap, below the slices, where the nearest bumps
+are 12 to 46 um north. One trial that also moved the M7 pair onto the column's centre line
+missed the global route's setup floor (-61.0 ps against -50 ps), so the pair sits 0.144 um west of
+the centre line, as the single strap sat 0.272 um west of it. Slack, clocks, electrical, LVS, DRC and the rest of the sign-off were not run on this
+database. The M8 and M9 widths have been through the grid and routing checks only, so DRC on the
+wide straps is still to be seen. The comments of the power grid script were reworded after this
+build, so a build from the commit runs every stage again with the same commands.

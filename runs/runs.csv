@@ -20,3 +20,7 @@ date,level,stage,commit,rtl,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-24,sbc_top,5_2_route,0df5d08,3e5b1b1,-117.4,-909.0,-25.7,0,0,2339,2026-12-24-top-closure.rst
 2026-12-24,sbc_top,5_3_eco,0df5d08,3e5b1b1,8.7,0.0,5.0,0,0,2721,2026-12-24-top-closure.rst
 2026-12-24,sbc_top,6_final,0df5d08,3e5b1b1,8.3,0.0,5.0,0,0,2721,2026-12-24-top-closure.rst
+2026-12-24,sbc_top,5_1_grt,b58483b,3e5b1b1,-43.5,-1389.3,-79.9,0,,,2026-12-24-top-closure.rst
+2026-12-24,sbc_top,5_2_route,b58483b,3e5b1b1,-146.2,-1547.8,-25.6,0,0,,2026-12-24-top-closure.rst
+2026-12-24,sbc_top,5_3_eco,b58483b,3e5b1b1,9.9,0.0,5.0,0,0,,2026-12-24-top-closure.rst
+2026-12-24,sbc_top,6_final,b58483b,3e5b1b1,9.7,0.0,5.0,0,0,,2026-12-24-top-closure.rst
