@@ -18,9 +18,9 @@ Both levels are implemented at full size, from RTL to GDS, on a designed floorpl
 signed off**: its whole sign-off run gave SIGNOFF PASS (runs/2026-12-24-slice-signoff.rst). **The
 top is not signed off.** It routes to a clean final database and GDS, and flat timing across both
 levels meets setup and hold in both modes at both corners, but the sign-off command still finds
-hold misses at the die pins, clock skew and slew misses at the credit stations and a static drop
-over the top's share (runs/2026-12-24-top-closure.rst). The top's last whole run stopped in DRC
-without a verdict, so the top's DRC and the check of levels are not yet judged. Every open item
+hold misses at the die pins and clock skew and slew misses at the credit stations
+(runs/2026-12-24-top-closure.rst). The top's last whole run stopped in DRC without a verdict, and
+the power grid has been widened since, so the top's DRC and the check of levels are not yet judged. Every open item
 stands in [signoff/pending](signoff/pending) with its figure. The RTL is frozen at commit 3e5b1b1.
 
 ## Targets and results
@@ -45,7 +45,7 @@ Figures name the run that made them; run records are in [runs/](runs/).
 | slice starting utilization | 46% | 46.26% (52.8% final) | make targets; slice sign-off |
 | layers | slice M1-M6, top M7, M8/M9 power | held at both levels (routing checks pass) | slice sign-off; top quick sign-off |
 | SLVT share | at most 25% | 0% at both levels | make targets |
-| static IR drop | 3% per rail: 1.0% slice, 2.0% top | slice 0.45%; **top 4.53% (VDD), 4.92% (VSS)** | slice sign-off; top quick sign-off |
+| static IR drop | 3% per rail: 1.0% slice, 2.0% top | slice 0.45%; top 1.49% (VDD), 1.62% (VSS); 2.1% at most in all | slice sign-off; top sign-off of ir, grid and routing, runs/2026-12-24-top-closure.rst |
 | clock skew at port registers | sign-off: 5% or 30 ps | slice 16.5 ps; **top 72.3 ps (TT), 88.1 ps (FF)**, met at SS | same |
 | slice DRC, LVS, router | clean | 0, clean, 0 | slice sign-off |
 | coverage | 90% lines and branches | 100% / 100% | slice sign-off |
