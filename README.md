@@ -33,8 +33,8 @@ Figures name the run that made them; run records are in [runs/](runs/).
 | latency, store / load, pin to pin | at most 9 cycles, equal over slices | 6 / 5, spread 0 | same |
 | slice setup / hold, every mode and corner | no violation | +41.5 ps (SS) / +9.0 ps (FF) | runs/2026-12-24-slice-signoff.rst |
 | flat setup / hold, both levels, extracted | no violation | func: +22.1 ps (SS) / +10.1 ps (FF); shift: +5,427 / +11.1 ps | make flat-timing, runs/2026-12-24-top-closure.rst |
-| top setup / hold (sign-off, slice as its model) | no violation | +18.7 ps / **-7.8 ps** on 232 die-pin paths | runs/2026-12-24-top-closure.rst |
-| north port delays | 500 ps top, 600 ps slice | met at both levels | slice sign-off; top quick sign-off |
+| top setup / hold (sign-off, slice as its model) | no violation | setup met; hold **-7.4 ps** on 174 die-pin paths | top sign-off of slack, layout of b58483b |
+| north port delays | 500 ps top, 600 ps slice | met at both levels | slice sign-off; top sign-off of slack, layout of b58483b |
 | south port delays | 400 ps top, 500 ps slice | met at both levels | same |
 | die pin to far-row slice paths | met | setup +88.1 ps, hold +21.9 ps or better | make flat-timing, runs/2026-12-23-top-route.rst |
 | slices | 8 planned, 6 accepted | 6 | runs/2026-12-23-first-synthesis.rst |
@@ -43,7 +43,7 @@ Figures name the run that made them; run records are in [runs/](runs/).
 | outline | about 3:1, two rows | 787.8 x 261.4 um, 3.01:1, two rows of three | make targets |
 | channels between partitions | at most 12 um | 8.66 um between columns, 6.75 um spine | make targets |
 | slice starting utilization | 46% | 46.26% (52.8% final) | make targets; slice sign-off |
-| layers | slice M1-M6, top M7, M8/M9 power | held at both levels (routing checks pass) | slice sign-off; top quick sign-off |
+| layers | slice M1-M6, top M7, M8/M9 power | held at both levels (routing checks pass) | slice sign-off; top sign-off of routing, layout of b58483b |
 | SLVT share | at most 25% | 0% at both levels | make targets |
 | static IR drop | 3% per rail: 1.0% slice, 2.0% top | slice 0.45%; top 1.49% (VDD), 1.62% (VSS); 2.1% at most in all | slice sign-off; top sign-off of ir, grid and routing, runs/2026-12-24-top-closure.rst |
 | clock skew at port registers | sign-off: 5% or 30 ps | slice 16.5 ps; **top 72.3 ps (TT), 88.1 ps (FF)**, met at SS | same |
