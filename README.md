@@ -38,7 +38,7 @@ Figures name the run that made them; run records are in [runs/](runs/).
 | south port delays | 400 ps top, 500 ps slice | met at both levels | same |
 | die pin to far-row slice paths | met | setup +88.1 ps, hold +21.9 ps or better | make flat-timing, runs/2026-12-23-top-route.rst |
 | slices | 8 planned, 6 accepted | 6 | runs/2026-12-23-first-synthesis.rst |
-| cells | about 228,000 as placed | synthesized 6 x 54,101 + 2,876 = 327,482; placed 6 x 77,815 + 16,192 = 483,082 (taps and hold cells included) | slice sign-off; make targets |
+| cells | about 228,000 as placed | synthesized 6 x 54,101 + 2,876 = 327,482; placed 6 x 77,815 + 21,996 = 488,886 (taps and hold cells included) | slice sign-off; make targets |
 | SRAMs | 24 for eight slices | 18 (3 per slice) | slice sign-off |
 | outline | about 3:1, two rows | 787.8 x 261.4 um, 3.01:1, two rows of three | make targets |
 | channels between partitions | at most 12 um | 8.66 um between columns, 6.75 um spine | make targets |
@@ -48,6 +48,9 @@ Figures name the run that made them; run records are in [runs/](runs/).
 | static IR drop | 3% per rail: 1.0% slice, 2.0% top | slice 0.45%; top 1.49% (VDD), 1.62% (VSS); 2.1% at most in all | slice sign-off; top sign-off of ir, grid and routing, runs/2026-12-24-top-closure.rst |
 | clock skew at port registers | sign-off: 5% or 30 ps | slice 16.5 ps; **top 72.3 ps (TT), 88.1 ps (FF)**, met at SS | same |
 | slice DRC, LVS, router | clean | 0, clean, 0 | slice sign-off |
+| top's registers at the slices' register arrival | within 30 ps | **568 to 684 ps against a mean of 657 ps** (slow) | make targets |
+| top LVS, router | clean | clean, 0 violations | top sign-off of lvs and routing, layout of b58483b |
+| top DRC | clean | not judged on the current layout | |
 | coverage | 90% lines and branches | 100% / 100% | slice sign-off |
 | mutants | 85% all, 70% control | slice 96.7% / 95%; top 30 of 30 / 20 of 20 | slice sign-off; top sign-off function run |
 
