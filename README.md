@@ -46,7 +46,7 @@ Figures name the run that made them; run records are in [runs/](runs/).
 | layers | slice M1-M6, top M7, M8/M9 power | held at both levels (routing checks pass) | slice sign-off; top sign-off of routing, layout of b58483b |
 | SLVT share | at most 25% | 0% at both levels | make targets |
 | static IR drop | 3% per rail: 1.0% slice, 2.0% top | slice 0.45%; top 1.49% (VDD), 1.62% (VSS); 2.1% at most in all | slice sign-off; top sign-off of ir, grid and routing, runs/2026-12-24-top-closure.rst |
-| clock skew at port registers | sign-off: 5% or 30 ps | slice 16.5 ps; **top 72.3 ps (TT), 88.1 ps (FF)**, met at SS | same |
+| clock skew at port registers | sign-off: 5% or 30 ps (50 ps here) | slice 16.5 ps; **top 88.3 ps (SS), 59.9 ps (TT), 82.1 ps (FF)** | slice sign-off; top sign-off of clocks, layout of b58483b |
 | slice DRC, LVS, router | clean | 0, clean, 0 | slice sign-off |
 | top's registers at the slices' register arrival | within 30 ps | **568 to 684 ps against a mean of 657 ps** (slow) | make targets |
 | top LVS, router | clean | clean, 0 violations | top sign-off of lvs and routing, layout of b58483b |
