@@ -199,3 +199,15 @@ the centre line, as the single strap sat 0.272 um west of it. Slack, clocks, ele
 database. The M8 and M9 widths have been through the grid and routing checks only, so DRC on the
 wide straps is still to be seen. The comments of the power grid script were reworded after this
 build, so a build from the commit runs every stage again with the same commands.
+
+Timing and clocks on the widened grid
+-------------------------------------
+
+The layout of commit b58483b was judged again with ``signoff run signoff/sbc_top.toml --only
+slack,electrical,clocks,lvs -j 8`` (build/signoff-top-quick2). Electrical and LVS pass. Setup passes
+in every mode and corner. Hold misses by 7.4 ps on 174 die-pin paths at the fast corner, and the
+clocks check misses on port skew (88.3 ps SS, 59.9 ps TT, 82.1 ps FF against 50 ps) and on clock-pin
+slew (91.5 ps at 13 credit-station pins against 60 ps at TT). ``make targets`` on the same databases
+passes 7 of 10 rows; it fails the top's clock arrival (568 to 684 ps against the slices' mean of 657
+ps) and its port registers, and could not judge the IR sum without a whole top run. DRC was not run on
+this layout, and the top's whole run has not been repeated.
