@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/extract.mk
 -include flow/sbc_top/top.mk
 include signoff/checks.mk
 include signoff/targets.mk
@@ -165,11 +166,21 @@ $(B)/6_final.gds: $(B)/6_final.def scripts/stream_gds.py
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --gds "$(CELL_GDS)" --empty 'fakeram*' --out $@ 2>&1 | tee $(B)/logs/6_gds.log
 gds: $(B)/6_final.gds
 
+# Parasitics of the final slice for its views, flat timing and the hand-off, extracted from its
+# DEF with the kit's via resistances as sign-off does. The stages' own extraction takes the cuts
+# as shorts.
+SLICE_RCX_SPEF := $(B)/6_final.rcx.spef
+$(SLICE_RCX_SPEF): $(B)/6_final.def flow/extract.tcl
+	EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	$(EXTRACT_RUN) flow/extract.tcl > $(B)/logs/6_final_extract.log 2>&1 || { tail $(B)/logs/6_final_extract.log; exit 1; }
+	@test -s $@
+
 # Abstract views for the top, from the final slice database: a LEF, and a timing model per
 # corner, each corner in a session of its own. VIEW_SOURCE=$(B)/3_place.odb gives early views.
 VIEW_SOURCE ?= $(B)/6_final.odb
 export VIEW_SOURCE
-VIEW_INPUTS := $(VIEW_SOURCE) $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/views.tcl $(wildcard $(basename $(VIEW_SOURCE)).spef)
+export VIEW_SPEF := $(if $(filter $(B)/6_final.odb,$(VIEW_SOURCE)),$(SLICE_RCX_SPEF))
+VIEW_INPUTS := $(VIEW_SOURCE) $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/views.tcl $(VIEW_SPEF)
 $(STAMP)/views: $(VIEW_INPUTS) FORCE
 	$(call write_stamp,$(VIEW_INPUTS))
 

@@ -18,10 +18,9 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# A routed source has its extracted wires beside it.
-set spef [file rootname $::env(VIEW_SOURCE)].spef
-if {[file exists $spef]} {
-    read_spef $spef
+# A routed source comes with its extracted wires.
+if {$::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
 } else {
     estimate_parasitics -placement
 }

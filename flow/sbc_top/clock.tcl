@@ -58,6 +58,9 @@ foreach iterm [$clock_net getITerms] {
             error "clock: $name is outside the west strip and no station"
         }
         set group ${column}_[expr {$y > [$north_box yMax] ? "north" : ($y < [$south_box yMin] ? "south" : "spine")}]
+        if {[string match g_credit* $name]} {
+            append group _credit
+        }
     }
     $iterm disconnect
     dict lappend group_sinks $group $iterm
@@ -229,14 +232,22 @@ dict for {group sinks} $group_sinks {
     # gaps are full of port buffers.
     lassign [split $group _] column place
     dict set chain_sources $group [lindex $tap_nets $column]
-    set chain_x [expr {max([lindex [centre_of $sinks] 0], $strip_end + 2 * $micron) + [lsearch {spine north south} $place] * 14 * $micron}]
+    set chain_x [expr {max([lindex [centre_of $sinks] 0], $strip_end + 2 * $micron) + [lsearch {spine north south} $place] * 14 * $micron \
+                           + [string match *_credit $group] * 7 * $micron}]
     dict set chain_places $group [list $chain_x [expr {$spine_middle + 1080 * ([lsearch {spine north south} $place] - 1)}] x \
                                       [expr {$strip_end + 2 * $micron}] [expr {[[$block getCoreArea] xMax] - 10 * $micron}]]
 }
 
 set chains [dict create]
 proc set_delay_chain {group length} {
-    global chains chain_sources chain_places register_nets clock_delay_buffer clock_delay_pitch clock_buffers micron
+    global chains chain_sources chain_places register_nets clock_buffers micron
+    if {[string match west* $group]} {
+        set master $::clock_west_delay_buffer
+        set pitch $::clock_west_delay_pitch
+    } else {
+        set master $::clock_delay_buffer
+        set pitch $::clock_delay_pitch
+    }
     if {[dict exists $chains $group]} {
         foreach inst [dict get $chains $group] {
             set output [[$inst findITerm Y] getNet]
@@ -252,7 +263,7 @@ proc set_delay_chain {group length} {
     for {set index 0} {$index < $length} {incr index} {
         # along the axis at the chain pitch, turning back at the bounds
         set start [expr {$axis eq "x" ? $x0 : $y0}]
-        set travel [expr {$start - $low + $index * $clock_delay_pitch * $micron}]
+        set travel [expr {$start - $low + $index * $pitch * $micron}]
         set span [expr {$high - $low}]
         set turns [expr {int($travel / $span)}]
         set rest [expr {$travel - $turns * $span}]
@@ -265,9 +276,13 @@ proc set_delay_chain {group length} {
             set y $along
         }
         if {$index == $length - 1} {
+            if {$group eq "west_free"} {
+                set loads [lmap iterm [[dict get $register_nets $group] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+                lassign [centre_of $loads] x y
+            }
             set net [clock_buffer $clock_buffers clock_delay $net $x $y [dict get $register_nets $group]]
         } else {
-            set net [clock_buffer $clock_delay_buffer clock_delay $net $x $y]
+            set net [clock_buffer $master clock_delay $net $x $y]
         }
         set inst [[$net getFirstOutput] getInst]
         place_fixed $inst $x $y
@@ -280,11 +295,14 @@ proc set_delay_chain {group length} {
 # 16 registers at the median of the longer side, level by level, with a buffer at each group's
 # centre. The tree builder, given these nets, put their buffers by the trunk's centre, 260 um
 # from the registers.
-proc clock_cluster_tree {root fanout {levels 0}} {
+proc clock_cluster_tree {root fanout {levels 0} {upper_fanout 0}} {
     global block clock_buffers
     set level 0
     while {$levels == 0 || $level < $levels} {
         incr level
+        if {$level > 1 && $upper_fanout > 0} {
+            set fanout $upper_fanout
+        }
         set loads {}
         foreach iterm [$root getITerms] {
             if {[$iterm isInputSignal]} {
@@ -312,9 +330,14 @@ foreach group [dict keys $register_nets] {
 }
 # A credit station of a small group gets a buffer of its own beside it: the few of a group stand
 # far apart along their edge, and driven from one net their clock pins' slew reached 274 ps.
+# The west strip's free registers stand along its whole height. Their tree has buffers of four
+# at the upper levels, and their chain ends at its centre, since one net from the chain's end to
+# all leaf buffers put 47 ps between its registers.
 foreach group [dict keys $group_sinks] {
     if {[llength [dict get $group_sinks $group]] <= 8} {
         clock_cluster_tree [dict get $register_nets $group] 1 1
+    } elseif {$group eq "west_free"} {
+        clock_cluster_tree [dict get $register_nets $group] 16 0 4
     } else {
         clock_cluster_tree [dict get $register_nets $group] 16
     }
@@ -383,7 +406,10 @@ for {set round 0} {$round < 6} {incr round} {
     dict for {group figures} $groups {
         lassign $figures mean target low high count
         lassign [dict get $fast_groups $group] fast_mean fast_target
-        set shift [dict get $clock_routed_shift [expr {[string match west* $group] ? "west" : [string index $group 0]}]]
+        set shift [dict get $clock_routed_shift [expr {[dict exists $clock_routed_shift $group] ? $group : [string index $group 0]}]]
+        if {[string match *_credit $group]} {
+            set shift [expr {$shift + $clock_credit_lead}]
+        }
         set offset [expr {$mean - $target + $shift}]
         set score [expr {max($score, abs($offset))}]
         set length [dict get $lengths $group]
@@ -416,6 +442,10 @@ if {$lengths ne $best_lengths} {
     settle_clock
 }
 puts [format "clock: chains %s, worst group %.1f ps from its slices at the slow corner once routed" $best_lengths $best_score]
+
+# A first trim of the credit stations on the global route's estimate, so that repair sees them
+# near the mean. The trim on the routed wires sets them again.
+trim_credit_clocks $reports/4_cts_clock_trim.rpt
 
 # repair against the tree, slow and fast corners loaded
 repair_design -max_wire_length $max_wire_length

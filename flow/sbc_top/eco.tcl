@@ -2,36 +2,21 @@
 # corners, with only the touched nets routed again
 source flow/sbc_top/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/5_2_route.odb
+load_stage $build/5_3_clock.odb
 set block [ord::get_db_block]
 
-read_spef $build/5_2_route.spef
-report_stage_timing 5_3_eco_before
-report_check_types -violators > $reports/5_3_eco_before_electrical.rpt
+read_spef $build/5_3_clock.rcx.spef
+report_stage_timing 5_4_eco_before
+report_check_types -violators > $reports/5_4_eco_before_electrical.rpt
 
-# Cells that stand keep their places, so the legalizer moves only new and resized ones.
-set standing {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend standing [$inst getName]
-    }
-}
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
-    }]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-}
-
-global_route -start_incremental
+eco_begin
 
 # Hold delay cells on paths that now miss setup are taken out. They went in against the global
 # route's estimate, on which the credit stations' clock came later than it does on routed wires.
 set late_delay_cells {}
 foreach cell [get_cells -quiet -filter "ref_name =~ HB*"] {
+    set input [[$block findInst [get_full_name $cell]] findITerm A]
+    if {[[$input getNet] getSigType] eq "CLOCK"} continue
     if {[get_property [get_pins [get_full_name $cell]/Y] slack_max] < 0} {
         lappend late_delay_cells $cell
     }
@@ -42,12 +27,13 @@ if {[llength $late_delay_cells] > 0} {
 }
 
 # Far-row wires over the near row. The slice's output drives some 130 um of M7 to its port
-# buffer, and the few of these whose slew comes near the limit get a repeater in the spine,
-# beside the slice pin, since no cell can stand over a slice.
+# buffer, and those whose slew comes near the limit or whose die pin comes near missing setup
+# get a repeater in the spine, beside the slice pin, since no cell can stand over a slice. The
+# slice's output then sees a small load, which saved up to 70 ps on the longest wires.
 set slice_boxes [lmap slice [slice_instances] { $slice getBBox }]
 set spine_bottom [tcl::mathfunc::min {*}[lmap box $slice_boxes { $box yMax }]]
 set spine_top [tcl::mathfunc::max {*}[lmap box $slice_boxes { $box yMin }]]
-set repeater_master [[ord::get_db] findMaster $port_buffer_cell]
+set repeater_master [[ord::get_db] findMaster $far_row_buffer]
 set repeaters 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $port_buffer_cell || ![$inst isFixed]} continue
@@ -56,7 +42,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
     set driver [lsearch -inline -not [$net getITerms] $input]
     if {![[[$driver getInst] getMaster] isBlock]} continue
-    if {[get_property [get_pins [$inst getName]/A] slew_max] < $eco_repeater_slew} continue
+    set port [get_ports -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]]]
+    if {[get_property [get_pins [$inst getName]/A] slew_max] < $eco_repeater_slew
+        && [get_property $port slack_max] >= $eco_repeater_slack} continue
     lassign [$driver getAvgXY] found x y
     set y [expr {min(max($y, $spine_bottom), $spine_top - [$repeater_master getHeight])}]
     unset_dont_touch [get_nets [$net getName]]
@@ -95,42 +83,32 @@ puts "eco: $freed port nets set free for hold repair"
 
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+
+# Far-row outputs that still miss the margin get the strongest buffer at every stage between the
+# slice pin and the port buffer. These stages drive the M7 wire over the other row, which repair
+# sizes for slew rather than delay.
+set upsized 0
+foreach port [get_ports -filter "direction == output"] {
+    if {[get_property $port slack_max] >= $setup_margin} continue
+    set pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ne $port_buffer_cell} continue
+    while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/A]] -filter "direction == output"]
+        if {$driver eq ""} break
+        set cell [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $cell ref_name]]} break
+        if {[get_property $cell ref_name] ne $far_row_buffer} {
+            unset_dont_touch $cell
+            replace_cell $cell $far_row_buffer
+            incr upsized
+        }
+    }
+}
+puts "eco: $upsized far-row buffers upsized"
+
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $hold_delay_cells
 
-proc set_standing {status} {
-    foreach name $::standing {
-        set inst [$::block findInst $name]
-        if {$inst ne "NULL"} {
-            $inst setPlacementStatus $status
-        }
-    }
-}
-set_standing LOCKED
-detailed_placement
-set_standing PLACED
-check_placement -verbose
-global_connect
-
-# The wires of every net whose pins changed or moved are taken up and routed again.
-set touched 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
-}
-puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-save_stage 5_3_eco
-
-# reports on extracted wires
-read_extracted 5_3_eco
-report_clock_levels 5_3_eco
-report_design_area
-report_stage_timing 5_3_eco
-report_check_types -violators > $reports/5_3_eco_electrical.rpt
+eco_end 5_4_eco

@@ -1,18 +1,11 @@
 # sbc_top finish: decap and filler cells in every free site of the top, the final database and
-# DEF, the netlist and the parasitics
+# DEF, and the netlist
 source flow/sbc_top/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/5_3_eco.odb
+load_stage $build/5_4_eco.odb
 
 filler_placement [concat $decap_cells $filler_cells]
 global_connect
 check_placement -verbose
 save_stage 6_final
 write_verilog -remove_cells [concat $decap_cells $filler_cells $tap_cell] $build/6_final.v
-
-# reports on extracted wires
-read_extracted 6_final
-report_clock_levels 6_final
-report_design_area
-report_stage_timing 6_final
-report_check_types -violators > $reports/6_final_electrical.rpt

@@ -79,10 +79,13 @@ set strap_pair_centre [expr {$strap_offset + $strap_width + $strap_spacing / 2}]
 add_pdn_stripe -grid top -layer M8 -width $wide_strap_width -spacing $wide_strap_spacing -pitch $strap_pitch \
     -offset [expr {fmod($strap_pair_centre - $wide_strap_width - $wide_strap_spacing / 2 + $strap_pitch, $strap_pitch)}] \
     -starts_with $strap_first
-# The offset of add_pdn_stripe places a strap's centre line. A wide M9 strap is centred on its
-# column, where the bumps' feed points lie.
-add_pdn_stripe -grid top -layer M9 -width 6.4 -spacing [expr {$power_column_pitch - 6.4}] -pitch $pair_pitch \
-    -offset [expr {fmod($core_column_centre + 100 * $pair_pitch, $pair_pitch)}]
+# Each column carries three M9 straps of its net, 2 um wide (the widest M9 allowed) and 1 um
+# apart, the middle one on the column's centre line, where the bumps' feed points lie. The offset
+# of add_pdn_stripe places a strap's centre line.
+foreach shift {-3.0 0.0 3.0} {
+    add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr {$power_column_pitch - 2.0}] -pitch $pair_pitch \
+        -offset [expr {fmod($core_column_centre + $shift + 100 * $pair_pitch, $pair_pitch)}]
+}
 
 # The kit's default via arrays above M6 break the cut spacing, so the cuts get a pitch.
 add_pdn_connect -grid top -layers {M1 M2}

@@ -49,17 +49,27 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers BUFx12f_ASAP7_75t_L
+# Delay chains: buffer and pitch (um). The west strip's chains are built of the trunk's buffer,
+# so that they scale between the corners about as the trunk and the slices do. Chains of BUFx4
+# put the strip 70 ps after the slices at the slow corner when level with them at the fast one.
+# The columns' chains are short and stay in the crowded spine, where long segments turned back at
+# its ends and lost the delay's order.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
-# The delay chains' buffers stand this far apart (um), so that wire takes the share of their
-# delay that it takes in the slices' own tree, and the chains track the slices at both corners.
 set clock_delay_pitch 40
+set clock_west_delay_buffer BUFx12f_ASAP7_75t_L
+set clock_west_delay_pitch 40
 set clock_max_skew 15
 set clock_max_slew 50
 # Routed and extracted, each group's registers came this much later (ps, slow corner) than the
-# global route's estimate put them: the west strip's later, and every column's groups earlier.
-# The figures are the means of each strip's and column's groups, from the run record of the
-# top's closure round.
-set clock_routed_shift {west 24 0 -55 1 -39 2 -34}
+# global route's estimate put them. A group is found by its name, else by its column.
+set clock_routed_shift {west_gated 58 west_free 47 0 0 1 -35 2 -26}
+# The credit stations, which register die pins, are set this much (ps) before the slices, and a
+# trim then gives each of them the delay cells that bring it to the mean register arrival at both
+# corners. A delay cell takes twice as long at the slow corner as at the fast one, and the
+# stations need some 190 ps of them to scale as the registers around the mean do.
+set clock_credit_lead 150
+set clock_trim_delay HB4xp67_ASAP7_75t_L
+set clock_trim_buffer BUFx4_ASAP7_75t_L
 
 # Repair buffers long wires every 25 um unless told otherwise, which cost the 500 um scan wires
 # 800 ps. A repeater every 150 um of M4 to M7 keeps their slew under 60 ps.
@@ -71,12 +81,19 @@ set hold_margin 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # The repair on routed wires keeps a smaller hold margin, since extraction leaves no estimate to
-# cover, and puts a repeater on a far-row wire whose slew comes this near the 320 ps limit.
+# cover. It puts a repeater on a far-row wire whose slew comes this near the 320 ps limit, or
+# whose die pin has less setup slack than this (ps).
 set eco_hold_margin 5
 set eco_repeater_slew 300
+set eco_repeater_slack 30
+set far_row_buffer BUFx12f_ASAP7_75t_L
 
-# Detailed routing starts only above this setup WNS at global route, in ps.
-set grt_wns_floor -50
+# Detailed routing starts only above this setup WNS at global route, in ps. The global route's
+# estimate puts the trunk, and so the slices, some 65 ps late and the west strip 55 ps early at
+# the slow corner against the extracted wires (see the routed shifts above). The far-row outputs,
+# which run from a slice to the die pin against the strip's mean, then read up to 75 ps short
+# there and are met once routed.
+set grt_wns_floor -100
 
 # fill
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
@@ -107,12 +124,182 @@ proc save_stage {name} {
     write_def $::build/$name.def
 }
 
-# Parasitics of the routed wires, kept as a SPEF beside the stage. Extraction drops the router's
-# patches from the database, so it comes after save_stage.
-proc read_extracted {name} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::build/$name.spef
-    read_spef $::build/$name.spef
+# Credit-station clock trim. The stations' own trees are mostly wire, which keeps its delay at
+# every corner, while the registers around the mean sit behind cells. Each station's clock pin
+# therefore gets a chain of delay cells and buffers beside it, which brings it nearest the mean
+# register arrival at both corners. The chain's cells are timed once in place, and each further
+# cell of a kind is taken to add the same delay. A chain from an earlier trim is taken out first.
+proc trim_chain {clock_pin source masters} {
+    set block [ord::get_db_block]
+    $clock_pin disconnect
+    set net $source
+    set insts {}
+    lassign [[$clock_pin getInst] getLocation] x y
+    # Names are never used twice, since an ECO keeps the cells that stood by name.
+    if {![info exists ::trim_index]} {
+        set ::trim_index 0
+        foreach inst [$block getInsts] {
+            if {[regexp {^clock_trim_(\d+)$} [$inst getName] -> index]} {
+                set ::trim_index [expr {max($::trim_index, $index + 1)}]
+            }
+        }
+    }
+    foreach master $masters {
+        set index [incr ::trim_index]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_trim_$index]
+        set output [odb::dbNet_create $block clock_trim_net_$index]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $output
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend insts $inst
+        set net $output
+    }
+    $clock_pin connect $net
+    return $insts
+}
+
+# Takes out the trim chain ahead of a clock pin and returns the net that fed it.
+proc untrim {clock_pin} {
+    set net [$clock_pin getNet]
+    set cells {}
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_trim_* [[$driver getInst] getName]]} {
+        lappend cells [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    foreach cell $cells {
+        set output [[$cell findITerm Y] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
+    }
+    if {[llength $cells]} {
+        $clock_pin connect $net
+    }
+    return $net
+}
+
+proc trim_credit_clocks {report} {
+    global clock_trim_delay clock_trim_buffer
+    set block [ord::get_db_block]
+    set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+    set file [open $report w]
+    puts $file [format "%-42s %8s %8s %6s %6s %8s %8s" register slow fast delays buffers slow fast]
+    set stations [lmap inst [$block getInsts] {
+        expr {[string match g_credit* [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
+    }]
+    foreach inst $stations {
+        set name [$inst getName]
+        set clock_pin [$inst findITerm CLK]
+        set source [untrim $clock_pin]
+        set pin [get_pins [string map {\\ {}} $name]/CLK]
+        set offsets [dict map {corner mean} $means { expr {[clock_arrival $pin $corner] - $mean} }]
+
+        lassign [trim_chain $clock_pin $source [list $clock_trim_delay $clock_trim_buffer]] delay buffer
+        set delay_pin [get_pins [$delay getName]/A]
+        set buffer_pin [get_pins [$buffer getName]/A]
+        set steps [dict create]
+        foreach corner {slow fast} {
+            dict set steps $corner [list [expr {[clock_arrival $buffer_pin $corner] - [clock_arrival $delay_pin $corner]}] \
+                                         [expr {[clock_arrival $pin $corner] - [clock_arrival $buffer_pin $corner]}]]
+        }
+        untrim $clock_pin
+
+        set best {}
+        set best_worst 1e9
+        for {set delays 0} {$delays <= 4} {incr delays} {
+            for {set buffers 1} {$buffers <= 3} {incr buffers} {
+                set worst 0.0
+                foreach corner {slow fast} {
+                    lassign [dict get $steps $corner] delay_step buffer_step
+                    set offset [expr {[dict get $offsets $corner] + $delays * $delay_step + $buffers * $buffer_step}]
+                    set worst [expr {max($worst, abs($offset))}]
+                }
+                if {$worst < $best_worst} {
+                    set best [list $delays $buffers]
+                    set best_worst $worst
+                }
+            }
+        }
+        lassign $best delays buffers
+        trim_chain $clock_pin $source [concat [lrepeat $delays $clock_trim_delay] [lrepeat $buffers $clock_trim_buffer]]
+        set predicted [dict map {corner offset} $offsets {
+            lassign [dict get $steps $corner] delay_step buffer_step
+            expr {$offset + $delays * $delay_step + $buffers * $buffer_step}
+        }]
+        puts $file [format "%-42s %+8.1f %+8.1f %6d %6d %+8.1f %+8.1f" $name [dict get $offsets slow] [dict get $offsets fast] \
+                        $delays $buffers [dict get $predicted slow] [dict get $predicted fast]]
+    }
+    close $file
+}
+
+# An ECO on the routed database. Cells that stand keep their places, so the legalizer moves only
+# new and resized ones, and the wires of every net whose pins changed or moved are taken up and
+# routed again.
+proc eco_net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
+    }]
+}
+
+proc eco_begin {} {
+    set block [ord::get_db_block]
+    set ::eco_standing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend ::eco_standing [$inst getName]
+        }
+    }
+    set ::eco_pins [dict create]
+    foreach net [$block getNets] {
+        dict set ::eco_pins [$net getName] [eco_net_pins $net]
+    }
+    global_route -start_incremental
+}
+
+proc eco_set_standing {status} {
+    set block [ord::get_db_block]
+    foreach name $::eco_standing {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus $status
+        }
+    }
+}
+
+proc eco_end {stage} {
+    set block [ord::get_db_block]
+    eco_set_standing LOCKED
+    detailed_placement
+    eco_set_standing PLACED
+    check_placement -verbose
+    global_connect
+    set touched 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $::eco_pins $name] && [dict get $::eco_pins $name] eq [eco_net_pins $net]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "eco: $touched nets to route again"
+    global_route -end_incremental -congestion_report_file $::reports/${stage}_congestion.rpt
+    route_in_detail $stage
+    save_stage $stage
+}
+
+# Detailed routing, called again from its own wires while markers are left, up to three times
+proc route_in_detail {stage} {
+    set report $::reports/${stage}_drc.rpt
+    for {set call 1} {$call <= 3} {incr call} {
+        detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+        set channel [open $report]
+        set markers [regexp -all -line {^violation type} [read $channel]]
+        close $channel
+        puts "route: call $call of detailed routing leaves $markers markers"
+        if {$markers == 0} break
+    }
 }
 
 # Global route. The slices' own wiring takes M1 to M6 under them, which their abstract blocks.
