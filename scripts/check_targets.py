@@ -132,12 +132,12 @@ def slice_clock_pins(figures, path):
 
 def check_clock_top(checks):
     """The top's own registers are clocked at the slices' register arrival (slice pin plus the
-    slice's own insertion), within the same window."""
+    slice's own insertion behind its clock port), within the same window."""
     slice_path = checks / "slice.figures"
     top_path = checks / "top.figures"
     slice_figures = read_figures(slice_path)
     top_figures = read_figures(top_path)
-    slice_mean = register_figures(slice_figures, slice_path)[0]
+    slice_mean = register_figures(slice_figures, slice_path)[0] - number(slice_figures, "clock_port_arrival_ps", slice_path)
     mean, low, high, count = register_figures(top_figures, top_path)
     pins = slice_clock_pins(top_figures, top_path)
     slice_registers = [pin + slice_mean for pin in pins.values()]
@@ -156,8 +156,10 @@ def check_port_registers_top(checks):
     slice_figures = read_figures(slice_path)
     top_figures = read_figures(top_path)
     slice_mean, _, _, slice_count = register_figures(slice_figures, slice_path)
-    port_low = number(slice_figures, "port_register_arrival_min_ps", slice_path)
-    port_high = number(slice_figures, "port_register_arrival_max_ps", slice_path)
+    port_clock = number(slice_figures, "clock_port_arrival_ps", slice_path)
+    slice_mean -= port_clock
+    port_low = number(slice_figures, "port_register_arrival_min_ps", slice_path) - port_clock
+    port_high = number(slice_figures, "port_register_arrival_max_ps", slice_path) - port_clock
     top_mean, _, _, top_count = register_figures(top_figures, top_path)
     pins = slice_clock_pins(top_figures, top_path)
 

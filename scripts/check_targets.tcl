@@ -144,6 +144,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
 }
 figure registers [dict size $registers]
+
+# The clock's arrival at the first cells behind its port, which the driving cell of the block's
+# constraints adds to every register and which a block does not see at the top
+set clock_loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
+figure clock_port_arrival_ps [format %.2f [tcl::mathfunc::min {*}[lmap pin $clock_loads { arrival $pin }]]]
 foreach pin $slice_clocks {
     figure slice_clock_ps "[get_full_name [get_cells -of_objects $pin]] [format %.2f [arrival $pin]]"
 }
