@@ -378,9 +378,9 @@ proc report_clock_groups {{corner slow}} {
 # the edge gaps up to 160 ps late, where M7 over the slices takes them straight.
 proc settle_clock {} {
     detailed_placement
-    read_constraints
     route_globally -allow_congestion
     estimate_parasitics -global_routing
+    read_constraints
 }
 
 # Each round sets every chain from the last round's figures.
@@ -407,9 +407,7 @@ for {set round 0} {$round < 6} {incr round} {
         lassign $figures mean target low high count
         lassign [dict get $fast_groups $group] fast_mean fast_target
         set shift [dict get $clock_routed_shift [expr {[dict exists $clock_routed_shift $group] ? $group : [string index $group 0]}]]
-        if {[string match *_credit $group]} {
-            set shift [expr {$shift + $clock_credit_lead}]
-        }
+        set shift [expr {$shift + ([string match *_credit $group] ? $clock_credit_lead : $clock_group_lead)}]
         set offset [expr {$mean - $target + $shift}]
         set score [expr {max($score, abs($offset))}]
         set length [dict get $lengths $group]

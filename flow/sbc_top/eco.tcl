@@ -2,10 +2,9 @@
 # corners, with only the touched nets routed again
 source flow/sbc_top/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/5_3_clock.odb
+load_stage $build/5_3_clock.odb $build/5_3_clock.rcx.spef
 set block [ord::get_db_block]
 
-read_spef $build/5_3_clock.rcx.spef
 report_stage_timing 5_4_eco_before
 report_check_types -violators > $reports/5_4_eco_before_electrical.rpt
 

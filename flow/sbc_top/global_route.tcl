@@ -6,8 +6,10 @@ load_stage $build/4_cts.odb
 
 route_globally -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# repair against the global routes, slow and fast corners loaded
+# repair against the global routes, slow and fast corners loaded, with the port delays'
+# reference register chosen on them
 estimate_parasitics -global_routing
+read_constraints
 report_stage_timing 5_1_grt_first
 # No electrical repair here: on the routed estimate it strung some 16 buffers along each far scan
 # wire and cost 80 ps; the placement's repair holds.

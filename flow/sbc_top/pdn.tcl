@@ -79,10 +79,11 @@ set strap_pair_centre [expr {$strap_offset + $strap_width + $strap_spacing / 2}]
 add_pdn_stripe -grid top -layer M8 -width $wide_strap_width -spacing $wide_strap_spacing -pitch $strap_pitch \
     -offset [expr {fmod($strap_pair_centre - $wide_strap_width - $wide_strap_spacing / 2 + $strap_pitch, $strap_pitch)}] \
     -starts_with $strap_first
-# Each column carries three M9 straps of its net, 2 um wide (the widest M9 allowed) and 1 um
-# apart, the middle one on the column's centre line, where the bumps' feed points lie. The offset
-# of add_pdn_stripe places a strap's centre line.
-foreach shift {-3.0 0.0 3.0} {
+# Each column carries two M9 straps of its net, 2 um wide (the widest M9 allowed), on either
+# side of the column's centre line. The offset of add_pdn_stripe places a strap's centre line.
+# pdngen left out a second strap that stood 3.2 um or less from one already drawn.
+set bump_strap_shifts {-2.12 2.12}
+foreach shift $bump_strap_shifts {
     add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr {$power_column_pitch - 2.0}] -pitch $pair_pitch \
         -offset [expr {fmod($core_column_centre + $shift + 100 * $pair_pitch, $pair_pitch)}]
 }
@@ -102,7 +103,7 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
 pdngen
 
 # Bumps: each rail on a grid of four columns by 43.2 um, VSS one column over and half a row up.
-# A bump's 16 um pad covers one M9 strap of its rail, fed at four points along it.
+# A bump's 16 um pad covers both M9 straps of its rail's column, each fed at four points along it.
 set bump_pitch_x [expr {4 * $power_column_pitch}]
 set bump_pitch_y 43.2
 set sources {VDD {} VSS {}}
@@ -117,8 +118,10 @@ foreach net {VDD VSS} shift_x [list 0 $power_column_pitch] shift_y [list 0 [expr
         set x [expr {$column + $shift_x}]
         if {$x >= [to_um $die_width]} continue
         for {set y [expr {$bump_pitch_y / 2 + $shift_y}]} {$y + 8 < [to_um $die_height]} {set y [expr {$y + $bump_pitch_y}]} {
-            foreach step {-6 -2 2 6} {
-                dict lappend sources $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
+            foreach shift $bump_strap_shifts {
+                foreach step {-6 -2 2 6} {
+                    dict lappend sources $net [format {["M9", %.3f, %.3f]} [expr {$x + $shift}] [expr {$y + $step}]]
+                }
             }
         }
     }

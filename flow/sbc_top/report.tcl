@@ -2,8 +2,7 @@
 source flow/sbc_top/setup.tcl
 set ::clock_tree_built 1
 set stage $::env(TOP_REPORT_STAGE)
-load_stage $build/$stage.odb
-read_spef $build/$stage.rcx.spef
+load_stage $build/$stage.odb $build/$stage.rcx.spef
 
 report_clock_levels $stage
 report_design_area

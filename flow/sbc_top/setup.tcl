@@ -70,6 +70,10 @@ set clock_routed_shift {west_gated 58 west_free 47 0 0 1 -35 2 -26}
 set clock_credit_lead 150
 set clock_trim_delay HB4xp67_ASAP7_75t_L
 set clock_trim_buffer BUFx4_ASAP7_75t_L
+# The other groups are set this much (ps) before the slices, and their chains' buffers then get
+# weaker sizes, from this list, until they meet the slices on the extracted wires.
+set clock_group_lead 20
+set clock_trim_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # Repair buffers long wires every 25 um unless told otherwise, which cost the 500 um scan wires
 # 800 ps. A repeater every 150 um of M4 to M7 keeps their slew under 60 ps.
@@ -112,9 +116,16 @@ proc read_constraints {} {
     }
 }
 
-proc load_stage {db} {
+# A routed stage reads its extracted wires before the constraints, so that the port delays'
+# reference register is the one at the mean on those wires. Read ahead of them, the choice fell
+# on a credit station 22 ps after the mean at the fast corner, and hold at the die pins read
+# 30 ps better than sign-off's.
+proc load_stage {db {spef ""}} {
     global signal_layers clock_layers
     read_db $db
+    if {$spef ne ""} {
+        read_spef $spef
+    }
     read_constraints
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
@@ -127,8 +138,9 @@ proc save_stage {name} {
 # Credit-station clock trim. The stations' own trees are mostly wire, which keeps its delay at
 # every corner, while the registers around the mean sit behind cells. Each station's clock pin
 # therefore gets a chain of delay cells and buffers beside it, which brings it nearest the mean
-# register arrival at both corners. The chain's cells are timed once in place, and each further
-# cell of a kind is taken to add the same delay. A chain from an earlier trim is taken out first.
+# register arrival, against 30 ps at the slow corner and 50 ps at the fast one. The chain's cells
+# are timed once in place, and each further cell of a kind is taken to add the same delay. A
+# chain from an earlier trim is taken out first.
 proc trim_chain {clock_pin source masters} {
     set block [ord::get_db_block]
     $clock_pin disconnect
@@ -210,10 +222,10 @@ proc trim_credit_clocks {report} {
         for {set delays 0} {$delays <= 4} {incr delays} {
             for {set buffers 1} {$buffers <= 3} {incr buffers} {
                 set worst 0.0
-                foreach corner {slow fast} {
+                foreach corner {slow fast} bound {30.0 50.0} {
                     lassign [dict get $steps $corner] delay_step buffer_step
                     set offset [expr {[dict get $offsets $corner] + $delays * $delay_step + $buffers * $buffer_step}]
-                    set worst [expr {max($worst, abs($offset))}]
+                    set worst [expr {max($worst, abs($offset) / $bound)}]
                 }
                 if {$worst < $best_worst} {
                     set best [list $delays $buffers]
@@ -233,12 +245,129 @@ proc trim_credit_clocks {report} {
     close $file
 }
 
+# Group chain trim. The chains are set in whole buffers on the global route's estimate, which
+# leaves a group up to half a buffer and the estimate's error off the slices. On the extracted
+# wires, the chain's buffers are swapped for weaker ones of no larger footprint, from its end,
+# until the group's mean register arrival meets the slices' at the slow corner. The chains are
+# set early for this (clock_group_lead).
+proc slices_register_mean {corner} {
+    set internal {}
+    foreach slice [slice_instances] {
+        set pin [get_pins [$slice getName]/clk]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        lappend internal [expr {[clock_arrival $driver $corner] + [slice_insertion $corner [get_property $pin slew_max_rise]]}]
+    }
+    expr {[tcl::mathop::+ {*}$internal] / [llength $internal]}
+}
+
+# register clock pins below a clock net, through buffers and clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+                    lappend sinks [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $sinks
+}
+
+proc sample_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [clock_arrival $pin slow]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc trim_group_chains {report} {
+    global clock_trim_sizes
+    set block [ord::get_db_block]
+    set target [slices_register_mean slow]
+    set file [open $report w]
+    puts $file [format "%-12s %9s %8s %8s %6s %8s" group registers slow fast swaps slow]
+    foreach net [$block getNets] {
+        if {![regexp {^clock_registers_(.*)$} [$net getName] -> group] || [string match *_credit $group]} continue
+        set sinks [clock_sinks $net]
+        if {![llength $sinks]} continue
+        set offsets [dict create]
+        foreach corner {slow fast} {
+            set sum 0.0
+            foreach pin $sinks {
+                set sum [expr {$sum + [clock_arrival $pin $corner]}]
+            }
+            dict set offsets $corner [expr {$sum / [llength $sinks] - ($corner eq "slow" ? $target : [slices_register_mean fast])}]
+        }
+
+        # the chain, from its end back to its source net
+        set chain {}
+        set stage $net
+        while {[set driver [$stage getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend chain [$driver getInst]
+            set stage [[[$driver getInst] findITerm A] getNet]
+            if {[llength [$stage getITerms]] > 2} break
+        }
+        # A weaker last buffer slows the tree below it too, so each swap is judged at a sample of
+        # the group's registers.
+        set step [expr {max(1, [llength $sinks] / 40)}]
+        set sample {}
+        for {set index 0} {$index < [llength $sinks]} {incr index $step} {
+            lappend sample [lindex $sinks $index]
+        }
+        set need [expr {-[dict get $offsets slow]}]
+        set swaps 0
+        foreach inst $chain {
+            if {$need < 2.0} break
+            set name [$inst getName]
+            set original [[$inst getMaster] getName]
+            set width [[$inst getMaster] getWidth]
+            set base [sample_arrival $sample]
+            set best $original
+            set best_gain 0.0
+            foreach size $clock_trim_sizes {
+                set master [[ord::get_db] findMaster $size]
+                if {$master eq "NULL" || [$master getWidth] > $width || $size eq $original} continue
+                replace_cell [get_cells $name] $size
+                set gain [expr {[sample_arrival $sample] - $base}]
+                if {abs($need - $gain) < abs($need - $best_gain)} {
+                    set best $size
+                    set best_gain $gain
+                }
+            }
+            replace_cell [get_cells $name] $best
+            if {$best ne $original} {
+                incr swaps
+                set need [expr {$need - $best_gain}]
+            }
+        }
+        puts $file [format "%-12s %9d %+8.1f %+8.1f %6d %+8.1f" $group [llength $sinks] [dict get $offsets slow] [dict get $offsets fast] \
+                        $swaps [expr {-$need}]]
+    }
+    close $file
+}
+
 # An ECO on the routed database. Cells that stand keep their places, so the legalizer moves only
 # new and resized ones, and the wires of every net whose pins changed or moved are taken up and
 # routed again.
 proc eco_net_pins {net} {
     lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
+        list [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName] \
+            [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
     }]
 }
 
