@@ -161,8 +161,19 @@ edge in the spine. A scripted trunk of large buffers runs along the spine to one
 spine meets the column channel, balanced by construction; each tap drives a buffer beside the clock pin of
 its north and its south slice (on their west edges at mid height). The top's own registers are clocked at
 the slices' internal register arrival, so that the top's port budgets and the flat timing agree. They are
-in eleven groups (the west strip's gated and free registers, and each column's spine stations and edge-gap
-credit stations), each with its own small tree behind a chain of delay buffers that sets its arrival.
+in thirteen groups (the west strip's gated and free registers, each column's spine stations, and the credit
+stations of each column's spine and edge gaps), each with its own small tree behind a chain of delay
+buffers that sets its arrival.
+
+The chains are set in whole buffers on the global route's estimate, and trimmed on the routed and extracted
+wires. The west strip's chains are built of the trunk's buffer (BUFx12f, one every 40 um), so that they scale
+between the corners as the trunk and the slices do. They and the spine stations' chains are set 20 ps early,
+and the trim then gives their buffers weaker sizes of no larger footprint until each group's mean arrival
+meets the slices' at the slow corner. The credit stations' trees are mostly wire, which keeps its delay at
+every corner while cells do not, so a credit station behind its tree alone came 87 ps early at the slow
+corner and 82 ps late at the fast one. Their groups are set 150 ps early, and each station's clock pin gets a
+short chain of delay cells (HB4) and buffers beside it, whose length brings the station within 30 ps of the
+mean at the slow corner and 50 ps at the fast one.
 
 Inside a slice the tree serves the registers within 30 ps of its mean. Port delays count from the mean
 clock arrival at the registers, as sign-off does, so the insertion delay of the tree does not eat into the
@@ -183,8 +194,8 @@ Power
 
 Slices use M1 and M2 rails, M5 and M6 straps, and an M4 to M5 grid over each SRAM, with supply pins on the
 M6 straps. The top puts M8 straps over the slices' M6 straps, joined by stacked vias through M7 in the
-reserved columns, and M9 straps above, fed from bumps at a fixed pitch that the power sources of sign-off
-repeat. The 3% static drop is shared as 1.0% in the slice and 2.0% in the top, since the drops of the two
+reserved columns, and M9 straps above (two 2 um straps a column, the widest that the M9 rules allow),
+fed from bumps at a fixed pitch that the power sources of sign-off repeat. The 3% static drop is shared as 1.0% in the slice and 2.0% in the top, since the drops of the two
 levels add, with 5 mW for each SRAM.
 
 Budgets

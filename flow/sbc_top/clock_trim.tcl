@@ -5,6 +5,6 @@ set ::clock_tree_built 1
 load_stage $build/5_2_route.odb $build/5_2_route.rcx.spef
 
 eco_begin
-trim_group_chains $reports/5_3_clock_groups.rpt
+trim_group_chains $reports/5_3_clock_chains.rpt
 trim_credit_clocks $reports/5_3_clock_trim.rpt
 eco_end 5_3_clock
