@@ -24,3 +24,8 @@ date,level,stage,commit,rtl,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-24,sbc_top,5_2_route,b58483b,3e5b1b1,-146.2,-1547.8,-25.6,0,0,,2026-12-24-top-closure.rst
 2026-12-24,sbc_top,5_3_eco,b58483b,3e5b1b1,9.9,0.0,5.0,0,0,,2026-12-24-top-closure.rst
 2026-12-24,sbc_top,6_final,b58483b,3e5b1b1,9.7,0.0,5.0,0,0,,2026-12-24-top-closure.rst
+2026-12-24,sbc_top,5_1_grt,47c06ef,3e5b1b1,-68.1,-6974.6,-66.4,0,,,2026-12-24-top-signoff.rst
+2026-12-24,sbc_top,5_2_route,47c06ef,3e5b1b1,-70.2,-505.4,-22.0,0,0,,2026-12-24-top-signoff.rst
+2026-12-24,sbc_top,5_3_clock,47c06ef,3e5b1b1,-17.1,-27.6,-19.1,0,0,,2026-12-24-top-signoff.rst
+2026-12-24,sbc_top,5_4_eco,47c06ef,3e5b1b1,8.6,0.0,5.2,0,0,,2026-12-24-top-signoff.rst
+2026-12-24,sbc_top,6_final,47c06ef,3e5b1b1,8.6,0.0,5.2,0,0,2491,2026-12-24-top-signoff.rst

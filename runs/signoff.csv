@@ -17,3 +17,21 @@ sbc_slice,setup_slack_ns,0.041544
 sbc_slice,synth_cells,54101
 sbc_slice,timed_endpoints,66938
 sbc_slice,wire_length_um,657775
+sbc_top,bench_latency_spread_cycles,0
+sbc_top,bench_load_bytes_per_cycle_per_slice,32
+sbc_top,bench_load_latency_cycles,5
+sbc_top,bench_partial_stores_per_cycle,0.392
+sbc_top,bench_store_bytes_per_cycle_per_slice,32
+sbc_top,bench_store_latency_cycles,6
+sbc_top,cell_area_um2,2491.43
+sbc_top,core_area_um2,205321
+sbc_top,die_area_um2,205887
+sbc_top,excepted_endpoints,0
+sbc_top,exceptions,2
+sbc_top,hold_slack_ns,0.005847
+sbc_top,period_ns,1
+sbc_top,power_mw,312.317
+sbc_top,setup_slack_ns,0.008885
+sbc_top,synth_cells,2863
+sbc_top,timed_endpoints,22456
+sbc_top,wire_length_um,680863

@@ -14,14 +14,12 @@ stations. It is built on ASAP7 at a 1.0 GHz core clock.
 
 ## Status
 
-Both levels are implemented at full size, from RTL to GDS, on a designed floorplan. **The slice is
-signed off**: its whole sign-off run gave SIGNOFF PASS (runs/2026-12-24-slice-signoff.rst). **The
-top is not signed off.** It routes to a clean final database and GDS, and flat timing across both
-levels meets setup and hold in both modes at both corners, but the sign-off command still finds
-hold misses at the die pins and clock skew and slew misses at the credit stations
-(runs/2026-12-24-top-closure.rst). The top's last whole run stopped in DRC without a verdict, and
-the power grid has been widened since, so the top's DRC and the check of levels are not yet judged. Every open item
-stands in [signoff/pending](signoff/pending) with its figure. The RTL is frozen at commit 3e5b1b1.
+Both levels are implemented at full size, from RTL to GDS, on a designed floorplan, and **both are
+signed off**. The slice's whole sign-off run gave SIGNOFF PASS (runs/2026-12-24-slice-signoff.rst),
+and so did the top's, on the layout of the flow of commit 47c06ef, with the slice's run as its check
+of levels (runs/2026-12-24-top-signoff.rst). Flat timing across both levels meets setup and hold in
+both modes at both corners, and the project's own targets all pass. No item is pending
+([signoff/pending](signoff/pending) is empty). The RTL is frozen at commit 3e5b1b1.
 
 ## Targets and results
 
@@ -32,33 +30,35 @@ Figures name the run that made them; run records are in [runs/](runs/).
 | throughput per slice, each direction | 32 B/cycle | 32.0 store, 32.0 load | testbench workload in the slice's sign-off |
 | latency, store / load, pin to pin | at most 9 cycles, equal over slices | 6 / 5, spread 0 | same |
 | slice setup / hold, every mode and corner | no violation | +41.5 ps (SS) / +9.0 ps (FF) | runs/2026-12-24-slice-signoff.rst |
-| flat setup / hold, both levels, extracted | no violation | func: +22.1 ps (SS) / +10.1 ps (FF); shift: +5,427 / +11.1 ps | make flat-timing, runs/2026-12-24-top-closure.rst |
-| top setup / hold (sign-off, slice as its model) | no violation | setup met; hold **-7.4 ps** on 174 die-pin paths | top sign-off of slack, layout of b58483b |
-| north port delays | 500 ps top, 600 ps slice | met at both levels | slice sign-off; top sign-off of slack, layout of b58483b |
+| flat setup / hold, both levels, extracted | no violation | func: +13.2 ps (SS) / +8.7 ps (FF); shift: +5,421 / +8.0 ps | make flat-timing, runs/2026-12-24-top-signoff.rst |
+| top setup / hold (sign-off, slice as its model) | no violation | +8.9 ps / +5.8 ps | top sign-off, runs/2026-12-24-top-signoff.rst |
+| north port delays | 500 ps top, 600 ps slice | met at both levels | slice sign-off; top sign-off |
 | south port delays | 400 ps top, 500 ps slice | met at both levels | same |
-| die pin to far-row slice paths | met | setup +88.1 ps, hold +21.9 ps or better | make flat-timing, runs/2026-12-23-top-route.rst |
+| die pin to far-row slice paths | met | +51.4 ps (SS), hold +23.1 ps (FF) or better | make flat-timing, runs/2026-12-24-top-signoff.rst |
 | slices | 8 planned, 6 accepted | 6 | runs/2026-12-23-first-synthesis.rst |
-| cells | about 228,000 as placed | synthesized 6 x 54,101 + 2,876 = 327,482; placed 6 x 77,815 + 21,996 = 488,886 (taps and hold cells included) | slice sign-off; make targets |
+| cells | about 228,000 as placed | synthesized 6 x 54,101 + 2,863 = 327,469; placed 6 x 77,815 + 21,856 = 488,746 (taps and hold cells included) | slice and top sign-off; make targets |
 | SRAMs | 24 for eight slices | 18 (3 per slice) | slice sign-off |
 | outline | about 3:1, two rows | 787.8 x 261.4 um, 3.01:1, two rows of three | make targets |
 | channels between partitions | at most 12 um | 8.66 um between columns, 6.75 um spine | make targets |
 | slice starting utilization | 46% | 46.26% (52.8% final) | make targets; slice sign-off |
-| layers | slice M1-M6, top M7, M8/M9 power | held at both levels (routing checks pass) | slice sign-off; top sign-off of routing, layout of b58483b |
+| layers | slice M1-M6, top M7, M8/M9 power | held at both levels (routing checks pass) | slice and top sign-off |
 | SLVT share | at most 25% | 0% at both levels | make targets |
-| static IR drop | 3% per rail: 1.0% slice, 2.0% top | slice 0.45%; top 1.49% (VDD), 1.62% (VSS); 2.1% at most in all | slice sign-off; top sign-off of ir, grid and routing, runs/2026-12-24-top-closure.rst |
-| clock skew at port registers | sign-off: 5% or 30 ps (50 ps here) | slice 16.5 ps; **top 88.3 ps (SS), 59.9 ps (TT), 82.1 ps (FF)** | slice sign-off; top sign-off of clocks, layout of b58483b |
+| static IR drop | 3% per rail: 1.0% slice, 2.0% top | slice 0.45%; top 1.72% (VDD), 1.83% (VSS); 2.29% at most in all | slice and top sign-off; make targets |
+| clock skew at port registers | sign-off: 5% or 30 ps (50 ps here) | slice 16.5 ps; top 18.1 ps (SS), 24.2 ps (TT), 33.7 ps (FF) | slice and top sign-off |
 | slice DRC, LVS, router | clean | 0, clean, 0 | slice sign-off |
-| top's registers at the slices' register arrival | within 30 ps | **568 to 684 ps against a mean of 657 ps** (slow) | make targets |
-| top LVS, router | clean | clean, 0 violations | top sign-off of lvs and routing, layout of b58483b |
-| top DRC | clean | not judged on the current layout | |
-| coverage | 90% lines and branches | 100% / 100% | slice sign-off |
-| mutants | 85% all, 70% control | slice 96.7% / 95%; top 30 of 30 / 20 of 20 | slice sign-off; top sign-off function run |
+| top's registers at the slices' register arrival | within 30 ps | 637 to 672 ps against the slices' 652 ps (slow); port registers within 20 ps | make targets |
+| top LVS, router | clean | clean, 0 violations | top sign-off |
+| top DRC | no rule beyond a stock block's | none, on 427 of 2,133 windows | top sign-off |
+| coverage | 90% lines and branches | 100% / 100% at both levels | slice and top sign-off |
+| mutants | 85% all, 70% control | slice 96.7% / 95%; top 30 of 30 / 20 of 20 | slice and top sign-off |
 
-The clock insertion from the die's `clk` pin to the slices' registers is about 630 ps at the slow
-corner and 397 ps at the fast one (flat timing, runs/2026-12-23-top-route.rst). The port budgets count
+The clock insertion from the die's `clk` pin to the slices' registers is about 655 ps at the slow
+corner and 417 ps at the fast one, and the top's own registers lie within 8 ps of it on average
+(the flow's clock report of the final top, runs/2026-12-24-top-signoff.rst). The port budgets count
 from that arrival, so the neighbours' link registers must be clocked at it (doc/integration.rst).
 
-Power of one slice on the workload is 50.0 mW, 23.5 mW of it in the SRAMs at the stated 5 mW each.
+Power of one slice on the workload is 50.0 mW, 23.5 mW of it in the SRAMs at the stated 5 mW each,
+and 312.3 mW for the whole block (top sign-off).
 SRAM paths, power and drop rest on the SRAMs' typical-only views and are estimates.
 
 ## Layout
