@@ -188,8 +188,8 @@ flat-timing: $(FLAT_CASES:%=$(FLAT_B)/%.summary)
 
 # hand-off views
 HANDOFF := build/handoff
-handoff: $(TOP_B)/6_final.gds $(TOP_B)/6_final.v $(TOP_B)/6_final.rcx.spef $(SLICE_RCX_SPEF)
-	@mkdir -p $(HANDOFF)
+handoff: $(TOP_B)/6_final.gds $(TOP_B)/6_final.v $(TOP_B)/6_final.rcx.spef $(SLICE_RCX_SPEF) flat-timing
+	@mkdir -p $(HANDOFF)/flat_timing
 	cp $(TOP_B)/6_final.gds $(HANDOFF)/sbc_top.gds
 	cp $(TOP_B)/6_final.v $(HANDOFF)/sbc_top.v
 	cp $(TOP_B)/6_final.rcx.spef $(HANDOFF)/sbc_top.spef
@@ -200,7 +200,9 @@ handoff: $(TOP_B)/6_final.gds $(TOP_B)/6_final.v $(TOP_B)/6_final.rcx.spef $(SLI
 	cp $(SLICE_VIEWS)/sbc_slice_slow.lib $(SLICE_VIEWS)/sbc_slice_typical.lib $(SLICE_VIEWS)/sbc_slice_fast.lib $(HANDOFF)/
 	cp constraints/sbc_top.func.sdc constraints/sbc_top.shift.sdc constraints/sbc_slice.func.sdc constraints/sbc_slice.shift.sdc $(HANDOFF)/
 	cp doc/die_pin_order.csv $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	cp $(FLAT_CASES:%=$(FLAT_B)/%.summary) $(FLAT_CASES:%=$(FLAT_B)/%.setup.rpt) $(FLAT_CASES:%=$(FLAT_B)/%.hold.rpt) \
+		$(FLAT_CASES:%=$(FLAT_B)/%.far_row.rpt) $(HANDOFF)/flat_timing/
+	cd $(HANDOFF) && sha256sum *.* flat_timing/* > SHA256SUMS
 
 # landing check: the top through synthesis and placement, early sign-off on the placed DEF, and
 # the committed bump feed points against the floorplan's
