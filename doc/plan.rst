@@ -195,8 +195,8 @@ Power
 Slices use M1 and M2 rails, M5 and M6 straps, and an M4 to M5 grid over each SRAM, with supply pins on the
 M6 straps. The top puts M8 straps over the slices' M6 straps, joined by stacked vias through M7 in the
 reserved columns, and M9 straps above (two 2 um straps a column, the widest that the M9 rules allow),
-fed from bumps at a fixed pitch that the power sources of sign-off repeat. The 3% static drop is shared as 1.0% in the slice and 2.0% in the top, since the drops of the two
-levels add, with 5 mW for each SRAM.
+fed from bumps at a fixed pitch that the power sources of sign-off repeat. The 3% static drop is shared
+as 1.0% in the slice and 2.0% in the top, since the drops of the two levels add, with 5 mW for each SRAM.
 
 Budgets
 -------
