@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by reviewers who had no part in
 it. They worked concrete cases through the plan and reported only faults that they could show, each with
 its failing case. A second reading of the plan added three cases (rows 9 to 11). The plan was fixed for
-each fault. The last column names the bench run, model or layout run that covers the row.
+each fault. The changed clock and power plan of the top's sign-off round was reviewed the same way
+(rows 12 to 16); those rows are open or stated as risks, as the fix column says. The last column names
+the bench run, model or layout run that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +94,43 @@ each fault. The last column names the bench run, model or layout run that covers
      - A load leaves its FIFO only after taking a load-out credit, and a merge return only after taking a
        store-out credit.
      - bench run ``mergecredit`` (load-out credits stopped during merges)
+   * - 12
+     - The group chain trim is judged at the slow corner only, and a weaker buffer adds about 1.8 times
+       as much there as at the fast one. The top's mean register arrival ends 0.3 ps after the slices' at
+       the slow corner and 7.8 ps before it at the fast one, so the die-pin budgets count from an early
+       reference at the fast corner (worst hold +5.8 ps, n_st_data[419] into u_slice1).
+     - medium
+     - Open. A trim that aims between the corners, with the chains set 20 or 40 ps early, left the mean
+       10 ps off at both corners and put the scan outputs 20 ps short of hold in the flow; it was not
+       carried (runs/2026-12-24-top-signoff.rst).
+     - top sign-off slack and clocks; make targets
+   * - 13
+     - The spine group of column 2 comes 9.0 ps (slow) and 16.8 ps (fast) after the slices, and the trim
+       can only add delay.
+     - low
+     - Open. No path fails on it; the broadcast into column 2 keeps its hold margin in sign-off.
+     - top sign-off slack; flat timing
+   * - 14
+     - The credit stations' clocks pass up to three HB4 delay cells, fitted at the slow and fast corners
+       only. The worst drops of both rails lie 8 to 15 um from g_credit[5].u_s_st_credit, whose chain is
+       about 137 ps at the slow corner; 1% of that chain's delay is 1.4 ps against 5.8 ps of hold margin at
+       the die pins, and no timing run applies the drop.
+     - medium
+     - Stated as a risk in the plan. Sign-off's 5% derate on cells is the only cover.
+     - top sign-off slack (derated); not timed with the drop
+   * - 15
+     - The bumps are not at one pitch: the west strip's extra VDD column stands 20.48 um from the next, and
+       its 16 um pads overhang the block's west edge by 3.8 um. VSS has five rows against VDD's six, and
+       the south edge gap lies 40 um from the nearest VSS row.
+     - medium
+     - The bump map, the extra column and the overhang are stated in the plan and the integration notes.
+       Rows that start a quarter row from the south edge give each rail six rows; tried together with row
+       12's trim and not carried, since that layout missed hold.
+     - top sign-off ir (1.72% VDD, 1.83% VSS against 2%)
+   * - 16
+     - The README gave the fast-corner arrival at the slices' registers (417 ps) where sign-off's reference
+       at that corner is 409.2 ps, and no corner's window.
+     - low
+     - The integration notes give the reference arrival at every corner from the top's sign-off, with the
+       window that the port registers keep.
+     - top sign-off clocks

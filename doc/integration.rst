@@ -60,8 +60,12 @@ Both neighbours:
   (E0 is the first edge with ``rst_n`` high at the pins).
 * Register every link signal at the port. The block's port budgets count from the mean clock arrival at
   the block's registers, so the neighbours' registers on these links must be clocked at that arrival too.
-  The insertion delay from the ``clk`` pin to the registers is given in the README with the run that
-  measured it.
+  The mean arrival at the block's registers, from the ``clk`` pin, which the top's sign-off takes as the
+  reference of its port budgets, is 655.5 ps at the slow corner, 498.7 ps at the typical one and
+  409.2 ps at the fast one (runs/2026-12-24-top-signoff.rst). The block's own port registers stay within
+  18.1, 24.2 and 33.7 ps of it at these corners, and the slices' registers sit 0.3 ps before it at the
+  slow corner and 7.8 ps after it at the fast one. The hold margin at the die pins is 5.8 ps at the fast
+  corner.
 
 Port budgets
 ------------
@@ -75,7 +79,11 @@ Power
 -----
 
 The supplies are VDD and VSS. The top's power enters on M9 straps from bumps, whose coordinates are the
-power sources of the top's sign-off configuration. The static drop budget is 2.0% in the top and 1.0% in
+power sources of the top's sign-off configuration (signoff/sbc_top.power.toml). Each rail's bumps stand on
+a grid of 40.96 um by 43.2 um, VSS 10.24 um east and 21.6 um north of VDD, with 16 um pads over the two M9
+straps of a power column. The west strip has one more column of each rail, 20.48 um west of the first
+regular column; its VDD pads overhang the block's west edge by 3.8 um, so the chip's bump map must place
+bumps there. VDD has six rows and VSS five. The static drop budget is 2.0% in the top and 1.0% in
 each slice, 3% in all, with 5 mW per SRAM.
 
 Scan

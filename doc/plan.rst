@@ -175,6 +175,14 @@ corner and 82 ps late at the fast one. Their groups are set 150 ps early, and ea
 short chain of delay cells (HB4) and buffers beside it, whose length brings the station within 30 ps of the
 mean at the slow corner and 50 ps at the fast one.
 
+The chains' trim is judged at the slow corner, and a weaker buffer adds about 1.8 times as much there as at
+the fast one. On the signed-off layout the top's mean register arrival is 0.3 ps after the slices' at the
+slow corner and 7.8 ps before it at the fast one, and the spine group of column 2, which the trim cannot
+make earlier, is 9 ps (slow) and 17 ps (fast) after them. The credit stations' delay cells are fitted at
+the slow and the fast corner only, and sit near the die's worst drop; a station's chain of about 140 ps at
+the slow corner changes by 1.4 ps for each percent of its delay, against 5.8 ps of hold margin at the die
+pins, and only sign-off's 5% derate covers that.
+
 Inside a slice the tree serves the registers within 30 ps of its mean. Port delays count from the mean
 clock arrival at the registers, as sign-off does, so the insertion delay of the tree does not eat into the
 port budgets. The integration notes give the insertion delay that the neighbours' registers must match.
@@ -195,7 +203,9 @@ Power
 Slices use M1 and M2 rails, M5 and M6 straps, and an M4 to M5 grid over each SRAM, with supply pins on the
 M6 straps. The top puts M8 straps over the slices' M6 straps, joined by stacked vias through M7 in the
 reserved columns, and M9 straps above (two 2 um straps a column, the widest that the M9 rules allow),
-fed from bumps at a fixed pitch that the power sources of sign-off repeat. The 3% static drop is shared
+fed from bumps on a grid of 40.96 by 43.2 um for each rail, with one more column of each rail for the
+west strip, whose VDD pads overhang the block's west edge by 3.8 um. The power sources of sign-off repeat
+the bumps' feed points. VDD has six rows and VSS five. The 3% static drop is shared
 as 1.0% in the slice and 2.0% in the top, since the drops of the two levels add, with 5 mW for each SRAM.
 
 Budgets

@@ -71,7 +71,8 @@ The DRC of the top (``--only drc -j 6``, build/signoff-top-drc, 37 minutes) on t
 layout failed one rule only, M9.W.5, with 76 markers: the 6.4 um M9 straps were wider than the
 2.0 um that M9 allows. Each column now carries two 2 um M9 straps 4.24 um apart, and the bumps' feed
 points lie on both (pdngen left out a second strap 3.2 um or less from another). One 2 um strap a
-column gave 2.11% on VSS; two give 1.72% (VDD) and 1.85% (VSS) against 2%.
+column gave 2.11% on VSS; two gave 1.72% (VDD) and 1.85% (VSS) against 2% in a run of ``ir`` alone on an
+earlier layout of this round, and 1.72% and 1.83% in the whole run.
 
 Results
 -------
@@ -119,6 +120,23 @@ final, extracted                +8.6       0.0        +5.2
 
 The global route's figures are on its estimate, which puts the trunk 65 ps late and the west strip
 55 ps early against the extraction; its floor for detailed routing is now -100 ps.
+
+Review of the changed clock plan
+--------------------------------
+
+The changed clock and power plan was reviewed from the documents, the reports and the final DEF by a
+reviewer with no part in it (design review, rows 12 to 16). The findings that stand open: the group trim
+is judged at the slow corner only, so the top's mean is 7.8 ps early against the slices at the fast corner;
+the spine group of column 2 is 9 and 17 ps late and cannot be pulled back; the credit stations' HB4 cells
+sit near the worst drop, which no timing run applies; the bump map has an extra west column whose pads
+overhang the outline, and VSS one row fewer than VDD. The plan and the integration notes now state these.
+
+One variant was built and not carried. A trim that aims between the corners, with the chains 20 or 40 ps
+early, and bump rows that start a quarter row from the south edge (six rows a rail), left the top's mean
+10.0 ps late (slow) and 10.2 ps early (fast) with 40 ps, and with 20 ps missed hold by 20.3 ps on the scan
+outputs in the flow's final report (scan_out[28]). The layout that signed off was rebuilt from commit
+47c06ef, and its final DEF is the same (sha256 a72a2a00); its GDS differs only in the stream's time stamps
+(552 bytes of 147,674,404).
 
 Not run
 -------

@@ -52,9 +52,9 @@ Figures name the run that made them; run records are in [runs/](runs/).
 | coverage | 90% lines and branches | 100% / 100% at both levels | slice and top sign-off |
 | mutants | 85% all, 70% control | slice 96.7% / 95%; top 30 of 30 / 20 of 20 | slice and top sign-off |
 
-The clock insertion from the die's `clk` pin to the slices' registers is about 655 ps at the slow
-corner and 417 ps at the fast one, and the top's own registers lie within 8 ps of it on average
-(the flow's clock report of the final top, runs/2026-12-24-top-signoff.rst). The port budgets count
+The mean clock arrival at the block's registers, which the top's sign-off takes as the reference of its
+port budgets, is 655.5 ps at the slow corner, 498.7 ps at the typical one and 409.2 ps at the fast one
+(runs/2026-12-24-top-signoff.rst). The slices' registers lie within 8 ps of it on average. The port budgets count
 from that arrival, so the neighbours' link registers must be clocked at it (doc/integration.rst).
 
 Power of one slice on the workload is 50.0 mW, 23.5 mW of it in the SRAMs at the stated 5 mW each,
