@@ -18,8 +18,10 @@ Both levels are implemented at full size, from RTL to GDS, on a designed floorpl
 signed off**. The slice's whole sign-off run gave SIGNOFF PASS (runs/2026-12-24-slice-signoff.rst),
 and so did the top's, on the layout of the flow of commit 47c06ef, with the slice's run as its check
 of levels (runs/2026-12-24-top-signoff.rst). Flat timing across both levels meets setup and hold in
-both modes at both corners, and the project's own targets all pass. No item is pending
-([signoff/pending](signoff/pending) is empty). The RTL is frozen at commit 3e5b1b1.
+both modes at both corners, and the project's own targets all pass. No sign-off item is pending
+([signoff/pending](signoff/pending) is empty). The review of the changed clock and power plan left five
+rows open or stated as risks (doc/design_review.rst, rows 12 to 16), among them a die-pin hold margin of
+5.8 ps at the fast corner with the top's registers 7.8 ps early there. The RTL is frozen at commit 3e5b1b1.
 
 ## Targets and results
 
