@@ -10,7 +10,11 @@ cd "$(dirname "$0")/.."
 level=${1:?usage: run_scan_shift.sh slice|top}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 platform=${PLATFORM_DIR:-$flow_home/platforms/asap7}
-out=build/checks/scan_shift
+# The level's build folders and slice count come from the configuration (flow/configurations.mk)
+slice_build=${SLICE_BUILD:?SLICE_BUILD is not set}
+top_build=${TOP_BUILD:?TOP_BUILD is not set}
+slices=${SLICES:?SLICES is not set}
+out=${CHECKS:?CHECKS is not set}/scan_shift
 mkdir -p "$out"
 
 not_run() {
@@ -43,10 +47,10 @@ tech_lef=$platform/lef/asap7_tech_1x_201209.lef
 cell_lefs="$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
 macro_lefs="$platform/lef/fakeram7_64x256.lef $platform/lef/fakeram_256x64.lef"
 
-slice_tsv=${SLICE_SCAN_CHAINS:-build/sbc_slice/4_cts.scan_chains.tsv}
+slice_tsv=${SLICE_SCAN_CHAINS:-$slice_build/4_cts.scan_chains.tsv}
 [ -s "$slice_tsv" ] || not_run "$slice_tsv"
-slice_netlist=$(level_netlist build/sbc_slice sbc_slice "$tech_lef $cell_lefs $macro_lefs") \
-  || not_run "build/sbc_slice/6_final.v (and no slice layout database)"
+slice_netlist=$(level_netlist "$slice_build" sbc_slice "$tech_lef $cell_lefs $macro_lefs") \
+  || not_run "$slice_build/6_final.v (and no slice layout database)"
 
 # chain file: index, length, parity of scan_out against scan_in
 chains=$out/$level.chains
@@ -60,19 +64,19 @@ case $level in
     netlists=$slice_netlist
     ;;
   top)
-    top_tsv=build/sbc_top/sbc_top.scan_chains.tsv
+    top_tsv=$top_build/sbc_top.scan_chains.tsv
     [ -s "$top_tsv" ] || not_run "$top_tsv"
-    [ -s build/sbc_top/sbc_slice.lef ] || not_run build/sbc_top/sbc_slice.lef
-    top_netlist=$(level_netlist build/sbc_top sbc_top "$tech_lef $cell_lefs build/sbc_top/sbc_slice.lef") \
-      || not_run "build/sbc_top/6_final.v (and no top layout database)"
+    [ -s "$top_build/sbc_slice.lef" ] || not_run "$top_build/sbc_slice.lef"
+    top_netlist=$(level_netlist "$top_build" sbc_top "$tech_lef $cell_lefs $top_build/sbc_slice.lef") \
+      || not_run "$top_build/6_final.v (and no top layout database)"
     # Each slice chain gets a register stage at each end in the top. Both keep the true value,
     # so the parity is the slice's and the length two more.
     : > "$chains"
-    for slice in 0 1 2 3 4 5; do
+    for slice in $(seq 0 $((slices - 1))); do
       summary $((slice * 8)) 2 "$slice_tsv" >> "$chains"
     done
     summary 0 0 "$top_tsv" >> "$chains"
-    ports=50
+    ports=$((slices * 8 + 2))
     dut=sbc_top
     netlists="$top_netlist $slice_netlist"
     ;;

@@ -21,6 +21,10 @@ set_design_rules -same_polarity
 foreach block $::env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $block
 }
+# the level's defines from its design description, such as the slice count
+foreach define $::env(SYNTH_DEFINES) {
+    read_rtl -define $define
+}
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 link_design $top
 
