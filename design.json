@@ -22,6 +22,9 @@
     "rtl/sbc_top.sv"
   ],
   "inc": [],
+  "defines": [
+    "SBC_SLICES=6"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -44,6 +47,9 @@
       "tb/sbc_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SBC_SLICES=6"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

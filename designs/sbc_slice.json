@@ -17,6 +17,9 @@
     "rtl/sbc_slice.sv"
   ],
   "inc": [],
+  "defines": [
+    "SBC_SLICES=6"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -44,6 +47,9 @@
       "tb/sbc_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SBC_SLICES=6"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice0",

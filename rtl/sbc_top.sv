@@ -1,8 +1,10 @@
-// Kalyke-SBC top level: six slices in two rows of three, configuration decode and window broadcast, credit and reset stations
+// Kalyke-SBC top level: SLICES slices in two rows of SLICES/2 columns, configuration decode and
+// window broadcast, credit and reset stations. SLICES comes from the define SBC_SLICES, which the
+// level's design description sets: 6 for release 1.0, 8 for the eight-slice configuration.
 module sbc_top
   import sbc_pkg::*;
 #(
-  parameter int SLICES = 6
+  parameter int SLICES = `SBC_SLICES
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -66,7 +68,9 @@ module sbc_top
 
   // Only slice 0 carries configuration. The other slices discard configuration beats, so their
   // cfg_out ports are left unread.
-  logic [SLICES-1:1]                   unused_cfg_out_valid;
+  logic [SLICES-1:0]                    slice_cfg_out_valid;
+  logic [SLICES-1:0][CFG_DATA_BITS-1:0] slice_cfg_out_data;
+  logic [SLICES-1:1]                    unused_cfg_out_valid;
   logic [SLICES-1:1][CFG_DATA_BITS-1:0] unused_cfg_out_data;
 
   // resets
@@ -191,196 +195,49 @@ module sbc_top
     scan_out[SLICES*SCAN_CHAINS-1:0] <= slice_scan_out;
   end
 
-  // slice 0, column 0
-  sbc_slice u_slice0 (
-    .clk(clk),
-    .rst_n(column_rst_n[0]),
-    .scan_en(scan_en),
-    .scan_in(slice_scan_in[0*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(slice_scan_out[0*SCAN_CHAINS +: SCAN_CHAINS]),
-    .n_st_valid(n_st_valid[0]),
-    .n_st_data(n_st_data[0*DATA_BITS +: DATA_BITS]),
-    .n_st_be(n_st_be[0*BE_BITS +: BE_BITS]),
-    .n_st_hdr(n_st_hdr[0*ST_HDR_BITS +: ST_HDR_BITS]),
-    .n_st_credit(slice_n_st_credit[0]),
-    .n_ld_valid(n_ld_valid[0]),
-    .n_ld_data(n_ld_data[0*DATA_BITS +: DATA_BITS]),
-    .n_ld_hdr(n_ld_hdr[0*LD_HDR_BITS +: LD_HDR_BITS]),
-    .n_ld_credit(slice_n_ld_credit[0]),
-    .s_st_valid(s_st_valid[0]),
-    .s_st_data(s_st_data[0*DATA_BITS +: DATA_BITS]),
-    .s_st_hdr(s_st_hdr[0*ST_HDR_BITS +: ST_HDR_BITS]),
-    .s_st_credit(slice_s_st_credit[0]),
-    .s_ld_valid(s_ld_valid[0]),
-    .s_ld_data(s_ld_data[0*DATA_BITS +: DATA_BITS]),
-    .s_ld_hdr(s_ld_hdr[0*LD_HDR_BITS +: LD_HDR_BITS]),
-    .s_ld_credit(slice_s_ld_credit[0]),
-    .s_ld_merge_credit(slice_s_ld_merge_credit[0]),
-    .cfg_out_valid(cfg_out_valid),
-    .cfg_out_data(cfg_out_data),
-    .cfg_in_valid(cfg_in_valid[0]),
-    .cfg_in_index(cfg_in_index[0]),
-    .cfg_in_window(cfg_in_window[0])
-  );
+  // Slices: column c holds slice c in the north row and slice c + COLUMNS in the south row, both
+  // on that column's reset and broadcast stations. Only slice 0 carries configuration.
+  for (genvar i = 0; i < SLICES; i++) begin : g_slice
+    localparam int COLUMN = i % COLUMNS;
 
-  // slice 1, column 1
-  sbc_slice u_slice1 (
-    .clk(clk),
-    .rst_n(column_rst_n[1]),
-    .scan_en(scan_en),
-    .scan_in(slice_scan_in[1*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(slice_scan_out[1*SCAN_CHAINS +: SCAN_CHAINS]),
-    .n_st_valid(n_st_valid[1]),
-    .n_st_data(n_st_data[1*DATA_BITS +: DATA_BITS]),
-    .n_st_be(n_st_be[1*BE_BITS +: BE_BITS]),
-    .n_st_hdr(n_st_hdr[1*ST_HDR_BITS +: ST_HDR_BITS]),
-    .n_st_credit(slice_n_st_credit[1]),
-    .n_ld_valid(n_ld_valid[1]),
-    .n_ld_data(n_ld_data[1*DATA_BITS +: DATA_BITS]),
-    .n_ld_hdr(n_ld_hdr[1*LD_HDR_BITS +: LD_HDR_BITS]),
-    .n_ld_credit(slice_n_ld_credit[1]),
-    .s_st_valid(s_st_valid[1]),
-    .s_st_data(s_st_data[1*DATA_BITS +: DATA_BITS]),
-    .s_st_hdr(s_st_hdr[1*ST_HDR_BITS +: ST_HDR_BITS]),
-    .s_st_credit(slice_s_st_credit[1]),
-    .s_ld_valid(s_ld_valid[1]),
-    .s_ld_data(s_ld_data[1*DATA_BITS +: DATA_BITS]),
-    .s_ld_hdr(s_ld_hdr[1*LD_HDR_BITS +: LD_HDR_BITS]),
-    .s_ld_credit(slice_s_ld_credit[1]),
-    .s_ld_merge_credit(slice_s_ld_merge_credit[1]),
-    .cfg_out_valid(unused_cfg_out_valid[1]),
-    .cfg_out_data(unused_cfg_out_data[1]),
-    .cfg_in_valid(cfg_in_valid[1]),
-    .cfg_in_index(cfg_in_index[1]),
-    .cfg_in_window(cfg_in_window[1])
-  );
+    if (i == 0) begin : g_cfg
+      assign cfg_out_valid = slice_cfg_out_valid[0];
+      assign cfg_out_data = slice_cfg_out_data[0];
+    end else begin : g_no_cfg
+      assign unused_cfg_out_valid[i] = slice_cfg_out_valid[i];
+      assign unused_cfg_out_data[i] = slice_cfg_out_data[i];
+    end
 
-  // slice 2, column 2
-  sbc_slice u_slice2 (
-    .clk(clk),
-    .rst_n(column_rst_n[2]),
-    .scan_en(scan_en),
-    .scan_in(slice_scan_in[2*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(slice_scan_out[2*SCAN_CHAINS +: SCAN_CHAINS]),
-    .n_st_valid(n_st_valid[2]),
-    .n_st_data(n_st_data[2*DATA_BITS +: DATA_BITS]),
-    .n_st_be(n_st_be[2*BE_BITS +: BE_BITS]),
-    .n_st_hdr(n_st_hdr[2*ST_HDR_BITS +: ST_HDR_BITS]),
-    .n_st_credit(slice_n_st_credit[2]),
-    .n_ld_valid(n_ld_valid[2]),
-    .n_ld_data(n_ld_data[2*DATA_BITS +: DATA_BITS]),
-    .n_ld_hdr(n_ld_hdr[2*LD_HDR_BITS +: LD_HDR_BITS]),
-    .n_ld_credit(slice_n_ld_credit[2]),
-    .s_st_valid(s_st_valid[2]),
-    .s_st_data(s_st_data[2*DATA_BITS +: DATA_BITS]),
-    .s_st_hdr(s_st_hdr[2*ST_HDR_BITS +: ST_HDR_BITS]),
-    .s_st_credit(slice_s_st_credit[2]),
-    .s_ld_valid(s_ld_valid[2]),
-    .s_ld_data(s_ld_data[2*DATA_BITS +: DATA_BITS]),
-    .s_ld_hdr(s_ld_hdr[2*LD_HDR_BITS +: LD_HDR_BITS]),
-    .s_ld_credit(slice_s_ld_credit[2]),
-    .s_ld_merge_credit(slice_s_ld_merge_credit[2]),
-    .cfg_out_valid(unused_cfg_out_valid[2]),
-    .cfg_out_data(unused_cfg_out_data[2]),
-    .cfg_in_valid(cfg_in_valid[2]),
-    .cfg_in_index(cfg_in_index[2]),
-    .cfg_in_window(cfg_in_window[2])
-  );
-
-  // slice 3, column 0
-  sbc_slice u_slice3 (
-    .clk(clk),
-    .rst_n(column_rst_n[0]),
-    .scan_en(scan_en),
-    .scan_in(slice_scan_in[3*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(slice_scan_out[3*SCAN_CHAINS +: SCAN_CHAINS]),
-    .n_st_valid(n_st_valid[3]),
-    .n_st_data(n_st_data[3*DATA_BITS +: DATA_BITS]),
-    .n_st_be(n_st_be[3*BE_BITS +: BE_BITS]),
-    .n_st_hdr(n_st_hdr[3*ST_HDR_BITS +: ST_HDR_BITS]),
-    .n_st_credit(slice_n_st_credit[3]),
-    .n_ld_valid(n_ld_valid[3]),
-    .n_ld_data(n_ld_data[3*DATA_BITS +: DATA_BITS]),
-    .n_ld_hdr(n_ld_hdr[3*LD_HDR_BITS +: LD_HDR_BITS]),
-    .n_ld_credit(slice_n_ld_credit[3]),
-    .s_st_valid(s_st_valid[3]),
-    .s_st_data(s_st_data[3*DATA_BITS +: DATA_BITS]),
-    .s_st_hdr(s_st_hdr[3*ST_HDR_BITS +: ST_HDR_BITS]),
-    .s_st_credit(slice_s_st_credit[3]),
-    .s_ld_valid(s_ld_valid[3]),
-    .s_ld_data(s_ld_data[3*DATA_BITS +: DATA_BITS]),
-    .s_ld_hdr(s_ld_hdr[3*LD_HDR_BITS +: LD_HDR_BITS]),
-    .s_ld_credit(slice_s_ld_credit[3]),
-    .s_ld_merge_credit(slice_s_ld_merge_credit[3]),
-    .cfg_out_valid(unused_cfg_out_valid[3]),
-    .cfg_out_data(unused_cfg_out_data[3]),
-    .cfg_in_valid(cfg_in_valid[0]),
-    .cfg_in_index(cfg_in_index[0]),
-    .cfg_in_window(cfg_in_window[0])
-  );
-
-  // slice 4, column 1
-  sbc_slice u_slice4 (
-    .clk(clk),
-    .rst_n(column_rst_n[1]),
-    .scan_en(scan_en),
-    .scan_in(slice_scan_in[4*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(slice_scan_out[4*SCAN_CHAINS +: SCAN_CHAINS]),
-    .n_st_valid(n_st_valid[4]),
-    .n_st_data(n_st_data[4*DATA_BITS +: DATA_BITS]),
-    .n_st_be(n_st_be[4*BE_BITS +: BE_BITS]),
-    .n_st_hdr(n_st_hdr[4*ST_HDR_BITS +: ST_HDR_BITS]),
-    .n_st_credit(slice_n_st_credit[4]),
-    .n_ld_valid(n_ld_valid[4]),
-    .n_ld_data(n_ld_data[4*DATA_BITS +: DATA_BITS]),
-    .n_ld_hdr(n_ld_hdr[4*LD_HDR_BITS +: LD_HDR_BITS]),
-    .n_ld_credit(slice_n_ld_credit[4]),
-    .s_st_valid(s_st_valid[4]),
-    .s_st_data(s_st_data[4*DATA_BITS +: DATA_BITS]),
-    .s_st_hdr(s_st_hdr[4*ST_HDR_BITS +: ST_HDR_BITS]),
-    .s_st_credit(slice_s_st_credit[4]),
-    .s_ld_valid(s_ld_valid[4]),
-    .s_ld_data(s_ld_data[4*DATA_BITS +: DATA_BITS]),
-    .s_ld_hdr(s_ld_hdr[4*LD_HDR_BITS +: LD_HDR_BITS]),
-    .s_ld_credit(slice_s_ld_credit[4]),
-    .s_ld_merge_credit(slice_s_ld_merge_credit[4]),
-    .cfg_out_valid(unused_cfg_out_valid[4]),
-    .cfg_out_data(unused_cfg_out_data[4]),
-    .cfg_in_valid(cfg_in_valid[1]),
-    .cfg_in_index(cfg_in_index[1]),
-    .cfg_in_window(cfg_in_window[1])
-  );
-
-  // slice 5, column 2
-  sbc_slice u_slice5 (
-    .clk(clk),
-    .rst_n(column_rst_n[2]),
-    .scan_en(scan_en),
-    .scan_in(slice_scan_in[5*SCAN_CHAINS +: SCAN_CHAINS]),
-    .scan_out(slice_scan_out[5*SCAN_CHAINS +: SCAN_CHAINS]),
-    .n_st_valid(n_st_valid[5]),
-    .n_st_data(n_st_data[5*DATA_BITS +: DATA_BITS]),
-    .n_st_be(n_st_be[5*BE_BITS +: BE_BITS]),
-    .n_st_hdr(n_st_hdr[5*ST_HDR_BITS +: ST_HDR_BITS]),
-    .n_st_credit(slice_n_st_credit[5]),
-    .n_ld_valid(n_ld_valid[5]),
-    .n_ld_data(n_ld_data[5*DATA_BITS +: DATA_BITS]),
-    .n_ld_hdr(n_ld_hdr[5*LD_HDR_BITS +: LD_HDR_BITS]),
-    .n_ld_credit(slice_n_ld_credit[5]),
-    .s_st_valid(s_st_valid[5]),
-    .s_st_data(s_st_data[5*DATA_BITS +: DATA_BITS]),
-    .s_st_hdr(s_st_hdr[5*ST_HDR_BITS +: ST_HDR_BITS]),
-    .s_st_credit(slice_s_st_credit[5]),
-    .s_ld_valid(s_ld_valid[5]),
-    .s_ld_data(s_ld_data[5*DATA_BITS +: DATA_BITS]),
-    .s_ld_hdr(s_ld_hdr[5*LD_HDR_BITS +: LD_HDR_BITS]),
-    .s_ld_credit(slice_s_ld_credit[5]),
-    .s_ld_merge_credit(slice_s_ld_merge_credit[5]),
-    .cfg_out_valid(unused_cfg_out_valid[5]),
-    .cfg_out_data(unused_cfg_out_data[5]),
-    .cfg_in_valid(cfg_in_valid[2]),
-    .cfg_in_index(cfg_in_index[2]),
-    .cfg_in_window(cfg_in_window[2])
-  );
+    sbc_slice u_slice (
+      .clk(clk),
+      .rst_n(column_rst_n[COLUMN]),
+      .scan_en(scan_en),
+      .scan_in(slice_scan_in[i*SCAN_CHAINS +: SCAN_CHAINS]),
+      .scan_out(slice_scan_out[i*SCAN_CHAINS +: SCAN_CHAINS]),
+      .n_st_valid(n_st_valid[i]),
+      .n_st_data(n_st_data[i*DATA_BITS +: DATA_BITS]),
+      .n_st_be(n_st_be[i*BE_BITS +: BE_BITS]),
+      .n_st_hdr(n_st_hdr[i*ST_HDR_BITS +: ST_HDR_BITS]),
+      .n_st_credit(slice_n_st_credit[i]),
+      .n_ld_valid(n_ld_valid[i]),
+      .n_ld_data(n_ld_data[i*DATA_BITS +: DATA_BITS]),
+      .n_ld_hdr(n_ld_hdr[i*LD_HDR_BITS +: LD_HDR_BITS]),
+      .n_ld_credit(slice_n_ld_credit[i]),
+      .s_st_valid(s_st_valid[i]),
+      .s_st_data(s_st_data[i*DATA_BITS +: DATA_BITS]),
+      .s_st_hdr(s_st_hdr[i*ST_HDR_BITS +: ST_HDR_BITS]),
+      .s_st_credit(slice_s_st_credit[i]),
+      .s_ld_valid(s_ld_valid[i]),
+      .s_ld_data(s_ld_data[i*DATA_BITS +: DATA_BITS]),
+      .s_ld_hdr(s_ld_hdr[i*LD_HDR_BITS +: LD_HDR_BITS]),
+      .s_ld_credit(slice_s_ld_credit[i]),
+      .s_ld_merge_credit(slice_s_ld_merge_credit[i]),
+      .cfg_out_valid(slice_cfg_out_valid[i]),
+      .cfg_out_data(slice_cfg_out_data[i]),
+      .cfg_in_valid(cfg_in_valid[COLUMN]),
+      .cfg_in_index(cfg_in_index[COLUMN]),
+      .cfg_in_window(cfg_in_window[COLUMN])
+    );
+  end
 
 endmodule
