@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+include flow/configurations.mk
 include tools/tools.mk
 include tools/extract.mk
 -include flow/sbc_top/top.mk
@@ -14,20 +15,20 @@ include signoff/targets.mk
 export THREADS
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-export SLICE_BUILD := build/sbc_slice
+export SLICE_BUILD
 export SLICE_REPORTS := $(SLICE_BUILD)/reports
 
 B := $(SLICE_BUILD)
 STAMP := $(B)/stamps
 
-.PHONY: all slice synth floorplan place cts grt route eco final gds views eqcheck ci ci-slice check-floorplan \
-	early-slice pictures hold-cells clean-slice tool-versions signoff signoff-slice signoff-slice-quick FORCE
+.PHONY: all slice synth floorplan place cts grt route eco final gds views equivalence ci ci-slice check-floorplan \
+	early-slice pictures hold-cells clean-slice tool-versions signoff signoff-config signoff-slice signoff-slice-quick FORCE
 all: slice
 slice: gds views
 
 # RTL of the slice, in the order of its design description. A missing file stops the build,
 # unless RTL_MISSING_OK=1 is given while the RTL is being written.
-SLICE_RTL_LISTED := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/sbc_slice.json'))['files']))")
+SLICE_RTL_LISTED := $(shell python3 -c "import json; print(' '.join(json.load(open('$(SLICE_DESIGN)'))['files']))")
 ifeq ($(RTL_MISSING_OK),1)
 SLICE_RTL := $(wildcard $(SLICE_RTL_LISTED))
 else
@@ -94,12 +95,11 @@ $(B)/1_synth.v: $(STAMP)/1_synth
 synth: $(B)/1_synth.v
 
 # floorplan: die, macros, pins, taps, power grid, scan flops
-# The outline follows the top's SLICES alone, so other edits of the top's RTL leave the slice be.
-TOP_SLICES := $(shell grep -oE 'parameter +int +SLICES *= *[0-9]+' rtl/sbc_top.sv)
+# The outline follows the configuration's slice count and die ratio (flow/configurations.mk).
 FLOORPLAN_INPUTS := $(B)/1_synth.v $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/floorplan.tcl \
 	flow/sbc_slice/pins.tcl flow/sbc_slice/pdn.tcl flow/lib/scan.tcl
-$(STAMP)/2_floorplan: $(FLOORPLAN_INPUTS) rtl/sbc_top.sv FORCE
-	$(call write_stamp,$(FLOORPLAN_INPUTS),'$(TOP_SLICES)' $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+$(STAMP)/2_floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(call write_stamp,$(FLOORPLAN_INPUTS),'parameter int SLICES = $(SLICES)' 'ratio $(SLICE_DIE_RATIO)' $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
 $(B)/2_floorplan.odb: $(STAMP)/2_floorplan | $(FAST_LIBS)
 	@mkdir -p $(SLICE_REPORTS) $(B)/logs
@@ -216,14 +216,14 @@ hold-cells: $(B)/$(HOLD_STAGE).odb
 
 # early sign-off on the placed slice
 early-slice: $(B)/3_place.def
-	signoff run signoff/sbc_slice.toml --early $(B)/3_place.def
+	signoff run signoff/$(SLICE_LEVEL).toml --early $(B)/3_place.def --out build/early-$(SLICE_LEVEL)
 
 $(B)/3_place.def: $(B)/3_place.odb
 
 # equivalence of the placed netlist with the RTL
-eqcheck: $(B)/eqcheck/passed
-$(B)/eqcheck/passed: $(B)/3_place.odb $(SLICE_RTL)
-	$(EQUIV_RUN) $(B)/3_place.odb "$(SLICE_RTL)" $(B)/eqcheck
+equivalence: $(B)/equivalence/passed
+$(B)/equivalence/passed: $(B)/3_place.odb $(SLICE_RTL)
+	$(EQUIV_RUN) $(B)/3_place.odb "$(SLICE_RTL)" $(B)/equivalence
 	@touch $@
 
 # pictures of the placed and the final slice
@@ -235,18 +235,23 @@ pictures: $(B)/3_place.def $(B)/6_final.def
 # landing check: the slice through global placement, its floorplan check, early sign-off and equivalence
 CI_TARGETS += ci-slice
 ci: $(CI_TARGETS)
-ci-slice: place check-floorplan early-slice eqcheck
+ci-slice: place check-floorplan early-slice equivalence
 
 # Sign-off of the slice, from a clean build to GDS with its ECO: the whole run, and a quick one
 # of slack and electrical checks between layouts
 # SIGNOFF_FLAGS passes options to both levels' whole runs (--record, -j N).
+# `make signoff` runs both configurations, each in a make of its own (side by side with -j 2);
+# signoff-config runs the one that CONFIG names.
 SIGNOFF_FLAGS ?=
-signoff: signoff-slice
+signoff: signoff-6 signoff-8
+signoff-6 signoff-8: signoff-%:
+	$(MAKE) CONFIG=$* signoff-config
+signoff-config: signoff-slice
 signoff-slice: gds views handoff-slice-views
-	signoff run signoff/sbc_slice.toml $(SIGNOFF_FLAGS) --out build/signoff-slice
+	signoff run signoff/$(SLICE_LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_SLICE_OUT)
 
 signoff-slice-quick: gds
-	signoff run signoff/sbc_slice.toml --only slack,electrical --out build/signoff-slice-quick
+	signoff run signoff/$(SLICE_LEVEL).toml --only slack,electrical --out $(SIGNOFF_SLICE_OUT)-quick
 
 clean-slice:
 	rm -rf $(B)

@@ -1,4 +1,5 @@
-# Top level: eight hardened slices under the configuration, credit and reset logic
+# Top level of the six-slice configuration: six hardened slices under the configuration, credit
+# and reset logic
 include = ["signoff/sbc_top.limits.toml", "signoff/sbc_top.power.toml"]
 design = "design.json"
 patience = 4

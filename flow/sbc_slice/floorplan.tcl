@@ -78,16 +78,14 @@ proc place_srams {} {
     }
 }
 
-# Slice outline: width = slope x height + offset, from the die's ratio and its fixed widths
-set top_rtl [open [file join [file dirname [info script]] .. .. rtl sbc_top.sv]]
-if {![regexp {parameter\s+int\s+SLICES\s*=\s*(\d+)} [read $top_rtl] -> slices]} {
-    error "floorplan: no SLICES in the top's RTL"
-}
-close $top_rtl
+# Slice outline: width = slope x height + offset, from the die's ratio and its fixed widths. The
+# slice count and the ratio are the configuration's (flow/configurations.mk).
+set slices $::env(SLICES)
+set die_ratio $::env(SLICE_DIE_RATIO)
 set columns [expr {$slices / 2}]
 set slope [expr {2 * $die_ratio / $columns}]
 set offset [expr {($die_ratio * ($spine + 2 * $edge_gap) - $top_strip - ($columns - 1) * $column_channel - $die_margin_x) / $columns}]
-puts [format "floorplan: %d slices in %d columns, slice width = %.2f x height + %.2f um" $slices $columns $slope $offset]
+puts [format "floorplan: %d slices in %d columns, die ratio %.2f, slice width = %.2f x height + %.2f um" $slices $columns $die_ratio $slope $offset]
 
 # Core at the starting utilization. The taps are counted from a first try and the core is
 # sized again with them.

@@ -19,8 +19,8 @@ foreach corner $corners {
 }
 
 # Floorplan. The slice outline follows from the top's die: two rows of SLICES/2 slices beside a
-# top-logic strip, with channels between columns, a spine between the rows, edge gaps, and a
-# die of 3:1.
+# top-logic strip, with channels between columns, a spine between the rows, edge gaps, and the
+# configuration's die ratio.
 set core_utilization 0.46
 set core_margin 1.08
 set top_strip 24.0
@@ -28,7 +28,6 @@ set column_channel 12.0
 set die_margin_x 6.0
 set spine 12.0
 set edge_gap 4.0
-set die_ratio 3.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 # Rows are cut 5.4 um beside each SRAM, which keeps a channel free of cells for the wires to the

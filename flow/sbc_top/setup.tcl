@@ -68,8 +68,9 @@ set clock_west_delay_pitch 60
 set clock_max_skew 15
 set clock_max_slew 50
 # Routed and extracted, each group's registers came this much later (ps, slow corner) than the
-# global route's estimate put them. A group is found by its name, else by its column.
-set clock_routed_shift {west_gated 58 west_free 47 0 0 1 -35 2 -26}
+# global route's estimate put them. A group is found by its name, else by its column. The figures
+# are the configuration's (flow/configurations.mk).
+set clock_routed_shift $::env(CLOCK_ROUTED_SHIFT)
 # The credit stations, which register die pins, are set this much (ps) before the slices, and a
 # trim then gives each of them the delay cells that bring it to the slices' register arrival at
 # every corner. A delay cell takes twice as long at the slow corner as at the fast one, and the

@@ -1,0 +1,55 @@
+# Configurations of the block: what differs between the six-slice one of release 1.0 and the
+# eight-slice derivative. Every make target builds the configuration that CONFIG names (6 by
+# default); `make signoff` and `make release` run both. The scripts are the same for both and take
+# what they need from here and from the levels' design descriptions.
+CONFIG ?= 6
+
+ifeq ($(CONFIG),6)
+SLICE_LEVEL := sbc_slice
+TOP_LEVEL := sbc_top
+SLICE_DESIGN := designs/sbc_slice.json
+TOP_DESIGN := design.json
+SIGNOFF_SLICE_OUT := build/signoff-slice
+SIGNOFF_TOP_OUT := build/signoff-top
+HANDOFF := build/handoff
+# the hand-off's text views kept in the repository
+VIEWS_DIR := views
+# The slice's outline follows from a die of this ratio (width over height).
+SLICE_DIE_RATIO := 3.0
+# Per column, and for the west strip's groups: how much later (ps, slow corner) the routed and
+# extracted clock reaches a group of the top's registers than the global route's estimate.
+CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26
+# Model against flat: the insertion (ps) at which the neighbours' registers are clocked, from the
+# integration notes
+HARNESS_INSERTION_slow := 657.8
+HARNESS_INSERTION_fast := 422.9
+else ifeq ($(CONFIG),8)
+SLICE_LEVEL := sbc8_slice
+TOP_LEVEL := sbc8_top
+SLICE_DESIGN := designs/sbc8_slice.json
+TOP_DESIGN := designs/sbc8_top.json
+SIGNOFF_SLICE_OUT := build/signoff-sbc8_slice
+SIGNOFF_TOP_OUT := build/signoff-sbc8_top
+HANDOFF := build/handoff8
+VIEWS_DIR := views/sbc8
+SLICE_DIE_RATIO := 3.1
+CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26 3 -26
+HARNESS_INSERTION_slow := 657.8
+HARNESS_INSERTION_fast := 422.9
+else
+$(error CONFIG is 6 or 8, not $(CONFIG))
+endif
+
+# The slice count comes from the define SBC_SLICES in the top level's design description, which
+# the RTL and the testbench read too.
+TOP_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_DESIGN)')).get('defines', [])))")
+SLICES := $(patsubst SBC_SLICES=%,%,$(filter SBC_SLICES=%,$(TOP_DEFINES)))
+ifeq ($(SLICES),)
+$(error $(TOP_DESIGN) sets no SBC_SLICES)
+endif
+COLUMNS := $(shell echo $$(( $(SLICES) / 2 )))
+
+export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_ROUTED_SHIFT
+
+# build folders of the configuration's levels
+SLICE_BUILD := build/$(SLICE_LEVEL)
