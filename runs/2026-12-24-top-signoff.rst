@@ -11,8 +11,8 @@ Extraction
 ----------
 
 The last round's hold miss at the die pins (-7.4 ps) was not a timing problem of the layout but of the
-flow's view of it. The flow extracted with laypnr, which takes the via cuts as shorts, while sign-off
-extracts with OpenROAD and the kit's via resistances (17.2 ohm a cut on V1 to V3, down to 6.3 on V8).
+flow's view of it. The flow used the router's extraction, which takes the via cuts as shorts, while
+sign-off extracts with OpenROAD and the kit's via resistances (17.2 ohm a cut on V1 to V3, down to 6.3 on V8).
 Read with sign-off's parasitics, the trunk's stages came 5 to 18% slower, and the worst die-pin path
 read -7.38 ps where the flow's own parasitics gave +10.98 ps. The routed stages of the top, and the
 final slice for its views, flat timing and the hand-off, are now extracted by OpenROAD from the DEF
