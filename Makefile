@@ -21,7 +21,7 @@ export SLICE_REPORTS := $(SLICE_BUILD)/reports
 B := $(SLICE_BUILD)
 STAMP := $(B)/stamps
 
-.PHONY: all slice synth floorplan place cts grt route eco final gds views equivalence ci ci-slice check-floorplan \
+.PHONY: all slice synth floorplan place cts grt route eco final gds views equivalence ci ci-6 ci-8 ci-config ci-slice check-floorplan \
 	early-slice pictures hold-cells clean-slice tool-versions signoff signoff-config signoff-slice signoff-slice-quick FORCE
 all: slice
 slice: gds views
@@ -234,7 +234,10 @@ pictures: $(B)/3_place.def $(B)/6_final.def
 
 # landing check: the slice through global placement, its floorplan check, early sign-off and equivalence
 CI_TARGETS += ci-slice
-ci: $(CI_TARGETS)
+ci: ci-6 ci-8
+ci-6 ci-8: ci-%:
+	$(MAKE) CONFIG=$* ci-config
+ci-config: $(CI_TARGETS)
 ci-slice: place check-floorplan early-slice equivalence
 
 # Sign-off of the slice, from a clean build to GDS with its ECO: the whole run, and a quick one

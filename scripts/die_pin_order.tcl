@@ -21,12 +21,18 @@ foreach mterm [[[lindex $slices 0] getMaster] getMTerms] {
 }
 
 set column_pitch_units [expr {round($power_column_pitch * $order_units)}]
-set column_half_units [expr {round($power_column_half_width * $order_units)}]
 set column_origin [expr {round($power_column_offset * $order_units) + [lindex [[lindex $slices 0] getLocation] 0]}]
-proc in_power_column {x} {
+# A column's M7 straps fill its whole width, and its M5 strap with the vias onto it only the middle
+# half. The columns drift against the slices of the far columns by up to 0.048 um at four columns,
+# which can bring a near-row pin, whose M5 track lies up to 0.02 um nearer the column than its M7
+# slot, into the column's outer part on M5, where nothing of the grid stands.
+set column_half_units [dict create M7 [expr {round($power_column_half_width * $order_units)}] \
+                           M5 [expr {round($power_column_half_width / 2 * $order_units)}]]
+proc in_power_column {x {layer M7}} {
     global column_pitch_units column_half_units column_origin
+    set half [dict get $column_half_units $layer]
     set offset [expr {($x - $column_origin) % $column_pitch_units}]
-    expr {$offset <= $column_half_units || $column_pitch_units - $offset <= $column_half_units}
+    expr {$offset <= $half || $column_pitch_units - $offset <= $half}
 }
 
 set die_pins {}
@@ -74,8 +80,8 @@ foreach inst $slices {
                 }
             }
         }
-        if {[in_power_column $x]} {
-            puts "die pin order: $name of [$inst getName] lies in a power column"
+        if {[in_power_column $x $layer]} {
+            puts "die pin order: $name of [$inst getName] lies in a power column on $layer"
             incr order_faults
         }
         lappend die_pins [list $edge $x $layer $port $index $name]

@@ -17,8 +17,8 @@ foreach region [$block getRegions] {
 
 set slices [slice_instances]
 set columns [expr {[llength $slices] / 2}]
-if {$columns != 3} {
-    error "clock: the trunk is drawn for three columns, not $columns"
+if {$columns ni {3 4}} {
+    error "clock: the trunk is drawn for three or four columns, not $columns"
 }
 set north_box [[lindex $slices 0] getBBox]
 set south_box [[lindex $slices $columns] getBBox]
@@ -53,7 +53,7 @@ foreach iterm [$clock_net getITerms] {
     } else {
         if {[regexp {g_column\\?\[(\d+)} $name -> column]} {
         } elseif {[regexp {^g_credit\\?\[(\d+)} $name -> slice]} {
-            set column [expr {$slice % 3}]
+            set column [expr {$slice % $columns}]
         } else {
             error "clock: $name is outside the west strip and no station"
         }
@@ -146,14 +146,17 @@ proc clock_run {master name input places} {
     return $net
 }
 
-# Trunk. The centre column's tap feeds three branches of equal length and buffer count: west to
-# column 0, east to column 2, and a hairpin that runs east half a slice pitch and back to the
-# centre tap. Every tap is then four buffers and one slice pitch of wire from the centre.
-set columns_x [lmap slice [lrange $slices 0 2] { lindex [$slice getLocation] 0 }]
+# Trunk. With three columns the centre column's tap feeds three branches of equal length and
+# buffer count: west to column 0, east to column 2, and a hairpin that runs east half a slice
+# pitch and back to the centre tap. Every tap is then four buffers and one slice pitch of wire
+# from the centre. With four columns the trunk is an H-tree: the centre, between columns 1 and 2,
+# feeds a branch of four buffers to the middle of each half, which feeds the taps of its two
+# columns with two buffers each, so every tap is six buffers and one and a half pitches away.
+set columns_x [lmap slice [lrange $slices 0 [expr {$columns - 1}]] { lindex [$slice getLocation] 0 }]
 set channel_half [expr {([lindex $columns_x 1] - [$north_box xMax]) / 2}]
 set taps [lmap x $columns_x { expr {$x - $channel_half} }]
-set centre [lindex $taps 1]
-set segment [expr {([lindex $taps 2] - $centre) / 4.0}]
+set segment [expr {([lindex $taps 1] - [lindex $taps 0]) / 4.0}]
+set centre [expr {$columns == 3 ? [lindex $taps 1] : ([lindex $taps 1] + [lindex $taps 2]) / 2.0}]
 set root_x [expr {2.0 * $micron}]
 set steps [expr {int(ceil(($centre - $root_x) / $segment))}]
 set feed [list $root_x]
@@ -163,13 +166,26 @@ for {set step 1} {$step <= $steps} {incr step} {
 set trunk_source [odb::dbNet_create $block clock_trunk_source]
 $trunk_source setSigType CLOCK
 set centre_net [clock_run $clock_root_buffer clock_trunk $trunk_source $feed]
-set branches [list \
-    [lmap step {1 2 3 4} { expr {$centre - $step * $segment} }] \
-    [list [expr {$centre + $segment}] [expr {$centre + 2 * $segment}] [expr {$centre + $segment}] $centre] \
-    [lmap step {1 2 3 4} { expr {$centre + $step * $segment} }]]
 set tap_nets {}
-foreach places $branches column {0 1 2} {
-    lappend tap_nets [clock_run $clock_buffers clock_tap$column $centre_net $places]
+if {$columns == 3} {
+    set branches [list \
+        [lmap step {1 2 3 4} { expr {$centre - $step * $segment} }] \
+        [list [expr {$centre + $segment}] [expr {$centre + 2 * $segment}] [expr {$centre + $segment}] $centre] \
+        [lmap step {1 2 3 4} { expr {$centre + $step * $segment} }]]
+    foreach places $branches column {0 1 2} {
+        lappend tap_nets [clock_run $clock_buffers clock_tap$column $centre_net $places]
+    }
+} else {
+    foreach half {0 1} direction {-1 1} {
+        set half_net [clock_run $clock_buffers clock_half$half $centre_net \
+                          [lmap step {1 2 3 4} { expr {$centre + $direction * $step * $segment} }]]
+        set middle [expr {$centre + $direction * 4 * $segment}]
+        foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+            set way [expr {[lindex $taps $column] < $middle ? -1 : 1}]
+            lappend tap_nets [clock_run $clock_buffers clock_tap$column $half_net \
+                                  [lmap step {1 2} { expr {$middle + $way * $step * $segment} }]]
+        }
+    }
 }
 
 # Each tap drives a buffer beside the clock pin of the north and of the south slice of its
@@ -177,7 +193,7 @@ foreach places $branches column {0 1 2} {
 foreach pin $slice_pins {
     regexp {(\d+)$} [[$pin getInst] getName] -> index
     lassign [$pin getAvgXY] found pin_x pin_y
-    set leaf [clock_buffer $clock_buffers clock_leaf [lindex $tap_nets [expr {$index % 3}]] [expr {$pin_x - $channel_half}] $pin_y]
+    set leaf [clock_buffer $clock_buffers clock_leaf [lindex $tap_nets [expr {$index % $columns}]] [expr {$pin_x - $channel_half}] $pin_y]
     place_fixed [[$leaf getFirstOutput] getInst] [expr {$pin_x - $channel_half}] $pin_y
     $pin connect $leaf
 }
@@ -366,7 +382,7 @@ proc report_clock_groups {{corner slow}} {
             set target [expr {[tcl::mathop::+ {*}$internal] / [llength $internal]}]
         } else {
             set column [lindex [split $group _] 0]
-            set target [expr {([lindex $internal $column] + [lindex $internal [expr {$column + 3}]]) / 2}]
+            set target [expr {([lindex $internal $column] + [lindex $internal [expr {$column + $::columns}]]) / 2}]
         }
         dict set groups $group [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $target \
                                     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
@@ -445,9 +461,10 @@ puts [format "clock: chains %s, worst group %.1f ps from its slices at the slow 
 trim_credit_clocks $reports/4_cts_clock_trim.rpt
 
 # scan chains of the top's own registers by clock branch
-lassign [top_scan_restitch SDFH* 48 2 $build/sbc_top.scan_chains.tsv fast $strip_end] lengths branches removed wire
-puts [format "clock: top chains 48 and 49 of %s flops restitched over %d clock branches, %d link buffers taken out, %.0f um of links" \
-          [join $lengths { and }] $branches $removed $wire]
+set top_chain [expr {8 * [llength $slices]}]
+lassign [top_scan_restitch SDFH* $top_chain 2 $build/sbc_top.scan_chains.tsv fast $strip_end] lengths branches removed wire
+puts [format "clock: top chains %d and %d of %s flops restitched over %d clock branches, %d link buffers taken out, %.0f um of links" \
+          $top_chain [expr {$top_chain + 1}] [join $lengths { and }] $branches $removed $wire]
 
 # repair against the tree, slow and fast corners loaded
 repair_design -max_wire_length $max_wire_length

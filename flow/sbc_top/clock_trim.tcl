@@ -12,7 +12,8 @@ trim_credit_clocks $reports/5_3_clock_trim.rpt
 
 # the top's scan chains by the trimmed clock branches
 set strip_end [lindex [[lindex [slice_instances] 0] getLocation] 0]
-lassign [top_scan_restitch SDFH* 48 2 $build/sbc_top.scan_chains.tsv fast $strip_end] lengths branches removed wire
-puts [format "clock trim: top chains 48 and 49 of %s flops restitched over %d clock branches, %d link cells taken out, %.0f um of links" \
-          [join $lengths { and }] $branches $removed $wire]
+set top_chain [expr {8 * [llength [slice_instances]]}]
+lassign [top_scan_restitch SDFH* $top_chain 2 $build/sbc_top.scan_chains.tsv fast $strip_end] lengths branches removed wire
+puts [format "clock trim: top chains %d and %d of %s flops restitched over %d clock branches, %d link cells taken out, %.0f um of links" \
+          $top_chain [expr {$top_chain + 1}] [join $lengths { and }] $branches $removed $wire]
 eco_end 5_3_clock

@@ -36,6 +36,30 @@ set strap_width [to_um [expr {[lindex $first_strap 1] - [lindex $first_strap 0]}
 set strap_spacing [to_um [expr {[lindex $second_strap 0] - [lindex $first_strap 1]}]]
 set strap_pitch [to_um $slice_strap_pitch]
 set strap_offset [to_um [expr {($south_y - $core_margin + [lindex $first_strap 0]) % $slice_strap_pitch}]]
+set north_strap_offset [to_um [expr {($north_y - $core_margin + [lindex $first_strap 0]) % $slice_strap_pitch}]]
+
+# Straps of the slices' pitch on M6 and M8. Where the rows' straps lie on one pitch, one set of
+# straps spans the die. Otherwise the south row's pitch runs from the south edge to the middle of
+# the spine and the north row's from there to the north edge, at least one spacing apart.
+proc row_stripes {layer width spacing offset north_offset starts_with} {
+    global strap_pitch row_straps south_y slice_height spine core_margin die_height
+    if {$row_straps eq "shared"} {
+        add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $strap_pitch -offset $offset \
+            -starts_with $starts_with
+        return
+    }
+    set set_height [expr {2 * $width + $spacing}]
+    set split [to_um [expr {$south_y + $slice_height + $spine / 2 - $core_margin}]]
+    set core_top [to_um [expr {$die_height - 2 * $core_margin}]]
+    set south_sets [expr {int(floor(($split - $offset - $set_height) / $strap_pitch)) + 1}]
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $strap_pitch -offset $offset \
+        -starts_with $starts_with -number_of_straps $south_sets
+    set south_end [expr {$offset + ($south_sets - 1) * $strap_pitch + $set_height}]
+    set start [expr {$north_offset + ceil(($south_end + $spacing - $north_offset) / $strap_pitch) * $strap_pitch}]
+    set north_sets [expr {int(floor(($core_top - $start - $set_height) / $strap_pitch)) + 1}]
+    add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing -pitch $strap_pitch -offset $start \
+        -starts_with $starts_with -number_of_straps $north_sets
+}
 
 # power columns, VDD and VSS in turn, centred where the slices leave M7 free
 set column_centre [expr {[to_um $west_strip] + $power_column_offset}]
@@ -64,8 +88,7 @@ column_stripe M5 0.12
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing [expr {$power_column_pitch / 4 - 0.12}] \
     -pitch [expr {$power_column_pitch / 2}] -offset [column_offset [expr {$core_column_centre + $power_column_pitch / 8}] 0.12 $pair_pitch] \
     -starts_with GROUND -number_of_straps 4
-add_pdn_stripe -grid top -layer M6 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset \
-    -starts_with $strap_first
+row_stripes M6 $strap_width $strap_spacing $strap_offset $north_strap_offset $strap_first
 # The drop analysis puts a slice's whole current on each of its M6 straps at the slice's centre,
 # 0.5 um from a column of one net and 10.8 um from the nearest of the other, and that strap alone
 # dropped 4.5%. So every column carries an M7 strap of each net, and the M8 straps, which carry no
@@ -75,10 +98,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch $power_col
     -offset [column_offset $core_column_centre 0.672 $power_column_pitch]
 set wide_strap_width 1.7
 set wide_strap_spacing [expr {$strap_pitch / 2 - $wide_strap_width}]
-set strap_pair_centre [expr {$strap_offset + $strap_width + $strap_spacing / 2}]
-add_pdn_stripe -grid top -layer M8 -width $wide_strap_width -spacing $wide_strap_spacing -pitch $strap_pitch \
-    -offset [expr {fmod($strap_pair_centre - $wide_strap_width - $wide_strap_spacing / 2 + $strap_pitch, $strap_pitch)}] \
-    -starts_with $strap_first
+proc wide_strap_offset {offset} {
+    global strap_width strap_spacing wide_strap_width wide_strap_spacing strap_pitch
+    set pair_centre [expr {$offset + $strap_width + $strap_spacing / 2}]
+    expr {fmod($pair_centre - $wide_strap_width - $wide_strap_spacing / 2 + $strap_pitch, $strap_pitch)}
+}
+row_stripes M8 $wide_strap_width $wide_strap_spacing [wide_strap_offset $strap_offset] [wide_strap_offset $north_strap_offset] \
+    $strap_first
 # Each column carries two M9 straps of its net, 2 um wide (the widest M9 allowed), on either
 # side of the column's centre line. The offset of add_pdn_stripe places a strap's centre line.
 # pdngen left out a second strap that stood 3.2 um or less from one already drawn.

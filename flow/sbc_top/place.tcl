@@ -264,7 +264,7 @@ foreach row [$block getRows] {
 # ahead of such buffers, and buffers left without loads go.
 set broadcast_nets {}
 foreach inst [$block getInsts] {
-    if {![regexp {^g_column\\?\[([12])\\?\]} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    if {![regexp {^g_column\\?\[\d+\\?\]} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
     set pin [$inst findITerm D]
     set net [$pin getNet]
     while {[$net getFirstOutput] ne "NULL" && [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
@@ -338,8 +338,10 @@ foreach segment $segments {
 puts "place: [llength $broadcast_nets] broadcast nets through $repeaters repeaters along the spine"
 
 # scan chains of the top's own registers by location, and the scan enable's tree
-set lengths [top_scan_stitch SDFH* 48 2 $build/sbc_top.scan_chains.tsv]
-puts "place: top chains 48 and 49 of [join $lengths { and }] flops"
+# the top's chains on the scan ports after the slices' eight each
+set top_chain [expr {8 * [llength $slices]}]
+set lengths [top_scan_stitch SDFH* $top_chain 2 $build/sbc_top.scan_chains.tsv]
+puts "place: top chains $top_chain and [expr {$top_chain + 1}] of [join $lengths { and }] flops"
 set enable_buffers [top_scan_enable_tree scan_en $port_buffer_cell 24]
 puts "place: scan enable tree of [llength $enable_buffers] buffers"
 

@@ -42,6 +42,10 @@ set power_column_pitch 10.24
 set power_column_offset 0.496
 set power_column_half_width 0.48
 
+# The narrowest spine, in um, where each row's straps take their own offset: the spine that
+# carries the six-slice configuration's stations.
+set min_spine 6.75
+
 # cells of the top's own logic
 set port_buffer_cell BUFx4_ASAP7_75t_L
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -453,10 +457,10 @@ proc eco_net_pins {net} {
 
 proc eco_begin {} {
     set block [ord::get_db_block]
-    set ::eco_standing {}
+    set ::eco_standing [dict create]
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend ::eco_standing [$inst getName]
+            dict set ::eco_standing [$inst getName] [[$inst getMaster] getName]
         }
     }
     set ::eco_pins [dict create]
@@ -466,11 +470,13 @@ proc eco_begin {} {
     global_route -start_incremental
 }
 
+# A cell that repair sized up stays free to move, since locked in place it can overlap a locked
+# neighbour.
 proc eco_set_standing {status} {
     set block [ord::get_db_block]
-    foreach name $::eco_standing {
+    dict for {name master} $::eco_standing {
         set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
+        if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
             $inst setPlacementStatus $status
         }
     }

@@ -35,7 +35,7 @@ TOP_SETUP := flow/sbc_top/setup.tcl flow/sbc_top/top.mk flow/configurations.mk
 # Every top stage runs on four threads, so that runs repeat. The setting is private, so a slice
 # stage that a top target brings up to date keeps the slice's own thread count.
 export TOP_THREADS := 4
-$(TOP_B)/% top-picture flat-timing: private THREADS = $(TOP_THREADS)
+$(TOP_B)/% top-picture top-signal-pictures flat-timing: private THREADS = $(TOP_THREADS)
 
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-picture top-pin-order \
 	top-power-sources check-power-sources early-top top-hold-cells flat-timing supply-sensitivity ir-timing handoff signoff-top clean-top
@@ -333,6 +333,47 @@ check-abstract-pins-test: $(HANDOFF)/sbc_top.lef $(TOP_B)/6_final.def
 	grep -F 'n_ld_data[300]: M' $(HANDOFF)/test/check.log
 	@echo "abstract pin check fails on the moved pin, as it should"
 
+# The slices' west-edge pins of both rows on the top's M4 and M6 tracks, after the floorplan and
+# in the final layout
+TOP_PINS_RUN = openroad -no_init -no_splash -threads 2 -exit
+TOP_PINS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF)
+TOP_PINS_STAGES := 2_floorplan 6_final
+.PHONY: check-top-pins check-top-pins-test top-signal-pictures $(TOP_PINS_STAGES:%=check-top-pins-%)
+check-top-pins: $(TOP_PINS_STAGES:%=check-top-pins-%)
+$(TOP_PINS_STAGES:%=check-top-pins-%): check-top-pins-%: $(TOP_B)/%.def $(TOP_SLICE_LEF) scripts/check_top_pins.tcl
+	@mkdir -p $(TOP_B)/reports
+	TOP_PINS_DEF=$< TOP_PINS_LEFS="$(TOP_PINS_LEFS)" $(TOP_PINS_RUN) scripts/check_top_pins.tcl \
+		| grep -v '^\[INFO ODB' | tee $(TOP_B)/reports/$*.top_pins.rpt
+
+# The test moves the north row of a copy of the floorplan and expects the check to fail on that
+# row alone. A case is the move (um), the layer whose pins it puts off their tracks and the layer
+# whose pins stay on them: half an M6 track is two M4 tracks, and one M6 track is 4/3 of an M4 one.
+TOP_PINS_TEST := $(TOP_B)/test/top_pins
+TOP_PINS_CASES := 0.096:M6:M4 0.064:M4:M6
+check-top-pins-test: $(TOP_B)/2_floorplan.def $(TOP_SLICE_LEF) scripts/check_top_pins.tcl tests/move_slice_row.py
+	@mkdir -p $(TOP_PINS_TEST)
+	for case in $(TOP_PINS_CASES); do \
+		IFS=: read move off kept <<< "$$case"; log=$(TOP_PINS_TEST)/check_$$move.log; \
+		python3 tests/move_slice_row.py --def $< --row north --dy $$move --out $(TOP_PINS_TEST)/moved.def \
+			> $(TOP_PINS_TEST)/moved.txt; \
+		if TOP_PINS_DEF=$(TOP_PINS_TEST)/moved.def TOP_PINS_LEFS="$(TOP_PINS_LEFS)" $(TOP_PINS_RUN) \
+			scripts/check_top_pins.tcl > $$log 2>&1; then \
+			cat $$log; echo "top pin check passed a row moved by $$move um" >&2; exit 1; fi; \
+		echo "north row moved by $$move um:"; grep '^row at \|^fault: \|^top pin check' $$log; \
+		grep '^off track: ' $$log | sed 's|^off track: \([^/]*\)/.*|\1|' | sort -u | diff - <(sort $(TOP_PINS_TEST)/moved.txt); \
+		grep -q "^off track: .* $$off at " $$log; \
+		if grep "^off track: .* $$kept at " $$log; then echo "$$kept pins reported off track" >&2; exit 1; fi; \
+	done
+	@echo "top pin check fails on the moved row's pins, as it should"
+
+# Pictures of the top's signal wires (M2 to M7) in the final layout: the whole die, one column with
+# its channels and edge gaps, and the spine where it crosses a channel
+top-signal-pictures: $(TOP_B)/6_final.def $(TOP_SLICE_LEF) scripts/signal_picture.tcl
+	@mkdir -p $(TOP_B)/pictures
+	LAYOUT_DEF=$< LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_LEF)" \
+	LAYOUT_IMAGE=$(TOP_B)/pictures/$(TOP_LEVEL)_signals.png $(VIEWER_RUN) scripts/signal_picture.tcl
+	@ls -l $(TOP_B)/pictures/$(TOP_LEVEL)_signals*.png
+
 # The top's timing models against flat timing. Neighbour registers on a sample of north, south,
 # near-row and far-row data and credit pins, clocked at the insertion that the integration notes
 # give the neighbours, are timed through the model of each corner, through the top's netlist with
@@ -405,11 +446,12 @@ handoff: $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) check-abstract-pins check-a
 		--out $(HANDOFF)/model_against_flat.rpt || status=1; \
 	cd $(HANDOFF) && sha256sum *.* signoff/* flat_timing/* > SHA256SUMS; exit $$status
 
-# landing check: the top through synthesis and placement, early sign-off on the placed DEF, and
-# the committed bump feed points against the floorplan's
+# landing check: the top through synthesis and placement, early sign-off on the placed DEF, the
+# slices' west pins on their tracks with its test, and the committed bump feed points against the
+# floorplan's
 CI_TARGETS += ci-top
 .PHONY: ci-top
-ci-top: top-synth early-top check-power-sources
+ci-top: top-synth early-top check-power-sources check-top-pins-2_floorplan check-top-pins-test
 
 # Sign-off of the top, after the slice's own whole run ('levels' reads it)
 signoff-config: signoff-top
