@@ -505,15 +505,29 @@ proc eco_end {stage} {
 }
 
 # Detailed routing, called again from its own wires while markers are left, up to three times
+# A call that leaves markers is followed by one that routes the nets of the markers again from
+# their global route: another call on the same wires left an M6 short at a slice's west pins.
 proc route_in_detail {stage} {
+    set block [ord::get_db_block]
     set report $::reports/${stage}_drc.rpt
     for {set call 1} {$call <= 3} {incr call} {
         detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
         set channel [open $report]
-        set markers [regexp -all -line {^violation type} [read $channel]]
+        set text [read $channel]
         close $channel
+        set markers [regexp -all -line {^violation type} $text]
         puts "route: call $call of detailed routing leaves $markers markers"
         if {$markers == 0} break
+        set nets [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
+        global_route -start_incremental
+        foreach name $nets {
+            set net [$block findNet [string range $name 4 end]]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        puts "route: [llength $nets] nets of the markers routed again"
     }
 }
 

@@ -333,6 +333,13 @@ check-abstract-pins-test: $(HANDOFF)/sbc_top.lef $(TOP_B)/6_final.def
 	grep -F 'n_ld_data[300]: M' $(HANDOFF)/test/check.log
 	@echo "abstract pin check fails on the moved pin, as it should"
 
+# Equivalence of the top's synthesized netlist with another netlist of the top, such as a
+# release's: make top-netlist-equivalence GOLDEN_NETLIST=FILE. The slices are compared at their pins.
+.PHONY: top-netlist-equivalence
+top-netlist-equivalence: $(TOP_B)/1_synth.v $(TOP_SLICE_SLOW_LIB)
+	@test -n "$(GOLDEN_NETLIST)" || { echo "top-netlist-equivalence: GOLDEN_NETLIST names no netlist" >&2; exit 1; }
+	THREADS=$(TOP_THREADS) $(TOP_NETLIST_EQUIV_RUN) $(GOLDEN_NETLIST) $< $(TOP_B)/netlist_equivalence
+
 # The slices' west-edge pins of both rows on the top's M4 and M6 tracks, after the floorplan and
 # in the final layout
 TOP_PINS_RUN = openroad -no_init -no_splash -threads 2 -exit
