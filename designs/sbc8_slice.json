@@ -52,7 +52,7 @@
     ],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_slice0",
+    "instance": "dut.g_slice[0].u_slice",
     "plusargs": [
       "+test=workload",
       "+test=partial",
