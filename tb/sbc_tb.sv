@@ -4,8 +4,10 @@
 module sbc_tb;
   import sbc_model_pkg::*;
 
-  localparam int SLICES = 6;
-  localparam int SCAN_BITS = SLICES * 8 + 2;
+  // the slice count is the RTL's own define, set by the level's design description
+  localparam int SLICES = `SBC_SLICES;
+  localparam int SLICE_CHAINS = 8;
+  localparam int SCAN_BITS = SLICES * SLICE_CHAINS + 2;
   localparam int STORE_CREDITS = 8;
   localparam int LOAD_CREDITS = 8;
   localparam int MERGE_CREDITS = 4;
@@ -140,6 +142,13 @@ module sbc_tb;
     window_table_t windows;
   } window_version_t;
 
+  typedef struct packed {
+    sector_address_t address;
+    int sample_edge;
+    int out_edge;
+    logic [1:0] format;
+  } probe_record_t;
+
   // per-slice queues live in objects, reached through a handle
   class slice_lane;
     send_item_t store_queue[$];
@@ -149,6 +158,7 @@ module sbc_tb;
     merge_job_t merge_jobs[$];
     load_job_t load_jobs[$];
     load_expect_t load_expect[$];
+    probe_record_t probes[$];
   endclass
 
   slice_lane lanes[SLICES];
@@ -461,6 +471,10 @@ module sbc_tb;
       if (header[1:0] != OP_WRITE) begin
         fail($sformatf("slice %0d: full store to %h left as opcode %0d", slice, item.address, header[1:0]));
         return;
+      end
+      if (item.probe) begin
+        lane.probes.push_back('{address: item.address, sample_edge: item.sample_edge, out_edge: out_edge,
+                                format: header[40:39]});
       end
       if (!choices[header[40:39]]) begin
         fail($sformatf("slice %0d: store to %h used format %0d, windows allow %b", slice, item.address,
@@ -1258,6 +1272,106 @@ module sbc_tb;
     wait_edges(CONFIG_HOLD + 4);
   endtask
 
+  function automatic string format_offsets(int edges [SLICES], int base);
+    string text;
+    text = "";
+    for (int s = 0; s < SLICES; s++) begin
+      text = {text, (s == 0) ? "" : " ", (edges[s] < 0) ? "-" : $sformatf("%0d", edges[s] - base)};
+    end
+    return text;
+  endfunction
+
+  // Window broadcast at the pins. Window 0 changes at edge E+K, and on every slice but slice 0 the
+  // stores sampled at E+K-3 to E+K+3 go out uncontended, so the first one with the new format must
+  // be the one sampled at E+K on each of them. Slice 0 carries the write: its store sampled at E-1
+  // keeps the old window, and the one at E+1 takes the new one and leaves no earlier than the
+  // others' first new-window store.
+  task automatic broadcast_edges(sector_address_t window_base);
+    slice_lane lane;
+    window_table_t old_windows;
+    window_table_t new_windows;
+    logic [95:0] fields;
+    int config_edge;
+    int apply_edge;
+    int change_edge [SLICES];
+    push_window(0, 1'b1, FORMAT_E4M3, window_base, window_base + 35'h100);
+    wait_config_applied();
+    for (int round = 0; round < 4; round++) begin
+      wait_idle(500, "before a broadcast round");
+      case (round)
+        0: fields = encode_config(4'd0, 1'b1, FORMAT_BF16, window_base, window_base + 35'h100);
+        1: fields = encode_keep(4'd0, 1'b0);
+        2: fields = encode_keep(4'd0, 1'b1);
+        default: fields = encode_config(4'd0, 1'b1, FORMAT_E5M2, window_base, window_base + 35'h100);
+      endcase
+      old_windows = windows_now;
+      new_windows = apply_config(old_windows, fields);
+      config_edge = now_edge + 12;
+      apply_edge = config_edge + CONFIG_HOLD;
+      for (int s = 0; s < SLICES; s++) begin
+        lane = lanes[s];
+        lane.probes.delete();
+        if (s == 0) begin
+          push_store(0, window_base + 35'($urandom_range(0, 255)), random_sector(FORMAT_E4M3, 0), '1, config_edge - 1,
+                     1'b1);
+          push_config(0, fields, config_edge);
+          push_store(0, window_base + 35'($urandom_range(0, 255)), random_sector(FORMAT_BF16, 0), '1, config_edge + 1,
+                     1'b1);
+        end else begin
+          for (int t = apply_edge - 3; t <= apply_edge + 3; t++) begin
+            push_store(s, window_base + 35'($urandom_range(0, 255)), random_sector(2'($urandom_range(1, 3)), 0), '1, t,
+                       1'b1);
+          end
+        end
+      end
+      wait_idle(500, "broadcast round");
+
+      for (int s = 0; s < SLICES; s++) begin
+        lane = lanes[s];
+        change_edge[s] = -1;
+        if (lane.probes.size() != ((s == 0) ? 2 : 7)) begin
+          fail($sformatf("broadcast round %0d, slice %0d: %0d of its stores went out", round, s, lane.probes.size()));
+          continue;
+        end
+        for (int i = 0; i < lane.probes.size(); i++) begin
+          probe_record_t probe;
+          bit is_new;
+          probe = lane.probes[i];
+          if (probe.format == lookup_format(new_windows, probe.address)) begin
+            is_new = 1'b1;
+          end else if (probe.format == lookup_format(old_windows, probe.address)) begin
+            is_new = 1'b0;
+          end else begin
+            fail($sformatf("broadcast round %0d, slice %0d: store sampled at E+%0d used format %0d, neither window's", round,
+                           s, probe.sample_edge - config_edge, probe.format));
+            continue;
+          end
+          if (s != 0 && probe.out_edge - probe.sample_edge != STORE_LATENCY) begin
+            fail($sformatf("broadcast round %0d, slice %0d: store sampled at E+%0d took %0d cycles, not %0d", round, s,
+                           probe.sample_edge - config_edge, probe.out_edge - probe.sample_edge, STORE_LATENCY));
+          end
+          if (is_new && change_edge[s] < 0) begin
+            change_edge[s] = (s == 0) ? probe.out_edge - STORE_LATENCY : probe.sample_edge;
+          end
+          if (!is_new && change_edge[s] >= 0) begin
+            fail($sformatf("broadcast round %0d, slice %0d: store sampled at E+%0d used the old window after a new one",
+                           round, s, probe.sample_edge - config_edge));
+          end
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (change_edge[s] < 0) begin
+          fail($sformatf("broadcast round %0d, slice %0d: no store saw the write applied at E+%0d", round, s, CONFIG_HOLD));
+        end else if (s == 0 ? change_edge[s] < apply_edge : change_edge[s] != apply_edge) begin
+          fail($sformatf("broadcast round %0d, slice %0d: the write took effect for the store sampled at E+%0d, expected E+%0d",
+                         round, s, change_edge[s] - config_edge, CONFIG_HOLD));
+        end
+      end
+      $display("broadcast round %0d: write sampled at edge %0d, first store with it per slice at E+%s", round, config_edge,
+               format_offsets(change_edge, config_edge));
+    end
+  endtask
+
   // window sweep: sixteen windows of 64 sectors each, window w in slot w, or in slot 15 - w when reversed
   localparam sector_address_t SWEEP_BASE = 35'h2_0000;
   localparam sector_address_t SWEEP_SIZE = 35'h40;
@@ -1452,6 +1566,9 @@ module sbc_tb;
     int smallest_store;
     int smallest_load;
     int spread;
+    int total_stores;
+    int total_loads;
+    int window_cycles;
 
     // windows first, then one store and one load return per slice into empty pipes
     standard_windows();
@@ -1483,6 +1600,9 @@ module sbc_tb;
     end
     wait_idle(2000, "workload drain");
 
+    window_cycles = measure_end - measure_start;
+    total_stores = 0;
+    total_loads = 0;
     slowest_store = measured_stores[0];
     slowest_load = measured_loads[0];
     largest_store = store_latency[0];
@@ -1497,8 +1617,14 @@ module sbc_tb;
       largest_load = (load_latency[s] > largest_load) ? load_latency[s] : largest_load;
       smallest_store = (store_latency[s] < smallest_store) ? store_latency[s] : smallest_store;
       smallest_load = (load_latency[s] < smallest_load) ? load_latency[s] : smallest_load;
+      total_stores += measured_stores[s];
+      total_loads += measured_loads[s];
       $display("slice %0d: store latency %0d, load latency %0d, stores %0d, loads %0d in %0d cycles", s,
-               store_latency[s], load_latency[s], measured_stores[s], measured_loads[s], measure_end - measure_start);
+               store_latency[s], load_latency[s], measured_stores[s], measured_loads[s], window_cycles);
+      if (measured_stores[s] < window_cycles || measured_loads[s] < window_cycles) begin
+        fail($sformatf("slice %0d: %0d stores and %0d loads in %0d cycles, below one beat a cycle", s, measured_stores[s],
+                       measured_loads[s], window_cycles));
+      end
       if (store_latency[s] != STORE_LATENCY || load_latency[s] != LOAD_LATENCY) begin
         fail($sformatf("slice %0d: uncontended latency store %0d load %0d, the interface gives %0d and %0d", s,
                        store_latency[s], load_latency[s], STORE_LATENCY, LOAD_LATENCY));
@@ -1513,8 +1639,11 @@ module sbc_tb;
       largest_load = (smallest_load < 0) ? 999 : largest_load;
       spread = 999;
     end
-    $display("FIGURE store_bytes_per_cycle_per_slice %0.2f", 32.0 * slowest_store / (measure_end - measure_start));
-    $display("FIGURE load_bytes_per_cycle_per_slice %0.2f", 32.0 * slowest_load / (measure_end - measure_start));
+    // per slice: the slowest slice; the block: all slices together
+    $display("FIGURE store_bytes_per_cycle_per_slice %0.2f", 32.0 * slowest_store / window_cycles);
+    $display("FIGURE load_bytes_per_cycle_per_slice %0.2f", 32.0 * slowest_load / window_cycles);
+    $display("FIGURE store_bytes_per_cycle %0.2f", 32.0 * total_stores / window_cycles);
+    $display("FIGURE load_bytes_per_cycle %0.2f", 32.0 * total_loads / window_cycles);
     $display("FIGURE store_latency_cycles %0d", largest_store);
     $display("FIGURE load_latency_cycles %0d", largest_load);
     $display("FIGURE latency_spread_cycles %0d", spread);
@@ -1598,6 +1727,9 @@ module sbc_tb;
       end
       wait_idle(500, "config on other slices");
     end
+
+    // the cycle at which the write takes effect, slice by slice
+    broadcast_edges(window_base);
 
     // priority, exact bounds (slice 0 sees base - 1, base, limit - 1 and limit), keep writes and disable
     push_window(0, 1'b1, FORMAT_E4M3, window_base + 35'h1, window_base + 35'h102);
@@ -1882,9 +2014,93 @@ module sbc_tb;
       end
       wait_idle(300, "hazard round");
     end
+    hazard_every_entry(0);
+    hazard_every_entry(1);
     for (int s = 0; s < SLICES; s++) begin
       lane = lanes[s];
       merge_hold[s] = 1'b0;
+    end
+  endtask
+
+  // The same hazard on every staging entry of every slice. All 128 entries are allocated while the
+  // returns are held, then the returns go one at a time, way 0 of every set first, each followed two
+  // cycles later by a partial store to its sector. That store must wait for the merged write and then
+  // allocate again, into the way just freed while the set's other way is still pending. The sectors
+  // have every address bit above the set index high, but for one bit in the way that the pass names,
+  // so that over both passes every tag bit of every entry holds a 1 (the other tests leave the high
+  // bits low).
+  task automatic hazard_every_entry(int pass);
+    slice_lane lane;
+    sector_address_t sectors [SLICES][2*64];
+    int reads_before [SLICES];
+    int start;
+    bit settled;
+    for (int s = 0; s < SLICES; s++) begin
+      lane = lanes[s];
+      l2_early_credit[s] = 1'b1;
+      merge_hold[s] = 1'b1;
+      merge_release_edge[s] = 0;
+      reads_before[s] = merge_reads_seen[s];
+      for (int set = 0; set < 64; set++) begin
+        logic [25:0] high;
+        logic [25:0] one_low;
+        high = '1;
+        one_low = high ^ (26'(1) << ((set + 13 * pass) % 26));
+        sectors[s][set] = sector_in_set(s, (pass == 0) ? high : one_low, 6'(set));
+        sectors[s][64 + set] = sector_in_set(s, (pass == 0) ? one_low : high, 6'(set));
+      end
+      for (int e = 0; e < 128; e++) begin
+        push_random_partial(s, sectors[s][e]);
+      end
+    end
+
+    start = now_edge;
+    settled = 1'b0;
+    while (!settled && now_edge - start < 2000) begin
+      settled = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        lane = lanes[s];
+        settled &= lane.store_queue.size() == 0 && merge_reads_seen[s] - reads_before[s] == 128;
+      end
+      @(posedge clk);
+    end
+    wait_edges(20);
+    for (int s = 0; s < SLICES; s++) begin
+      if (merge_reads_seen[s] - reads_before[s] != 128) begin
+        fail($sformatf("slice %0d: %0d of 128 merge reads before the returns", s, merge_reads_seen[s] - reads_before[s]));
+      end
+    end
+
+    for (int e = 0; e < 128; e++) begin
+      int release_edge;
+      release_edge = now_edge + 4;
+      for (int s = 0; s < SLICES; s++) begin
+        lane = lanes[s];
+        merge_release_edge[s] = release_edge;
+        merge_return_edge[s] = 0;
+        if (lane.merge_jobs.size() == 0 || lane.merge_jobs[0].address != sectors[s][e]) begin
+          fail($sformatf("slice %0d: the return for entry %0d is not next", s, e));
+        end
+        push_store(s, sectors[s][e], random_sector(region_format(sectors[s][e]), 2), random_partial_enables(),
+                   release_edge + 2);
+      end
+      while (now_edge < release_edge) begin
+        @(posedge clk);
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (merge_return_edge[s] != release_edge) begin
+          fail($sformatf("slice %0d: return for entry %0d meant for edge %0d went at %0d", s, e, release_edge,
+                         merge_return_edge[s]));
+        end
+      end
+      wait_edges(12);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      merge_hold[s] = 1'b0;
+    end
+    wait_idle(2000, $sformatf("hazard on every entry, pass %0d", pass));
+    for (int s = 0; s < SLICES; s++) begin
+      l2_early_credit[s] = 1'b0;
     end
   endtask
 
@@ -1917,20 +2133,32 @@ module sbc_tb;
   // review finding 6: merge returns that match no pending entry
   task automatic test_unexpected();
     slice_lane lane;
+    sector_address_t merging [SLICES];
+    bit awaiting [SLICES];
+    int after_merge [SLICES];
     standard_windows();
     wait_edges(30);
+    for (int s = 0; s < SLICES; s++) begin
+      awaiting[s] = 1'b0;
+      after_merge[s] = 0;
+    end
     for (int cycle = 0; cycle < 800; cycle++) begin
       for (int s = 0; s < SLICES; s++) begin
         lane = lanes[s];
         while (lane.store_queue.size() < 4) begin
           push_random_mix(s, 40, 40);
         end
-        // a sector that no store uses, and one whose merge has just completed
-        if (cycle % 100 == 10 * s) begin
-          push_random_partial(s, UNUSED_BASE + 35'h100 + 35'(cycle / 100 * 32));
-        end
-        if (cycle % 100 == 10 * s + 60 && quiescent(s, on_slice(s, UNUSED_BASE + 35'h100 + 35'(cycle / 100 * 32)))) begin
-          push_unexpected(s, UNUSED_BASE + 35'h100 + 35'(cycle / 100 * 32));
+
+        // a partial store to a sector that no other store uses, and a return for it once its merged
+        // write has reached the L2
+        if (cycle % 100 == 40 * s / SLICES && !awaiting[s]) begin
+          merging[s] = UNUSED_BASE + 35'h100 + 35'(cycle / 100 * 32);
+          push_random_partial(s, merging[s]);
+          awaiting[s] = 1'b1;
+        end else if (awaiting[s] && quiescent(s, on_slice(s, merging[s]))) begin
+          push_unexpected(s, merging[s]);
+          awaiting[s] = 1'b0;
+          after_merge[s]++;
         end
         if ($urandom_range(0, 29) == 0) begin
           push_unexpected(s, UNUSED_BASE + 35'($urandom_range(0, 255)));
@@ -1941,8 +2169,9 @@ module sbc_tb;
     wait_idle(1500, "unexpected drain");
     for (int s = 0; s < SLICES; s++) begin
       lane = lanes[s];
-      if (unexpected_sent[s] == 0) begin
-        fail($sformatf("slice %0d: no unexpected merge return was sent", s));
+      if (unexpected_sent[s] == 0 || after_merge[s] == 0) begin
+        fail($sformatf("slice %0d: %0d unexpected merge returns sent, %0d of them right after a merge", s,
+                       unexpected_sent[s], after_merge[s]));
       end
     end
   endtask
@@ -2250,8 +2479,13 @@ module sbc_tb;
     s_ld_data = '0;
     s_ld_hdr = '0;
 
+    // slice s owns the sectors whose address bits [4:2] are s
+    if (SLICES < 2 || SLICES > 8 || SLICES % 2 != 0) begin
+      fail($sformatf("%0d slices: the bench takes an even count from 2 to 8", SLICES));
+    end
+
     started = 1'b1;
-    $display("run %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    $display("run %s, %0d slices, seed %0d, period %0.3f ns", test_name, SLICES, seed, period_ns);
     settle_after_reset();
     case (test_name)
       "workload": test_workload();

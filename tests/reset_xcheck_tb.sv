@@ -3,7 +3,7 @@
 module reset_xcheck_tb;
   import sbc_pkg::*;
 
-  localparam int SLICES = 6;
+  localparam int SLICES = `SBC_SLICES;
   localparam int RESET_CYCLES = 8;
   localparam int CHECK_CYCLES = 40;
   localparam int CREDIT_PULSES = 4;
