@@ -23,6 +23,8 @@ CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26
 # integration notes
 HARNESS_INSERTION_slow := 657.8
 HARNESS_INSERTION_fast := 422.9
+# bump rows a rail, from the top's drop
+TOP_BUMP_ROWS := 6
 else ifeq ($(CONFIG),8)
 SLICE_LEVEL := sbc8_slice
 TOP_LEVEL := sbc8_top
@@ -36,6 +38,8 @@ SLICE_DIE_RATIO := 3.1
 CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26 3 -26
 HARNESS_INSERTION_slow := 657.8
 HARNESS_INSERTION_fast := 422.9
+# Six rows a rail dropped 2.02% (VDD) and 2.21% (VSS) with the slices at 49.4 mW.
+TOP_BUMP_ROWS := 7
 else
 $(error CONFIG is 6 or 8, not $(CONFIG))
 endif
@@ -49,7 +53,7 @@ $(error $(TOP_DESIGN) sets no SBC_SLICES)
 endif
 COLUMNS := $(shell echo $$(( $(SLICES) / 2 )))
 
-export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_ROUTED_SHIFT
+export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_ROUTED_SHIFT TOP_BUMP_ROWS
 
 # build folders of the configuration's levels
 SLICE_BUILD := build/$(SLICE_LEVEL)

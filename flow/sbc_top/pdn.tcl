@@ -128,12 +128,13 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
 
 pdngen
 
-# Bumps: each rail on a grid of four power columns by a sixth of the die height, six rows a rail.
+# Bumps: each rail on a grid of four power columns by the die height over the configuration's row
+# count (flow/configurations.mk), which is chosen from the drop.
 # VSS stands one column east and half a row north of VDD, and the first VDD row a quarter row
 # from the south edge, so the last VSS row is a quarter row from the north edge. Every 16 um pad
 # lies inside the die. A pad covers both M9 straps of its rail's column, each fed at four points.
 set bump_pitch_x [expr {4 * $power_column_pitch}]
-set bump_rows 6
+set bump_rows $::env(TOP_BUMP_ROWS)
 set bump_pitch_y [expr {[to_um $die_height] / $bump_rows}]
 set pad_half 8.0
 set sources {VDD {} VSS {}}
