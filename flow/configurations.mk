@@ -25,6 +25,8 @@ HARNESS_INSERTION_slow := 657.8
 HARNESS_INSERTION_fast := 422.9
 # bump rows a rail, from the top's drop
 TOP_BUMP_ROWS := 6
+# The power-via columns start this many M7 tracks into every slice, and every 160 tracks after.
+POWER_COLUMN_SHIFT := 0
 else ifeq ($(CONFIG),8)
 SLICE_LEVEL := sbc8_slice
 TOP_LEVEL := sbc8_top
@@ -40,6 +42,8 @@ HARNESS_INSERTION_slow := 657.8
 HARNESS_INSERTION_fast := 422.9
 # Six rows a rail dropped 2.02% (VDD) and 2.21% (VSS) with the slices at 49.4 mW.
 TOP_BUMP_ROWS := 7
+# The drop analysis feeds a slice at its centre, which half a column pitch puts on a column.
+POWER_COLUMN_SHIFT := 80
 else
 $(error CONFIG is 6 or 8, not $(CONFIG))
 endif
@@ -53,7 +57,7 @@ $(error $(TOP_DESIGN) sets no SBC_SLICES)
 endif
 COLUMNS := $(shell echo $$(( $(SLICES) / 2 )))
 
-export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_ROUTED_SHIFT TOP_BUMP_ROWS
+export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_ROUTED_SHIFT TOP_BUMP_ROWS POWER_COLUMN_SHIFT
 
 # build folders of the configuration's levels
 SLICE_BUILD := build/$(SLICE_LEVEL)

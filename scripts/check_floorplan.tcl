@@ -156,7 +156,7 @@ foreach bterm [$block getBTerms] {
         set parity [expr {$edge eq "north" ? 0 : 1}]
         if {abs($x - $m7_offset_dbu - $track * $m7_pitch) > $m5_pitch / 2 || $track % 2 != $parity} { lappend misplaced "$name off its M7 track parity"; continue }
         if {($x - $m5_offset_dbu) % $m5_pitch} { lappend misplaced "$name off the M5 tracks"; continue }
-        if {$track % $m7_pitch_tracks < $m7_reserved_tracks} { lappend misplaced "$name in a reserved M7 column"; continue }
+        if {($track - $m7_reserved_first) % $m7_pitch_tracks < $m7_reserved_tracks} { lappend misplaced "$name in a reserved M7 column"; continue }
         if {[$box xMax] > $sram_west} { lappend misplaced "$name over the SRAM column"; continue }
     }
     dict incr counts $edge

@@ -9,6 +9,7 @@
 
 set m7_pitch_tracks 160
 set m7_reserved_tracks 16
+set m7_reserved_first $::env(POWER_COLUMN_SHIFT)
 set m7_offset 0.016
 set edge_pin_layer M5
 set west_pin_layers {M4 M6}
@@ -54,7 +55,7 @@ proc edge_slots {parity x_low x_high pitch} {
     set first [expr {int(ceil(($x_low - $::m7_offset) / $pitch))}]
     for {set track $first} {$::m7_offset + $track * $pitch <= $x_high} {incr track} {
         if {$track % 2 != $parity} continue
-        if {$track % $::m7_pitch_tracks < $::m7_reserved_tracks} continue
+        if {($track - $::m7_reserved_first) % $::m7_pitch_tracks < $::m7_reserved_tracks} continue
         lappend slots [list $track [expr {$::m7_offset + $track * $pitch}]]
     }
     return $slots

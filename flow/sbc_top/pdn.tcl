@@ -84,10 +84,13 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 column_stripe M5 0.12
 # The west strip lies between two power columns, and its rails ran 20 um to the next M5 strap of
 # their net (a drop of 3.8% on a rail near its east end). It gets a strap of each net every 5.12 um, set
-# 1.28 um beside its columns' straps.
+# 1.28 um beside its columns' straps, as far east as the strip holds all four pairs.
+set strip_offset [column_offset [expr {$core_column_centre + $power_column_pitch / 8}] 0.12 $pair_pitch]
+while {$strip_offset + 1.75 * $power_column_pitch + 0.12 > [to_um [expr {$west_strip - $core_margin}]]} {
+    set strip_offset [expr {$strip_offset - $power_column_pitch / 2}]
+}
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing [expr {$power_column_pitch / 4 - 0.12}] \
-    -pitch [expr {$power_column_pitch / 2}] -offset [column_offset [expr {$core_column_centre + $power_column_pitch / 8}] 0.12 $pair_pitch] \
-    -starts_with GROUND -number_of_straps 4
+    -pitch [expr {$power_column_pitch / 2}] -offset $strip_offset -starts_with GROUND -number_of_straps 4
 row_stripes M6 $strap_width $strap_spacing $strap_offset $north_strap_offset $strap_first
 # The drop analysis puts a slice's whole current on each of its M6 straps at the slice's centre,
 # 0.5 um from a column of one net and 10.8 um from the nearest of the other, and that strap alone

@@ -39,7 +39,7 @@ set clock_layers M4-M7
 # The top's M5, M7 and M9 straps stand in them, one net a column, and the slice pitch is a
 # multiple of the column pitch.
 set power_column_pitch 10.24
-set power_column_offset 0.496
+set power_column_offset [expr {0.496 + 0.064 * $::env(POWER_COLUMN_SHIFT)}]
 set power_column_half_width 0.48
 
 # The narrowest spine, in um, where each row's straps take their own offset: the spine that
