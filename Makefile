@@ -183,9 +183,10 @@ $(SLICE_RCX_SPEF): $(B)/6_final.def flow/extract.tcl
 	sed -i 's/^\*DATE .*/*DATE ""/' $@
 
 # Abstract views for the top, from the final slice database: a LEF, and a timing model per
-# corner, each corner in a session of its own. VIEW_SOURCE=$(B)/3_place.odb gives early views.
-VIEW_SOURCE ?= $(B)/6_final.odb
-export VIEW_SOURCE
+# corner, each corner in a session of its own. VIEW_STAGE=3_place gives early views. The source is
+# set here, not taken from the environment, where a make of the other configuration exports its own.
+VIEW_STAGE ?= 6_final
+export VIEW_SOURCE := $(B)/$(VIEW_STAGE).odb
 export VIEW_SPEF := $(if $(filter $(B)/6_final.odb,$(VIEW_SOURCE)),$(SLICE_RCX_SPEF))
 VIEW_INPUTS := $(VIEW_SOURCE) $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/views.tcl $(VIEW_SPEF)
 $(STAMP)/views: $(VIEW_INPUTS) FORCE

@@ -7,7 +7,6 @@ import re
 import sys
 from pathlib import Path
 
-SLICES = 6
 START_UTILIZATION_PCT = 46.0
 START_UTILIZATION_TOLERANCE = 0.5
 OUTLINE_RATIO = 3.0
@@ -74,12 +73,12 @@ def check_outline(checks):
             f"{OUTLINE_RATIO:.1f} +- {OUTLINE_TOLERANCE}", ok)
 
 
-def check_channels(checks):
+def check_channels(checks, slices):
     path = checks / "top.figures"
     figures = read_figures(path)
     count = int(number(figures, "slice_instances", path))
-    if count != SLICES:
-        return f"{count} slices placed", f"{SLICES} slices, <= {CHANNEL_MAX_UM} um", False
+    if count != slices:
+        return f"{count} slices placed", f"{slices} slices, <= {CHANNEL_MAX_UM} um", False
     widths = {}
     for entry in figures.get("channel_um", []):
         first, second, width = entry.split()
@@ -120,62 +119,64 @@ def check_clock_slice(checks):
             f"every register within {CLOCK_WINDOW_PS:.0f} ps of the mean", spread <= CLOCK_WINDOW_PS)
 
 
-def slice_clock_pins(figures, path):
-    pins = {}
-    for entry in figures.get("slice_clock_ps", []):
-        name, value = entry.split()
-        pins[name] = float(value)
-    if len(pins) != SLICES:
-        raise NotRun(f"{SLICES} slice clock pins in {path}, {len(pins)} found")
-    return pins
+def read_flat_clock(flat, corner, slices):
+    """The clock report of flat timing at a corner: the reference register's arrival and the mean of
+    the top's registers, and {group: (count, min, mean, max)} for the top, each slice, all slices and
+    the registers on the die pins' paths."""
+    path = flat / f"func.{corner}.clock.rpt"
+    if not path.is_file():
+        raise NotRun(str(path))
+    reference = None
+    untimed = None
+    groups = {}
+    for line in path.read_text().splitlines():
+        match = re.match(r"reference pin (\S+) arrival (-?[\d.]+) ps, mean of the top's (\d+) registers (-?[\d.]+) ps$", line)
+        if match:
+            reference = (match.group(1), float(match.group(2)), float(match.group(4)))
+            continue
+        match = re.match(r"(\S+)\s+(\d+) registers, clock arrival min\s+(-?[\d.]+), mean\s+(-?[\d.]+), max\s+(-?[\d.]+) ps$", line)
+        if match:
+            groups[match.group(1)] = (int(match.group(2)), *(float(value) for value in match.groups()[2:]))
+            continue
+        match = re.match(r"without a rising clock arrival: (\d+) of (\d+) registers$", line)
+        if match:
+            untimed = int(match.group(1))
+            continue
+        if not re.match(r"u_slice\d+\s+clock pin driven at", line):
+            raise NotRun(f"{path}: unparsed line '{line}'")
+    names = [name for name in groups if re.fullmatch(r"u_slice\d+", name)]
+    if reference is None or untimed is None or any(name not in groups for name in ("top", "slices", "ports")):
+        raise NotRun(f"{path}: no reference, no count of registers without a clock, or no top, slices or ports group")
+    if untimed:
+        raise NotRun(f"{path}: {untimed} registers without a rising clock arrival")
+    if len(names) != slices:
+        raise NotRun(f"{path}: {len(names)} slices, where the configuration has {slices}")
+    return reference, groups, names
 
 
-def corner_files(checks, corner):
-    """Figures of both levels at a corner; the slow corner's are the main files."""
-    suffix = "" if corner == "slow" else f".{corner}"
-    return checks / f"slice{suffix}.figures", checks / f"top{suffix}.figures"
-
-
-def check_clock_top(checks, corner):
-    """The top's own registers are clocked at the slices' register arrival (slice pin plus the
-    slice's own insertion behind its clock port), within the same window, at each corner."""
-    slice_path, top_path = corner_files(checks, corner)
-    slice_figures = read_figures(slice_path)
-    top_figures = read_figures(top_path)
-    slice_mean = register_figures(slice_figures, slice_path)[0] - number(slice_figures, "clock_port_arrival_ps", slice_path)
-    mean, low, high, count = register_figures(top_figures, top_path)
-    pins = slice_clock_pins(top_figures, top_path)
-    slice_registers = [pin + slice_mean for pin in pins.values()]
-    target = sum(slice_registers) / len(slice_registers)
-    spread = max(abs(high - target), abs(low - target), *(abs(value - target) for value in slice_registers))
-    return (f"top mean {mean:.1f}, min {low:.1f}, max {high:.1f} ps ({count:.0f} registers); "
-            f"slice registers {min(slice_registers):.1f} to {max(slice_registers):.1f} ps",
+def check_clock_top(flat, corner, slices):
+    """The top's own registers are clocked at the slices' register arrival, and each slice's mean
+    lies within the same window, at each corner, all read in flat timing."""
+    _, groups, names = read_flat_clock(flat, corner, slices)
+    count, low, mean, high = groups["top"]
+    target = groups["slices"][2]
+    slice_means = [groups[name][2] for name in names]
+    spread = max(abs(high - target), abs(low - target), *(abs(value - target) for value in slice_means))
+    return (f"top mean {mean:.1f}, min {low:.1f}, max {high:.1f} ps ({count} registers); "
+            f"slice means {min(slice_means):.1f} to {max(slice_means):.1f} ps",
             f"within {CLOCK_WINDOW_PS:.0f} ps of the slices' mean {target:.1f} ps", spread <= CLOCK_WINDOW_PS)
 
 
-def check_port_registers_top(checks, corner):
-    """Registers on the top's port paths sit inside the slices, where the top's own sign-off does
-    not see them: each slice's port registers are placed at the top's arrival at its clock pin."""
-    slice_path, top_path = corner_files(checks, corner)
-    slice_figures = read_figures(slice_path)
-    top_figures = read_figures(top_path)
-    slice_mean, _, _, slice_count = register_figures(slice_figures, slice_path)
-    port_clock = number(slice_figures, "clock_port_arrival_ps", slice_path)
-    slice_mean -= port_clock
-    port_low = number(slice_figures, "port_register_arrival_min_ps", slice_path) - port_clock
-    port_high = number(slice_figures, "port_register_arrival_max_ps", slice_path) - port_clock
-    top_mean, _, _, top_count = register_figures(top_figures, top_path)
-    pins = slice_clock_pins(top_figures, top_path)
-
-    total = top_count + SLICES * slice_count
-    flat_mean = (top_mean * top_count + sum((pin + slice_mean) * slice_count for pin in pins.values())) / total
-    ends = [pin + port_low for pin in pins.values()] + [pin + port_high for pin in pins.values()]
-    if "port_register_arrival_min_ps" in top_figures:
-        ends += [number(top_figures, "port_register_arrival_min_ps", top_path),
-                 number(top_figures, "port_register_arrival_max_ps", top_path)]
-    worst = max(ends, key=lambda value: abs(value - flat_mean))
-    return (f"{min(ends):.1f} to {max(ends):.1f} ps against the mean {flat_mean:.1f} ps (worst {worst - flat_mean:+.1f})",
-            f"within {CLOCK_WINDOW_PS:.0f} ps of the mean", abs(worst - flat_mean) <= CLOCK_WINDOW_PS)
+def check_port_registers(flat, corner, slices):
+    """The registers on the die pins' paths, in the slices and in the top's stations, lie near the
+    reference that the port budgets count from, the mean of the top's own registers, read in flat
+    timing."""
+    (_, _, reference), groups, _ = read_flat_clock(flat, corner, slices)
+    count, low, _, high = groups["ports"]
+    worst = max(low, high, key=lambda value: abs(value - reference))
+    return (f"{low:.1f} to {high:.1f} ps over {count} registers against the reference {reference:.1f} ps "
+            f"(worst {worst - reference:+.1f})",
+            f"within {CLOCK_WINDOW_PS:.0f} ps of the reference", abs(worst - reference) <= CLOCK_WINDOW_PS)
 
 
 def check_ir(slice_report, top_report):
@@ -216,37 +217,41 @@ def check_port_budgets(flat):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--checks", type=Path, default=Path("build/checks"))
-    parser.add_argument("--slice-signoff", type=Path, default=Path("build/signoff-slice/report.json"))
-    parser.add_argument("--top-signoff", type=Path, default=Path("build/signoff-top/report.json"))
-    parser.add_argument("--flat", type=Path, default=Path("build/sbc_top/flat"))
-    parser.add_argument("--out", type=Path, default=Path("build/checks/targets.txt"))
+    parser.add_argument("--checks", type=Path, required=True)
+    parser.add_argument("--slices", type=int, required=True, help="slice count of the configuration")
+    parser.add_argument("--slice-signoff", type=Path, required=True, help="the slice's sign-off report.json")
+    parser.add_argument("--top-signoff", type=Path, required=True, help="the top's sign-off report.json")
+    parser.add_argument("--flat", type=Path, required=True, help="the flat timing folder")
+    parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
     checks = arguments.checks
+    flat = arguments.flat
+    slices = arguments.slices
 
     rows = [
         ("slice starting utilization", lambda: check_utilization(checks)),
         ("outline ratio", lambda: check_outline(checks)),
-        ("channel width between slices", lambda: check_channels(checks)),
+        ("channel width between slices", lambda: check_channels(checks, slices)),
         ("SLVT share, slice", lambda: check_slvt(checks, "slice")),
         ("SLVT share, top", lambda: check_slvt(checks, "top")),
         ("clock insertion and skew, slice", lambda: check_clock_slice(checks)),
-        ("clock insertion and skew, top, SS", lambda: check_clock_top(checks, "slow")),
-        ("clock insertion and skew, top, TT", lambda: check_clock_top(checks, "typical")),
-        ("clock insertion and skew, top, FF", lambda: check_clock_top(checks, "fast")),
-        ("port registers near the mean, top, SS", lambda: check_port_registers_top(checks, "slow")),
-        ("port registers near the mean, top, TT", lambda: check_port_registers_top(checks, "typical")),
-        ("port registers near the mean, top, FF", lambda: check_port_registers_top(checks, "fast")),
+        ("clock insertion and skew, top, SS", lambda: check_clock_top(flat, "slow", slices)),
+        ("clock insertion and skew, top, TT", lambda: check_clock_top(flat, "typical", slices)),
+        ("clock insertion and skew, top, FF", lambda: check_clock_top(flat, "fast", slices)),
+        ("port registers near the reference, SS", lambda: check_port_registers(flat, "slow", slices)),
+        ("port registers near the reference, TT", lambda: check_port_registers(flat, "typical", slices)),
+        ("port registers near the reference, FF", lambda: check_port_registers(flat, "fast", slices)),
         ("static IR drop, slice + top", lambda: check_ir(arguments.slice_signoff, arguments.top_signoff)),
-        ("slice port budgets, flat", lambda: check_port_budgets(arguments.flat)),
+        ("slice port budgets, flat", lambda: check_port_budgets(flat)),
     ]
 
     sources = []
-    for level in ("floorplan", "slice", "top", "slice.typical", "top.typical", "slice.fast", "top.fast"):
+    for level in ("floorplan", "slice", "top"):
         path = checks / f"{level}.figures"
         if path.is_file():
             first = path.read_text().splitlines()[:1]
             sources.append(f"{level}: {first[0].partition(chr(9))[2] if first else 'empty'}")
+    sources.append(f"clock of both levels: {flat}/func.CORNER.clock.rpt")
 
     lines = []
     failures = 0

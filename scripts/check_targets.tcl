@@ -1,6 +1,8 @@
 # Figures of one level's layout database for the target checks, written as name and value lines
-# to CHECK_OUT: CHECK_LEVEL (floorplan, slice or top), CHECK_DEF, CHECK_LEFS, and for the timed
-# levels CHECK_LIBS, CHECK_SDC and CHECK_SPEF (empty for wires estimated from placement).
+# to CHECK_OUT: CHECK_LEVEL (floorplan, slice or top), CHECK_DEF, CHECK_LEFS, and for the slice's
+# clock CHECK_LIBS, CHECK_SDC and CHECK_SPEF (empty for wires estimated from placement). The top's
+# clock is read in flat timing.
+source scripts/clock_reference.tcl
 set level $::env(CHECK_LEVEL)
 set out [open $::env(CHECK_OUT).new w]
 puts $out "source\t$::env(CHECK_DEF)"
@@ -22,7 +24,7 @@ proc physical_only {master} {
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
 }
-if {$level ne "floorplan"} {
+if {$level eq "slice"} {
     foreach lib $::env(CHECK_LIBS) {
         read_liberty $lib
     }
@@ -106,8 +108,14 @@ if {$level eq "top"} {
     }
 }
 
-# Clock arrival at every register clock pin, midway between the early and late arrival of the
-# rising edge, with propagated clocks on the database's tree
+if {$level eq "top"} {
+    close $out
+    file rename -force $::env(CHECK_OUT).new $::env(CHECK_OUT)
+    exit 0
+}
+
+# The slice's clock on its own tree: every register's arrival and their mean, as sign-off takes
+# them (scripts/clock_reference.tcl)
 if {$::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
 } else {
@@ -118,74 +126,18 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
-proc arrival {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-        error "no clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2.0}
-}
-
-set block_masters {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend block_masters [[$inst getMaster] getName]
-    }
-}
-set registers {}
-set slice_clocks {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] in $block_masters} {
-        lappend slice_clocks $pin
-    } else {
-        dict set registers [get_full_name $cell] [arrival $pin]
-    }
+set registers [dict create]
+foreach pin [reference_registers] {
+    dict set registers [get_full_name [get_cells -of_objects $pin]] [clock_arrival $pin]
 }
 figure registers [dict size $registers]
-
-# The clock's arrival at the first cells behind its port, which the driving cell of the block's
-# constraints adds to every register and which a block does not see at the top
-set clock_loads [get_pins -of_objects [get_nets clk] -filter "direction == input"]
-figure clock_port_arrival_ps [format %.2f [tcl::mathfunc::min {*}[lmap pin $clock_loads { arrival $pin }]]]
-foreach pin $slice_clocks {
-    figure slice_clock_ps "[get_full_name [get_cells -of_objects $pin]] [format %.2f [arrival $pin]]"
-}
-
-# Registers on port paths: those that data ports reach in one stage or that drive them. Credit,
-# configuration, reset and scan pins of a slice lead to the top's stations, not to the die's pins.
-set port_registers {}
-set data_ports [get_ports -quiet {n_* s_*}]
-if {$level eq "slice"} {
-    set data_ports [get_ports -quiet -filter "full_name !~ *credit*" {n_* s_*}]
-}
-foreach port $data_ports {
-    if {[get_property $port direction] eq "input"} {
-        set paths [find_timing_paths -from $port -path_delay max -group_path_count 64 -endpoint_path_count 1]
-        set end endpoint
-    } else {
-        set paths [find_timing_paths -to $port -path_delay max -group_path_count 64 -endpoint_path_count 1]
-        set end startpoint
-    }
-    foreach path $paths {
-        if {[catch {get_full_name [get_cells -of_objects [get_property $path $end]]} name]} continue
-        if {[dict exists $registers $name]} {
-            dict set port_registers $name 1
-        }
-    }
-}
-figure port_registers [dict size $port_registers]
-
 set arrivals [dict values $registers]
-if {[llength $arrivals] > 0} {
-    figure register_arrival_mean_ps [format %.2f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
-    figure register_arrival_min_ps [format %.2f [tcl::mathfunc::min {*}$arrivals]]
-    figure register_arrival_max_ps [format %.2f [tcl::mathfunc::max {*}$arrivals]]
-    set order [lsort -real -stride 2 -index 1 $registers]
-    figure register_earliest "[lindex $order 0] [format %.2f [lindex $order 1]]"
-    figure register_latest "[lindex $order end-1] [format %.2f [lindex $order end]]"
-}
+figure register_arrival_mean_ps [format %.2f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+figure register_arrival_min_ps [format %.2f [tcl::mathfunc::min {*}$arrivals]]
+figure register_arrival_max_ps [format %.2f [tcl::mathfunc::max {*}$arrivals]]
+set order [lsort -real -stride 2 -index 1 $registers]
+figure register_earliest "[lindex $order 0] [format %.2f [lindex $order 1]]"
+figure register_latest "[lindex $order end-1] [format %.2f [lindex $order end]]"
 
 # arrival by the register's first name part, for the diagnosis of a miss
 set groups [dict create]
@@ -196,15 +148,6 @@ dict for {name time} $registers {
 dict for {group times} $groups {
     figure register_group_ps [format "%s %d %.2f %.2f %.2f" $group [llength $times] \
         [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
-set port_arrivals {}
-foreach name [dict keys $port_registers] {
-    lappend port_arrivals [dict get $registers $name]
-}
-if {[llength $port_arrivals] > 0} {
-    figure port_register_arrival_min_ps [format %.2f [tcl::mathfunc::min {*}$port_arrivals]]
-    figure port_register_arrival_max_ps [format %.2f [tcl::mathfunc::max {*}$port_arrivals]]
 }
 
 close $out

@@ -1,8 +1,9 @@
 # Flat timing of the top with every slice as its own netlist and parasitics, one mode and one
-# corner a session: FLAT_MODE (func or shift), FLAT_CORNER (slow or fast), FLAT_LIBS,
+# corner a session: FLAT_MODE (func or shift), FLAT_CORNER (slow, typical or fast), FLAT_LIBS,
 # FLAT_NETLISTS (top first), FLAT_TOP_SPEF (empty before the top is routed), FLAT_SLICE_SPEF,
 # FLAT_SDC and FLAT_REPORTS.
 # Prints one summary line and exits 1 on any setup or hold violation.
+source scripts/clock_reference.tcl
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set reports $::env(FLAT_REPORTS)
@@ -22,6 +23,9 @@ set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == sbc_sli
 if {[llength $slices] == 0} {
     error "flat timing: no slice instance"
 }
+if {[info exists ::env(SLICES)] && [llength $slices] != $::env(SLICES)} {
+    error "flat timing: [llength $slices] slice instances in the netlist, where the configuration has $::env(SLICES)"
+}
 # Before the top is routed its own wires are left unannotated, and the summary says so.
 if {$::env(FLAT_TOP_SPEF) ne ""} {
     read_spef $::env(FLAT_TOP_SPEF)
@@ -33,9 +37,49 @@ foreach slice $slices {
     read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 
-set ::clock_tree_built 1
+# The port delays count from the reference that the top's sign-off takes, the mean arrival at the
+# top's own registers, with the slices as blocks. Read on the propagated tree, the constraints would
+# take the mean of every register here, the slices' too. So they are read before the tree, which
+# leaves every port delay on the clock alone, and each delay is then set again from the top's
+# register nearest that mean.
+set ::clock_tree_built 0
 read_sdc $::env(FLAT_SDC)
+set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# In the shift mode the kit's clock gates, whose clock arcs hold a condition on their enables, pass
+# no rising clock in this timer, so the registers behind them have no rising arrival. They are left
+# out of the means, and the clock report counts them.
+proc timed {pins} {
+    lmap pin $pins { expr {[rising_arrival $pin] eq "" ? [continue] : $pin} }
+}
+set counted [reference_registers]
+set registers [timed $counted]
+set top_registers [timed [reference_registers $slices]]
+set reference_mean [clock_reference $top_registers]
+set reference [lindex [reference_register $top_registers] 0]
+set reference_name [get_full_name $reference]
+
+write_sdc -no_timestamp $prefix.read.sdc
+set channel [open $prefix.read.sdc]
+set port_delays [lsearch -all -inline -regexp [split [read $channel] \n] {^set_(input|output)_delay }]
+close $channel
+if {![llength $port_delays]} {
+    error "flat timing: the constraints set no port delay"
+}
+set delayed [dict create input {} output {}]
+foreach line $port_delays {
+    if {![regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{clk\}\] .*\[get_ports \{(.*)\}\]$} $line -> direction port]} {
+        error "flat timing: unread port delay: $line"
+    }
+    dict lappend delayed $direction $port
+}
+unset_input_delay -clock clk [get_ports [lsort -unique [dict get $delayed input]]]
+unset_output_delay -clock clk [get_ports [lsort -unique [dict get $delayed output]]]
+foreach line $port_delays {
+    set at [string first " \[get_ports " $line]
+    eval "[string range $line 0 $at-1] -reference_pin \[get_pins [list $reference_name]\][string range $line $at end]"
+}
 
 # every endpoint, then the paths of the far-row crossing: north pins to the south row and south
 # pins to the north row, both ways
@@ -65,17 +109,6 @@ foreach slice $slices {
     report_checks -path_delay max -through $slice_pins -to $outputs -format full_clock_expanded >> $prefix.far_row_paths.rpt
 }
 close $crossing
-
-# mean rising clock arrival at a pin, midway between early and late
-proc arrival {pin} {
-    sta::redirect_string_begin
-    report_arrival -digits 3 $pin
-    set text [sta::redirect_string_end]
-    if {![regexp {\(clk \^\)\s+r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return {}
-    }
-    expr {($early + $late) / 2.0}
-}
 
 # Worst paths of the stated risks, one line each: across each slice's boundary, from the SRAMs'
 # reads and into the SRAMs, from the scatter's registers, and from the scatter's output register
@@ -113,8 +146,8 @@ if {$mode eq "func"} {
     # Worst die-pin paths of each edge, which bound how far the neighbours' registers may sit from the
     # clock reference of the port budgets
     set ports [open $prefix.ports.rpt w]
-    set reference [lindex [at_mean_arrival clk] end]
-    puts $ports [format "reference pin %s arrival %.1f ps" [get_full_name $reference] [arrival $reference]]
+    puts $ports [format "reference pin %s arrival %.1f ps, mean of the top's %d registers %.1f ps" $reference_name \
+                     [clock_arrival $reference] [llength $top_registers] $reference_mean]
     foreach edge {n s} {
         foreach delay {max min} {
             worst_path $ports "$edge inputs" $delay -from [get_ports -filter "direction == input" ${edge}_*]
@@ -124,19 +157,48 @@ if {$mode eq "func"} {
     close $ports
 }
 
-# Clock insertion of both levels: the mean rising arrival at the top's own registers and at each
-# slice's registers, midway between early and late
-set levels [open $prefix.clock.rpt w]
-set groups [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    set group [expr {[regexp {^(u_slice\d+)/} $name -> slice] ? $slice : "top"}]
-    set time [arrival $pin]
-    if {$time ne {}} {
-        dict lappend groups $group $time
+# Clock insertion of both levels: the reference, and the arrival at the top's own registers, at
+# each slice's and, in the functional mode, at the registers on the die pins' paths, which a data
+# pin reaches or which drive one
+set groups [concat top $slices slices]
+set port_cells [dict create]
+if {$mode eq "func"} {
+    lappend groups ports
+    set data_inputs [get_ports -filter "direction == input" {n_* s_*}]
+    set data_outputs [get_ports -filter "direction == output" {n_* s_*}]
+    foreach {side end} {-from endpoint -to startpoint} data_ports [list $data_inputs $data_outputs] {
+        foreach path [find_timing_paths $side $data_ports -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+            set pin [get_property $path $end]
+            if {![get_property $pin is_port]} {
+                dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
     }
 }
-dict for {group times} $groups {
+set arrivals [dict create]
+foreach pin $registers {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set time [clock_arrival $pin]
+    if {[regexp {^(u_slice\d+)/} $name -> slice]} {
+        dict lappend arrivals $slice $time
+        dict lappend arrivals slices $time
+    } else {
+        dict lappend arrivals top $time
+    }
+    if {[dict exists $port_cells $name]} {
+        dict lappend arrivals ports $time
+    }
+}
+set levels [open $prefix.clock.rpt w]
+puts $levels [format "reference pin %s arrival %.1f ps, mean of the top's %d registers %.1f ps" $reference_name \
+                  [clock_arrival $reference] [llength $top_registers] $reference_mean]
+puts $levels [format "without a rising clock arrival: %d of %d registers" \
+                  [expr {[llength $counted] - [llength $registers]}] [llength $counted]]
+foreach group $groups {
+    if {![dict exists $arrivals $group]} {
+        error "flat timing: no register in the group $group"
+    }
+    set times [dict get $arrivals $group]
     puts $levels [format "%-9s %6d registers, clock arrival min %7.1f, mean %7.1f, max %7.1f ps" $group [llength $times] \
                       [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
 }
@@ -144,16 +206,9 @@ dict for {group times} $groups {
 foreach slice $slices {
     set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $slice/clk]] -filter "direction == output"] 0]
     if {$driver eq ""} {
-        puts $levels [format "%-9s clock pin without a driver at the top" $slice]
-        continue
+        error "flat timing: the clock pin of $slice has no driver at the top"
     }
-    set time [arrival $driver]
-    if {$time eq ""} {
-        set time "no arrival"
-    } else {
-        set time [format %.1f $time]
-    }
-    puts $levels [format "%-9s clock pin driven at %s ps by %s" $slice $time [get_full_name $driver]]
+    puts $levels [format "%-9s clock pin driven at %.1f ps by %s" $slice [clock_arrival $driver] [get_full_name $driver]]
 }
 close $levels
 

@@ -83,11 +83,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--slice-lef", required=True)
     parser.add_argument("--power", required=True)
+    parser.add_argument("--slices", type=int, required=True, help="slice count of the configuration")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=2400)
     args = parser.parse_args()
 
     die, slices, pins = read_def(args.def_file)
+    if len(slices) != args.slices:
+        fail(f"{args.def_file}: {len(slices)} slices placed, where the configuration has {args.slices}")
     width, height = slice_size(args.slice_lef)
     pad = 16.0
     rails = bumps(args.power, pad)

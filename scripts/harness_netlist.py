@@ -2,6 +2,7 @@
 """Writes the sample of the top's pins that the harness times, and a wrapper for the top's model."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -35,6 +36,8 @@ def main():
     for direction, width, name in re.findall(r"^\s*(input|output)\s*(?:\[(\d+):0\])?\s*(\w+);", module.group(0), re.M):
         ports[name] = (direction, int(width) + 1 if width else 1)
     slices = ports["n_st_credit"][1]
+    if "SLICES" in os.environ and int(os.environ["SLICES"]) != slices:
+        raise ValueError("%s has %d slices, where the configuration has %s" % (arguments.netlist, slices, os.environ["SLICES"]))
 
     # The wrapper has the top's ports, so that one set of constraints serves the model and the netlists.
     names = sorted(ports)

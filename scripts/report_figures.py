@@ -14,6 +14,9 @@ M7_OFFSET = 16
 # distance of a power stripe's edge.
 M7_CLEARANCE = 16 + 32
 
+CORNERS = ("slow", "typical", "fast")
+SIGNOFF_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+
 REGISTER_CELL = re.compile(r"^(SDF|DFF)")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
 CLOCK_PASS_CELL = re.compile(r"^(BUF|INV|HB)")
@@ -277,18 +280,43 @@ def read_flow_clock(path):
         match = re.search(r"top's \d+ registers min\s+(-?[\d.]+), mean\s+(-?[\d.]+), max\s+(-?[\d.]+) ps", line)
         if match and corner:
             figures[(corner, "top")] = float(match.group(2))
-    if any((corner, group) not in figures for corner in ("slow", "fast") for group in ("slices", "top")):
-        fail(f"{path}: no means at the slow and fast corners")
+    if any((corner, group) not in figures for corner in CORNERS for group in ("slices", "top")):
+        fail(f"{path}: no means at every corner")
     return figures
+
+
+REFERENCE = re.compile(r"reference pin (\S+) arrival (-?[\d.]+) ps, mean of the top's (\d+) registers (-?[\d.]+) ps$")
+
+
+def read_flat_clock(path):
+    """The reference register and the top's mean, and {group: (count, min, mean, max)}."""
+    reference = None
+    groups = {}
+    for line in open(need(path)):
+        match = REFERENCE.match(line.rstrip("\n"))
+        if match:
+            reference = (match.group(1), float(match.group(2)), float(match.group(4)))
+            continue
+        match = re.match(r"(\S+)\s+(\d+) registers, clock arrival min\s+(-?[\d.]+), mean\s+(-?[\d.]+), max\s+(-?[\d.]+) ps", line)
+        if match:
+            groups[match.group(1)] = [int(match.group(2))] + [float(value) for value in match.groups()[2:]]
+        elif re.match(r"without a rising clock arrival: (\d+) of", line):
+            if not line.startswith("without a rising clock arrival: 0 of"):
+                fail(f"{path}: {line.strip()}")
+        elif not re.match(r"u_slice\d+\s+clock pin driven at", line):
+            fail(f"{path}: unreadable line {line!r}")
+    if reference is None or any(group not in groups for group in ("top", "slices", "ports")):
+        fail(f"{path}: no reference, or no top, slices or ports group")
+    return reference, groups
 
 
 def read_ports(path):
     reference = None
     worst = {}
     for line in open(need(path)):
-        match = re.match(r"reference pin (\S+) arrival (-?[\d.]+) ps", line)
+        match = REFERENCE.match(line.rstrip("\n"))
         if match:
-            reference = (match.group(1), float(match.group(2)))
+            reference = (match.group(1), float(match.group(2)), float(match.group(4)))
             continue
         match = re.match(r"(n|s) (inputs|outputs)\s+(max|min) slack\s+(-?[\d.]+) ps", line)
         if not match:
@@ -310,56 +338,44 @@ def main():
     parser.add_argument("--flat", required=True)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--slices", type=int, required=True, help="slice count of the configuration")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     flat = Path(args.flat)
 
-    # clock reference of the port budgets
+    # Clock reference of the port budgets at each corner: sign-off's, and flat timing's, which counts
+    # from the register nearest the mean of the top's own registers as sign-off does; the top's and the
+    # slices' registers in flat timing; and the flow's own figures, whose slices' mean comes through
+    # the slices' timing models.
     report = json.loads(need(args.signoff_report).read_text())
     flow = read_flow_clock(args.flow_clock)
-    lines = ["corner  signoff_reference_ps  flat_top_mean_ps  flat_top_min_ps  flat_top_max_ps  flat_slices_mean_ps  "
-             "flow_top_mean_ps  flow_slices_mean_ps"]
-    reference = {}
-    for corner, key, flat_corner in (("slow", "SS", "slow"), ("typical", "TT", None), ("fast", "FF", "fast")):
-        value = report.get("figures", {}).get(f"clock_arrival_clk_func_{key}_ns")
+    lines = ["corner   signoff_reference_ps  flat_reference_ps  flat_top_min_ps  flat_top_max_ps  flat_slices_mean_ps  "
+             "flat_port_registers_ps  flow_top_mean_ps  flow_slices_mean_ps"]
+    for corner in CORNERS:
+        value = report.get("figures", {}).get(f"clock_arrival_clk_func_{SIGNOFF_CORNERS[corner]}_ns")
         if value is None:
-            fail(f"{args.signoff_report}: no clock arrival at {key}")
-        reference[corner] = 1000 * value
-        flat_cells = ["-", "-", "-", "-", "-", "-"]
-        if flat_corner:
-            groups = {}
-            for line in open(need(flat / f"func.{flat_corner}.clock.rpt")):
-                match = re.match(r"(\S+)\s+(\d+) registers, clock arrival min\s+(-?[\d.]+), mean\s+(-?[\d.]+), max\s+(-?[\d.]+) ps", line)
-                if match:
-                    groups[match.group(1)] = [int(match.group(2))] + [float(v) for v in match.groups()[2:]]
-            if "top" not in groups or len(groups) < 2:
-                fail(f"func.{flat_corner}.clock.rpt: no register groups")
-            slices = [values for name, values in groups.items() if name != "top"]
-            slice_mean = sum(v[0] * v[2] for v in slices) / sum(v[0] for v in slices)
-            top = groups["top"]
-            flat_cells = [f"{top[2]:.1f}", f"{top[1]:.1f}", f"{top[3]:.1f}", f"{slice_mean:.1f}",
-                          f"{flow[(flat_corner, 'top')]:.1f}", f"{flow[(flat_corner, 'slices')]:.1f}"]
-        lines.append(f"{corner:<8} {1000 * value:>20.1f}  {flat_cells[0]:>16}  {flat_cells[1]:>15}  {flat_cells[2]:>15}  "
-                     f"{flat_cells[3]:>19}  {flat_cells[4]:>16}  {flat_cells[5]:>19}")
+            fail(f"{args.signoff_report}: no clock arrival at {SIGNOFF_CORNERS[corner]}")
+        (_, _, mean), groups = read_flat_clock(flat / f"func.{corner}.clock.rpt")
+        top, slices, ports = groups["top"], groups["slices"], groups["ports"]
+        lines.append(f"{corner:<8} {1000 * value:>20.1f}  {mean:>17.1f}  {top[1]:>15.1f}  {top[3]:>15.1f}  "
+                     f"{slices[2]:>19.1f}  {f'{ports[1]:.1f} to {ports[3]:.1f}':>22}  "
+                     f"{flow[(corner, 'top')]:>16.1f}  {flow[(corner, 'slices')]:>19.1f}")
 
     # How far the neighbours' registers may sit from the reference, later positive: a later launch
-    # eats input setup slack and a later capture eats output hold slack. The flat run counts its
-    # port delays from a reference pin of its own, so its window is moved onto sign-off's reference.
+    # eats input setup slack and a later capture eats output hold slack.
     lines.append("")
-    lines.append("corner  flat_reference_ps  edge   in_setup_ps  in_hold_ps  out_setup_ps  out_hold_ps  "
-                 "window_flat_reference_ps  window_signoff_reference_ps")
-    for corner in ("slow", "fast"):
-        (pin, arrival), worst = read_ports(flat / f"func.{corner}.ports.rpt")
-        shift = reference[corner] - arrival
+    lines.append("corner   reference_register_ps  edge   in_setup_ps  in_hold_ps  out_setup_ps  out_hold_ps  window_ps")
+    for corner in CORNERS:
+        (pin, arrival, _), worst = read_ports(flat / f"func.{corner}.ports.rpt")
         for edge in ("n", "s"):
             early = max(-worst[(edge, "inputs", "min")], -worst[(edge, "outputs", "max")])
             late = min(worst[(edge, "inputs", "max")], worst[(edge, "outputs", "min")])
-            lines.append(f"{corner:<7} {arrival:>17.1f}  {'north' if edge == 'n' else 'south':<5} "
+            lines.append(f"{corner:<8} {arrival:>21.1f}  {'north' if edge == 'n' else 'south':<5} "
                          f"{worst[(edge, 'inputs', 'max')]:>12.1f}  {worst[(edge, 'inputs', 'min')]:>10.1f}  "
                          f"{worst[(edge, 'outputs', 'max')]:>12.1f}  {worst[(edge, 'outputs', 'min')]:>11.1f}  "
-                         f"{f'{early:+.1f} to {late:+.1f}':>24}  {f'{early - shift:+.1f} to {late - shift:+.1f}':>27}")
+                         f"{f'{early:+.1f} to {late:+.1f}':>17}")
     (out / "clock_reference.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
 
@@ -370,8 +386,8 @@ def main():
         match = re.match(r"slice (\d+): store latency (\d+), load latency (\d+)", line)
         if match:
             latency[int(match.group(1))] = (int(match.group(2)), int(match.group(3)))
-    if not latency:
-        fail(f"{workload}: no per-slice latency")
+    if sorted(latency) != list(range(args.slices)):
+        fail(f"{workload}: latency of slices {sorted(latency)}, where the configuration has {args.slices}")
     far = {corner: read_far_row_report(flat / f"func.{corner}.far_row.rpt") for corner in ("slow", "fast")}
     lines = ["slice  store_cycles  load_cycles  far_row_in_setup_slow_ps  far_row_out_setup_slow_ps  "
              "far_row_in_hold_fast_ps  far_row_out_hold_fast_ps"]
@@ -387,6 +403,9 @@ def main():
     top = read_def(args.top_def, routes=True)
     if not top["m7"] or not top["m7_power"]:
         fail(f"{args.top_def}: no M7 wires or no M7 power stripes")
+    placed = sum(1 for cell, _ in top["components"].values() if cell == "sbc_slice")
+    if placed != args.slices:
+        fail(f"{args.top_def}: {placed} slices placed, where the configuration has {args.slices}")
     crossing, spine = far_row(top, read_lef_size(args.slice_lef, "sbc_slice"))
     lines = ["slice     crosses   bits  clock_nets  m7_tracks_used  m7_tracks_free  share_pct  "
              "setup_slow_in_ps  setup_slow_out_ps  hold_fast_in_ps  hold_fast_out_ps"]

@@ -365,13 +365,10 @@ proc report_clock_groups {{corner slow}} {
     global members
     set internal {}
     foreach slice [slice_instances] {
-        set pin [get_pins [$slice getName]/clk]
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        lappend internal [expr {[clock_arrival $driver $corner] + [slice_insertion $corner [get_property $pin slew_max_rise]]}]
+        lappend internal [slice_register_arrival $slice $corner]
     }
     set arrivals [dict create]
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq "sbc_slice"} continue
+    foreach pin [reference_registers] {
         set name [get_full_name $pin]
         set group [expr {[dict exists $members $name] ? [dict get $members $name] : "west_gated"}]
         dict lappend arrivals $group [clock_arrival $pin $corner]

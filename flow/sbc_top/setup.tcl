@@ -137,6 +137,9 @@ proc read_constraints {} {
     }
 }
 
+# the clock reference and the registers' arrivals, shared with flat timing and the target checks
+source scripts/clock_reference.tcl
+
 # A routed stage reads its extracted wires before the constraints, so that the port delays'
 # reference register is the one at the mean on those wires. Read ahead of them, the choice fell
 # on a credit station 22 ps after the mean at the fast corner, and hold at the die pins read
@@ -273,24 +276,24 @@ proc trim_credit_clocks {report} {
     close $file
 }
 
-# Group chain trim. The chains are set in whole buffers on the global route's estimate, which
-# leaves a group up to half a buffer and the estimate's error off the slices. On the extracted
-# wires each chain is trimmed one move at a time: a buffer swapped for another of no larger
-# footprint, or a buffer taken out of the chain, which removes one stage. Each move is judged at
-# every corner loaded, and the move that most reduces the group's worst offset from the slices
-# over the corners is taken, until none gains half a picosecond. A weaker buffer in place of a
-# BUFx12f adds 1.8 to 2.8 times as much at the slow corner as at the fast one, against 1.57 for
-# the slices' registers, so a group that is early by the same amount at every corner ends between
-# them. A BUFx3 in place of a BUFx4 is faster, since it loads the stage before it less, and takes
-# about 6 ps (slow) and 4 ps (fast) off a column's chain.
-proc slices_register_mean {corner} {
-    set internal {}
-    foreach slice [slice_instances] {
-        set pin [get_pins [$slice getName]/clk]
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        lappend internal [expr {[clock_arrival $driver $corner] + [slice_insertion $corner [get_property $pin slew_max_rise]]}]
+# The slices' register arrival at a corner, which the top's registers are trimmed to: each slice's
+# clock pin and its timing model's insertion at that corner (see scripts/clock_reference.tcl), and
+# the mean over the slices
+proc slice_view {corner} {
+    set lib [lsearch -inline $::env(TOP_[string toupper $corner]_LIBS) *sbc_slice*]
+    if {$lib eq ""} {
+        error "clock: no slice timing view at the $corner corner"
     }
-    expr {[tcl::mathop::+ {*}$internal] / [llength $internal]}
+    return $lib
+}
+
+proc slice_register_arrival {slice corner} {
+    lindex [block_register_arrival [get_pins [$slice getName]/clk] $corner [slice_view $corner]] 0
+}
+
+proc slices_register_mean {corner} {
+    set arrivals [lmap slice [slice_instances] { slice_register_arrival $slice $corner }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
 # register clock pins below a clock net, through buffers and clock gates
@@ -351,6 +354,16 @@ proc bypass_buffer {inst} {
     odb::dbNet_destroy $output
 }
 
+# Group chain trim. The chains are set in whole buffers on the global route's estimate, which
+# leaves a group up to half a buffer and the estimate's error off the slices. On the extracted
+# wires each chain is trimmed one move at a time: a buffer swapped for another of no larger
+# footprint, or a buffer taken out of the chain, which removes one stage. Each move is judged at
+# every corner loaded, and the move that most reduces the group's worst offset from the slices
+# over the corners is taken, until none gains half a picosecond. A weaker buffer in place of a
+# BUFx12f adds 1.8 to 2.8 times as much at the slow corner as at the fast one, against 1.57 for
+# the slices' registers, so a group that is early by the same amount at every corner ends between
+# them. A BUFx3 in place of a BUFx4 is faster, since it loads the stage before it less, and takes
+# about 6 ps (slow) and 4 ps (fast) off a column's chain.
 proc trim_group_chains {report} {
     global clock_trim_sizes timing_corners
     set block [ord::get_db_block]
@@ -539,84 +552,36 @@ proc route_globally {args} {
     global_route {*}$args
 }
 
-# Arrival of the rising clock edge at a pin, midway between early and late, in ps
-proc clock_arrival {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    set at [string first "(clk ^) r " $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f early late] != 2} {
-        error "clock: no rising clock arrival at [get_full_name $pin] at the $corner corner"
-    }
-    expr {($early + $late) / 2.0}
-}
-
-# The slice's internal register arrival behind its clock pin, from its timing model's clock tree
-# paths: midway between the shortest and the longest, at the pin's slew.
+# The slice's insertion behind its clock pin at a slew, from its timing model
 proc slice_insertion {corner slew} {
-    set lib [lsearch -inline $::env(TOP_[string toupper $corner]_LIBS) *sbc_slice*]
-    set channel [open $lib]
-    set text [read $channel]
-    close $channel
-    set clock_pin [string range $text [string first {pin("clk")} $text] end]
-    set sum 0.0
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set arc [string range $clock_pin [string first "timing_type : $type" $clock_pin] end]
-        if {![regexp {cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $arc -> template values] ||
-            ![regexp "lu_table_template\\($template\\) \\{\[^\\}\]*index_1\\(\"(\[^\"\]*)\"\\)" $text -> index]} {
-            error "clock: no $type arc in $lib"
-        }
-        set index [split $index ,]
-        set values [split $values ,]
-        set value [lindex $values end]
-        for {set i 1} {$i < [llength $index]} {incr i} {
-            set upper [lindex $index $i]
-            if {$slew <= $upper} {
-                set lower [lindex $index $i-1]
-                set fraction [expr {($slew - $lower) / ($upper - $lower)}]
-                set value [expr {[lindex $values $i-1] + $fraction * ([lindex $values $i] - [lindex $values $i-1])}]
-                break
-            }
-        }
-        set sum [expr {$sum + $value}]
-    }
-    expr {$sum / 2.0}
+    model_insertion [slice_view $corner] $slew
 }
 
-# Clock insertion of both levels at every corner: each slice's clock pin, its internal register
-# arrival, and the spread of the top's own registers. Returns {corner {top_mean slice_mean}}.
+# Clock insertion of both levels at every corner: each slice's clock pin and its registers through
+# its timing model, and the top's own registers, whose mean is the reference of the port budgets as
+# sign-off takes it. Returns {corner {top_mean slice_mean}}.
 proc report_clock_levels {stage} {
     set file [open $::reports/${stage}_clock_levels.rpt w]
-    set top_pins {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne "sbc_slice"} {
-            lappend top_pins $pin
-        }
-    }
+    set top_pins [reference_registers]
     set means {}
     foreach corner $::timing_corners {
         puts $file "corner $corner"
         set slice_sum 0.0
         foreach slice [slice_instances] {
-            set pin [get_pins [$slice getName]/clk]
-            set slew [get_property $pin slew_max_rise]
-            # The timer shows a block's clock pin early by the block's own insertion, so the
-            # pin's arrival is read at the tap net's driver, and the wire to the pin added.
-            set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-            set at_driver [clock_arrival $driver $corner]
-            set insertion [slice_insertion $corner $slew]
-            set internal [expr {$at_driver + $insertion}]
+            lassign [block_register_arrival [get_pins [$slice getName]/clk] $corner [slice_view $corner]] internal at_pin slew insertion
             set slice_sum [expr {$slice_sum + $internal}]
             puts $file [format "  %-10s clock pin %7.1f ps (slew %5.1f), insertion %6.1f, registers %7.1f" \
-                            [$slice getName] $at_driver $slew $insertion $internal]
+                            [$slice getName] $at_pin $slew $insertion $internal]
         }
         set slice_mean [expr {$slice_sum / [llength [slice_instances]]}]
-        set arrivals [lmap pin $top_pins { clock_arrival $pin $corner }]
-        set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        set low [tcl::mathfunc::min {*}$arrivals]
-        set high [tcl::mathfunc::max {*}$arrivals]
-        puts $file [format "  slices' registers mean %7.1f ps" $slice_mean]
+        lassign [arrival_spread $top_pins $corner] top_mean low high
+        lassign [reference_register $top_pins $corner] reference offset
+        puts $file [format "  slices' registers mean %7.1f ps, through their timing models" $slice_mean]
         puts $file [format "  top's %d registers min %7.1f, mean %7.1f, max %7.1f ps, skew %5.1f ps, mean minus slices' %+6.1f ps" \
-                        [llength $arrivals] $low $top_mean $high [expr {$high - $low}] [expr {$top_mean - $slice_mean}]]
+                        [llength $top_pins] $low $top_mean $high [expr {$high - $low}] [expr {$top_mean - $slice_mean}]]
         puts $file [format "  top's registers from the slices' mean: %+6.1f to %+6.1f ps" [expr {$low - $slice_mean}] [expr {$high - $slice_mean}]]
+        puts $file [format "  reference %7.1f ps, the top's registers' mean; reference register %s, %.1f ps from it" \
+                        $top_mean [get_full_name $reference] $offset]
         dict set means $corner [list $top_mean $slice_mean]
     }
     close $file
@@ -635,19 +600,34 @@ proc hold_new_cells {} {
             lappend strips [list $region [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
+    set slice_boxes [lmap slice [slice_instances] { $slice getBBox }]
     set held 0
     foreach inst [$block getInsts] {
         if {[$inst getRegion] ne "NULL" || [[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} continue
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        # A cell that repair put over a slice joins the nearest strip, since the legalizer would
+        # otherwise take it to the nearest channel: buffers at a slice's west pins went 220 um east.
+        set over_slice 0
+        foreach slice_box $slice_boxes {
+            if {$x >= [$slice_box xMin] && $x < [$slice_box xMax] && $y >= [$slice_box yMin] && $y < [$slice_box yMax]} {
+                set over_slice 1
+            }
+        }
+        set nearest {}
         foreach strip $strips {
             lassign $strip region x0 y0 x1 y1
-            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                $region addInst $inst
-                incr held
-                break
+            set dx [expr {$x < $x0 ? $x0 - $x : ($x >= $x1 ? $x - $x1 + 1 : 0)}]
+            set dy [expr {$y < $y0 ? $y0 - $y : ($y >= $y1 ? $y - $y1 + 1 : 0)}]
+            set distance [expr {$dx + $dy}]
+            if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $region]
             }
+        }
+        if {$over_slice || [lindex $nearest 0] == 0} {
+            [lindex $nearest 1] addInst $inst
+            incr held
         }
     }
     return $held

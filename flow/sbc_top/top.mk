@@ -30,7 +30,7 @@ $(TOP_SLICE_LEF): $(SLICE_ABSTRACT) scripts/open_abstract_pins.py
 	$(PYTHON_EXE) scripts/open_abstract_pins.py --lef $< --out $@
 
 TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(TOP_DESIGN)'))['files']))")
-TOP_SETUP := flow/sbc_top/setup.tcl flow/sbc_top/top.mk flow/configurations.mk
+TOP_SETUP := flow/sbc_top/setup.tcl scripts/clock_reference.tcl flow/sbc_top/top.mk flow/configurations.mk
 
 # Every top stage runs on four threads, so that runs repeat. The setting is private, so a slice
 # stage that a top target brings up to date keeps the slice's own thread count.
@@ -144,7 +144,7 @@ $(TOP_B)/%.rcx.spef: $(TOP_B)/%.def flow/extract.tcl
 	@test -s $@
 	sed -i 's/^\*DATE .*/*DATE ""/' $@
 
-$(TOP_STAMP)/%_report: $(TOP_B)/%.odb $(TOP_B)/%.rcx.spef flow/sbc_top/report.tcl $(TOP_SLICE_TYPICAL_LIB)
+$(TOP_STAMP)/%_report: $(TOP_B)/%.odb $(TOP_B)/%.rcx.spef flow/sbc_top/report.tcl $(TOP_SETUP) $(TOP_SLICE_TYPICAL_LIB)
 	TOP_REPORT_STAGE=$* $(PNR_RUN) -log $(TOP_B)/logs/$*_report.log flow/sbc_top/report.tcl
 	@touch $@
 
@@ -213,20 +213,23 @@ check-power-sources: $(TOP_B)/2_floorplan.odb
 # each mode and corner in a session of its own
 FLAT_B := $(TOP_B)/flat
 FLAT_RUN = sta -no_init -no_splash -threads 1 -exit
-FLAT_CASES := func.slow func.fast shift.slow shift.fast
+FLAT_CASES := func.slow func.typical func.fast shift.slow shift.fast
+FLAT_LIBS.slow = $(call lib_files,SS,LVT SLVT) $(MACRO_LIBS)
+FLAT_LIBS.typical = $(call lib_files,TT,LVT SLVT) $(MACRO_LIBS)
+FLAT_LIBS.fast = $(call lib_files,FF,LVT SLVT) $(patsubst $(LIB_DIR)/%.lib,$(B)/libs/%_fast.lib,$(MACRO_LIBS))
 # FLAT_TOP_STAGE=5_1_grt times the globally routed top, whose wires are not annotated.
 FLAT_TOP_STAGE ?= 6_final
 FLAT_TOP_SPEF := $(if $(filter 6_final 5_2_route,$(FLAT_TOP_STAGE)),$(TOP_B)/$(FLAT_TOP_STAGE).rcx.spef)
 FLAT_INPUTS := $(TOP_B)/$(FLAT_TOP_STAGE).v $(FLAT_TOP_SPEF) $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.rcx.spef
-$(FLAT_B)/stamps/%: $(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
-	$(call write_stamp,$(FLAT_INPUTS) scripts/flat_timing.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC))
+$(FLAT_B)/stamps/%: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_reference.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
+	$(call write_stamp,$(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_reference.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC))
 
 # The stamps are kept, or make would take them for intermediate files and run every case again.
 .PRECIOUS: $(FLAT_B)/stamps/%
 $(FLAT_B)/%.summary: $(FLAT_B)/stamps/%
 	@mkdir -p $(FLAT_B)
 	FLAT_MODE=$(firstword $(subst ., ,$*)) FLAT_CORNER=$(lastword $(subst ., ,$*)) FLAT_REPORTS=$(FLAT_B) \
-	FLAT_LIBS="$(if $(filter slow,$(lastword $(subst ., ,$*))),$(call lib_files,SS,LVT SLVT) $(MACRO_LIBS),$(call lib_files,FF,LVT SLVT) $(patsubst $(LIB_DIR)/%.lib,$(B)/libs/%_fast.lib,$(MACRO_LIBS)))" \
+	FLAT_LIBS="$(FLAT_LIBS.$(lastword $(subst ., ,$*)))" \
 	FLAT_NETLISTS="$(TOP_B)/$(FLAT_TOP_STAGE).v $(SLICE_BUILD)/6_final.v" FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" \
 	FLAT_SLICE_SPEF=$(SLICE_RCX_SPEF) FLAT_SDC=constraints/sbc_top.$(firstword $(subst ., ,$*)).sdc \
 	$(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_B)/$*.log 2>&1; status=$$?; grep '^flat timing' $(FLAT_B)/$*.log; exit $$status
