@@ -117,8 +117,9 @@ set far_row_buffer BUFx12f_ASAP7_75t_L
 # estimate puts the trunk, and so the slices, some 65 ps late and the west strip 55 ps early at
 # the slow corner against the extracted wires (see the routed shifts above). The far-row outputs,
 # which run from a slice to the die pin against the strip's mean, then read up to 75 ps short
-# there and are met once routed.
-set grt_wns_floor -100
+# there and are met once routed. At eight slices the far-row wire is 155 um against 134, and the
+# first eight-slice layout read -91 ps there and +3 ps once routed.
+set grt_wns_floor -150
 
 # fill
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
