@@ -246,7 +246,7 @@ puts "place: $west_cells cells of the top's own logic held to the west strip"
 
 global_placement -timing_driven -density 0.6
 
-# Broadcast repeaters. Each net into the spine stations runs east along the spine through a
+# Broadcast and reset repeaters. Each net into the spine stations runs east along the spine through a
 # repeater every $repeater_pitch um, placed by script, and each station takes the repeater just
 # west of it. Left to repair, the 520 um to column 2 became some twenty small buffers and 800 ps.
 set repeater_pitch 60.0
@@ -264,7 +264,7 @@ foreach row [$block getRows] {
 # ahead of such buffers, and buffers left without loads go.
 set broadcast_nets {}
 foreach inst [$block getInsts] {
-    if {![regexp {^g_column\\?\[\d+\\?\]} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    if {![regexp {^(u_reset_tree\.)?g_column\\?\[\d+\\?\]} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
     set pin [$inst findITerm D]
     set net [$pin getNet]
     while {[$net getFirstOutput] ne "NULL" && [string match BUF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
