@@ -14,6 +14,7 @@ SIGNOFF_TOP_OUT := build/signoff-top
 HANDOFF := build/handoff
 # the hand-off's text views kept in the repository
 VIEWS_DIR := views
+PIN_ORDER_DOC := doc/die_pin_order.csv
 # The slice's outline follows from a die of this ratio (width over height).
 SLICE_DIE_RATIO := 3.0
 # Per column, and for the west strip's groups: how much later (ps, slow corner) the routed and
@@ -36,6 +37,7 @@ SIGNOFF_SLICE_OUT := build/signoff-sbc8_slice
 SIGNOFF_TOP_OUT := build/signoff-sbc8_top
 HANDOFF := build/handoff8
 VIEWS_DIR := views/sbc8
+PIN_ORDER_DOC := doc/sbc8_die_pin_order.csv
 SLICE_DIE_RATIO := 3.1
 CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26 3 -26
 HARNESS_INSERTION_slow := 657.8

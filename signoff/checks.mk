@@ -14,10 +14,13 @@ CI_TARGETS += reset-xcheck
 reset-xcheck:
 	tools/run_reset_xcheck.sh
 
-# the project's own checks after both levels' sign-off runs: scan shift, flat timing, targets
+# the project's own checks after both levels' sign-off runs: scan shift, flat timing, targets. A
+# flat timing case of the six-slice block held 9.5 GB, and the eight-slice one a third more, so a
+# run of both configurations side by side gives each FLAT_JOBS=1.
+FLAT_JOBS ?= 2
 .PHONY: own-checks
 signoff-config: own-checks
 own-checks: signoff-top
 	$(MAKE) scan-shift
-	$(MAKE) -j 2 flat-timing
+	$(MAKE) -j $(FLAT_JOBS) flat-timing
 	$(MAKE) targets
