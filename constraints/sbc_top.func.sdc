@@ -57,11 +57,14 @@ set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 500 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 
-# Scan stages of the slice chains. The registers at the west end of each slice chain's wire
-# (slice_scan_in, scan_out in the RTL) feed only a slice's scan_in pin, which reaches only the SI
-# pin of that chain's first scan flop, and only a die scan_out port, which no functional logic
-# reads. With scan_en held at 0 no value on these wires reaches a functional register or port, so
-# their setup in this mode is false. The wires to column 3 of the eight-slice die run 700 um. The
-# shift mode times them at its 10 ns period, and hold is still checked here.
+# Scan inputs and the scan stages of the slice chains. A die scan_in port reaches only the SI pin of
+# the first flop of one of the top's chains or the register at the west end of one slice chain's
+# wire (slice_scan_in in the RTL), and that register feeds only a slice's scan_in pin, which reaches
+# only the SI pin of that chain's first scan flop. The register at the other end (scan_out in the
+# RTL) feeds only a die scan_out port, which no functional logic reads. With scan_en held at 0 no
+# value on these paths reaches a functional register or port, so their setup in this mode is false.
+# The wires to column 3 of the eight-slice die run 700 um. The shift mode times them at its 10 ns
+# period, and hold is still checked here.
+set_false_path -setup -from [get_ports {scan_in*}]
 set_false_path -setup -from [get_cells {slice_scan_in*}]
 set_false_path -setup -to [get_cells {scan_out*}]
