@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work began, by revi
 it. They worked concrete cases through the plan and reported only faults that they could show, each with
 its failing case. A second reading of the plan added three cases (rows 9 to 11). The plan was fixed for
 each fault. The changed clock and power plan of the top's sign-off round was reviewed the same way (rows
-12 to 16), and the fix column says which of those rows are closed, open or stated as risks. The last
-column names the bench run, model or layout run that covers the row.
+12 to 16), and the fix column says which of those rows are closed, open or stated as risks. The
+eight-slice configuration changed the architecture after release 1.0 and was reviewed in the same way,
+from the requirements, the released plan and the built outlines (rows D1 to D3). The last column names
+the bench run, model or layout run that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -107,11 +109,15 @@ column names the bench run, model or layout run that covers the row.
        other than wire grows less. In release 1.0 the top's mean register arrival is 0.4 ps before the
        slices' at the slow corner and 3.3 ps after it at the fast one (flat timing), and 1.5 ps after
        at the typical one (flow's final clock report), with every register within 30 ps at each corner.
-       Sign-off's die-pin hold at the fast corner rose from +5.8 to +7.5 ps. Flat timing, which counts
-       from a register 3.2 ps before sign-off's reference, reads that hold at +1.2 ps (n_st_data[437]
-       into u_slice1), a thin margin stated in the integration notes.
+       Sign-off's die-pin hold at the fast corner rose from +5.8 to +7.5 ps. In release 1.0 flat timing
+       counted from a register 3.2 ps before sign-off's reference at the fast corner and read that hold
+       as +1.2 ps (n_st_data[437] into u_slice1). Flat timing now counts from sign-off's reference
+       register, which on release 1.0's layouts equals sign-off's reference at SS, TT and FF (657.8,
+       508.7 and 422.9 ps), and on it the same hold is about +4.4 ps, the early side of the window that
+       the integration notes give the neighbours.
      - make targets (the top's registers against the slices' at SS, TT and FF); top sign-off slack;
-       flat timing (runs/2026-12-24-release-1.0.rst)
+       flat timing (run record "Release 1.0: both levels signed off from one commit"); flat timing's
+       reference register against sign-off's on release 1.0's layouts (commit 5b21d5e)
    * - 13
      - The spine group of column 2 comes 9.0 ps (slow) and 16.8 ps (fast) after the slices, and the trim
        can only add delay.
@@ -135,8 +141,9 @@ column names the bench run, model or layout run that covers the row.
        2.7% at the worst instance and 2.1% at a credit station. Die-pin hold at the fast corner goes from
        +7.5 to +5.3 ps, the credit stations' hold from +16.6 to +16.9 ps and setup at the slow corner
        from +10.7 to +5.0 ps, so no fix is needed. The dynamic drop is not timed.
-     - ``make ir-timing`` on the drop maps of the top's sign-off run of release 1.0
-       (runs/2026-12-24-release-1.0.rst), with ``make supply-sensitivity``; the plan's Power section
+     - ``make ir-timing`` on the drop maps of the top's sign-off run of release 1.0 (run record
+       "Release 1.0: both levels signed off from one commit"), with ``make supply-sensitivity``; the
+       plan's Power section
    * - 15
      - The bumps are not at one pitch: the west strip's extra VDD column stands 20.48 um from the next, and
        its 16 um pads overhang the block's west edge by 3.8 um. VSS has five rows against VDD's six, and
@@ -157,3 +164,56 @@ column names the bench run, model or layout run that covers the row.
      - The integration notes give the reference arrival at every corner from the top's sign-off, with the
        window that the port registers keep.
      - top sign-off clocks
+   * - D1
+     - ``SLICES`` = 8 on the frozen RTL. The top instantiated ``u_slice0`` to ``u_slice5`` by name, so
+       slices 6 and 7 did not exist, ``n_st_credit[7]`` was X, column 3's reset and broadcast drove
+       nothing, and slice 3 (north, column 3) took column 0's reset 690 um away. The top's chains were
+       stitched onto scan ports 48 and 49, which at eight slices belong to slice 6. The top's clock
+       script stopped at three columns, the targets check and the testbench fixed six slices, and the
+       slice floorplan read ``SLICES`` from the text of the RTL.
+     - high
+     - Fixed by the one RTL change after the freeze. The slices stand in a generate loop for any even
+       ``SLICES``, column c holding slices c and c + ``SLICES``/2 on its own reset, broadcast and credit
+       stations, and the top's chains take ports 8 x ``SLICES`` and 8 x ``SLICES`` + 1. ``SLICES`` comes
+       from the define ``SBC_SLICES`` in the level's design description, and the scripts, checks and
+       testbench take the slice and column counts from the level. At four columns the top's clock trunk
+       is an H-tree, every tap six buffers and one and a half slice pitches from its centre.
+     - six-slice netlist equivalence (run record "Six-slice top: synthesized netlist against release
+       1.0's": byte-identical netlists, proven register by register, and sign-off's rtl check of release
+       1.0's final netlist against the new RTL); the whole testbench at eight slices, whose workload run
+       checks every slice's throughput and latency and whose ``config`` run checks on every slice that
+       the first store to see a window write is the one sampled at E+K (sign-off's bench, coverage and
+       mutants pass at all four levels at commit 725bb38); scan shift through all 66 chains
+       (``make scan-shift CONFIG=8``), not yet run; the top's clock stage at four columns with every
+       register group against the slices' arrival at SS, TT and FF (``make targets CONFIG=8``), in the
+       release 1.1 run
+   * - D2
+     - A slice about 141 um high. The west pins on M4 (0.048 um) and M6 (0.064 um) tracks need each row
+       on a multiple of 0.192 um, and one M8 pitch over both rows needs h + s to be a multiple of
+       5.4 um, so h + s must be a multiple of 43.2 um (129.6 or 172.8 um), and no spine of at most 12 um
+       fits. The release 1.0 script took h + s = 151.2 um, which left all 384 M6 west pins of the north
+       row half a track off, and it checked only the south row.
+     - high
+     - Fixed. Where no shared pitch gives a spine of 6 um or more, the M6 and M8 straps over each row take
+       their own offset from that row's slices, so only the 0.192 um pin grid binds the rows. The spine
+       is the narrowest of at least 6.75 um on that grid, 6.864 um (h + s = 147.264 um, as the floorplan
+       script reports on the development build). The six-slice top keeps one strap pitch over both rows.
+     - ``make check-top-pins``, which puts every west-edge pin of both rows on its M4 or M6 track after
+       the floorplan and in the final layout, and its test ``make check-top-pins-test``, which moves the
+       north row of a copy of the floorplan by 0.096 um (M6 pins off their tracks, M4 pins on) and by
+       0.064 um (M4 off, M6 on) and expects the check to fail on that row alone. CI runs the floorplan's
+       check and the test for both configurations. Router and DRC at the west pins of both rows in the
+       release 1.1 run.
+   * - D3
+     - The first goal of the derivative was 275,000 um2 at w = 212.5 um. The slice pitch must be a whole
+       number of 10.24 um power-via columns. 21 columns leave a 2.5 um channel and 22 leave 12.8 um, so
+       w must be 213.3 to 219.3 um. With the pin grid and the spine that gives 271,000 to 276,300 um2,
+       and at w = 213.3 um the 275,000 um2 goal fails.
+     - medium
+     - Fixed. The outline is derived from the grids: 22 power columns a slice pitch (225.264 um, channels
+       of 9.048 um), rows on the pin grid (spine 6.864 um), a 216.216 x 140.4 um slice and a die of
+       920.484 x 296.46 um, 3.10:1 and 272,886 um2 against the goal of 278,000 um2 (floorplan script,
+       development build). The goal covers every slice width that the grids allow with release 1.0's
+       spine.
+     - the eight-slice top's sign-off goal on die area (at most 278,000 um2); the derivation in the
+       plan's section Eight-slice configuration; the floorplan script's report in the release 1.1 run

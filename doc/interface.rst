@@ -2,11 +2,11 @@ Kalyke-SBC interface
 ====================
 
 Kalyke-SBC sits between the load-return crossbar (north) and the L2 slices (south) of one GPU L2 port. It
-has six identical slices, one per L2 slice port, and a small top level that decodes configuration
-packets, keeps the compression windows and carries credit, configuration and reset stations. Everything
-runs on the one clock ``clk``. This page gives what is seen at the pins: ports, header fields, the
-compressed beat, credits, reset, configuration and the order of requests that meet. It is written so that
-a testbench can be built from it alone.
+has ``SLICES`` identical slices, six or eight, one per L2 slice port, and a small top level that decodes
+configuration packets, keeps the compression windows and carries credit, configuration and reset
+stations. Everything runs on the one clock ``clk``. This page gives what is seen at the pins: ports,
+header fields, the compressed beat, credits, reset, configuration and the order of requests that meet. It
+is written so that a testbench can be built from it alone.
 
 Conventions
 -----------
@@ -16,7 +16,21 @@ edge E. A beat that the block samples at its input pins at edge E and that the n
 the block's output pins at edge E+L has a latency of L cycles.
 
 Top-level buses are flattened by slice. For a per-slice field of width W, slice i owns bits
-``[i*W +: W]``. ``SLICES`` is 6, so the top has 50 scan chains. A slice has the same port names without the slice dimension.
+``[i*W +: W]``. A slice has the same port names without the slice dimension.
+
+``SLICES`` is 6 or 8. It is set by the define ``SBC_SLICES`` in the top level's design description, and
+the RTL's default and the testbench both take it from there. The top has 8 x ``SLICES`` + 2 scan chains,
+8 for each slice and 2 of its own. Everything else on this page holds for both values.
+
+============================================= ================ ================
+item                                          ``SLICES`` = 6   ``SLICES`` = 8
+============================================= ================ ================
+bits of each data bus (``n_st_data``, say)    1,536            2,048
+scan chains, ``scan_in`` and ``scan_out``     50, ``[49:0]``   66, ``[65:0]``
+the top's own chains                          ``[49:48]``      ``[65:64]``
+signal pins on the north edge (636 a slice)   3,816            5,088
+signal pins on the south edge (605 a slice)   3,630            4,840
+============================================= ================ ================
 
 A sector is 32 bytes. Byte b of a sector is ``data[8*b +: 8]``. Sector addresses are 35 bits wide
 (byte address bits [39:5]).

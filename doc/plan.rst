@@ -3,10 +3,12 @@ Kalyke-SBC implementation plan
 
 Kalyke-SBC is the sparse block compressor of one GPU L2 port. Stores from the load-return crossbar are
 compressed sector by sector before they reach the L2 slices, and load returns are expanded on their way
-back. The block has six identical slices, one per L2 slice port, each moving one 256-bit beat per cycle in
-each direction (32 B/cycle, 256 GB/s per direction at 1.0 GHz). A small top level decodes in-band
+back. The block has six or eight identical slices, one per L2 slice port, each moving one 256-bit beat per
+cycle in each direction (32 B/cycle, 256 GB/s per direction at 1.0 GHz). A small top level decodes in-band
 configuration packets, keeps the sixteen compression windows and carries the credit, configuration and
-reset stations. The GPU carries twelve instances of the block.
+reset stations. The GPU carries twelve instances of the block. Release 1.0 has six slices. The
+eight-slice configuration is built beside it from the same RTL and scripts (section Eight-slice
+configuration).
 
 This document is the specification of the implementation: its units, pipelines, floorplan, clocking, power
 and budgets. What is seen at the pins is in the Kalyke-SBC interface document, and the staging of partial
@@ -102,18 +104,21 @@ the flops are named by the plan: the two 8-entry FIFOs (8 x 337 and 8 x 297 bits
 gates above the estimate are the two 128-entry tag lookups and the scatter crossbar.
 
 ``SLICES`` is chosen to come nearest the 228,000 cells of the requirements. Eight slices would give about
-445,000 cells and six about 336,000 (with the top's 12,000), so the block has six slices: slices 0 to 2 in
-the north row and 3 to 5 in the south row, with column c holding slices c and c+3. Throughput scales at
-32 B/cycle per slice, 192 B/cycle in each direction for the block.
+445,000 cells and six about 336,000 (with the top's 12,000), so release 1.0 has six slices: slices 0 to 2
+in the north row and 3 to 5 in the south row, with column c holding slices c and c+3. Throughput scales at
+32 B/cycle per slice, 192 B/cycle in each direction for six slices. The L2 port was planned for eight slice
+ports, and only eight slices give it 256 B/cycle in each direction, so the block also has an eight-slice
+configuration, described after the floorplan.
 
 Floorplan
 ---------
 
-The die holds two rows of three slices. A 24 um top-logic strip at the west end holds the decoder, the
-window master, the reset tree, the clock root and the scan ports, beside slice 0, whose store channel brings
-the configuration. A spine between the rows carries the broadcast and the far-row credit stations. The
-channels between columns carry only clock, reset, configuration and scan wiring with their buffers. Edge
-gaps of about 4 um hold the near-row credit stations and the port buffers, each buffer under its die pin.
+In the six-slice configuration the die holds two rows of three slices. A 24 um top-logic strip at the west
+end holds the decoder, the window master, the reset tree, the clock root and the scan ports, beside slice
+0, whose store channel brings the configuration. A spine between the rows carries the broadcast and the
+far-row credit stations. The channels between columns carry only clock, reset, configuration and scan
+wiring with their buffers. Edge gaps of about 4 um hold the near-row credit stations and the port buffers,
+each buffer under its die pin.
 
 The plan allowed 12 um for the spine and the channels. As built they are 6.75 um and 8.66 um, because
 the top's M8 straps must lie over the slices' M6 straps in both rows (slice height plus spine a multiple
@@ -150,8 +155,181 @@ vertical and free over the slices, without buffers. A near-row slice's die pin i
 slice pin, and a far-row slice's pin at the same x is on M7. Over a 244 um slice M7 offers about 3,800
 tracks, so the crossing takes about 17% of them.
 
-The top has 3,816 signal pins on the north edge (6 x 636) and 3,630 on the south edge (6 x 605). The pin
-order of both edges is generated from the slice's pin placement and handed to the neighbours.
+The six-slice top has 3,816 signal pins on the north edge (6 x 636) and 3,630 on the south edge (6 x 605).
+The pin order of both edges is generated from the slice's pin placement and handed to the neighbours.
+
+Eight-slice configuration
+-------------------------
+
+The eight-slice configuration puts eight slices in two rows of four, so that one instance serves all eight
+slice ports of the L2 at 256 B/cycle in each direction. It is built from the same RTL and the same scripts
+as the six-slice configuration of release 1.0, which stays as released and can still be built from the
+same checkout.
+
+``rtl/sbc_top.sv`` instantiates the slices in a generate loop for any even ``SLICES``. Column c holds
+slices c and c + ``SLICES``/2 on that column's own reset, broadcast and credit stations, and the top's own
+two scan chains take scan ports 8 x ``SLICES`` and 8 x ``SLICES`` + 1. The default of ``SLICES`` is the
+define ``SBC_SLICES``, which the top level's design description sets (design.json for six slices,
+designs/sbc8_top.json for eight), and the testbench reads the same define and overrides no parameter. This
+is the one RTL change after the freeze. At six slices the new RTL synthesizes to a netlist that is
+byte-identical to release 1.0's and proven equivalent to it (runs, Six-slice top: synthesized netlist
+against release 1.0's), so the layouts and sign-off of release 1.0 stay valid.
+
+Everything else that differs between the configurations is kept in flow/configurations.mk, and
+``CONFIG=6`` (the default) or ``CONFIG=8`` on the make command line chooses one. ``make signoff``,
+``make release`` and the landing check run both. The scripts, checks and testbench take the slice and
+column counts from the level (its design description or its netlist), never from a literal six or from
+the text of the RTL.
+
+=========================== ================================= =================================
+item                        six slices (release 1.0)          eight slices
+=========================== ================================= =================================
+levels                      ``sbc_slice``, ``sbc_top``        ``sbc8_slice``, ``sbc8_top``
+top module                  ``sbc_top`` with                  ``sbc_top`` with
+                            ``SBC_SLICES=6``                  ``SBC_SLICES=8``
+slice numbering             north 0 to 2, south 3 to 5,       north 0 to 3, south 4 to 7,
+                            column c holds c and c+3          column c holds c and c+4
+slice outline               247.32 x 122.85 um                216.216 x 140.4 um
+die                         787.752 x 261.36 um, 3.01:1       920.484 x 296.46 um, 3.10:1
+signal pins                 3,816 north, 3,630 south          5,088 north, 4,840 south
+scan chains at the die      50, the top's own on 48 and 49    66, the top's own on 64 and 65
+configuration               slice 0's store channel, K = 6    the same slice and K, equal
+                                                              cycles to all eight slices
+slice floorplan ratio       3.0                               3.1
+bump rows a rail            6                                 7
+power columns in a slice    from M7 track 0                   from M7 track 80 (5.12 um)
+=========================== ================================= =================================
+
+The eight-slice sizes in this section are what the floorplan scripts report on the development build of
+the eight-slice levels, ahead of release 1.1, and the release run reports them again. They follow from the
+slice's synthesized area and from the grids below, so they change only if one of those changes. The
+six-slice sizes are those of release 1.0.
+
+Slice outline
+^^^^^^^^^^^^^
+
+The slice floorplan sets the outline from the die that the slices must make. With C columns, a die ratio
+r, and the allowances of the first plan (a 24 um strip, 12 um channels and spine, 4 um edge gaps and
+6 um of margin), the slice width w and height h must meet
+
+   w = (2r / C) h + (r (12 + 2 x 4) - 24 - 12 (C - 1) - 6) / C,
+
+which is w = 2h + 2 um for six slices at r = 3.0 and w = 1.55h - 1.0 um for eight at r = 3.1. The core
+then holds the slice's cells (9,794.8 um2), its SRAMs (3,814.4 um2) and its taps at 46% starting
+utilization, 1.08 um inside the outline. For eight slices the floorplan script reports a core of
+214.056 x 138.24 um with 82.6 um2 of taps, 46.27% utilization, in an outline of 216.216 x 140.4 um
+(30,357 um2). Release 1.0's slice has a core of 245.16 x 120.69 um at 46.26% in 247.32 x 122.85 um
+(30,383 um2).
+
+The ratio setting is 3.1 and not 3.0 because of the slice pitch (next section). At 3.0 the slice would be
+about 213.2 um wide, and 22 power columns would then leave a channel just over 12 um, while 21 would leave
+less than 2 um. The die's own ratio is set afterwards by the top's floorplan, from the grids.
+
+The released slice is 2.0:1 and would give a die of about 4:1 in four columns, so the eight-slice slice is
+laid out again at its own outline, as a level of its own. Its netlist function is the same. Its pins, SRAM
+placement, power grid, clock tree and chains are derived again by the same scripts. The two 64x256 SRAMs
+still stack against the east edge (93.6 um of the 140.4 um height), and the 636 north and 605 south pins
+lie west of them, where the SRAM column starts 181.9 um from the west edge.
+
+Top outline
+^^^^^^^^^^^
+
+The top's floorplan script places the slices on three grids, as in release 1.0:
+
+* The slice pitch across (w + c, c being the channel) is a whole number of 10.24 um power-via columns, so
+  that every slice sees the columns at the same place. The script takes the most columns that leave a
+  channel of at most 12 um, and cuts the pitch to a whole number of M5 tracks (0.048 um), on which the
+  slices' north and south pins stand.
+* Each slice row stands on a multiple of 0.192 um, because the slices' west pins lie on M4 tracks
+  (0.048 um) and M6 tracks (0.064 um).
+* The top's M8 straps lie over the slices' M6 straps, which repeat every 5.4 um.
+
+At w = 216.216 um the first grid gives 22 columns (225.28 um), cut to a pitch of 225.264 um, and a channel
+of 9.048 um. The columns therefore drift 0.016 um a column against the slices, 0.048 um at column 3, well
+inside the 0.24 um of room on either side of a column. The die pin order allows for the drift by judging a
+near-row M5 pin against the M5 part of a column. Release 1.0's slice, 247.32 um wide, has 25 columns, a
+pitch of 255.984 um and 8.664 um channels.
+
+In release 1.0 one set of M6 and M8 straps spans both rows. The row pitch h + s (s being the spine) must
+then be a multiple of 5.4 um for the straps and of 0.192 um for the pins, which is a multiple of 43.2 um.
+At h = 122.85 um that gives 129.6 um and a spine of 6.75 um. At h = 140.4 um the nearest multiples are
+129.6 and 172.8 um, a spine of -10.8 or 32.4 um, so no spine from 6 to 12 um can hold one strap pitch over
+both rows. A row pitch that kept the straps and not the pin grid (151.2 um, for example) would put every M6
+west pin of the north row half a track off.
+
+Where no shared pitch gives a spine of 6 um or more, the script gives each row's straps their own offset.
+The south row's M6 and M8 straps run at the slices' 5.4 um pitch from the south edge to the middle of the
+spine, set on the south slices' straps, and the north row's run from there to the north edge, set on the
+north slices' straps, at least one strap spacing clear of the south set. Only the pin grid then binds the
+rows. The spine is the narrowest of at least 6.75 um (release 1.0's spine, which holds the stations and
+repeaters) on the 0.192 um grid:
+
+   h + s = 767 x 0.192 = 147.264 um,   s = 6.864 um.
+
+The south row stands at 4.416 um, which is the 0.27 um core margin and a 4.05 um edge gap (15 placement
+rows) rounded up to the pin grid, and the north row at 151.68 um. The die then measures
+
+   width = 24.192 + 3 x 225.264 + 216.216 + 4.014 + 0.27 = 920.484 um,
+
+with the 24 um strip on the 0.384 um track grid and the 4 um east gap grown to whole sites, and its
+height of 296.46 um is the north row's top at 292.08 um, a 4.05 um edge gap and the core margin, rounded up
+to whole rows. The floorplan script reports a die of 920.484 x 296.46 um (3.10:1, 272,886 um2), with
+channels of 9.048 um, a spine of 6.864 um, edge gaps of 4.05 um and the rows' straps on their own offsets.
+The die area is held to at most 278,000 um2 by the eight-slice top's sign-off. The six-slice top keeps its
+shared straps and its outline, since its spine of 6.75 um meets both grids.
+
+The far-row wire is about 151 um of M7 at eight slices (the other row's 140.4 um, the spine and an edge
+gap), against 134 um at six, which is still some 20 ps against the 100 ps that the slice budgets leave it.
+Over a 216 um slice the far-row crossing is estimated at about 21% of the free M7 tracks.
+
+Clock, configuration and scan
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+At four columns the trunk becomes an H-tree, so that every tap stays equal in buffers and wire. The trunk
+runs from the clock root at the west edge along the spine to a centre midway between the taps of columns
+1 and 2 (about 358 um from the west edge). From the centre a branch of four buffers runs one slice pitch
+along the spine to the middle of each half, which lies between the taps of that half's two columns. From
+each middle two more buffers run half a pitch to each of its two taps. Every tap is therefore six buffers
+and one and a half slice pitches (about 338 um) of wire from the centre. At three columns the centre is
+column 1's tap, and each tap is four buffers and one pitch from it, column 1's through a hairpin. The
+taps, the leaf buffers beside the slices' clock pins and the top's register groups are as at six slices,
+and column 3's groups are trimmed to the slices' register arrival like the others.
+
+A window write still passes the root station and one column station to every slice, so all eight apply it
+in the same cycle and K stays 6. The broadcast and reset stations of every column hang on the spine's
+repeaters, ahead of placement's buffering. In development builds a buffer that placement had left behind
+drove column 0's broadcast stations from the far east end of the spine (a slack of -1,347 ps at global
+route), and the reset of column 3, 700 um from the west strip, missed setup by 7.8 ps in sign-off where
+repair had buffered it.
+
+Every slice keeps its 8 chains, and the top's own two chains take scan ports 64 and 65, so the die has 66
+chains. The top's own flops are stitched as at six slices.
+
+Power
+^^^^^
+
+The eight slices draw about 8 x 50 mW. The bumps keep the rules of section Power on the larger die, and
+the number of rows a rail is the configuration's, chosen from the top's drop. In a development run of the
+top's drop check, with the slices at their measured 49.4 mW, six rows a rail (49.4 um apart) dropped 2.02%
+on VDD and 2.21% on VSS, over the top's 2.0%. Seven rows stand 42.35 um apart (296.46 / 7), near the
+six-slice die's 43.56 um, and with the 40.96 um bump pitch across, a rail has 22 columns of seven rows,
+154 bumps.
+
+The drop analysis feeds each slice at its centre, on each of its M6 straps. Release 1.0's slice has its
+centre 0.3 um from a power column. The eight-slice slice, 216.2 um wide, had its centre 5.2 um from the
+nearest column, and with seven bump rows the top still dropped 1.99% on VDD and 2.14% on VSS in a
+development run, 15 mV at the slices of columns 0 and 2 against 2 to 5 mV in the spine beside them. The
+eight-slice configuration therefore starts the power columns 80 M7 tracks (5.12 um, half a column pitch)
+into each slice, which puts a column within 0.1 um of the slice's centre. The slice's pin plan leaves M7
+tracks 80 to 95 of every 160 free of pins, its floorplan check expects the gaps there, and the top's grid
+stands on them. The west strip's four pairs of M5 straps move west in whole 5.12 um steps until they fit
+the strip. The six-slice configuration keeps the columns at track 0. The top's drop with the shifted
+columns has not been measured yet.
+
+The drop limits stay 1.0% in the slice and 2.0% in the top, and the sign-off of the eight-slice levels
+holds the same targets as that of the six-slice ones, but for the die-area goal. Release 1.1, the first
+release that carries the eight-slice configuration, needs one clean-checkout run from one commit that
+gives SIGNOFF PASS at all four levels.
 
 Clocking
 --------
@@ -160,10 +338,10 @@ There is one clock, ``clk``, at 1.0 GHz in functional mode and 100 MHz in scan s
 edge in the spine. A scripted trunk of large buffers runs along the spine to one tap per column, where the
 spine meets the column channel, balanced by construction; each tap drives a buffer beside the clock pin of
 its north and its south slice (on their west edges at mid height). The top's own registers are clocked at
-the slices' internal register arrival, so that the top's port budgets and the flat timing agree. They are
-in thirteen groups (the west strip's gated and free registers, each column's spine stations, and the credit
-stations of each column's spine and edge gaps), each with its own small tree behind a chain of delay
-buffers that sets its arrival.
+the slices' internal register arrival, so that the top's port budgets and the flat timing agree. At six
+slices they are in thirteen groups (the west strip's gated and free registers, each column's spine
+stations, and the credit stations of each column's spine and edge gaps), each with its own small tree
+behind a chain of delay buffers that sets its arrival.
 
 The chains are set in whole buffers on the global route's estimate, and trimmed on the routed and extracted
 wires. A group's arrival must meet the slices' at every corner, so each part of a chain is judged by how its
@@ -205,7 +383,7 @@ Reset and scan
 ``rst_n`` is synchronous. It passes two register stages in the top (an input register and a column
 station) and two in each slice, so the whole block leaves reset at the same edge. Scan uses SDFH flops,
 swapped in after the floorplan and stitched by placement after the first global placement: 8 balanced
-chains per slice and 2 in the top, 50 in all. The chains invert, because SDFH has only an inverted output.
+chains per slice and 2 in the top, 50 in all at six slices and 66 at eight. The chains invert, because SDFH has only an inverted output.
 The top's two chains are stitched again once its clock tree is built, and again after the clock trims on
 the routed wires. Its flops are taken branch by branch, a branch being the cell that drives their clock
 pins, from the latest branch to the earliest at the fast corner, and by nearest neighbour within a
@@ -266,7 +444,7 @@ The bumps follow three rules. A bump stands over an M9 column of its own rail, a
 straps of that column. Every pad lies inside the die, so a bump's centre is at least 8 um from each edge.
 Both rails have the same pitch and the same number of rows. The power columns alternate between the rails
 every 10.24 um, so a rail's columns repeat every 20.48 um, and its bumps take every second one, 40.96 um
-apart. Across the 787.75 um die that gives 19 columns a rail, with VSS one column east of VDD. VDD's next
+apart. Across the six-slice die of 787.75 um that gives 19 columns a rail, with VSS one column east of VDD. VDD's next
 column to the west, at 4.21 um, would put its pad 3.8 um past the west edge. The rows divide the 261.36 um
 height into six, 43.56 um each, with VSS half a row north of VDD. The first VDD row stands a quarter row from
 the south edge and the last VSS row a quarter row from the north edge, so the two rails' rows alternate every
