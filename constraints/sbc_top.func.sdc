@@ -64,7 +64,9 @@ set_output_delay {*}$outside -min 0 $control_outputs
 # RTL) feeds only a die scan_out port, which no functional logic reads. With scan_en held at 0 no
 # value on these paths reaches a functional register or port, so their setup in this mode is false.
 # The wires to column 3 of the eight-slice die run 700 um. The shift mode times them at its 10 ns
-# period, and hold is still checked here.
-set_false_path -setup -from [get_ports {scan_in*}]
+# period, and hold is still checked here. The ports get two cycles rather than a false path, which
+# would make them asynchronous inputs.
+set_multicycle_path -setup 2 -from [get_ports {scan_in*}]
+set_multicycle_path -hold 1 -from [get_ports {scan_in*}]
 set_false_path -setup -from [get_cells {slice_scan_in*}]
 set_false_path -setup -to [get_cells {scan_out*}]
