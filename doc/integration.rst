@@ -2,11 +2,16 @@ Integration notes
 =================
 
 Kalyke-SBC is the sparse block compressor of one GPU L2 port. It sits between the load-return crossbar
-on its north edge and the L2 slices on its south edge, with six identical slices in two rows of three and
-a top level that decodes configuration packets and carries the credit, configuration and reset stations.
-Everything runs on one clock, ``clk``, at 1.0 GHz. These notes give the crossbar team, the L2 team and the
-chip what they must match at the block's boundary. The pins, headers and protocol are specified in the
-interface specification, and sizes, floorplan and budgets are derived in the implementation plan.
+on its north edge and the L2 slices on its south edge, with identical slices in two rows and a top level
+that decodes configuration packets and carries the credit, configuration and reset stations. Everything
+runs on one clock, ``clk``, at 1.0 GHz. These notes give the crossbar team, the L2 team and the chip what
+they must match at the block's boundary. The pins, headers and protocol are specified in the interface
+specification, and sizes, floorplan and budgets are derived in the implementation plan.
+
+The block is built in two configurations from the same design: six slices in two rows of three, which is
+release 1.0, and eight slices in two rows of four. The sections up to the hand-off give the six-slice
+configuration and its figures. What they say of the links, credits, configuration, reset and port budgets
+holds for both. The section Eight-slice configuration gives what differs at eight slices.
 
 Figures marked "figures run" come from ``make report-figures`` on the layouts of release 1.0 (commit
 0ebddef, build/checks/figures/), which reads those layouts, the flat timing of ``make flat-timing`` on
@@ -38,26 +43,32 @@ registers in the flat timing, whose range and slices' mean the table gives at th
 The window is how far a neighbour's link registers may sit from the reference before one of the block's
 die-pin paths fails, with the neighbour keeping to its own share of the cycle and 0 ps outside the block
 for hold. A later clock at the neighbour launches into the block later and captures from it later, so it
-costs input setup and output hold, and an earlier one costs input hold and output setup. The flat run
-counts its port budgets from a register near the mean of all the block's registers (658.2 ps slow,
-419.7 ps fast), so its slacks are also given on sign-off's reference (figures run).
+costs input setup and output hold, and an earlier one costs input hold and output setup. The window is
+counted from sign-off's reference, from the slacks of flat timing (figures run).
 
-========= ============ =================== =================== ==========================================
-corner    reference    north edge window   south edge window   bound by
-========= ============ =================== =================== ==========================================
-slow      flat         -17.5 to +10.0 ps   -19.8 to +10.2 ps   late: input setup into the credit stations
-slow      sign-off     -17.1 to +10.4 ps   -19.4 to +10.6 ps
-fast      flat         -1.2 to +66.1 ps    -1.7 to +66.6 ps    early: input hold into the slices' port
-                                                               registers
-fast      sign-off     -4.4 to +62.9 ps    -4.9 to +63.4 ps
-========= ============ =================== =================== ==========================================
+========= =================== =================== ==========================================
+corner    north edge window   south edge window   bound by
+========= =================== =================== ==========================================
+slow      -17.1 to +10.4 ps   -19.4 to +10.6 ps   late: input setup into the credit stations
+fast      -4.4 to +62.9 ps    -4.9 to +63.4 ps    early: input hold into the slices' port
+                                                  registers
+========= =================== =================== ==========================================
 
-A negative figure is an earlier clock at the neighbour. At the fast corner a neighbour clocked a few ps
-before the reference breaks hold at the die pins (1.2 ps on the flat reference, 4.4 ps on sign-off's),
-so the chip's clock tree must not put the neighbours' link registers early at that corner. Sign-off
-itself, with the slice as its timing model, gives +7.5 ps of hold at the die pins, and flat timing
-+1.2 ps (``n_st_data[437]`` into slice 1). The typical corner has no flat run, and its window is taken
-to lie between the two.
+A negative figure is an earlier clock at the neighbour. At the fast corner a neighbour clocked more than
+4.4 ps before the reference breaks hold at the die pins, so the chip's clock tree must not put the
+neighbours' link registers early at that corner. Sign-off itself, with the slice as its timing model,
+gives +7.5 ps of hold at the die pins, and flat timing about +4.4 ps on the same reference
+(``n_st_data[437]`` into slice 1). Release 1.0 has no flat run at the typical corner, and its window is
+taken to lie between the two.
+
+Flat timing counts its port delays from sign-off's reference register, the top's own register nearest the
+mean arrival over the top's edge-triggered registers, found at each corner. On release 1.0's layouts that
+register's arrival equals sign-off's reference at all three corners (flat timing at commit 5b21d5e). The
+figures run of release 1.0 came before that change. Its flat timing counted from a register near the mean
+of all the block's clock pins, the slices' and the SRAMs' included (658.2 ps slow, 419.7 ps fast), which
+lies 3.2 ps before sign-off's reference at the fast corner, and read the die-pin hold there as +1.2 ps,
+which is the figure that the release notes give for 1.0 (Releases, section 1.0). On sign-off's reference
+the same paths keep the 4.4 ps above.
 
 Port budgets
 ------------
@@ -84,11 +95,11 @@ Die pin order
 
 The pin order of both edges is doc/die_pin_order.csv, generated in the top's floorplan from the slice
 abstract, whose hash its first lines give. A row gives the edge, the position along it, the die port bit,
-its layer, x in micrometres, and the slice and slice pin that it serves. The north edge has 3,816 pins and
-the south edge 3,630, half of each on M5 for the near-row slices and half on M7 for the far-row slices. A
-far-row slice's pin sits beside the near-row pin of the same slice column at nearly the same x. Columns
-of M7 at the power-via pitch hold no pins, which shows as regular gaps in the pin order. The west edge
-holds ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` on M4 around mid height.
+its layer, x in micrometres, and the slice and slice pin that it serves. At six slices the north edge has
+3,816 pins and the south edge 3,630, half of each on M5 for the near-row slices and half on M7 for the
+far-row slices. A far-row slice's pin sits beside the near-row pin of the same slice column at nearly the
+same x. Columns of M7 at the power-via pitch hold no pins, which shows as regular gaps in the pin order.
+The west edge holds ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` on M4 around mid height.
 
 Links and credits
 -----------------
@@ -160,11 +171,12 @@ discards every beat in flight, every staged partial write and every credit held,
 Scan
 ----
 
-The block has 50 scan chains on ``scan_in[49:0]`` and ``scan_out[49:0]``, shifted with ``scan_en`` = 1
-at 100 MHz. ``scan_en`` also drives the test enable of every clock gate, so gated registers shift too,
-and it is 0 in functional mode. Each chain inverts, because the scan flops have only an inverted output.
-The parity and the member list of every chain are in the flow's chain files (sbc_slice.scan_chains.tsv
-and sbc_top.scan_chains.tsv in each level's build folder).
+The six-slice block has 50 scan chains on ``scan_in[49:0]`` and ``scan_out[49:0]``, shifted with
+``scan_en`` = 1 at 100 MHz. ``scan_en`` also drives the test enable of every clock gate, so gated
+registers shift too, and it is 0 in functional mode. Each chain inverts, because the scan flops have only
+an inverted output. The parity and the member list of every chain are in the flow's chain files,
+4_cts.scan_chains.tsv in the slice's build folder (the chains as stitched again at the clock tree stage)
+and sbc_top.scan_chains.tsv in the top's.
 
 ================ ======================= ============ ========================================
 chains           ports                   length       contents
@@ -271,12 +283,139 @@ The DRC of the sign-off command draws a sample of windows. With further draws it
 of the slice's 325 windows and 789 of the top's 2,133 (run record of release 1.0), and the others were
 not checked.
 
-Flat timing was run at the slow and fast corners only. The typical corner was timed by sign-off with the
-slice as its timing model, not flat. The neighbours' clock window at the fast corner leaves 1.2 ps on
-the early side on the flat reference (section Clock), and no run has placed the chip's clock tree
-against it.
+For release 1.0 flat timing was run at the slow and fast corners only. The typical corner was timed by
+sign-off with the slice as its timing model, not flat. The neighbours' clock window at the fast corner
+leaves 4.4 ps on the early side of sign-off's reference (section Clock), and no run has placed the
+chip's clock tree against it.
 
 The design review's rows 12 to 15 are closed or measured (Design review). The top's registers meet the
 slices' arrival within a few ps at every corner, the credit stations and die pins are timed with the
 static drop and keep +5.3 ps of hold at the fast corner, and the bumps lie on one grid inside the
 outline.
+
+Eight-slice configuration
+-------------------------
+
+The eight-slice configuration (levels ``sbc8_slice`` and ``sbc8_top``, built with ``CONFIG=8``) has eight
+slices in two rows of four. Slices 0 to 3 form the north row and 4 to 7 the south row, and column c holds
+slices c and c+4. Its links, credits, read-modify-write, configuration (on slice 0's store channel,
+K = 6), reset (R = 8, out of reset at E0+4), port budgets and supply pair are those given above. The slice
+and die outlines are derived in the implementation plan (section Eight-slice configuration). This section
+gives what the neighbours and the chip must take differently.
+
+The figures of this section come from the layouts and sign-off runs of the run record "Eight-slice
+configuration: all four levels signed off".
+
+Outline and pin order
+^^^^^^^^^^^^^^^^^^^^^
+
+==================== ==========================================================================
+item                 eight slices
+==================== ==========================================================================
+die                  920.484 x 296.46 um
+north edge           5,088 signal pins (8 x 636)
+south edge           4,840 signal pins (8 x 605)
+west edge            ``clk``, ``rst_n``, ``scan_en``, ``scan_in[65:0]`` and ``scan_out[65:0]`` on M4
+                     around the middle of the spine
+==================== ==========================================================================
+
+The pin order of both edges is generated in the eight-slice top's floorplan, from that configuration's
+slice abstract, in the same form as the six-slice one. ``make handoff CONFIG=8`` writes it to
+build/handoff8/die_pin_order.csv, and views/sbc8 keeps a copy. Half the pins of each edge are on M5 for
+the near-row slices (0 to 3 on the north edge, 4 to 7 on the south edge) and half on M7 for the far-row
+slices. The power columns, which show as regular gaps in the order, start 5.12 um into each slice at eight
+slices, where at six they start at the slice's west edge, so the gaps fall at other places in a slice's
+span than in the six-slice order.
+
+Clock
+^^^^^
+
+The reference is defined as at six slices: the mean arrival at the top's own registers as sign-off takes
+it, from the same clock source at each corner, and flat timing counts from the register nearest it. The
+trunk is an H-tree to four column taps, and its insertion differs from the six-slice one, so the
+neighbours' link registers must be clocked at these figures and not at those of release 1.0.
+
+======= ============================== ================================ =================================
+corner  reference from ``clk``         top's registers, range           slices' registers, mean
+======= ============================== ================================ =================================
+slow    711.5 ps                       696.0 to 725.3 ps                715.2 ps
+typical 546.5 ps                       531.7 to 560.6 ps                545.8 ps
+fast    452.1 ps                       436.5 to 474.2 ps                451.5 ps
+======= ============================== ================================ =================================
+
+The figures are the flow's final clock report of the eight-slice top, which reads the slices through
+their timing models. The window of the neighbours' link registers is defined as at six slices and
+counted from this reference. Flat timing, which gives the window's bounds, did not complete on these
+layouts, so the eight-slice window is not yet given; sign-off, with the slice as its timing model, gives
++4.6 ps of setup at the slow corner and +5.2 ps of hold at the fast corner over the whole top.
+
+Power and bumps
+^^^^^^^^^^^^^^^
+
+The bumps follow the rules of the six-slice map on the larger die, with seven rows a rail where the
+six-slice die has six, because six rows dropped more than the top's 2.0% (implementation plan, section
+Eight-slice configuration). The power columns, and with them the bumps, stand 5.12 um further east within
+each slice than at six slices. The power sources of the eight-slice top's sign-off configuration
+(signoff/sbc8_top.power.toml) are the feed points under the bumps and are the bump map that the chip must
+repeat.
+
+=================== ===========================================================================
+item                VDD and VSS
+=================== ===========================================================================
+bumps               16 um pads over the two 2 um M9 straps of a power column,
+                    154 a rail (22 columns of 7 rows), every pad inside the block's outline
+pitch               40.96 um by 42.35 um for each rail, VSS 10.24 um east and
+                    half a row north of VDD
+first bumps         centred at (29.808, 10.588) um for VDD and (40.048, 31.764) um for VSS
+static drop budget  3% in all, 1.0% in the slice and 2.0% in the top, with 5 mW for each SRAM
+static drop         slice 0.54%, top 1.72% (VDD) and 1.81% (VSS)
+power               49.4 mW per slice on the workload, with the stated 5 mW for each SRAM, and
+                    411.6 mW for the block
+=================== ===========================================================================
+
+As at six slices, power is sign-off's figure on the testbench's sustained workload, and the drop is from
+sign-off's static analysis with these bumps as sources.
+
+Scan
+^^^^
+
+The eight-slice block has 66 scan chains on ``scan_in[65:0]`` and ``scan_out[65:0]``, shifted as at six
+slices. The chain files are 4_cts.scan_chains.tsv in build/sbc8_slice and sbc_top.scan_chains.tsv in
+build/sbc8_top.
+
+=============== ======================= ========================================= ====================================
+chains          ports                   length                                    contents
+=============== ======================= ========================================= ====================================
+64, 8 per slice ``[8*i +: 8]``, slice i 2,007                                     a slice chain and two scan-port
+                                                                                  registers beside the die's scan pins
+2, the top's    ``[65:64]``             835 and 835                               the top's own registers
+=============== ======================= ========================================= ====================================
+
+One pattern takes 2,007 shift cycles, 20.07 us at 100 MHz. The scan shift simulation (``make scan-shift
+CONFIG=8``) passes through all 66 chains.
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff CONFIG=8`` builds the views of the eight-slice levels into build/handoff8. They have the
+same names and contents as the six-slice views above (sbc_top.gds, sbc_slice.lef and so on), so the
+folder tells which configuration a view belongs to. The bump map is signoff/sbc8_top.power.toml, and the
+drop maps, the power of each instance and the sign-off report come from the eight-slice top's sign-off
+run (``TOP_SIGNOFF_RUN``, build/signoff-sbc8_top by default), which must be of the same final DEF.
+
+``make committed-views CONFIG=8`` copies the text views of moderate size (both abstracts, the slice's
+timing models, the pin order and the port budgets) into views/sbc8, and the sign-off of each eight-slice
+level fails when a committed view differs from the rebuilt one. The top's timing models stay in
+build/handoff8 for their size.
+
+``make model-against-flat CONFIG=8`` times 96 die pins (two data bits and the credit of each link of every
+slice) through the top's models and flat, as at six slices. It has not been run at eight slices: its
+neighbours' insertion is still the six-slice figure in flow/configurations.mk.
+
+What the eight-slice hand-off does not cover
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The SRAMs have a typical view only, as at six slices, so every SRAM path, the power and the drop are
+estimates. The DRC of the sign-off command draws a sample of windows: 66 of the slice's 330 and
+558 of 2,790 of the top's were checked, and no further draws were run. No run has placed the chip's clock tree
+against the neighbours' window above.

@@ -4,67 +4,67 @@ Kalyke-SBC is the sparse block compressor in one L2 port of a data-center GPU. S
 load-return crossbar are compressed sector by sector (FP8 E4M3/E5M2 or BF16 elements, as 2:4
 structured, bitmask or dense) before they reach the L2 slices, and load returns are expanded on the
 way back. Partial writes to compressed lines are staged, merged with the L2's copy and recompressed.
-The block has six identical hardened slices in two rows of three, one per L2 slice port, each moving
+The block has six or eight identical hardened slices in two rows, one per L2 slice port, each moving
 one 256-bit beat per cycle in each direction, and a top level that decodes in-band configuration
 packets, keeps sixteen compression windows and carries the credit, configuration and reset
-stations. It is built on ASAP7 at a 1.0 GHz core clock.
+stations. Release 1.0 carries six slices; the eight-slice configuration, which moves the port's full
+256 B/cycle each way, is built from the same RTL and scripts beside it (`make CONFIG=8 ...`). It is
+built on ASAP7 at a 1.0 GHz core clock.
 
 ![The top level: six slices in two rows, the top-logic strip at the west end](doc/images/sbc_top.png)
 
 
 ## Status
 
-Release 1.0 is commit 0ebddef. Both levels are implemented at full size, from RTL to GDS, on a designed
-floorplan, and **both are signed off from that one commit**. From a clean checkout with an empty build
-folder, `make signoff` rebuilt both levels and gave SIGNOFF PASS at the slice and at the top (the
-slice's run as the top's check of levels), and its own checks passed: scan shift through all 50 chains,
-flat timing in both modes at both corners, and 14 of 14 targets. The release runs (`make release`) on
-the same build gave SIGNOFF PASS at both levels (runs/2026-12-24-release-1.0.rst). The RTL is frozen at
-commit 3e5b1b1.
+Release 1.0 is commit 0ebddef (six slices). Since then the top builds for any even slice count, and
+the eight-slice configuration (levels `sbc8_slice` and `sbc8_top`) is laid out at its own outline.
+**All four levels give SIGNOFF PASS on one build folder that started empty**
+(runs/2026-12-24-eight-slice.rst): both slices at commit 0558128 and both tops at commit 7efec82, whose
+only change for the tops is their functional SDC; the slices' inputs are the same at both. Scan shift
+passes through all 50 and all 66 chains. The release runs of the four levels (release 1.1) were not
+made, and flat timing, `make targets` and `make handoff` did not complete on this build in this
+session; see the run record's known limits.
 
-Open items: the top's timing models differ from flat timing by more than 5 ps on 9 of 288 slacks
-(largest 7.2 ps), the setup of far-row data outputs at the slow corner, where the models are
-pessimistic (`make handoff` on the release build; listed in [signoff/pending](signoff/pending) as the
-project's own row), the die-pin hold margin in flat timing is thin (+1.2 ps in functional mode,
-+0.6 ps in shift, at the fast corner), and the DRC windows that no draw covered were not checked. The
-design review's rows 12 to 15 are closed or measured (doc/design_review.rst).
+Open items: the release runs and the hand-off views of the eight-slice configuration; flat timing and
+the targets table on these layouts; the model-against-flat row of release 1.0 (signoff/pending); DRC
+beyond the windows that sign-off draws.
 
 ## Targets and results
 
-Every figure comes from the runs of commit 0ebddef recorded in runs/2026-12-24-release-1.0.rst.
+Every figure of the two configuration columns comes from the runs recorded in
+runs/2026-12-24-eight-slice.rst (sign-off runs with `--record` and `make scan-shift`,
+`make hold-cells top-hold-cells` on their build). Release 1.0's figures are in
+runs/2026-12-24-release-1.0.rst.
 
-| target | requirement | measured | run |
+| target | requirement | six slices | eight slices |
 |---|---|---|---|
-| throughput per slice, each direction | 32 B/cycle | 32.0 store, 32.0 load | testbench workload in both sign-off runs |
-| latency, store / load, pin to pin | at most 9 cycles, equal over slices | 6 / 5 in every slice, spread 0 | same |
-| slice setup / hold, every mode and corner | no violation | +31.9 ps (SS) / +10.4 ps (FF) | slice sign-off |
-| top setup / hold (sign-off, slice as its model) | no violation | +10.7 ps / +7.5 ps | top sign-off |
-| flat setup / hold, both levels, extracted | no violation | func: +10.0 ps (SS) / +1.2 ps (FF); shift: +5,415.6 / +0.6 ps | make flat-timing |
-| top timing with the static drop applied | no violation | +5.0 ps setup (SS), +5.3 ps hold (FF) | make ir-timing |
-| north port delays | 500 ps top, 600 ps slice | met at both levels | slice and top sign-off |
-| south port delays | 400 ps top, 500 ps slice | met at both levels | same |
-| far-row crossing | met | setup +71.9 ps (SS), hold +21.7 ps (FF) or better; 17.3 to 18.8% of the free M7 tracks over a slice, 36.0% in the spine | make report-figures |
-| slices | 8 planned, 6 accepted | 6 | runs/2026-12-23-first-synthesis.rst |
-| cells | about 228,000 | synthesized 6 x 54,101 + 2,867 = 327,473; placed 6 x 65,690 + 19,355 = 413,495, of them 6 x 3,205 + 4,987 = 24,217 hold cells | both sign-off runs; make hold-cells top-hold-cells |
-| SRAMs | 24 for eight slices | 18 (3 per slice) | slice sign-off |
-| outline | about 3:1, two rows; slice at most 30,400 um2, top at most 206,000 um2 | 787.8 x 261.4 um (205,887 um2), 3.01:1; slice 30,383 um2 | make targets; both sign-off runs |
-| channels between partitions | at most 12 um | 8.66 um between columns, 6.75 um spine | make targets |
-| slice starting utilization | 46% | 46.26% | make targets |
-| layers | slice M1-M6, top M7, M8/M9 power | held at both levels | both sign-off runs |
-| SLVT share | at most 25% | 0% at both levels | make targets |
-| static IR drop | 3% per rail: 1.0% slice, 2.0% top | slice 0.45%; top 1.36% (VDD), 1.49% (VSS); 1.94% in all | both sign-off runs; make targets |
-| clock skew at port registers | sign-off: 50 ps here | slice 16.1 ps; top 21.8 ps | both sign-off runs |
-| top's registers at the slices' register arrival | within 30 ps at every corner | mean -0.4 ps (SS), +1.5 ps (TT), +3.3 ps (FF) against the slices | flat timing; make targets |
-| DRC, LVS, router | clean | no rule beyond a stock block's on at least 57% of the slice's windows and 37% of the top's; LVS clean; 0 router violations | both sign-off runs and further DRC draws |
-| coverage | 90% lines and branches | 100% / 100% at both levels | both sign-off runs |
-| mutants | 85% all, 70% control | slice 96.7% / 95%; top 100% / 100% | both sign-off runs |
+| throughput per slice, each direction | 32 B/cycle | 32.0 / 32.0 (192 B/cycle block) | 32.0 / 32.0 (256 B/cycle block) |
+| latency, store / load, pin to pin | at most 9 cycles, equal over slices | 6 / 5, spread 0 | 6 / 5, spread 0 |
+| slice setup / hold (sign-off) | no violation | +31.9 ps (SS) / +10.4 ps (FF) | +43.7 ps / +9.8 ps |
+| top setup / hold (sign-off, slices as models) | no violation | +18.0 ps / +8.2 ps | +4.6 ps / +5.2 ps |
+| slices | 8 planned, 6 accepted | 6 | 8 |
+| cells | about 228,000 | synthesized 6 x 54,101 + 2,867 = 327,473; placed 6 x 65,690 + 20,396 = 414,536 | synthesized 8 x 54,101 + 3,097 = 435,905; placed 8 x 66,877 + 25,735 = 560,751 |
+| hold cells (make hold-cells) | fixed at their cause | slice 3,205 (81 on scan links); top 5,893 (99) | slice 3,722 (79); top 7,631 (178) |
+| SRAMs | 24 for eight slices | 18 | 24 |
+| slice outline | at most 30,400 um2, 46% starting utilization | 247.32 x 122.85 um, 30,383 um2 | 216.216 x 140.4 um, 30,357 um2 |
+| die | about 3:1; 206,000 / 278,000 um2 | 787.8 x 261.4 um, 205,887 um2, 3.01:1 | 920.5 x 296.5 um, 272,886 um2, 3.10:1 |
+| channels, spine | at most 12 um | 8.664 um, 6.75 um | 9.048 um, 6.864 um |
+| static IR drop | 1.0% slice, 2.0% top a rail | slice 0.45%; top 1.51% / 1.59% | slice 0.54%; top 1.72% / 1.81% |
+| power on the workload | stated | slice 49.7 mW; block 310.1 mW | slice 49.4 mW; block 411.6 mW |
+| clock skew at port registers (sign-off) | 50 ps | slice 16.1 ps; top 30.4 ps | slice 13.1 ps; top 22.1 ps |
+| scan shift, every chain | passes | 50 chains | 66 chains |
+| DRC, LVS, router | clean | no rule beyond a stock block's on the drawn windows; LVS clean | same |
+| coverage, mutants | 90%; 85% / 70% | 100% / 100%; 100% / 100% at every level | same |
 
-The mean clock arrival at the block's registers, which the top's sign-off takes as the reference of its
-port budgets, is 657.8 ps at the slow corner, 508.7 ps at the typical one and 422.9 ps at the fast one.
-The neighbours' link registers must be clocked at it; doc/integration.rst gives the window.
+The reference of the top's port budgets is the mean clock arrival at the top's own registers, as
+sign-off takes it. On the layouts of the run record the flow's final clock report gives it as 655.7,
+499.8 and 410.4 ps (six slices) and 711.5, 546.5 and 452.1 ps (eight slices) at the slow, typical and
+fast corners. The neighbours' link registers must be clocked at it; doc/integration.rst gives the
+window. Every top register lies within 30 ps of the slices' register arrival at every corner (eight
+slices: -19.2 to +10.1 ps slow, -14.1 to +14.8 ps typical, -15.0 to +22.7 ps fast).
 
-Power of one slice on the workload is 49.7 mW, with the stated 5 mW for each SRAM, and 310.1 mW for
-the whole block. SRAM paths, power and drop rest on the SRAMs' typical-only views and are estimates.
+SRAM paths, power and drop rest on the SRAMs' typical-only views, with the stated 5 mW for each SRAM,
+and are estimates.
 
 The slice's scan chains are stitched a second time along its clock tree, which took the hold cells on
 scan links from 12,951 to 81 and the slice's placed cells from 77,815 to 65,690. The run record gives
@@ -76,20 +76,34 @@ the before-and-after table of both levels.
 
 ![One slice: SRAM stack at the east edge, the metadata SRAM at the west edge](doc/images/sbc_slice.png)
 
+![The eight-slice top: two rows of four slices](doc/images/sbc8_top.png)
+
+The signal layers of the tops (M2 to M7, supplies not drawn; `make top-signal-pictures`): the far-row
+wires cross the other row on M7 over the western part of every slice, with the power columns free, and
+the spine and channels carry the stations' wiring.
+
+![Signal layers of the six-slice top](doc/images/sbc_top_signals.png)
+
+![Signal layers of the eight-slice top](doc/images/sbc8_top_signals.png)
+
+![One column of the eight-slice top with its spine, channels and edge gaps](doc/images/sbc8_top_signals_column.png)
+
 ## Building and testing
 
 The test command, which the landing check runs, is
 
     make ci
 
-It takes about 9 minutes on this machine. It runs the sign-off command on the RTL (lock, design
+It runs both configurations, one after the other: the sign-off command on the RTL (lock, design
 description, testbench, coverage and mutants), the four-state reset check, the slice flow through
-global placement with its floorplan and scan check, the early sign-off of both levels and the
-equivalence of the placed slice with its RTL.
+global placement with its floorplan and scan check, the early sign-off of both levels, the equivalence
+of the placed slice with its RTL, and the top's west-pin check with its test. It took 26 minutes at
+THREADS=2 beside other runs on this machine.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command at each
-level, then the project's own checks (`make scan-shift flat-timing targets`); it took 89 minutes with
-`SIGNOFF_FLAGS="--record -j 12"`. `make release` then runs both levels with the release bars. Further
+`make signoff` rebuilds the levels of both configurations from a clean checkout to GDS (`make -j2` runs
+them side by side, with `FLAT_JOBS=1`) and runs the sign-off command at each level, then the project's
+own checks (`make scan-shift flat-timing targets`); `make signoff-config CONFIG=8` does one
+configuration. `make release` then runs all four levels with the release bars. Further
 draws of the DRC windows run with `make drc-seed LEVEL=sbc_top SEED=2`. `make report-figures`,
 `make hold-cells top-hold-cells` and `make ir-timing IR_RUN=build/signoff-top` give the figures of the
 stated risks, the hold cells by class and the top's timing with the static drop. `make model` runs the
