@@ -20,10 +20,6 @@ SLICE_DIE_RATIO := 3.0
 # Per column, and for the west strip's groups: how much later (ps, slow corner) the routed and
 # extracted clock reaches a group of the top's registers than the global route's estimate.
 CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26
-# Model against flat: the insertion (ps) at which the neighbours' registers are clocked, from the
-# integration notes
-HARNESS_INSERTION_slow := 657.8
-HARNESS_INSERTION_fast := 422.9
 # bump rows a rail, from the top's drop
 TOP_BUMP_ROWS := 6
 # The power-via columns start this many M7 tracks into every slice, and every 160 tracks after.
@@ -40,8 +36,6 @@ VIEWS_DIR := views/sbc8
 PIN_ORDER_DOC := doc/sbc8_die_pin_order.csv
 SLICE_DIE_RATIO := 3.1
 CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26 3 -26
-HARNESS_INSERTION_slow := 657.8
-HARNESS_INSERTION_fast := 422.9
 # Six rows a rail dropped 2.02% (VDD) and 2.21% (VSS) with the slices at 49.4 mW.
 TOP_BUMP_ROWS := 7
 # The drop analysis feeds a slice at its centre, which half a column pitch puts on a column.

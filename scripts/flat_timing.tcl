@@ -125,13 +125,16 @@ proc worst_path {report label delay args} {
     puts $report [format "%-24s %-3s slack %7.1f ps from %s to %s" $label $delay [get_property $path slack] \
                       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
-# The risk and die-pin reports serve the functional mode only.
+# The risk and die-pin reports serve the functional mode only, and the risks the check that binds at
+# the corner: setup (max) at the slow one, hold (min) at the fast one, none at the typical one. Each
+# of these searches takes seconds to half a minute on the eight-slice block.
+set risk_delays [dict get {slow max typical {} fast min} $corner]
 if {$mode eq "func"} {
     set risks [open $prefix.risks.rpt w]
     set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
     foreach slice $slices {
         set slice_srams [lsearch -all -inline -glob [lmap cell $srams { get_full_name $cell }] $slice/*]
-        foreach delay {max min} {
+        foreach delay $risk_delays {
             worst_path $risks "$slice boundary in" $delay -through [get_pins -filter "direction == input" $slice/*]
             worst_path $risks "$slice boundary out" $delay -through [get_pins -filter "direction == output" $slice/*]
             worst_path $risks "$slice sram read" $delay -from [get_cells $slice_srams]

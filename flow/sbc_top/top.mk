@@ -212,7 +212,9 @@ check-power-sources: $(TOP_B)/2_floorplan.odb
 # Flat timing across both levels: the top's final netlist and parasitics with every slice's,
 # each mode and corner in a session of its own
 FLAT_B := $(TOP_B)/flat
-FLAT_RUN = sta -no_init -no_splash -threads 1 -exit
+# The timer's searches run on FLAT_THREADS threads; its results do not depend on the count.
+FLAT_THREADS ?= 4
+FLAT_RUN = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
 FLAT_CASES := func.slow func.typical func.fast shift.slow shift.fast
 FLAT_LIBS.slow = $(call lib_files,SS,LVT SLVT) $(MACRO_LIBS)
 FLAT_LIBS.typical = $(call lib_files,TT,LVT SLVT) $(MACRO_LIBS)
@@ -385,11 +387,14 @@ top-signal-pictures: $(TOP_B)/6_final.def $(TOP_SLICE_LEF) scripts/signal_pictur
 	@ls -l $(TOP_B)/pictures/$(TOP_LEVEL)_signals*.png
 
 # The top's timing models against flat timing. Neighbour registers on a sample of north, south,
-# near-row and far-row data and credit pins, clocked at the insertion that the integration notes
-# give the neighbours, are timed through the model of each corner, through the top's netlist with
+# near-row and far-row data and credit pins, clocked at the clock reference (the mean arrival at the
+# top's registers, which flat timing of the functional mode reports at each corner), are timed through the model of each corner, through the top's netlist with
 # the slices' models, and through the flat netlists, each with its parasitics. Every slack of the
 # model must agree with the flat one within 5 ps.
 HARNESS_B := $(TOP_B)/harness
+# The reference in ps from flat timing's clock report of the corner; the recipe fails where it finds none.
+harness_insertion = insertion=$$(sed -n 's/^reference pin .*, mean of the top.s [0-9]* registers \([0-9.-]*\) ps$$/\1/p' \
+	$(FLAT_B)/func.$(1).clock.rpt); test -n "$$insertion" || { echo "harness: no clock reference in $(FLAT_B)/func.$(1).clock.rpt" >&2; exit 1; };
 harness_cells = $(call lib_files,$(if $(filter slow,$(1)),SS,FF),LVT SLVT)
 harness_macros = $(if $(filter slow,$(1)),$(MACRO_LIBS),$(patsubst $(LIB_DIR)/%.lib,$(B)/libs/%_fast.lib,$(MACRO_LIBS)))
 
@@ -397,23 +402,24 @@ $(HARNESS_B)/sbc_harness.v $(HARNESS_B)/samples.tsv &: $(TOP_B)/6_final.v script
 	@mkdir -p $(@D)
 	python3 scripts/harness_netlist.py --netlist $< --wrapper $(HARNESS_B)/sbc_harness.v --samples $(HARNESS_B)/samples.tsv
 
-$(HARNESS_B)/model.%.tsv: $(HARNESS_B)/sbc_harness.v $(HARNESS_B)/samples.tsv $(HANDOFF)/sbc_top_%.lib scripts/model_against_flat.tcl
-	HARNESS_VIEW=model HARNESS_CORNER=$* HARNESS_LIBS="$(call harness_cells,$*)" HARNESS_TOP_LIB=$(HANDOFF)/sbc_top_$*.lib \
-	HARNESS_WRAPPER=$< HARNESS_SAMPLES=$(HARNESS_B)/samples.tsv HARNESS_INSERTION=$(HARNESS_INSERTION_$*) HARNESS_OUT=$@ \
+$(HARNESS_B)/model.%.tsv: $(HARNESS_B)/sbc_harness.v $(HARNESS_B)/samples.tsv $(HANDOFF)/sbc_top_%.lib scripts/model_against_flat.tcl \
+		$(FLAT_B)/func.%.summary
+	$(call harness_insertion,$*) HARNESS_VIEW=model HARNESS_CORNER=$* HARNESS_LIBS="$(call harness_cells,$*)" HARNESS_TOP_LIB=$(HANDOFF)/sbc_top_$*.lib \
+	HARNESS_WRAPPER=$< HARNESS_SAMPLES=$(HARNESS_B)/samples.tsv HARNESS_INSERTION=$$insertion HARNESS_OUT=$@ \
 	$(FLAT_RUN) scripts/model_against_flat.tcl > $(HARNESS_B)/model.$*.log 2>&1
 
 # The top's netlist with the slices' models tells which level's model a difference comes from.
 $(HARNESS_B)/slices.%.tsv: $(HARNESS_B)/samples.tsv $(TOP_B)/6_final.v $(TOP_B)/6_final.rcx.spef $(SLICE_VIEWS)/sbc_slice_%.lib \
-		scripts/model_against_flat.tcl
-	HARNESS_VIEW=slices HARNESS_CORNER=$* HARNESS_LIBS="$(call harness_cells,$*)" HARNESS_SLICE_LIB=$(SLICE_VIEWS)/sbc_slice_$*.lib \
+		scripts/model_against_flat.tcl $(FLAT_B)/func.%.summary
+	$(call harness_insertion,$*) HARNESS_VIEW=slices HARNESS_CORNER=$* HARNESS_LIBS="$(call harness_cells,$*)" HARNESS_SLICE_LIB=$(SLICE_VIEWS)/sbc_slice_$*.lib \
 	HARNESS_NETLISTS=$(TOP_B)/6_final.v HARNESS_TOP_SPEF=$(TOP_B)/6_final.rcx.spef HARNESS_SAMPLES=$< \
-	HARNESS_INSERTION=$(HARNESS_INSERTION_$*) HARNESS_OUT=$@ $(FLAT_RUN) scripts/model_against_flat.tcl > $(HARNESS_B)/slices.$*.log 2>&1
+	HARNESS_INSERTION=$$insertion HARNESS_OUT=$@ $(FLAT_RUN) scripts/model_against_flat.tcl > $(HARNESS_B)/slices.$*.log 2>&1
 
 $(HARNESS_B)/flat.%.tsv: $(HARNESS_B)/samples.tsv $(TOP_B)/6_final.v $(TOP_B)/6_final.rcx.spef $(SLICE_BUILD)/6_final.v \
-		$(SLICE_BUILD)/6_final.rcx.spef scripts/model_against_flat.tcl
-	HARNESS_VIEW=flat HARNESS_CORNER=$* HARNESS_LIBS="$(call harness_cells,$*) $(call harness_macros,$*)" \
+		$(SLICE_BUILD)/6_final.rcx.spef scripts/model_against_flat.tcl $(FLAT_B)/func.%.summary
+	$(call harness_insertion,$*) HARNESS_VIEW=flat HARNESS_CORNER=$* HARNESS_LIBS="$(call harness_cells,$*) $(call harness_macros,$*)" \
 	HARNESS_NETLISTS="$(TOP_B)/6_final.v $(SLICE_BUILD)/6_final.v" HARNESS_TOP_SPEF=$(TOP_B)/6_final.rcx.spef \
-	HARNESS_SLICE_SPEF=$(SLICE_BUILD)/6_final.rcx.spef HARNESS_SAMPLES=$< HARNESS_INSERTION=$(HARNESS_INSERTION_$*) \
+	HARNESS_SLICE_SPEF=$(SLICE_BUILD)/6_final.rcx.spef HARNESS_SAMPLES=$< HARNESS_INSERTION=$$insertion \
 	HARNESS_OUT=$@ $(FLAT_RUN) scripts/model_against_flat.tcl > $(HARNESS_B)/flat.$*.log 2>&1
 
 HARNESS_CASES := model.slow slices.slow flat.slow model.fast slices.fast flat.fast
