@@ -183,10 +183,10 @@ the bench run, model or layout run that covers the row.
        1.0's final netlist against the new RTL); the whole testbench at eight slices, whose workload run
        checks every slice's throughput and latency and whose ``config`` run checks on every slice that
        the first store to see a window write is the one sampled at E+K (sign-off's bench, coverage and
-       mutants pass at all four levels at commit 725bb38); scan shift through all 66 chains
-       (``make scan-shift CONFIG=8``), not yet run; the top's clock stage at four columns with every
-       register group against the slices' arrival at SS, TT and FF (``make targets CONFIG=8``), in the
-       release 1.1 run
+       mutants pass at all four levels at commit 725bb38, and again in the release 1.1 run); scan shift
+       through all 66 chains (``make scan-shift CONFIG=8``, passed in the release 1.1 run); the top's
+       clock stage at four columns with every register group against the slices' arrival at SS, TT and
+       FF (``make targets CONFIG=8``, 14 of 14 in the release 1.1 run)
    * - D2
      - A slice about 141 um high. The west pins on M4 (0.048 um) and M6 (0.064 um) tracks need each row
        on a multiple of 0.192 um, and one M8 pitch over both rows needs h + s to be a multiple of
@@ -202,8 +202,8 @@ the bench run, model or layout run that covers the row.
        the floorplan and in the final layout, and its test ``make check-top-pins-test``, which moves the
        north row of a copy of the floorplan by 0.096 um (M6 pins off their tracks, M4 pins on) and by
        0.064 um (M4 off, M6 on) and expects the check to fail on that row alone. CI runs the floorplan's
-       check and the test for both configurations. Router and DRC at the west pins of both rows in the
-       release 1.1 run.
+       check and the test for both configurations. Sign-off's routing and DRC checks of ``sbc8_top`` in
+       the release 1.1 run (SIGNOFF PASS), and further DRC draws (run record of release 1.1).
    * - D3
      - The first goal of the derivative was 275,000 um2 at w = 212.5 um. The slice pitch must be a whole
        number of 10.24 um power-via columns. 21 columns leave a 2.5 um channel and 22 leave 12.8 um, so
@@ -216,4 +216,5 @@ the bench run, model or layout run that covers the row.
        development build). The goal covers every slice width that the grids allow with release 1.0's
        spine.
      - the eight-slice top's sign-off goal on die area (at most 278,000 um2); the derivation in the
-       plan's section Eight-slice configuration; the floorplan script's report in the release 1.1 run
+       plan's section Eight-slice configuration; ``make targets CONFIG=8`` in the release 1.1 run (outline
+       ratio 3.105, channels 9.05 um, starting utilization 46.27%)

@@ -13,10 +13,12 @@ release 1.0, and eight slices in two rows of four. The sections up to the hand-o
 configuration and its figures. What they say of the links, credits, configuration, reset and port budgets
 holds for both. The section Eight-slice configuration gives what differs at eight slices.
 
-Figures marked "figures run" come from ``make report-figures`` on the layouts of release 1.0 (commit
-0ebddef, build/checks/figures/), which reads those layouts, the flat timing of ``make flat-timing`` on
-them and the report and bench logs of the top's sign-off run. Sign-off figures come from the whole
-sign-off runs of that release (run record "Release 1.0: both levels signed off from one commit").
+Figures marked "figures run" come from ``make report-figures`` on the layouts of release 1.1 (commit
+da79e40, build/checks-sbc_top/figures/ and build/checks-sbc8_top/figures/), which reads those layouts,
+the flat timing of ``make flat-timing`` on them and the report and bench logs of the top's sign-off run.
+Sign-off figures come from the whole sign-off runs of that release (run record "Release 1.1: six and
+eight slices signed off from one commit"). Release 1.0's six-slice layout differs from release 1.1's in
+the top's clock and station buffering, and its figures are given where they differ.
 
 Clock
 -----
@@ -27,18 +29,20 @@ links must be clocked at that arrival too, measured from the same clock source a
 1,677 registers are balanced to the slices' internal registers at every corner, so one reference serves
 the whole block.
 
-========= ======================= ========================= =====================
-corner    reference from ``clk``  top's registers, range    slices' registers
-========= ======================= ========================= =====================
-slow      657.8 ps                639.9 to 674.0 ps         658.2 ps mean
-typical   508.7 ps                502.3 to 520.3 ps         507.2 ps mean
-fast      422.9 ps                419.2 to 444.7 ps         419.6 ps mean
-========= ======================= ========================= =====================
+========= ======================= ========================= ===================== ==================
+corner    reference from ``clk``  top's registers, range    slices' registers     release 1.0's
+                                                                                  reference
+========= ======================= ========================= ===================== ==================
+slow      655.9 ps                625.4 to 670.5 ps         651.1 ps mean         657.8 ps
+typical   499.9 ps                491.3 to 517.0 ps         498.6 ps mean         508.7 ps
+fast      410.5 ps                405.6 to 437.6 ps         413.9 ps mean         422.9 ps
+========= ======================= ========================= ===================== ==================
 
-The reference is sign-off's figure at each corner. It equals the mean arrival at the top level's own
-registers in the flat timing, whose range and slices' mean the table gives at the slow and fast corners
-(figures run); the typical row is the flow's final clock report. The block's port registers stay within
-21.8 ps of the reference at every corner (sign-off port skew).
+The reference is sign-off's figure at each corner, the mean arrival at the top level's own registers.
+Flat timing reads the same mean at every corner, and the ranges and the slices' mean are its figures
+(figures run). Sign-off's port skew over the block's port registers is 30.4 ps (limit 50). One port
+register, the north store credit station of column 1, lies 30.5 ps before the reference at the slow
+corner, 0.5 ps beyond the project's own 30 ps window; its paths are in the window below.
 
 The window is how far a neighbour's link registers may sit from the reference before one of the block's
 die-pin paths fails, with the neighbour keeping to its own share of the cycle and 0 ps outside the block
@@ -49,26 +53,24 @@ counted from sign-off's reference, from the slacks of flat timing (figures run).
 ========= =================== =================== ==========================================
 corner    north edge window   south edge window   bound by
 ========= =================== =================== ==========================================
-slow      -17.1 to +10.4 ps   -19.4 to +10.6 ps   late: input setup into the credit stations
-fast      -4.4 to +62.9 ps    -4.9 to +63.4 ps    early: input hold into the slices' port
+slow      -35.4 to +18.0 ps   -37.9 to +18.2 ps   late: input setup into the credit stations
+typical   -18.4 to +80.5 ps   -17.8 to +81.1 ps   early: input hold into the slices' port
+                                                  registers
+fast      -4.7 to +62.8 ps    -4.9 to +62.4 ps    early: input hold into the slices' port
                                                   registers
 ========= =================== =================== ==========================================
 
 A negative figure is an earlier clock at the neighbour. At the fast corner a neighbour clocked more than
-4.4 ps before the reference breaks hold at the die pins, so the chip's clock tree must not put the
+4.7 ps before the reference breaks hold at the die pins, so the chip's clock tree must not put the
 neighbours' link registers early at that corner. Sign-off itself, with the slice as its timing model,
-gives +7.5 ps of hold at the die pins, and flat timing about +4.4 ps on the same reference
-(``n_st_data[437]`` into slice 1). Release 1.0 has no flat run at the typical corner, and its window is
-taken to lie between the two.
+gives +8.2 ps of hold over the whole top at the fast corner, and flat timing +4.7 ps at the die pins
+(``n_st_data[415]`` into slice 1).
 
-Flat timing counts its port delays from sign-off's reference register, the top's own register nearest the
-mean arrival over the top's edge-triggered registers, found at each corner. On release 1.0's layouts that
-register's arrival equals sign-off's reference at all three corners (flat timing at commit 5b21d5e). The
-figures run of release 1.0 came before that change. Its flat timing counted from a register near the mean
-of all the block's clock pins, the slices' and the SRAMs' included (658.2 ps slow, 419.7 ps fast), which
-lies 3.2 ps before sign-off's reference at the fast corner, and read the die-pin hold there as +1.2 ps,
-which is the figure that the release notes give for 1.0 (Releases, section 1.0). On sign-off's reference
-the same paths keep the 4.4 ps above.
+Flat timing counts its port delays from the top's own register nearest sign-off's reference, found at
+each corner. Release 1.0's figures run came before that definition: its flat timing counted from a
+register 3.2 ps before sign-off's reference at the fast corner and read the die-pin hold there as
++1.2 ps, the figure that the release notes give for 1.0 (Releases, section 1.0); on sign-off's reference
+the same paths kept 4.4 ps.
 
 Port budgets
 ------------
@@ -206,7 +208,8 @@ bumps               16 um pads over the two 2 um M9 straps of a power column, 11
 pitch               40.96 um by 43.56 um for each rail, VSS 10.24 um east and 21.78 um north of
                     VDD; first VDD bump at (24.69, 10.89) um, first VSS bump at (34.93, 32.67) um
 static drop budget  3% in all, 1.0% in the slice and 2.0% in the top, with 5 mW for each SRAM
-static drop         slice 0.45%, top 1.36% (VDD) and 1.49% (VSS), 1.94% in all
+static drop         slice 0.45%, top 1.51% (VDD) and 1.59% (VSS), 2.04% in all (release 1.0:
+                    top 1.36% and 1.49%)
 power               49.7 mW per slice on the workload, with the stated 5 mW for each SRAM, and
                     310.1 mW for the block
 =================== ===========================================================================
@@ -270,7 +273,10 @@ shield part of it. The models are therefore pessimistic for setup on those outpu
 optimistic for hold on any output. The report lists every sample with the split between the two levels'
 models. On the layouts of release 1.0 (``make handoff`` on the release build, neighbours still at 655.5 and
 409.2 ps), 279 of the 288 agree within 5 ps, and the 9 that differ are again the slow corner's setup of
-far-row data outputs, the largest by 7.2 ps on the pessimistic side.
+far-row data outputs, the largest by 7.2 ps on the pessimistic side. The harness now clocks the
+neighbours at flat timing's reference of each corner. On the layouts of release 1.1 (655.9 and
+410.5 ps) the count is the same, 279 of 288 within 5 ps and 9 far-row output setups at the slow corner
+beyond it, the largest 7.2 ps on the pessimistic side; every hold slack agrees within 3.1 ps.
 
 What the hand-off does not cover
 --------------------------------
@@ -280,13 +286,13 @@ every SRAM path, the power and the drop rest on that view and the stated 5 mW ea
 estimates.
 
 The DRC of the sign-off command draws a sample of windows. With further draws it covered at least 187
-of the slice's 325 windows and 789 of the top's 2,133 (run record of release 1.0), and the others were
-not checked.
+of the slice's 325 windows and 789 of the top's 2,133 on release 1.0's layouts (run record of release
+1.0), and the others were not checked. Release 1.1's six-slice slice is release 1.0's layout; its
+six-slice top differs from 1.0's, and on it only sign-off's own draw of 427 windows was checked.
 
-For release 1.0 flat timing was run at the slow and fast corners only. The typical corner was timed by
-sign-off with the slice as its timing model, not flat. The neighbours' clock window at the fast corner
-leaves 4.4 ps on the early side of sign-off's reference (section Clock), and no run has placed the
-chip's clock tree against it.
+Release 1.0's flat timing ran at the slow and fast corners only; release 1.1's runs at all three. The
+neighbours' clock window at the fast corner leaves 4.7 ps on the early side of the reference (section
+Clock), and no run has placed the chip's clock tree against it.
 
 The design review's rows 12 to 15 are closed or measured (Design review). The top's registers meet the
 slices' arrival within a few ps at every corner, the credit stations and die pins are timed with the
@@ -303,8 +309,8 @@ K = 6), reset (R = 8, out of reset at E0+4), port budgets and supply pair are th
 and die outlines are derived in the implementation plan (section Eight-slice configuration). This section
 gives what the neighbours and the chip must take differently.
 
-The figures of this section come from the layouts and sign-off runs of the run record "Eight-slice
-configuration: all four levels signed off".
+The figures of this section come from the layouts, sign-off runs and figures run of release 1.1 (run
+record "Release 1.1: six and eight slices signed off from one commit").
 
 Outline and pin order
 ^^^^^^^^^^^^^^^^^^^^^
@@ -338,16 +344,30 @@ neighbours' link registers must be clocked at these figures and not at those of 
 ======= ============================== ================================ =================================
 corner  reference from ``clk``         top's registers, range           slices' registers, mean
 ======= ============================== ================================ =================================
-slow    711.5 ps                       696.0 to 725.3 ps                715.2 ps
-typical 546.5 ps                       531.7 to 560.6 ps                545.8 ps
-fast    452.1 ps                       436.5 to 474.2 ps                451.5 ps
+slow    711.7 ps                       696.1 to 725.3 ps                712.1 ps
+typical 546.6 ps                       531.7 to 560.6 ps                543.1 ps
+fast    452.1 ps                       436.5 to 474.2 ps                449.5 ps
 ======= ============================== ================================ =================================
 
-The figures are the flow's final clock report of the eight-slice top, which reads the slices through
-their timing models. The window of the neighbours' link registers is defined as at six slices and
-counted from this reference. Flat timing, which gives the window's bounds, did not complete on these
-layouts, so the eight-slice window is not yet given; sign-off, with the slice as its timing model, gives
-+4.6 ps of setup at the slow corner and +5.2 ps of hold at the fast corner over the whole top.
+The reference is sign-off's figure, and flat timing reads the same mean; the ranges and the slices' mean
+are flat timing's (figures run). The block's 9,840 port registers lie within 22.1 ps of the reference at
+every corner (``make targets``: -15.6 ps at the slow corner, -16.2 ps typical, +22.1 ps fast). The
+window of the neighbours' link registers is defined as at six slices and counted from this reference:
+
+========= =================== =================== ==========================================
+corner    north edge window   south edge window   bound by
+========= =================== =================== ==========================================
+slow      -32.1 to +4.6 ps    -21.5 to +7.6 ps    late: input setup into the credit stations
+typical   -15.4 to +91.5 ps   -11.8 to +92.8 ps   early: input hold into the slices' port
+                                                  registers
+fast      -4.4 to +68.2 ps    -3.8 to +68.5 ps    early: input hold into the slices' port
+                                                  registers
+========= =================== =================== ==========================================
+
+At eight slices the window is narrower than at six on both sides: a neighbour on the north edge may be
+clocked at most 4.6 ps after the reference at the slow corner (input setup into the credit stations,
+the same +4.6 ps that sign-off gives over the whole top), and one on the south edge at most 3.8 ps
+before it at the fast corner (``s_ld_hdr[301]`` into slice 7).
 
 Power and bumps
 ^^^^^^^^^^^^^^^
@@ -409,13 +429,19 @@ level fails when a committed view differs from the rebuilt one. The top's timing
 build/handoff8 for their size.
 
 ``make model-against-flat CONFIG=8`` times 96 die pins (two data bits and the credit of each link of every
-slice) through the top's models and flat, as at six slices. It has not been run at eight slices: its
-neighbours' insertion is still the six-slice figure in flow/configurations.mk.
+slice) through the top's models and flat, as at six slices, with the neighbours clocked at the reference
+(711.7 ps slow, 452.1 ps fast). On the layouts of release 1.1, 372 of the 384 setup and hold slacks agree
+within 5 ps. The 12 that differ are the slow corner's setup of far-row data outputs, where the models read
+6.7 to 7.4 ps less slack than flat timing, 5.2 to 6.1 ps of it from the slice's model: pessimistic, as
+at six slices. Every input agrees within 3.0 ps and every hold slack within 3.1 ps (build/handoff8/
+model_against_flat.rpt; listed in signoff/pending).
 
 What the eight-slice hand-off does not cover
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The SRAMs have a typical view only, as at six slices, so every SRAM path, the power and the drop are
-estimates. The DRC of the sign-off command draws a sample of windows: 66 of the slice's 330 and
-558 of 2,790 of the top's were checked, and no further draws were run. No run has placed the chip's clock tree
-against the neighbours' window above.
+estimates. The DRC of the sign-off command draws a sample of windows; with further draws it covered at
+least 200 of the slice's 330 windows and 1,083 of the top's 2,790
+(run record of release 1.1), and the others were not checked. No run has placed the
+chip's clock tree against the neighbours' window above, which at eight slices leaves 3.8 ps on the early
+side at the fast corner and 4.6 ps on the late side at the slow one.

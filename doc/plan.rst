@@ -581,6 +581,33 @@ The paths inside a slice have the same slack in every slice. The worst setup pat
 the least hold margins are a scan link in the scatter (+11.3 ps) and the write data of a data SRAM
 (+13.8 ps). The SRAM figures rest on the SRAMs' typical-only view and are estimates.
 
+At eight slices the same figures come from the layouts of release 1.1 (commit da79e40,
+``make report-figures CONFIG=8``):
+
+========= ========== ===== ========================= ===================== ======================
+slice     runs over  nets  M7 tracks, used of free   setup, in / out (SS)  hold, in / out (FF)
+========= ========== ===== ========================= ===================== ======================
+u_slice0  u_slice4   602   618 of 3,127 (19.8%)      +184.1 / +143.8 ps    +24.4 / +101.8 ps
+u_slice1  u_slice5   601   618 of 3,126 (19.8%)      +179.5 / +148.5 ps    +27.9 / +97.9 ps
+u_slice2  u_slice6   602   629 of 3,126 (20.1%)      +176.5 / +151.9 ps    +30.1 / +94.7 ps
+u_slice3  u_slice7   602   610 of 3,127 (19.5%)      +180.2 / +155.7 ps    +28.1 / +96.5 ps
+u_slice4  u_slice0   634   672 of 3,127 (21.5%)      +66.2 / +77.3 ps      +26.5 / +112.1 ps
+u_slice5  u_slice1   634   683 of 3,126 (21.8%)      +65.4 / +93.6 ps      +27.8 / +112.2 ps
+u_slice6  u_slice2   634   681 of 3,126 (21.8%)      +58.2 / +101.6 ps     +34.2 / +106.7 ps
+u_slice7  u_slice3   634   674 of 3,127 (21.6%)      +59.2 / +107.8 ps     +34.6 / +103.8 ps
+========= ========== ===== ========================= ===================== ======================
+
+The narrower slice leaves fewer free M7 tracks over it (3,127 against 3,565), and the crossing takes
+19.5 to 21.8% of them, against the 21% estimated for a 216 um slice. The spine's columns 0 to 3 use
+40.6%, 40.1%, 39.9% and 37.2% of their free M7 tracks (5,185 of 13,305 over the die). All eight slices
+take 6 cycles for a store and 5 for a load. The far-row stage keeps +58.2 ps of setup (into u_slice6)
+and +24.4 ps of hold (into u_slice0). Inside a slice the worst paths are those of the six-slice table
+within a few ps: from an SRAM read +65.6 ps (setup) and +171.1 ps (hold), into an SRAM +64.8 and
++13.6 ps, from the scatter's registers +109.5 and +11.4 ps, scatter output into classify +260.9 and
++20.5 ps. Across a slice boundary the worst are +46.4 ps of setup (a north die pin into a store-in port
+register of u_slice0) and +3.8 ps of hold (``s_ld_hdr[301]`` into a load-in port register of u_slice7),
+both die-pin paths that the port budgets bound.
+
 RTL freeze
 ----------
 

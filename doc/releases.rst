@@ -1,6 +1,60 @@
 Releases
 ========
 
+1.1
+---
+
+Commit da79e40. It adds the eight-slice configuration beside the six-slice one: the same RTL (one change
+after the freeze, commit 3fda16b, which puts the slices in a generate loop and is proven to give release
+1.0's six-slice netlist), the same scripts, and levels ``sbc8_slice`` and ``sbc8_top`` with their own
+outlines. From a clean checkout of that commit with an empty build folder, ``make -j2 signoff`` rebuilt
+all four levels to GDS and gave SIGNOFF PASS at each, and ``make release`` gave SIGNOFF PASS at all four
+with the release bars. The run record is runs/2026-12-25-release-1.1.rst.
+
+The release contains what 1.0 contains, for both configurations. ``make handoff`` builds the six-slice
+views into build/handoff/ and ``make handoff CONFIG=8`` the eight-slice views into build/handoff8/; the
+text views of moderate size are committed in views/ and views/sbc8.
+
+======================================= ============================== ==============================
+figure                                  six slices                     eight slices
+======================================= ============================== ==============================
+slices, die                             2 rows of 3, 787.8 x 261.4 um  2 rows of 4, 920.5 x 296.5 um
+cells, synthesized                      6 x 54,101 + 2,867 = 327,473   8 x 54,101 + 3,097 = 435,905
+cells, placed                           6 x 65,690 + 20,396 = 414,536  8 x 66,877 + 25,735 = 560,751
+slice setup / hold                      +31.9 ps (SS) / +10.4 ps (FF)  +43.7 ps / +9.8 ps
+top setup / hold (slice as its model)   +18.0 ps (SS) / +8.2 ps (FF)   +4.6 ps / +5.2 ps
+flat timing, func                       +18.0 ps setup (SS),           +4.6 ps setup (SS),
+                                        +4.7 ps hold (FF)              +3.8 ps hold (FF)
+static drop                             slice 0.45%, top 1.51% /       slice 0.54%, top 1.72% /
+                                        1.59%                          1.81%
+power on the workload                   49.7 mW a slice, 310.1 mW      49.4 mW a slice, 411.6 mW
+clock reference SS / TT / FF            655.9 / 499.9 / 410.5 ps       711.7 / 546.6 / 452.1 ps
+``make targets``                        13 of 14 (see below)           14 of 14
+======================================= ============================== ==============================
+
+Known limits:
+
+* ``make signoff`` ends with an error, since the six-slice configuration's ``make targets`` misses one
+  item: the north store credit station of column 1 is clocked 30.5 ps before the clock reference at the
+  slow corner, where the project's window is 30 ps (signoff/pending). It lies 25.7 ps before the slices,
+  within the requirement's 30 ps, and its paths meet in flat timing and sign-off.
+* The six-slice layout differs from release 1.0's in the top's clock and station buffering (the
+  generate loop leaves the six-slice netlist unchanged), so its clock reference moved by up to 12.4 ps
+  and the neighbours must be clocked at 1.1's figures (integration notes, section Clock).
+* The block as placed holds about 415,000 cells at six slices and 561,000 at eight, against the estimate
+  of about 228,000.
+* The SRAMs have a typical timing view only, as in 1.0; SRAM paths, power and drop are estimates.
+* Sign-off's DRC checks a drawn fifth of the windows; further draws covered more (run record), and the
+  windows that no draw covered were not checked.
+* The top's timing models read the setup of far-row data outputs at the slow corner more than 5 ps below
+  flat timing: 9 of 288 slacks at six slices (largest 7.2 ps) and 12 of 384 at eight (largest 7.4 ps),
+  both listed in signoff/pending. They are pessimistic there and within 5 ps elsewhere.
+* The neighbours' early window at the fast corner is 4.7 ps at six slices and 3.8 ps at eight, and the
+  late window at the slow corner 4.6 ps on the eight-slice north edge.
+* Flat timing's shift mode times only the registers that no clock gate drives (6,303 of 97,917 at six
+  slices, 8,402 of 130,118 at eight): in its timer a gate whose test enable is held open passes no rising
+  clock. Sign-off times the shift mode in full at each level.
+
 1.0
 ---
 

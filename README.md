@@ -7,34 +7,34 @@ way back. Partial writes to compressed lines are staged, merged with the L2's co
 The block has six or eight identical hardened slices in two rows, one per L2 slice port, each moving
 one 256-bit beat per cycle in each direction, and a top level that decodes in-band configuration
 packets, keeps sixteen compression windows and carries the credit, configuration and reset
-stations. Release 1.0 carries six slices; the eight-slice configuration, which moves the port's full
-256 B/cycle each way, is built from the same RTL and scripts beside it (`make CONFIG=8 ...`). It is
-built on ASAP7 at a 1.0 GHz core clock.
+stations. Release 1.0 carries six slices; release 1.1 adds the eight-slice configuration, which
+moves the port's full 256 B/cycle each way, built from the same RTL and scripts beside it
+(`make CONFIG=8 ...`). It is built on ASAP7 at a 1.0 GHz core clock.
 
 ![The top level: six slices in two rows, the top-logic strip at the west end](doc/images/sbc_top.png)
 
 
 ## Status
 
-Release 1.0 is commit 0ebddef (six slices). Since then the top builds for any even slice count, and
-the eight-slice configuration (levels `sbc8_slice` and `sbc8_top`) is laid out at its own outline.
-**All four levels give SIGNOFF PASS on one build folder that started empty**
-(runs/2026-12-24-eight-slice.rst): both slices at commit 0558128 and both tops at commit 7efec82, whose
-only change for the tops is their functional SDC; the slices' inputs are the same at both. Scan shift
-passes through all 50 and all 66 chains. The release runs of the four levels (release 1.1) were not
-made, and flat timing, `make targets` and `make handoff` did not complete on this build in this
-session; see the run record's known limits.
+**Release 1.1 is commit da79e40** (six and eight slices; doc/releases.rst). From a clean checkout with
+an empty build folder, one `make -j2 signoff` rebuilt all four levels to GDS and gave **SIGNOFF PASS at
+`sbc_slice`, `sbc8_slice`, `sbc_top` and `sbc8_top`**, and `make release` gave SIGNOFF PASS at all four
+with the release bars (runs/2026-12-25-release-1.1.rst). Scan shift passes through all 50 and all 66
+chains, flat timing meets in both modes at the slow, typical and fast corners in both configurations,
+and `make targets` passes 14 of 14 at eight slices.
 
-Open items: the release runs and the hand-off views of the eight-slice configuration; flat timing and
-the targets table on these layouts; the model-against-flat row of release 1.0 (signoff/pending); DRC
-beyond the windows that sign-off draws.
+Open items (signoff/pending): at six slices `make targets` passes 13 of 14, since one credit station
+is clocked 30.5 ps before the clock reference at the slow corner against the project's 30 ps window,
+and `make signoff` ends with that error; the top's timing models read far-row output setup more than
+5 ps below flat timing at the slow corner (pessimistic; largest 7.2 ps at six slices and 7.4 ps at
+eight). DRC beyond the windows that sign-off and the further draws checked is not covered.
 
 ## Targets and results
 
-Every figure of the two configuration columns comes from the runs recorded in
-runs/2026-12-24-eight-slice.rst (sign-off runs with `--record` and `make scan-shift`,
-`make hold-cells top-hold-cells` on their build). Release 1.0's figures are in
-runs/2026-12-24-release-1.0.rst.
+Every figure of the two configuration columns comes from the runs of release 1.1 recorded in
+runs/2026-12-25-release-1.1.rst (sign-off runs with `--record`, `make scan-shift`, `make flat-timing`,
+`make targets`, `make report-figures` and `make hold-cells top-hold-cells` on their build). Release
+1.0's figures are in runs/2026-12-24-release-1.0.rst.
 
 | target | requirement | six slices | eight slices |
 |---|---|---|---|
@@ -42,6 +42,8 @@ runs/2026-12-24-release-1.0.rst.
 | latency, store / load, pin to pin | at most 9 cycles, equal over slices | 6 / 5, spread 0 | 6 / 5, spread 0 |
 | slice setup / hold (sign-off) | no violation | +31.9 ps (SS) / +10.4 ps (FF) | +43.7 ps / +9.8 ps |
 | top setup / hold (sign-off, slices as models) | no violation | +18.0 ps / +8.2 ps | +4.6 ps / +5.2 ps |
+| flat timing, func: setup SS / hold FF | no violation | +18.0 ps / +4.7 ps | +4.6 ps / +3.8 ps |
+| flat timing, shift: setup SS / hold FF | no violation | +5,304 ps / +10.4 ps | +5,408 ps / +3.8 ps |
 | slices | 8 planned, 6 accepted | 6 | 8 |
 | cells | about 228,000 | synthesized 6 x 54,101 + 2,867 = 327,473; placed 6 x 65,690 + 20,396 = 414,536 | synthesized 8 x 54,101 + 3,097 = 435,905; placed 8 x 66,877 + 25,735 = 560,751 |
 | hold cells (make hold-cells) | fixed at their cause | slice 3,205 (81 on scan links); top 5,893 (99) | slice 3,722 (79); top 7,631 (178) |
@@ -53,15 +55,17 @@ runs/2026-12-24-release-1.0.rst.
 | power on the workload | stated | slice 49.7 mW; block 310.1 mW | slice 49.4 mW; block 411.6 mW |
 | clock skew at port registers (sign-off) | 50 ps | slice 16.1 ps; top 30.4 ps | slice 13.1 ps; top 22.1 ps |
 | scan shift, every chain | passes | 50 chains | 66 chains |
-| DRC, LVS, router | clean | no rule beyond a stock block's on the drawn windows; LVS clean | same |
+| make targets | all pass | 13 of 14 (port register 30.5 ps from the reference at SS, window 30) | 14 of 14 |
+| DRC, LVS, router | clean | no rule beyond a stock block's on the drawn windows (top: sign-off's 427 of 2,133; slice as in 1.0, at least 187 of 325); LVS clean | same, on at least 200 of 330 slice windows and 1,083 of 2,790 top windows over several draws |
 | coverage, mutants | 90%; 85% / 70% | 100% / 100%; 100% / 100% at every level | same |
 
 The reference of the top's port budgets is the mean clock arrival at the top's own registers, as
-sign-off takes it. On the layouts of the run record the flow's final clock report gives it as 655.7,
-499.8 and 410.4 ps (six slices) and 711.5, 546.5 and 452.1 ps (eight slices) at the slow, typical and
-fast corners. The neighbours' link registers must be clocked at it; doc/integration.rst gives the
-window. Every top register lies within 30 ps of the slices' register arrival at every corner (eight
-slices: -19.2 to +10.1 ps slow, -14.1 to +14.8 ps typical, -15.0 to +22.7 ps fast).
+sign-off takes it and flat timing reads it: 655.9, 499.9 and 410.5 ps (six slices) and 711.7, 546.6 and
+452.1 ps (eight slices) at the slow, typical and fast corners. The neighbours' link registers must be
+clocked at it; doc/integration.rst gives the window (at eight slices -3.8 ps at the fast corner and
++4.6 ps at the slow one at its narrowest). Every top register lies within 30 ps of the slices' register
+arrival at every corner (eight slices: 696.1 to 725.3 ps against 712.1 slow, 531.7 to 560.6 against
+543.1 typical, 436.5 to 474.2 against 449.5 fast).
 
 SRAM paths, power and drop rest on the SRAMs' typical-only views, with the stated 5 mW for each SRAM,
 and are estimates.
@@ -104,7 +108,9 @@ THREADS=2 beside other runs on this machine.
 them side by side, with `FLAT_JOBS=1`) and runs the sign-off command at each level, then the project's
 own checks (`make scan-shift flat-timing targets`); `make signoff-config CONFIG=8` does one
 configuration. `make release` then runs all four levels with the release bars. Further
-draws of the DRC windows run with `make drc-seed LEVEL=sbc_top SEED=2`. `make report-figures`,
+draws of the DRC windows run with `make drc-seed LEVEL=sbc_top SEED=2`, and
+`scripts/drc_coverage.py` (in a Python with the klayout module) counts the windows that several draws
+covered and their markers by rule. `make report-figures`,
 `make hold-cells top-hold-cells` and `make ir-timing IR_RUN=build/signoff-top` give the figures of the
 stated risks, the hold cells by class and the top's timing with the static drop. `make model` runs the
 Murphi models of the partial-write protocol (outside CI).
@@ -118,7 +124,9 @@ workload, bump map and feed points, the die pin order, the slice's port budgets 
 reports. It also checks that every pin of the top's abstract lies on its net in the final DEF, and
 holds the top's timing models against flat timing. The text views of moderate size are committed in
 [views/](views/) (both abstracts, the slice's timing models, the pin order and the port budgets), and
-each sign-off run checks that they equal the rebuilt ones. doc/integration.rst describes them.
+each sign-off run checks that they equal the rebuilt ones. `make handoff CONFIG=8` builds the
+eight-slice views the same way into build/handoff8/, with their text views in [views/sbc8](views/sbc8).
+doc/integration.rst describes them.
 
 ## Tools
 
