@@ -51,9 +51,21 @@ if {!$routed} {
 # through the far-row wires that cross it.
 set colors {M2 #8c8cff M3 #3cc83c M4 #ff8c1e M5 #1ec8ff M6 #ffdc1e M7 #ff50ffb4}
 
+# slice names at their centres
+proc slice_labels {size} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set centre [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+            add_label -position $centre -anchor center -color white -size $size [$inst getName]
+        }
+    }
+}
+
 # A legend of the layers in a strip below the die, in the area's own scale
 proc legend {x0 y size step} {
     gui::clear_labels
+    slice_labels $size
     set x $x0
     foreach {layer color} $::colors {
         add_label -position [list $x $y] -anchor "left center" -color [string range $color 0 6] -size $size $layer
@@ -71,8 +83,10 @@ set draw {
     foreach {layer color} $colors {
         gui::set_display_controls "Layers/$layer" color $color
     }
-    gui::set_display_controls "Instances/StdCells/*" visible false
-    gui::set_display_controls "Instances/Physical/*" visible false
+    # The viewer marks each instance's orientation with a stroke across its lower left corner,
+    # which over a slice looks like a diagonal wire. Instances are hidden and the slices named
+    # by labels instead.
+    gui::set_display_controls "Instances/*" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible false
     gui::set_display_controls "Misc/Instances/Blockages" visible false
     gui::set_display_controls "Shape Types/Pins" visible false
