@@ -60,3 +60,23 @@ report-figures: $(TOP_STAMP)/6_final_report
 		--slice-chains $(SLICE_SCAN_CHAINS) --flow-clock $(TOP_B)/reports/6_final_clock_levels.rpt \
 		--flat $(FLAT_B) --bench $(FIGURES_SIGNOFF)/bench --signoff-report $(FIGURES_SIGNOFF)/report.json \
 		--slices $(SLICES) --out $(CHECKS)/figures
+
+# Cells, area and workload power of both levels by unit and by class, from the final layouts and a
+# sign-off power run of each level (signoff run signoff/LEVEL.toml --only power --out build/pw-LEVEL).
+# An empty BREAKDOWN_SLICE_POWER or BREAKDOWN_TOP_POWER leaves that level's power out.
+.PHONY: breakdown
+BREAKDOWN := build/breakdown
+BREAKDOWN_SLICE_POWER ?= build/pw-$(SLICE_LEVEL)
+BREAKDOWN_TOP_POWER ?= build/pw-$(TOP_LEVEL)
+breakdown_power = $(if $(1),--power $(1) --config signoff/$(2).toml)
+breakdown: $(SLICE_BUILD)/6_final.odb $(TOP_B)/6_final.odb
+	@mkdir -p $(BREAKDOWN)
+	BREAKDOWN_DB=$(SLICE_BUILD)/6_final.odb BREAKDOWN_OUT=$(BREAKDOWN)/$(SLICE_LEVEL).cells.tsv \
+	$(PNR_RUN) -log $(BREAKDOWN)/$(SLICE_LEVEL).log scripts/breakdown.tcl
+	BREAKDOWN_DB=$(TOP_B)/6_final.odb BREAKDOWN_OUT=$(BREAKDOWN)/$(TOP_LEVEL).cells.tsv \
+	$(PNR_RUN) -log $(BREAKDOWN)/$(TOP_LEVEL).log scripts/breakdown.tcl
+	python3 scripts/breakdown.py --level $(SLICE_LEVEL) --cells $(BREAKDOWN)/$(SLICE_LEVEL).cells.tsv \
+		$(call breakdown_power,$(BREAKDOWN_SLICE_POWER),$(SLICE_LEVEL)) --out $(BREAKDOWN)/$(SLICE_LEVEL) > /dev/null
+	python3 scripts/breakdown.py --level $(TOP_LEVEL) --cells $(BREAKDOWN)/$(TOP_LEVEL).cells.tsv \
+		$(call breakdown_power,$(BREAKDOWN_TOP_POWER),$(TOP_LEVEL)) --out $(BREAKDOWN)/$(TOP_LEVEL) > /dev/null
+	@echo "breakdown: $(BREAKDOWN)/$(SLICE_LEVEL).txt $(BREAKDOWN)/$(TOP_LEVEL).txt"
