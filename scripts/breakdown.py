@@ -48,9 +48,9 @@ def read_cells(path):
 
 
 def macro_power(config):
-    """{master: mW} that sign-off adds to each instance of a macro: the configuration's
-    power.macro_mw, or a hardened block's own run's power"""
-    added = {}
+    """{master: mW} that sign-off adds to each instance of a macro (the configuration's
+    power.macro_mw), and {master: mW} of each hardened block's own run"""
+    added, blocks = {}, {}
     files = [config]
     while files:
         with open(files.pop(0), "rb") as file:
@@ -59,10 +59,10 @@ def macro_power(config):
         files += [include] if isinstance(include, str) else include
         added.update(table.get("power", {}).get("macro_mw", {}))
         for macro in table.get("macro", []):
-            if "report" in macro and macro["name"] not in added:
+            if "report" in macro:
                 with open(macro["report"]) as file:
-                    added[macro["name"]] = json.load(file)["figures"]["power_mw"]
-    return added
+                    blocks[macro["name"]] = json.load(file)["figures"]["power_mw"]
+    return added, blocks
 
 
 def read_power(folder, cells, config):
@@ -90,17 +90,21 @@ def read_power(folder, cells, config):
     if unknown or absent:
         sys.exit(f"breakdown: sign-off's instances and the layout differ: {len(unknown)} not in the layout "
                  f"({unknown[:3]}), {len(absent)} not in sign-off's table ({absent[:3]})")
-    added = macro_power(config)
+    # A hardened block counts at its own run's power only in a whole run of the level, where the
+    # levels check reads that run. A power run alone counts it at its Liberty's, which is nothing.
+    added, blocks = macro_power(config)
     for cell in cells:
-        if cell["class"] in ("macro", "block"):
+        if cell["class"] == "macro":
             if cell["master"] not in added:
                 sys.exit(f"breakdown: {config} gives no power of macro {cell['master']}")
             power[cell["instance"]]["added"] = added[cell["master"]]
             power[cell["instance"]]["total"] += added[cell["master"]]
+        elif cell["class"] == "block" and cell["master"] not in blocks:
+            sys.exit(f"breakdown: {config} names no run of block {cell['master']}")
     total = sum(item["total"] for item in power.values())
     if abs(total - figures["power_mw"]) > 0.005 * figures["power_mw"]:
         sys.exit(f"breakdown: instance power adds up to {total:.2f} mW, sign-off's figure is {figures['power_mw']:.2f} mW")
-    return power, figures
+    return power, figures, blocks
 
 
 def find_figures(report):
@@ -174,11 +178,11 @@ def main():
     cells = read_cells(args.cells)
     if args.power and not os.path.isfile(f"{args.power}/power/instances.tsv"):
         sys.exit(f"breakdown: {args.power} holds no sign-off power run (power/instances.tsv)")
-    power, figures, activity = {}, {}, {}
+    power, figures, activity, blocks = {}, {}, {}, {}
     if args.power:
         if not args.config:
             sys.exit("breakdown: --power needs --config")
-        power, figures = read_power(args.power, cells, args.config)
+        power, figures, blocks = read_power(args.power, cells, args.config)
         activity = read_activity(args.power)
     zero = {"internal": 0.0, "switching": 0.0, "leakage": 0.0, "added": 0.0, "total": 0.0}
     for cell in cells:
@@ -231,6 +235,11 @@ def main():
     text = [f"Breakdown of {args.level}: {whole['cells']} cells ({args.cells})"]
     if power:
         text.append(f"power from {args.power}: {whole['total']:.2f} mW by instance, sign-off's power_mw {figures['power_mw']:.2f} mW")
+    block_cells = [cell for cell in cells if cell["class"] == "block"]
+    if power and block_cells:
+        block_power = sum(blocks[cell["master"]] for cell in block_cells)
+        text.append(f"hardened blocks at their own runs' power: {len(block_cells)} instances, {block_power:.2f} mW; "
+                    f"with them {whole['total'] + block_power:.2f} mW")
     text.append("")
 
     # by class
@@ -347,6 +356,7 @@ def main():
         "part_classes": {f"{key[1]}/{key[2]}": item for key, item in totals.items() if key[0] == "part_class"},
         "all": whole, "signoff_figures": figures, "gating": gating,
         "register_output_inverters": inverters,
+        "blocks": {cell["instance"]: blocks[cell["master"]] for cell in block_cells} if power else {},
     }
     with open(f"{args.out}.json", "w") as file:
         json.dump(summary, file, indent=1, sort_keys=True)
