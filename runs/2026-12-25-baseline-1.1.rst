@@ -12,7 +12,8 @@ The layouts were rebuilt from commit f7c6c90 (release 1.1) in an empty build fol
 ``make CONFIG=8 top-final`` and ``make CONFIG=6 top-final``, then ``make CONFIG=8 top-gds`` and
 ``make CONFIG=6 top-gds``, which the tops' power runs need. Their final DEFs are byte for byte release
 1.1's (sha256 sbc_slice 516dc3a9, sbc8_slice b83889cb, sbc_top d502add8, sbc8_top 51625a03), and
-``make CONFIG=8 hold-cells`` gives release 1.1's 3,722 hold cells on the eight-slice slice.
+``make CONFIG=8 hold-cells top-hold-cells`` gives release 1.1's 3,722 and 7,631 hold cells with the
+hold classes moved into a file of their own.
 
 Power is sign-off's power check alone, one level at a time:
 
@@ -305,7 +306,7 @@ most of them in the lookups' parts.
 What was not done
 -----------------
 
-No layout, script or RTL was changed. The slice's port-input hold was not traced to its paths, so
+No layout, flow script or RTL was changed. The slice's port-input hold was not traced to its paths, so
 which level's padding is redundant (item 6) is open. The per-unit figures of synthesized logic rest
-on the attribution by loads, and the class figures do not. The six-slice slice is release 1.0's
-layout and was not rebuilt with release 1.1's flow.
+on the attribution by loads, and the class figures do not. None of items 3 to 5 was tried in
+synthesis.
