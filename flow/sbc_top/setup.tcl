@@ -374,8 +374,16 @@ proc trim_group_chains {report} {
     }
     set file [open $report w]
     puts $file "Offsets of each group's mean register arrival from the slices' (ps), at the corners $timing_corners"
+    # A buffer taken out destroys its net, so the groups' nets are listed by name first.
+    set group_nets {}
     foreach net [$block getNets] {
-        if {![regexp {^clock_registers_(.*)$} [$net getName] -> group] || [string match *_credit $group]} continue
+        if {[regexp {^clock_registers_(.*)$} [$net getName] -> group] && ![string match *_credit $group]} {
+            lappend group_nets [$net getName] $group
+        }
+    }
+    foreach {net_name group} $group_nets {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
         set sinks [clock_sinks $net]
         if {![llength $sinks]} continue
         set offsets [dict map {corner mean} [mean_arrivals $sinks] { expr {$mean - [dict get $targets $corner]} }]
