@@ -336,6 +336,7 @@ module sbc_merge
     sbc_sram_64x256 u_data (
       .clk(clk),
       .enable(access_enable & (access_entry[ENTRY_BITS-1] == 1'(w))),
+      .test_enable(scan_en),
       .write(access_write),
       .address(access_entry[SET_BITS-1:0]),
       .write_data(write_data),
@@ -346,6 +347,7 @@ module sbc_merge
   sbc_sram_256x64 u_meta (
     .clk(clk),
     .enable(access_enable),
+    .test_enable(scan_en),
     .write(access_write),
     .address({1'b0, access_entry}),
     .write_data(meta_write_data),

@@ -2,14 +2,26 @@
 module sbc_sram_64x256 (
   input  logic         clk,
   input  logic         enable,
+  input  logic         test_enable,
   input  logic         write,
   input  logic [5:0]   address,
   input  logic [255:0] write_data,
   output logic [255:0] read_data
 );
 
-  fakeram7_64x256 u_ram (
+  // The macro draws its clock power on every edge, enabled or not, so its clock is gated by
+  // the same enable.
+  logic ram_clk;
+
+  sbc_clock_gate u_gate (
     .clk(clk),
+    .enable(enable),
+    .test_enable(test_enable),
+    .gated_clk(ram_clk)
+  );
+
+  fakeram7_64x256 u_ram (
+    .clk(ram_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

@@ -2,7 +2,7 @@
 
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: ci-function reset-xcheck
+.PHONY: ci-function reset-xcheck sram-gate-test
 
 # testbench, its coverage and mutants, design description and lock on the RTL
 CI_TARGETS += ci-function
@@ -13,6 +13,12 @@ ci-function:
 CI_TARGETS += reset-xcheck
 reset-xcheck:
 	tools/run_reset_xcheck.sh
+
+# SRAM wrappers with gated clocks against the macro models, and a copy with closed gates that
+# must fail
+CI_TARGETS += sram-gate-test
+sram-gate-test:
+	tools/run_sram_gate_test.sh
 
 # the project's own checks after both levels' sign-off runs: scan shift, flat timing, targets. A
 # flat timing case of the six-slice block held 9.5 GB, and the eight-slice one a third more, so a

@@ -8,11 +8,32 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 open_stage 3_place
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked far from the
-# registers. Their clock pins are taken off the clock before the tree and hung on it after.
+# registers. Each SRAM's clock gate is taken off the clock before the tree and hung on it
+# after, and drives only its SRAM's clock pin.
 set block [ord::get_db_block]
 set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set sram_gates {}
 foreach sram $srams {
-    [$sram findITerm clk] disconnect
+    set gate [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$sram getName]: clock pin driven by [$gate getName], not by a clock gate"
+    }
+    lappend sram_gates $gate
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate]
+
+    # The gate stands just outside the SRAM's edge at its clock pin, so that the gated clock
+    # has no long wire. The enable carries the distance instead.
+    lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+    set box [$sram getBBox]
+    set step [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set gate_x [expr {[$box xMin] - $step - [[$gate getMaster] getWidth]}]
+    } else {
+        set gate_x [expr {[$box xMax] + $step}]
+    }
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -42,13 +63,13 @@ while {[llength $frontier]} {
     set frontier $next
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds the
+# Each SRAM's clock gate gets a buffer of its own beside it, driven from the net that feeds the
 # nearest free leaf, so that it sits at the leaves' level. sram_clock_levels_up moves the
 # driver that many levels towards the root, each about one buffer earlier.
 set micron [$block getDbUnitsPerMicron]
 set leaf_master [[lindex $free_leaves 0] getMaster]
-foreach sram $srams {
-    set pin [$sram findITerm clk]
+foreach gate $sram_gates {
+    set pin [$gate findITerm CLK]
     lassign [$pin getAvgXY] found x y
     set nearest ""
     foreach leaf $free_leaves {
@@ -70,9 +91,9 @@ foreach sram $srams {
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation [expr {$x - round(8.0 * $micron)}] $y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "clock: [$sram getName] hung on [$source getName] through [$buffer getName], %.1f um from the nearest free leaf" \
+    puts [format "clock: [$gate getName] hung on [$source getName] through [$buffer getName], %.1f um from the nearest free leaf" \
               [expr {double($nearest_distance) / $micron}]]
 }
 detailed_placement

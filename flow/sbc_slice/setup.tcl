@@ -43,7 +43,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_max_slew 50
-set sram_clock_levels_up 0
+# The SRAMs' clock gates drive the macro's heavy clock pin (25 fF), which an ICGx2 gave a 160 ps
+# slew. They are hung one level up, since the gate adds a stage beside the SRAM.
+set sram_clock_gate ICGx5_ASAP7_75t_L
+set sram_clock_levels_up 1
 
 # Repair margins in ps. The hold margin covers the few ps that flat timing at the top reads worse
 # than the block alone.
