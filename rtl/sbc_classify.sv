@@ -159,7 +159,7 @@ module sbc_classify
   logic                 s2_half_two_of_four;
   logic [LANES-1:0]     s2_byte_keep_two;
   logic [LANES-1:0]     s2_half_keep_two;
-  logic [SIDE_BITS-1:0] s2_side;
+  logic [SIDE_BITS-1:0] s2_side_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,7 +186,7 @@ module sbc_classify
     s2_half_two_of_four <= half_two_of_four;
     s2_byte_keep_two <= byte_keep_two;
     s2_half_keep_two <= half_keep_two;
-    s2_side <= in_side;
+    s2_side_n <= ~in_side;
   end
 
   // class choice and length
@@ -257,8 +257,11 @@ module sbc_classify
   end
 
   // stage 3 register
+  // The side bits and the data are held inverted in one of their two stages here, and the side bits once
+  // more in the gather, so that a stage loads the flop output of the one before it without an inverter.
 
-  logic s3_clk;
+  logic                 s3_clk;
+  logic [DATA_BITS-1:0] out_data_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -276,13 +279,15 @@ module sbc_classify
   );
 
   always_ff @(posedge s3_clk) begin
-    out_data <= s2_data;
+    out_data_n <= ~s2_data;
     out_class <= sector_class;
     out_format <= s2_format;
     out_length <= sector_length;
     out_keep <= keep;
     out_shift <= shift;
-    out_side <= s2_side;
+    out_side <= ~s2_side_n;
   end
+
+  assign out_data = ~out_data_n;
 
 endmodule

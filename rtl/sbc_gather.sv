@@ -62,16 +62,18 @@ module sbc_gather
   assign after_four = compact(after_two, 2);
 
   // stage 4 register
+  // Keep, length and side bits are held inverted here, between classify's and our stage 5 registers.
 
   logic                  s4_valid;
   logic                  s4_clk;
   logic [LANES-1:0][7:0] s4_bytes;
   logic [LANES-1:0][1:0] s4_shift;
-  logic [LANES-1:0]      s4_keep;
+  logic [LANES-1:0]      s4_keep_n;
   logic [1:0]            s4_class;
   logic [1:0]            s4_format;
-  logic [5:0]            s4_length;
-  logic [SIDE_BITS-1:0]  s4_side;
+  logic [5:0]            s4_length_n;
+  logic [SIDE_BITS-1:0]  s4_side_n;
+  logic [LANES-1:0]      s4_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,12 +95,14 @@ module sbc_gather
       s4_bytes[lane] <= after_four[lane][7:0];
       s4_shift[lane] <= after_four[lane][12:11];
     end
-    s4_keep <= in_keep;
+    s4_keep_n <= ~in_keep;
     s4_class <= in_class;
     s4_format <= in_format;
-    s4_length <= in_length;
-    s4_side <= in_side;
+    s4_length_n <= ~in_length;
+    s4_side_n <= ~in_side;
   end
+
+  assign s4_keep = ~s4_keep_n;
 
   // second half of the stages
 
@@ -180,8 +184,8 @@ module sbc_gather
     out_data <= {packed_bytes[LANES-1:LANES-4] | metadata, packed_bytes[LANES-5:0]};
     out_class <= s4_class;
     out_format <= s4_format;
-    out_length <= s4_length;
-    out_side <= s4_side;
+    out_length <= ~s4_length_n;
+    out_side <= ~s4_side_n;
   end
 
 endmodule

@@ -87,9 +87,10 @@ module sbc_link_rx #(
     // ring entries
     // The entry at the write pointer is written for every arriving beat, whether it is kept there or not,
     // so that the late pop decision stays off the clock-gate enables. The pointer only advances on a push.
+    // Entries hold the beat inverted, which lets them load the port register's inverted flop output as it is.
     for (genvar e = 0; e < RING; e++) begin : g_entry
       logic             entry_clk;
-      logic [WIDTH-1:0] value;
+      logic [WIDTH-1:0] value_n;
 
       sbc_clock_gate u_entry_gate (
         .clk(clk),
@@ -99,10 +100,10 @@ module sbc_link_rx #(
       );
 
       always_ff @(posedge entry_clk) begin
-        value <= port_payload;
+        value_n <= ~port_payload;
       end
 
-      assign entry[e] = value;
+      assign entry[e] = ~value_n;
     end
 
     // pointers and count

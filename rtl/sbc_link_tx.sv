@@ -57,7 +57,10 @@ module sbc_link_tx #(
   end
 
   // output port register
-  logic payload_clk;
+  // The payload is stored inverted, so that the kit's flop, which has an inverted output only, drives the
+  // port without an inverter.
+  logic             payload_clk;
+  logic [WIDTH-1:0] out_payload_n;
 
   sbc_clock_gate u_payload_gate (
     .clk(clk),
@@ -75,7 +78,9 @@ module sbc_link_tx #(
   end
 
   always_ff @(posedge payload_clk) begin
-    out_payload <= send_payload;
+    out_payload_n <= ~send_payload;
   end
+
+  assign out_payload = ~out_payload_n;
 
 endmodule

@@ -77,6 +77,7 @@ module sbc_merge
   logic                  stage1_valid;
   logic [ENTRY_BITS-1:0] stage1_entry;
   logic                  stage2_valid;
+  logic [ENTRY_BITS-1:0] stage2_entry_n;
   logic [ENTRY_BITS-1:0] stage2_entry;
   logic                  stage3_valid;
   logic [ENTRY_BITS-1:0] stage3_entry;
@@ -244,11 +245,14 @@ module sbc_merge
     end
   end
 
+  // Stage 2 holds its entry inverted, between two stages that do not.
   always_ff @(posedge clk) begin
     stage1_entry <= return_entry;
-    stage2_entry <= stage1_entry;
+    stage2_entry_n <= ~stage1_entry;
     stage3_entry <= stage2_entry;
   end
+
+  assign stage2_entry = ~stage2_entry_n;
 
   // read-modify-write
   logic modify_clk;

@@ -130,13 +130,15 @@ module sbc_scatter
   assign source = count_below(s2_keep);
 
   // stage 3 register
+  // Data and side bits are held inverted in stage 3, and the data again in stage 4, where the crossbar
+  // and the link behind it take the flop outputs without inverters.
 
   logic                  s3_valid;
   logic                  s3_clk;
   logic [LANES-1:0]      s3_keep;
   logic [LANES-1:0][4:0] s3_source;
-  logic [DATA_BITS-1:0]  s3_data;
-  logic [SIDE_BITS-1:0]  s3_side;
+  logic [DATA_BITS-1:0]  s3_data_n;
+  logic [SIDE_BITS-1:0]  s3_side_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,8 +158,8 @@ module sbc_scatter
   always_ff @(posedge s3_clk) begin
     s3_keep <= s2_keep;
     s3_source <= source;
-    s3_data <= s2_data;
-    s3_side <= s2_side;
+    s3_data_n <= ~s2_data;
+    s3_side_n <= ~s2_side;
   end
 
   // byte crossbar
@@ -165,7 +167,7 @@ module sbc_scatter
   logic [LANES-1:0][7:0] packed_bytes;
   logic [LANES-1:0][7:0] dense_bytes;
 
-  assign packed_bytes = s3_data;
+  assign packed_bytes = ~s3_data_n;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -175,7 +177,8 @@ module sbc_scatter
 
   // stage 4 register
 
-  logic s4_clk;
+  logic                 s4_clk;
+  logic [DATA_BITS-1:0] out_data_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,8 +196,10 @@ module sbc_scatter
   );
 
   always_ff @(posedge s4_clk) begin
-    out_data <= dense_bytes;
-    out_side <= s3_side;
+    out_data_n <= ~dense_bytes;
+    out_side <= ~s3_side_n;
   end
+
+  assign out_data = ~out_data_n;
 
 endmodule
