@@ -14,6 +14,9 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(T
 # equivalence of a database's netlist with the RTL
 EQUIV_RUN = bash tools/eqcheck.sh
 
+# equivalence of recoded slice units with their form at a base commit
+UNIT_EQUIV_RUN = bash tools/eqcheck_units.sh
+
 # versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; openroad -version
 
