@@ -21,7 +21,7 @@ export SLICE_REPORTS := $(SLICE_BUILD)/reports
 B := $(SLICE_BUILD)
 STAMP := $(B)/stamps
 
-.PHONY: all slice synth floorplan place cts grt route eco final gds views equivalence ci ci-6 ci-8 ci-config ci-slice check-floorplan \
+.PHONY: all slice synth floorplan place cts grt route eco final gds views equivalence unit-equivalence ci ci-6 ci-8 ci-config ci-slice check-floorplan \
 	early-slice pictures hold-cells clean-slice tool-versions signoff signoff-config signoff-slice signoff-slice-quick FORCE
 all: slice
 slice: gds views
@@ -226,6 +226,12 @@ equivalence: $(B)/equivalence/passed
 $(B)/equivalence/passed: $(B)/3_place.odb $(SLICE_RTL)
 	$(EQUIV_RUN) $(B)/3_place.odb "$(SLICE_RTL)" $(B)/equivalence
 	@touch $@
+
+# equivalence of the recoded slice units with their form in release 1.1, registers paired in either
+# polarity (results in $(B)/unit-equivalence/results.tsv)
+UNIT_EQUIV_BASE := f7c6c90d3927b3cccb8ef60a969255778ae05fb6
+unit-equivalence:
+	SYNTH_LIBS="$(SYNTH_LIBS)" $(UNIT_EQUIV_RUN) $(UNIT_EQUIV_BASE) $(B)/unit-equivalence $(UNITS)
 
 # pictures of the placed and the final slice
 pictures: $(B)/3_place.def $(B)/6_final.def
