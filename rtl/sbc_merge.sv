@@ -1,11 +1,12 @@
 // Partial-write staging: tag and state flops, staging SRAMs, head decisions and the merge of returned sectors
 //
-// The store-in head and the merge-return head are both looked up against all 128 tags in the cycle in
-// which they decide. A partial store allocates the lowest free way of its folded set and writes its bytes,
-// and a store into a pending entry writes it (full) or reads it and writes the merged word in the next
-// cycle (partial). An accepted merge return marks its entry merging, reads the entry's data and byte
-// enables while the return is in scatter stage 2, lays the staged bytes over the expanded return in stage
-// 3 and hands the merged write to classify with the format kept since allocation, which frees the entry.
+// The store-in head and the merge-return head are both looked up in the cycle in which they decide, the
+// store-in head against the two ways of its set and the merge-return head against all 128 tags. A
+// partial store allocates the lowest free way of its folded set and writes its bytes, and a store into a
+// pending entry writes it (full) or reads it and writes the merged word in the next cycle (partial). An
+// accepted merge return marks its entry merging, reads the entry's data and byte enables while the return
+// is in scatter stage 2, lays the staged bytes over the expanded return in stage 3 and hands the merged
+// write to classify with the format kept since allocation, which frees the entry.
 module sbc_merge
   import sbc_pkg::*;
 (
@@ -89,9 +90,14 @@ module sbc_merge
   logic [DATA_BITS-1:0]  modify_data;
 
   // store-in head lookup
-  logic [SETS-1:0]       head_in_set;
-  logic [TAG_BITS-1:0]   head_tag;
-  logic [ENTRIES-1:0]    head_match;
+  // Both ways of the head's set are read out through an AND-OR over the sets, so that two tag comparators
+  // serve the head. The merge-return lookup keeps one comparator per entry, because its match selects the
+  // scatter's input late in the cycle.
+  logic [SETS-1:0]                         head_in_set;
+  logic [TAG_BITS-1:0]                     head_tag;
+  logic [STAGING_WAYS-1:0][TAG_BITS-1:0]   head_way_tag;
+  logic [STAGING_WAYS-1:0][1:0]            head_way_state;
+  logic [STAGING_WAYS-1:0]                 head_way_match;
   logic                  head_hit;
   logic                  head_pending;
   logic                  head_merging;
@@ -112,25 +118,24 @@ module sbc_merge
     for (int set = 0; set < SETS; set++) begin
       head_in_set[set] = (head_set == SET_BITS'(set));
     end
+    head_way_tag = '0;
+    head_way_state = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      head_match[e] = (state[e] != FREE) && head_in_set[e % SETS] && (tag[e] == head_tag);
+      head_way_tag[e / SETS] = head_way_tag[e / SETS] | (tag[e] & {TAG_BITS{head_in_set[e % SETS]}});
+      head_way_state[e / SETS] = head_way_state[e / SETS] | (state[e] & {2{head_in_set[e % SETS]}});
+    end
+    for (int w = 0; w < STAGING_WAYS; w++) begin
+      head_way_match[w] = (head_way_state[w] != FREE) && (head_way_tag[w] == head_tag);
     end
   end
 
-  always_comb begin
-    head_pending = 1'b0;
-    head_merging = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      head_pending = head_pending | (head_match[e] & state[e][0]);
-      head_merging = head_merging | (head_match[e] & state[e][1]);
-    end
-  end
-
-  assign head_hit = |head_match;
-  assign head_hit_way = |head_match[ENTRIES-1:SETS];
+  assign head_pending = |(head_way_match & {head_way_state[1][0], head_way_state[0][0]});
+  assign head_merging = |(head_way_match & {head_way_state[1][1], head_way_state[0][1]});
+  assign head_hit = |head_way_match;
+  assign head_hit_way = head_way_match[1];
   assign head_full = &head_be;
-  assign free_way0 = (state[{1'b0, head_set}] == FREE);
-  assign free_way1 = (state[{1'b1, head_set}] == FREE);
+  assign free_way0 = (head_way_state[0] == FREE);
+  assign free_way1 = (head_way_state[1] == FREE);
   assign head_entry = {head_hit ? head_hit_way : ~free_way0, head_set};
 
   // the way that an allocation takes, one bit per entry
