@@ -17,6 +17,9 @@ EQUIV_RUN = bash tools/eqcheck.sh
 # equivalence of recoded slice units with their form at a base commit
 UNIT_EQUIV_RUN = bash tools/eqcheck_units.sh
 
+# unit testbenches against the reference model
+UNIT_TEST_RUN = bash tools/run_unit_tests.sh
+
 # versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr --version; eqcheck --version; openroad -version
 
