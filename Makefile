@@ -21,7 +21,7 @@ export SLICE_REPORTS := $(SLICE_BUILD)/reports
 B := $(SLICE_BUILD)
 STAMP := $(B)/stamps
 
-.PHONY: all slice synth floorplan place cts grt route eco final gds views equivalence unit-equivalence ci ci-6 ci-8 ci-config ci-slice check-floorplan \
+.PHONY: all slice synth floorplan place cts grt route eco final gds views equivalence unit-equivalence unit-tests ci ci-6 ci-8 ci-config ci-slice check-floorplan \
 	early-slice pictures hold-cells clean-slice tool-versions signoff signoff-config signoff-slice signoff-slice-quick FORCE
 all: slice
 slice: gds views
@@ -231,7 +231,11 @@ $(B)/equivalence/passed: $(B)/3_place.odb $(SLICE_RTL)
 # polarity (results in $(B)/unit-equivalence/results.tsv)
 UNIT_EQUIV_BASE := f7c6c90d3927b3cccb8ef60a969255778ae05fb6
 unit-equivalence:
-	SYNTH_LIBS="$(SYNTH_LIBS)" $(UNIT_EQUIV_RUN) $(UNIT_EQUIV_BASE) $(B)/unit-equivalence $(UNITS)
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(UNIT_EQUIV_RUN) $(UNIT_EQUIV_BASE) $(B)/unit-equivalence $(UNITS)
+
+# unit testbenches of tests/ against the reference model
+unit-tests:
+	$(UNIT_TEST_RUN) $(B)/unit_tests
 
 # pictures of the placed and the final slice
 pictures: $(B)/3_place.def $(B)/6_final.def
