@@ -163,6 +163,8 @@ module sbc_scatter
   end
 
   // byte crossbar
+  // A lane's source is the count of kept lanes below it, so lane L selects among packed bytes 0 to L only.
+  // A source above L, which a register can hold only from power-up to its first load, gives zero.
 
   logic [LANES-1:0][7:0] packed_bytes;
   logic [LANES-1:0][7:0] dense_bytes;
@@ -171,7 +173,11 @@ module sbc_scatter
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      dense_bytes[lane] = s3_keep[lane] ? packed_bytes[s3_source[lane]] : 8'h00;
+      dense_bytes[lane] = 8'h00;
+      for (int source_lane = 0; source_lane <= lane; source_lane++) begin
+        dense_bytes[lane] = dense_bytes[lane]
+                          | (packed_bytes[source_lane] & {8{s3_keep[lane] && (s3_source[lane] == 5'(source_lane))}});
+      end
     end
   end
 
