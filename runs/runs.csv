@@ -31,3 +31,12 @@ date,level,stage,commit,rtl,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-24,sbc_top,6_final,47c06ef,3e5b1b1,8.6,0.0,5.2,0,0,2491,2026-12-24-top-signoff.rst
 2026-12-24,sbc_slice,signoff,0ebddef,3e5b1b1,31.9,0.0,10.4,0,0,10915,2026-12-24-release-1.0.rst
 2026-12-24,sbc_top,signoff,0ebddef,3e5b1b1,10.7,0.0,7.5,0,0,2345,2026-12-24-release-1.0.rst
+2026-12-25,sbc8_slice,3_place,f7c6c90,f7c6c90,41.1,0.0,-2.3,,,14338,2026-12-25-register-polarity.rst
+2026-12-25,sbc8_slice,3_place,d54a66c,d54a66c,54.9,0.0,-2.2,,,14268,2026-12-25-register-polarity.rst
+2026-12-25,sbc8_slice,3_place,06492dc,06492dc,26.6,0.0,-2.3,,,13786,2026-12-25-register-polarity.rst
+2026-12-25,sbc8_slice,3_place,18fb75a,18fb75a,21.9,0.0,-2.5,,,13500,2026-12-25-register-polarity.rst
+2026-12-25,sbc8_slice,5_1_grt,18fb75a,18fb75a,-15.5,-31.4,10.0,0,,13865,2026-12-25-register-polarity.rst
+2026-12-25,sbc8_slice,5_2_route,18fb75a,18fb75a,7.6,0.0,2.4,0,0,13865,2026-12-25-register-polarity.rst
+2026-12-25,sbc8_slice,5_3_eco,18fb75a,18fb75a,7.6,0.0,10.3,0,0,13884,2026-12-25-register-polarity.rst
+2026-12-25,sbc_slice,3_place,f7c6c90,f7c6c90,40.6,0.0,-1.9,,,14377,2026-12-25-register-polarity.rst
+2026-12-25,sbc_slice,3_place,18fb75a,18fb75a,16.1,0.0,-2.3,,,13427,2026-12-25-register-polarity.rst
