@@ -119,8 +119,20 @@ For the eight-slice slice of commit 18fb75a the flow was run on through the ECO 
 head's paths into its queue's clock gate and the staging metadata SRAM, within the stage's own limit),
 +7.6 ps after detailed routing with no DRC violation, and +7.6 ps with hold +10.3 ps after the ECO.
 The store-in head's paths keep less margin than before the lookup change: after global routing
-commit d54a66c gave +14.7 ps and commit 06492dc +1.9 ps. Sign-off's timing was not run on any of these, and the
-six-slice slice was not taken past placement.
+commit d54a66c gave +14.7 ps and commit 06492dc +1.9 ps. On the final database of commit 18fb75a
+(``make CONFIG=8 final``), ``signoff run signoff/sbc8_slice.toml --only slack,electrical`` passed
+both checks with a setup slack of +15.0 ps and a hold slack of +10.1 ps. The six-slice slice was not
+taken past placement.
+
+The landing check's slice steps were run on the eight-slice slice of commit 18fb75a. The placed
+netlist is equivalent to the RTL (``make CONFIG=8 equivalence``), the early sign-off passed its five
+checks, and the four-state reset check passed at six and eight slices. The floorplan check
+(``make CONFIG=8 check-floorplan``) failed its scan chain item: chain 0 breaks after 1,933 flops.
+The scan path from ``u_ctrl.slice_rst_n`` to ``u_merge.g_entry[47].entry_tag[18]`` runs on the slice
+reset's buffer tree, where placement's repair put a CKINVDCx16, and the check follows cells named
+BUF and INV only. The placement log stitched 2,005 flops into each of the eight chains, and the scan
+shift simulation was not run.
+The six-slice floorplan check passed, as did the eight-slice one of commit 06492dc.
 
 Function
 --------
@@ -190,4 +202,5 @@ Not done
 The merge-return lookup keeps its 128 comparators (about 4,200 cells in the recoded form), since that
 form missed setup. The link receive rings' read multiplexers were not recoded: their AND-OR over seven
 entries is near the smallest form, and storing the head registers inverted grew the slice. The top was
-not synthesized, since no top RTL changed. The outline, pitch and pins of 1.2 were not derived.
+not synthesized, since no top RTL changed. The outline, pitch and pins of 1.2 were not derived, and
+the floorplan check's scan chain item at eight slices still fails as described above.

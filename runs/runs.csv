@@ -40,3 +40,4 @@ date,level,stage,commit,rtl,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-25,sbc8_slice,5_3_eco,18fb75a,18fb75a,7.6,0.0,10.3,0,0,13884,2026-12-25-register-polarity.rst
 2026-12-25,sbc_slice,3_place,f7c6c90,f7c6c90,40.6,0.0,-1.9,,,14377,2026-12-25-register-polarity.rst
 2026-12-25,sbc_slice,3_place,18fb75a,18fb75a,16.1,0.0,-2.3,,,13427,2026-12-25-register-polarity.rst
+2026-12-25,sbc8_slice,6_final,18fb75a,18fb75a,7.5,0.0,10.3,0,0,,2026-12-25-register-polarity.rst
