@@ -171,9 +171,11 @@ proc next_loads {net inversions} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set cell [[$inst getMaster] getName]
-        if {[string match BUF* $cell] || [string match INV* $cell]} {
+        # Repair may use the clock inverters and the delay cells on these nets too.
+        set inverter [expr {[string match INV* $cell] || [string match CKINV* $cell]}]
+        if {$inverter || [string match BUF* $cell] || [string match HB* $cell]} {
             set out [$inst findITerm Y]
-            set step [string match INV* $cell]
+            set step $inverter
             if {[$out getNet] ne "NULL"} { lappend found {*}[next_loads [$out getNet] [expr {$inversions + $step}]] }
         } elseif {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found [list $inst $inversions]
