@@ -37,7 +37,7 @@ foreach sram $srams {
 }
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr root_only
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_sinks -apply_ndr root_only
 
 # Leaves of the free tree: buffers reached from the clock pin through buffers alone that
 # drive registers. A gated leaf would stop the SRAM clock with its gate.
