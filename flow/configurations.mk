@@ -16,14 +16,15 @@ HANDOFF := build/handoff
 VIEWS_DIR := views
 PIN_ORDER_DOC := doc/die_pin_order.csv
 # The slice's outline follows from a die of this ratio (width over height).
-SLICE_DIE_RATIO := 3.0
+SLICE_DIE_RATIO := 2.9
 # Per column, and for the west strip's groups: how much later (ps, slow corner) the routed and
 # extracted clock reaches a group of the top's registers than the global route's estimate.
 CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26
 # bump rows a rail, from the top's drop
 TOP_BUMP_ROWS := 6
 # The power-via columns start this many M7 tracks into every slice, and every 160 tracks after.
-POWER_COLUMN_SHIFT := 0
+# The drop analysis feeds a slice at its centre, which this shift puts within 0.2 um of a column.
+POWER_COLUMN_SHIFT := 80
 else ifeq ($(CONFIG),8)
 SLICE_LEVEL := sbc8_slice
 TOP_LEVEL := sbc8_top
@@ -34,12 +35,12 @@ SIGNOFF_TOP_OUT := build/signoff-sbc8_top
 HANDOFF := build/handoff8
 VIEWS_DIR := views/sbc8
 PIN_ORDER_DOC := doc/sbc8_die_pin_order.csv
-SLICE_DIE_RATIO := 3.1
+SLICE_DIE_RATIO := 3.0
 CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26 3 -26
 # Six rows a rail dropped 2.02% (VDD) and 2.21% (VSS) with the slices at 49.4 mW.
 TOP_BUMP_ROWS := 7
-# The drop analysis feeds a slice at its centre, which half a column pitch puts on a column.
-POWER_COLUMN_SHIFT := 80
+# The drop analysis feeds a slice at its centre, which this shift puts within 0.1 um of a column.
+POWER_COLUMN_SHIFT := 16
 else
 $(error CONFIG is 6 or 8, not $(CONFIG))
 endif
