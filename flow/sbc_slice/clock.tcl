@@ -124,11 +124,10 @@ foreach sram $sram_cells {
     puts "clock: [get_full_name $sram] clock arrival at slow [lindex [split $arrival \n] 0]"
 }
 
-# repair against the tree, slow and fast corners loaded
+# Repair against the tree, slow and fast corners loaded. Hold waits for the extracted wires (see
+# the ECO).
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [file join $reports 4_cts.placement.rpt]
 global_connect

@@ -11,49 +11,84 @@ read_spef [file join $build 5_2_route.spef]
 lassign [report_stage_timing 5_3_eco_before] wns tns hold
 report_check_types -violators > [file join $reports 5_3_eco_before.electrical.rpt]
 
-# Cells that stand keep their places, so the legalizer moves only new and resized ones.
-set standing {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend standing $inst
+# The pins of every net before a round of repair, and the cells that stand, which keep their
+# places, so that the legalizer moves only new and resized ones
+proc eco_begin {} {
+    set block [ord::get_db_block]
+    set ::nets_before [dict create]
+    foreach net [$block getNets] {
+        dict set ::nets_before [$net getName] [eco_net_pins $net]
     }
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-    dict set nets_before [$net getName] [eco_net_pins $net]
+    global_route -start_incremental
 }
 
-global_route -start_incremental
+proc eco_standing {} {
+    set ::standing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend ::standing $inst
+        }
+    }
+}
+
+# Legal places for the new cells, and the wires of every net whose pins changed or moved taken up
+# and routed again
+proc eco_end {} {
+    set block [ord::get_db_block]
+    foreach inst $::standing {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $::standing {
+        $inst setPlacementStatus PLACED
+    }
+    set touched 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $::nets_before $name] && [dict get $::nets_before $name] eq [eco_net_pins $net]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr touched
+    }
+    puts "eco: $touched nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc [file join $::reports 5_3_eco.drc.rpt] -droute_end_iter 64 -verbose 1
+    save_stage 5_3_eco
+    read_extracted 5_3_eco
+}
+
+eco_begin
+
+# The hold cells that setup repair put in before the route are taken out, and hold is repaired
+# below on the extracted wires alone. Hold cells put in against the placement's estimate left
+# the SRAMs' write data a median of 45 ps of hold once routed. Repair names each hold cell
+# hold<N>.
+set early_hold_cells [lmap cell [get_cells -quiet hold*] { expr {[regexp {^hold[0-9]+$} [get_full_name $cell]] ? $cell : [continue]} }]
+puts "eco: [llength $early_hold_cells] hold cells from before the route taken out"
+if {[llength $early_hold_cells] > 0} {
+    remove_buffers $early_hold_cells
+}
+
+eco_standing
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin
-foreach inst $standing {
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $standing {
-    $inst setPlacementStatus PLACED
-}
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+eco_end
 
-# The wires of every net whose pins changed or moved are taken up and routed again.
-set touched 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [eco_net_pins $net]} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
+# The new wires move hold on the nets that were routed again, by up to 7 ps on the long wires to
+# the SRAMs' data pins, so the ends that fell under the margin get a second round on them.
+set hold [worst_slack -min]
+puts [format "eco: hold WNS %.1f ps on the new wires" $hold]
+if {$hold < $eco_hold_margin} {
+    eco_begin
+    eco_standing
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    eco_end
 }
-puts "eco: $touched nets to route again"
-global_route -end_incremental
-detailed_route -output_drc [file join $reports 5_3_eco.drc.rpt] -droute_end_iter 64 -verbose 1
-
-save_stage 5_3_eco
 
 # reports on the new wires
-read_extracted 5_3_eco
 report_stage_timing 5_3_eco
 report_clock_tree 5_3_eco
 report_check_types -violators > [file join $reports 5_3_eco.electrical.rpt]

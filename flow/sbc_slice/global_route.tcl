@@ -10,13 +10,11 @@ open_stage 4_cts
 set congestion_report [file join $reports 5_1_grt.congestion.rpt]
 global_route -congestion_report_file $congestion_report -verbose
 
-# repair against the global routes
+# repair against the global routes; hold waits for the extracted wires
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt_first
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [file join $reports 5_1_grt.placement.rpt]
 global_connect

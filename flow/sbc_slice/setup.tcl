@@ -49,18 +49,20 @@ set clock_leaf_sinks 36
 set sram_clock_gate ICGx5_ASAP7_75t_L
 set sram_clock_levels_up 1
 
-# Repair margins in ps. The hold margin covers the few ps that flat timing at the top reads worse
-# than the block alone.
+# Setup repair margin in ps
 set setup_margin 10
-set hold_margin 10
 
-# Every input port register misses hold by 20 to 35 ps at the fast corner, since the inputs'
-# minimum delay is 0 at the mean arrival, and scan links between gated branches miss by up to
-# 20. The kit's delay cells, which the bar on *xp* cells takes out, serve there with fewer cells
-# than buffers.
+# Input port registers miss hold at the fast corner, since the inputs' minimum delay counts from
+# the mean arrival, and so do scan links and
+# pipeline stages between gated branches and the SRAMs' data inputs. The kit's delay cells, which
+# the bar on *xp* cells takes out, serve there with fewer cells than buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# The ECO on the routed slice repairs what extraction shows to these margins, in ps.
+# The ECO on the routed slice repairs what extraction shows to these margins, in ps. Hold is
+# repaired there alone, and only at the ends under the margin: by default repair also pads ends
+# that meet it narrowly, and with a margin of 10 ps on the placement's and the global route's
+# estimates as well, release 1.1 left its port inputs 16 to 47 ps of hold at the fast corner. The
+# margin covers the few ps that flat timing at the top reads worse than the block alone.
 set eco_setup_margin 0
 set eco_hold_margin 5
 

@@ -463,12 +463,10 @@ lassign [top_scan_restitch SDFH* $top_chain 2 $build/sbc_top.scan_chains.tsv fas
 puts [format "clock: top chains %d and %d of %s flops restitched over %d clock branches, %d link buffers taken out, %.0f um of links" \
           $top_chain [expr {$top_chain + 1}] [join $lengths { and }] $branches $removed $wire]
 
-# repair against the tree, slow and fast corners loaded
+# Repair against the tree, slow and fast corners loaded. Hold waits for the routed wires (see the
+# ECO).
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 global_connect

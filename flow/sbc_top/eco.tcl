@@ -10,19 +10,16 @@ report_check_types -violators > $reports/5_4_eco_before_electrical.rpt
 
 eco_begin
 
-# Hold delay cells on paths that now miss setup are taken out. They went in against the global
-# route's estimate, on which the credit stations' clock came later than it does on routed wires.
-set late_delay_cells {}
-foreach cell [get_cells -quiet -filter "ref_name =~ HB*"] {
-    set input [[$block findInst [get_full_name $cell]] findITerm A]
-    if {[[$input getNet] getSigType] eq "CLOCK"} continue
-    if {[get_property [get_pins [get_full_name $cell]/Y] slack_max] < 0} {
-        lappend late_delay_cells $cell
-    }
-}
-puts "eco: [llength $late_delay_cells] hold delay cells on paths that miss setup"
-if {[llength $late_delay_cells] > 0} {
-    remove_buffers $late_delay_cells
+# The hold cells that setup repair put in before the route are taken out, and hold is repaired
+# below on the routed wires alone. They went in against the global route's estimate, which puts
+# the trunk and the west strip 26 to 58 ps off: once routed, hold cells put in there left the
+# window broadcast into the column stations 50 to 130 ps of hold, and the slices' configuration
+# inputs 80 to 110, and some credit paths missed setup through them. Repair names each hold cell
+# hold<N>.
+set early_hold_cells [lmap cell [get_cells -quiet hold*] { expr {[regexp {^hold[0-9]+$} [get_full_name $cell]] ? $cell : [continue]} }]
+puts "eco: [llength $early_hold_cells] hold cells from before the route taken out"
+if {[llength $early_hold_cells] > 0} {
+    remove_buffers $early_hold_cells
 }
 
 # Far-row wires over the near row. The slice's output drives some 130 um of M7 to its port
@@ -106,8 +103,10 @@ foreach port [get_ports -filter "direction == output"] {
 }
 puts "eco: $upsized far-row buffers upsized"
 
+# Hold is repaired here alone, and the top needs some 6,000 hold cells, more than the fifth of its
+# cells that repair adds by default before it stops.
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 50
 set_dont_use $hold_delay_cells
 
 eco_end 5_4_eco

@@ -6,17 +6,14 @@ load_stage $build/4_cts.odb
 
 route_globally -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
-# repair against the global routes, slow and fast corners loaded, with the port delays'
+# setup repair against the global routes, slow and fast corners loaded, with the port delays'
 # reference register chosen on them
 estimate_parasitics -global_routing
 read_constraints
 report_stage_timing 5_1_grt_first
 # No electrical repair here: on the routed estimate it strung some 16 buffers along each far scan
-# wire and cost 80 ps; the placement's repair holds.
+# wire and cost 80 ps; the placement's repair holds. Hold waits for the routed wires.
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_delay_cells
 puts "global route: [hold_new_cells] new cells held to their strips"
 detailed_placement
 check_placement -verbose

@@ -97,18 +97,18 @@ set clock_trim_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 # 800 ps. A repeater every 150 um of M4 to M7 keeps their slew under 60 ps.
 set max_wire_length 150
 
-# Repair margins in ps, and the kit's delay cells for hold, which the bar on *xp* cells takes out
+# Setup repair margin in ps, and the kit's delay cells for hold, which the bar on *xp* cells takes out
 set setup_margin 10
-set hold_margin 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# The repair on routed wires keeps a smaller hold margin, since extraction leaves no estimate to
-# cover. The die-pin wires that it routes again then move hold by up to 2 ps. With 5 ps sign-off
-# read 5.7 ps at the die pins, where the signed layout had 5.8, and with 6 ps the flow's final
-# report read 4.3 ps on one layout, so the margin is 7 ps. It puts a repeater on a far-row wire
-# whose slew comes this near the 320 ps limit, or whose die pin has less setup slack than this
-# (ps).
-set eco_hold_margin 7
+# Hold is repaired once, by the ECO on the routed and extracted wires, and only at the ends under
+# this margin (ps). By default repair also pads ends that meet the margin narrowly, which took
+# 6,218 cells at release 1.1's ECO where the ends under it took 2,018, and left the die-pin inputs
+# a median of 42 ps of hold. The nets that the repair routes again move hold by up to 2 ps at the
+# die pins, and by up to 7.3 ps on a scan link between two credit stations, whose clocks the new
+# wires moved, so the margin is 10 ps. The ECO also puts a repeater on a far-row wire whose slew
+# comes this near the 320 ps limit, or whose die pin has less setup slack than this (ps).
+set eco_hold_margin 10
 set eco_repeater_slew 300
 set eco_repeater_slack 30
 set far_row_buffer BUFx12f_ASAP7_75t_L
