@@ -19,7 +19,7 @@ sdc = ["constraints/sbc_slice.shift.sdc"]
 [[timing.port]]
 name = "n_*"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.013, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
@@ -27,7 +27,7 @@ load_ff = 10
 [[timing.port]]
 name = "s_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.013, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10

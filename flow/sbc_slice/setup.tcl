@@ -53,7 +53,7 @@ set sram_clock_levels_up 1
 set setup_margin 10
 
 # Input port registers miss hold at the fast corner, since the inputs' minimum delay counts from
-# the mean arrival, and so do scan links and
+# the mean arrival (13 ps where a die pin feeds the input, 0 elsewhere), and so do scan links and
 # pipeline stages between gated branches and the SRAMs' data inputs. The kit's delay cells, which
 # the bar on *xp* cells takes out, serve there with fewer cells than buffers.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
