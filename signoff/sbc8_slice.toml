@@ -41,6 +41,23 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# The die pins' buffer and wire at the top take at least 13 ps, in both modes.
+[[timing.port]]
+name = "n_*"
+modes = ["shift"]
+input_ns = [0.013, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "s_*"
+modes = ["shift"]
+input_ns = [0.013, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
