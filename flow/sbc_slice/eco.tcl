@@ -73,8 +73,11 @@ if {[llength $early_hold_cells] > 0} {
 eco_standing
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+# Hold repair can leave a delay cell driving an SRAM's long data wire (26 fF and 490 ps of slew
+# at the slow corner behind an HB1), so the electrical repair follows it.
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+repair_design
 eco_end
 
 # The new wires move hold on the nets that were routed again, by up to 7 ps on the long wires to
@@ -85,6 +88,7 @@ if {$hold < $eco_hold_margin} {
     eco_begin
     eco_standing
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+    repair_design
     eco_end
 }
 
