@@ -41,3 +41,7 @@ date,level,stage,commit,rtl,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-25,sbc_slice,3_place,f7c6c90,f7c6c90,40.6,0.0,-1.9,,,14377,2026-12-25-register-polarity.rst
 2026-12-25,sbc_slice,3_place,18fb75a,18fb75a,16.1,0.0,-2.3,,,13427,2026-12-25-register-polarity.rst
 2026-12-25,sbc8_slice,6_final,18fb75a,18fb75a,7.5,0.0,10.3,0,0,,2026-12-25-register-polarity.rst
+2026-12-25,sbc8_slice,signoff-quick,3da137c,3fda16b,37.0,0.0,2.6,,,,2026-12-25-hold-once.rst
+2026-12-25,sbc8_top,signoff-quick,3da137c,3fda16b,57.7,0.0,9.9,,,,2026-12-25-hold-once.rst
+2026-12-25,sbc_slice,signoff-quick,3da137c,3fda16b,37.0,0.0,1.8,,,,2026-12-25-hold-once.rst
+2026-12-25,sbc_top,signoff-quick,3da137c,3fda16b,39.7,0.0,3.3,,,,2026-12-25-hold-once.rst
