@@ -505,7 +505,9 @@ item                         figure
 clock                        1.0 ns; setup uncertainty 30 ps, hold 10 ps; 5% OCV; SS 0.63 V 100 C
                              for setup, FF for hold; 10% on the SRAMs, which have a typical view only
 top port delays              north 500 ps, south 400 ps, in and out
-slice port budgets           north 600 ps, south 500 ps, in and out; 100 ps left for the far-row wire
+slice port budgets           north 600 ps, south 500 ps, in and out; 100 ps left for the far-row wire;
+                             for hold, 13 ps outside on the inputs that die pins feed (the die-pin
+                             buffer and wire), 0 ps on the others
 configuration, reset         500 ps at the slice's west edge, from the top's stations
 layers                       slice M1 to M6; top signals to M7; M8 and M9 for power
 Vt                           LVT for flops and clock buffers; SLVT at most 25% of cells at each level
