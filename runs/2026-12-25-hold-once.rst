@@ -134,7 +134,9 @@ at a time):
 ======================= ============================= ==============================
 case                    release 1.1                   hold repaired once
 ======================= ============================= ==============================
+func, SS                setup +4.6, hold +21.5 ps     setup +37.1, hold +14.2 ps
 func, FF                setup +210.7, hold +3.8 ps    setup +233.6, hold +2.6 ps
+shift, FF               setup +5,685.9, hold +3.8 ps  setup +5,712.1, hold +2.6 ps
 ======================= ============================= ==============================
 
 At the fast corner the worst hold is inside the slices, on the SRAM write data
