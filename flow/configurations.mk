@@ -17,6 +17,9 @@ VIEWS_DIR := views
 PIN_ORDER_DOC := doc/die_pin_order.csv
 # The slice's outline follows from a die of this ratio (width over height).
 SLICE_DIE_RATIO := 2.9
+# The clock reference that the neighbours are clocked at, release 1.1's, in ps at the slow,
+# typical and fast corners. make targets holds the reference to it within 10 ps.
+CLOCK_REFERENCE := slow 655.9 typical 499.9 fast 410.5
 # Per column, and for the west strip's groups: how much later (ps, slow corner) the routed and
 # extracted clock reaches a group of the top's registers than the global route's estimate.
 CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26
@@ -36,6 +39,7 @@ HANDOFF := build/handoff8
 VIEWS_DIR := views/sbc8
 PIN_ORDER_DOC := doc/sbc8_die_pin_order.csv
 SLICE_DIE_RATIO := 3.0
+CLOCK_REFERENCE := slow 711.7 typical 546.6 fast 452.1
 CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26 3 -26
 # Six rows a rail dropped 2.02% (VDD) and 2.21% (VSS) with the slices at 49.4 mW.
 TOP_BUMP_ROWS := 7
@@ -54,7 +58,7 @@ $(error $(TOP_DESIGN) sets no SBC_SLICES)
 endif
 COLUMNS := $(shell echo $$(( $(SLICES) / 2 )))
 
-export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_ROUTED_SHIFT TOP_BUMP_ROWS POWER_COLUMN_SHIFT
+export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_REFERENCE CLOCK_ROUTED_SHIFT TOP_BUMP_ROWS POWER_COLUMN_SHIFT
 
 # build folders of the configuration's levels
 SLICE_BUILD := build/$(SLICE_LEVEL)

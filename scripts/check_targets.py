@@ -14,6 +14,7 @@ OUTLINE_TOLERANCE = 0.15
 CHANNEL_MAX_UM = 12.0
 SLVT_MAX_PCT = 25.0
 CLOCK_WINDOW_PS = 30.0
+CLOCK_REFERENCE_TOLERANCE_PS = 10.0
 IR_SLICE_PCT = 1.0
 IR_TOP_PCT = 2.0
 IR_TOTAL_PCT = 3.0
@@ -167,16 +168,32 @@ def check_clock_top(flat, corner, slices):
             f"within {CLOCK_WINDOW_PS:.0f} ps of the slices' mean {target:.1f} ps", spread <= CLOCK_WINDOW_PS)
 
 
-def check_port_registers(flat, corner, slices):
-    """The registers on the die pins' paths, in the slices and in the top's stations, lie near the
-    reference that the port budgets count from, the mean of the top's own registers, read in flat
-    timing."""
+def check_port_registers(flat, corner, slices, target):
+    """The reference that the port budgets count from, the mean of the top's own registers, lies near
+    the figure that the neighbours are clocked at, and the registers on the die pins' paths, in the
+    slices and in the top's stations, lie near the reference, all read in flat timing."""
     (_, _, reference), groups, _ = read_flat_clock(flat, corner, slices)
     count, low, _, high = groups["ports"]
     worst = max(low, high, key=lambda value: abs(value - reference))
-    return (f"{low:.1f} to {high:.1f} ps over {count} registers against the reference {reference:.1f} ps "
+    reference_ok = abs(reference - target) <= CLOCK_REFERENCE_TOLERANCE_PS
+    registers_ok = abs(worst - reference) <= CLOCK_WINDOW_PS
+    return (f"reference {reference:.1f} ps, {reference - target:+.1f} from {target:.1f} "
+            f"({'PASS' if reference_ok else 'FAIL'}); {low:.1f} to {high:.1f} ps over {count} registers "
             f"(worst {worst - reference:+.1f})",
-            f"within {CLOCK_WINDOW_PS:.0f} ps of the reference", abs(worst - reference) <= CLOCK_WINDOW_PS)
+            f"reference within {CLOCK_REFERENCE_TOLERANCE_PS:.0f} ps of {target:.1f}, registers within "
+            f"{CLOCK_WINDOW_PS:.0f} ps of the reference", reference_ok and registers_ok)
+
+
+def parse_reference(text):
+    """{corner: ps} from the configuration's clock reference, such as 'slow 655.9 typical 499.9 fast 410.5'."""
+    words = text.split()
+    if len(words) % 2:
+        raise ValueError(f"clock reference '{text}' is not pairs of corner and figure")
+    figures = {corner: float(value) for corner, value in zip(words[::2], words[1::2])}
+    missing = {"slow", "typical", "fast"} - set(figures)
+    if missing:
+        raise ValueError(f"clock reference '{text}' has no figure for {', '.join(sorted(missing))}")
+    return figures
 
 
 def check_ir(slice_report, top_report):
@@ -222,11 +239,14 @@ def main():
     parser.add_argument("--slice-signoff", type=Path, required=True, help="the slice's sign-off report.json")
     parser.add_argument("--top-signoff", type=Path, required=True, help="the top's sign-off report.json")
     parser.add_argument("--flat", type=Path, required=True, help="the flat timing folder")
+    parser.add_argument("--reference", required=True,
+                        help="the clock reference that the neighbours are clocked at, e.g. 'slow 655.9 typical 499.9 fast 410.5'")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
     checks = arguments.checks
     flat = arguments.flat
     slices = arguments.slices
+    reference = parse_reference(arguments.reference)
 
     rows = [
         ("slice starting utilization", lambda: check_utilization(checks)),
@@ -238,9 +258,9 @@ def main():
         ("clock insertion and skew, top, SS", lambda: check_clock_top(flat, "slow", slices)),
         ("clock insertion and skew, top, TT", lambda: check_clock_top(flat, "typical", slices)),
         ("clock insertion and skew, top, FF", lambda: check_clock_top(flat, "fast", slices)),
-        ("port registers near the reference, SS", lambda: check_port_registers(flat, "slow", slices)),
-        ("port registers near the reference, TT", lambda: check_port_registers(flat, "typical", slices)),
-        ("port registers near the reference, FF", lambda: check_port_registers(flat, "fast", slices)),
+        ("clock reference and port registers, SS", lambda: check_port_registers(flat, "slow", slices, reference["slow"])),
+        ("clock reference and port registers, TT", lambda: check_port_registers(flat, "typical", slices, reference["typical"])),
+        ("clock reference and port registers, FF", lambda: check_port_registers(flat, "fast", slices, reference["fast"])),
         ("static IR drop, slice + top", lambda: check_ir(arguments.slice_signoff, arguments.top_signoff)),
         ("slice port budgets, flat", lambda: check_port_budgets(flat)),
     ]
