@@ -18,11 +18,13 @@ PIN_ORDER_DOC := doc/die_pin_order.csv
 # The slice's outline follows from a die of this ratio (width over height).
 SLICE_DIE_RATIO := 2.9
 # The clock reference that the neighbours are clocked at, release 1.1's, in ps at the slow,
-# typical and fast corners. make targets holds the reference to it within 10 ps.
+# typical and fast corners. The top's trunk is set to bring the slices' registers to it, and make
+# targets holds the reference to it within 10 ps.
 CLOCK_REFERENCE := slow 655.9 typical 499.9 fast 410.5
-# Per column, and for the west strip's groups: how much later (ps, slow corner) the routed and
-# extracted clock reaches a group of the top's registers than the global route's estimate.
-CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26
+# Per column, for the west strip's groups and for the trunk (the slices' registers): how much
+# later (ps, slow corner) the routed and extracted clock reaches them than the global route's
+# estimate.
+CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 trunk -68 0 0 1 -35 2 -26
 # bump rows a rail, from the top's drop
 TOP_BUMP_ROWS := 6
 # The power-via columns start this many M7 tracks into every slice, and every 160 tracks after.
@@ -40,7 +42,7 @@ VIEWS_DIR := views/sbc8
 PIN_ORDER_DOC := doc/sbc8_die_pin_order.csv
 SLICE_DIE_RATIO := 3.0
 CLOCK_REFERENCE := slow 711.7 typical 546.6 fast 452.1
-CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 0 0 1 -35 2 -26 3 -26
+CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 trunk -96 0 0 1 -35 2 -26 3 -26
 # Six rows a rail dropped 2.02% (VDD) and 2.21% (VSS) with the slices at 49.4 mW.
 TOP_BUMP_ROWS := 7
 # The drop analysis feeds a slice at its centre, which this shift puts within 0.1 um of a column.

@@ -225,8 +225,7 @@ proc centre_of {iterms} {
     }
     list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
 }
-# Should the clock gates' tree come late even behind a single buffer, the trunk's own chain
-# sets the slices' arrival against it.
+# The trunk's own chain, from the clock port, sets the slices' arrival to the clock reference.
 set chain_places [dict create]
 dict set register_nets trunk $trunk_source
 set chain_sources [dict create west_gated $clock_net trunk $clock_net]
@@ -257,7 +256,7 @@ dict for {group sinks} $group_sinks {
 set chains [dict create]
 proc set_delay_chain {group length} {
     global chains chain_sources chain_places register_nets clock_buffers micron
-    if {[string match west* $group]} {
+    if {[string match west* $group] || $group eq "trunk"} {
         set master $::clock_west_delay_buffer
         set pitch $::clock_west_delay_pitch
     } else {
@@ -395,6 +394,21 @@ proc settle_clock {} {
     estimate_parasitics -global_routing
     read_constraints
 }
+
+# The trunk's chain at the clock port brings the slices' registers, and every group's target with
+# them, to the configuration's clock reference. It is set once, ahead of the groups' rounds, at the
+# slow corner on the estimate with the trunk's routed shift, in whole stages of the west strip's
+# chain, so that the slices come early by less than one stage. The trim on the routed wires makes
+# up the rest at every corner.
+settle_clock
+set trunk_offset [expr {[slices_register_mean slow] + [dict get $clock_routed_shift trunk] - [dict get $clock_reference slow]}]
+set west_chain [dict get $chains west_gated]
+set trunk_stage [expr {([clock_arrival [get_pins [[lindex $west_chain end] getName]/Y] slow] \
+                        - [clock_arrival [get_pins [[lindex $west_chain 0] getName]/A] slow]) / [llength $west_chain]}]
+dict set lengths trunk [expr {max(1, [dict get $lengths trunk] - int(ceil($trunk_offset / $trunk_stage)))}]
+set_delay_chain trunk [dict get $lengths trunk]
+puts [format "clock: trunk chain of %d, the slices %+.1f ps from the reference %.1f ps before, %.1f ps a stage" \
+          [dict get $lengths trunk] $trunk_offset [dict get $clock_reference slow] $trunk_stage]
 
 # Each round sets every chain from the last round's figures.
 # The groups' trees and the slices' own scale apart between the corners, so each chain is set

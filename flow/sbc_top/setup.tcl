@@ -56,9 +56,9 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers BUFx12f_ASAP7_75t_L
-# Delay chains: buffer and pitch (um). The west strip's chains are built as the trunk is, of
-# BUFx12f at about the trunk's spacing, so that they scale between the corners as the trunk and
-# the slices do. A BUFx12f's own delay grows 1.73 times from the fast corner to the slow one and
+# Delay chains: buffer and pitch (um). The west strip's chains and the trunk's own are built as
+# the trunk is, of BUFx12f at about the trunk's spacing, so that they scale between the corners as
+# the trunk and the slices do. A BUFx12f's own delay grows 1.73 times from the fast corner to the slow one and
 # its wire's not at all, against 1.57 for the slices' registers. At 40 um the strip's gated
 # group still scaled 1.60 times and came 7.8 ps early at the fast corner once level at the slow
 # one. At 60 um the wire is a larger share of each stage. Chains of BUFx4 put the strip 70 ps
@@ -73,8 +73,10 @@ set clock_max_skew 15
 set clock_max_slew 50
 # Routed and extracted, each group's registers came this much later (ps, slow corner) than the
 # global route's estimate put them. A group is found by its name, else by its column. The figures
-# are the configuration's (flow/configurations.mk).
+# are the configuration's (flow/configurations.mk), as is the clock reference that the trunk is
+# set to, by corner.
 set clock_routed_shift $::env(CLOCK_ROUTED_SHIFT)
+set clock_reference $::env(CLOCK_REFERENCE)
 # The credit stations, which register die pins, are set this much (ps) before the slices, and a
 # trim then gives each of them the delay cells that bring it to the slices' register arrival at
 # every corner. A delay cell takes twice as long at the slow corner as at the fast one, and the
@@ -163,9 +165,8 @@ proc save_stage {name} {
 # Credit-station clock trim. The stations' own trees are mostly wire, which keeps its delay at
 # every corner, while the registers around the mean sit behind cells. Each station's clock pin
 # therefore gets a chain of delay cells and buffers beside it, which brings it nearest the slices'
-# register arrival at every corner loaded, against 30 ps at each. The chain's cells are timed
-# once in place, and each further cell of a kind is taken to add the same delay. A chain from an
-# earlier trim is taken out first.
+# register arrival at every corner loaded, against 30 ps at each. A chain from an earlier trim is
+# taken out first.
 proc trim_chain {clock_pin source masters} {
     set block [ord::get_db_block]
     $clock_pin disconnect
@@ -216,6 +217,16 @@ proc untrim {clock_pin} {
     return $net
 }
 
+# a station's offsets from the slices' register arrival at each corner loaded
+proc station_offsets {pin means} {
+    dict map {corner mean} $means { expr {[clock_arrival $pin $corner] - $mean} }
+}
+
+# Each cell's delay hangs on the slew it is given and the load it drives, so the sum of one cell of
+# each kind timed in place missed the built chain by up to 14 ps. The chains that this sum ranks
+# best are therefore built and timed one by one, and the best of them as timed is kept. A new
+# chain's nets carry no extracted wires until they are routed, so every cell is also given the
+# wire delay that the station's routed chain showed against the same cells without wires.
 proc trim_credit_clocks {report} {
     global clock_trim_delay clock_trim_fine clock_trim_buffer
     set block [ord::get_db_block]
@@ -224,16 +235,32 @@ proc trim_credit_clocks {report} {
         dict set means $corner [slices_register_mean $corner]
     }
     set file [open $report w]
-    puts $file "Offsets of each station from the slices' register arrival (ps), before and as predicted, at the corners $::timing_corners"
+    puts $file "Offsets of each station from the slices' register arrival (ps), before, as the cells' sum predicted and as timed, at the corners $::timing_corners"
     set stations [lmap inst [$block getInsts] {
         expr {[string match g_credit* [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
     }]
     foreach inst $stations {
         set name [$inst getName]
         set clock_pin [$inst findITerm CLK]
-        set source [untrim $clock_pin]
         set pin [get_pins [string map {\\ {}} $name]/CLK]
-        set offsets [dict map {corner mean} $means { expr {[clock_arrival $pin $corner] - $mean} }]
+
+        # the routed chain, timed on its wires and again without them
+        set routed {}
+        set net [$clock_pin getNet]
+        while {[set driver [$net getFirstOutput]] ne "NULL" && [string match clock_trim_* [[$driver getInst] getName]]} {
+            set routed [linsert $routed 0 [[[$driver getInst] getMaster] getName]]
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        set wire [dict map {corner mean} $means { expr {0.0} }]
+        if {[llength $routed]} {
+            set on_wires [station_offsets $pin $means]
+            set source [untrim $clock_pin]
+            trim_chain $clock_pin $source $routed
+            set without [station_offsets $pin $means]
+            set wire [dict map {corner offset} $on_wires { expr {($offset - [dict get $without $corner]) / [llength $routed]} }]
+        }
+        set source [untrim $clock_pin]
+        set offsets [station_offsets $pin $means]
 
         # one cell of each kind, timed in place
         set cells [trim_chain $clock_pin $source [list $clock_trim_delay $clock_trim_fine $clock_trim_buffer]]
@@ -245,34 +272,39 @@ proc trim_credit_clocks {report} {
         }
         untrim $clock_pin
 
-        set best {}
-        set best_worst 1e9
+        # chains ranked by the cells' sum, the best eight built and timed
+        set ranked {}
         for {set delays 0} {$delays <= 4} {incr delays} {
             for {set fines 0} {$fines <= 3} {incr fines} {
                 for {set buffers 1} {$buffers <= 3} {incr buffers} {
-                    set worst 0.0
-                    foreach corner $::timing_corners {
+                    set count [expr {$delays + $fines + $buffers}]
+                    set predicted [dict map {corner offset} $offsets {
                         lassign [dict get $steps $corner] delay_step fine_step buffer_step
-                        set offset [expr {[dict get $offsets $corner] + $delays * $delay_step + $fines * $fine_step + $buffers * $buffer_step}]
-                        set worst [expr {max($worst, abs($offset))}]
-                    }
-                    if {$worst < $best_worst} {
-                        set best [list $delays $fines $buffers]
-                        set best_worst $worst
-                    }
+                        expr {$offset + $delays * $delay_step + $fines * $fine_step + $buffers * $buffer_step + $count * [dict get $wire $corner]}
+                    }]
+                    lappend ranked [list [worst_offset $predicted] $delays $fines $buffers $predicted]
                 }
             }
         }
-        lassign $best delays fines buffers
-        trim_chain $clock_pin $source [concat [lrepeat $delays $clock_trim_delay] [lrepeat $fines $clock_trim_fine] \
-                                           [lrepeat $buffers $clock_trim_buffer]]
-        set predicted [dict map {corner offset} $offsets {
-            lassign [dict get $steps $corner] delay_step fine_step buffer_step
-            expr {$offset + $delays * $delay_step + $fines * $fine_step + $buffers * $buffer_step}
-        }]
-        puts $file [format "%-44s %d + %d delay cells, %d buffers; before %s; predicted %s" $name $delays $fines $buffers \
+        set best {}
+        foreach entry [lrange [lsort -real -index 0 $ranked] 0 7] {
+            lassign $entry - delays fines buffers predicted
+            set masters [concat [lrepeat $delays $clock_trim_delay] [lrepeat $fines $clock_trim_fine] [lrepeat $buffers $clock_trim_buffer]]
+            trim_chain $clock_pin $source $masters
+            set timed [dict map {corner offset} [station_offsets $pin $means] {
+                expr {$offset + [llength $masters] * [dict get $wire $corner]}
+            }]
+            untrim $clock_pin
+            if {$best eq {} || [worst_offset $timed] < [lindex $best 0]} {
+                set best [list [worst_offset $timed] $delays $fines $buffers $predicted $timed $masters]
+            }
+        }
+        lassign $best - delays fines buffers predicted timed masters
+        trim_chain $clock_pin $source $masters
+        puts $file [format "%-44s %d + %d delay cells, %d buffers; before %s; predicted %s; timed %s" $name $delays $fines $buffers \
                         [join [lmap {corner offset} $offsets { format "%s %+.1f" $corner $offset }] ", "] \
-                        [join [lmap {corner offset} $predicted { format "%s %+.1f" $corner $offset }] ", "]]
+                        [join [lmap {corner offset} $predicted { format "%s %+.1f" $corner $offset }] ", "] \
+                        [join [lmap {corner offset} $timed { format "%s %+.1f" $corner $offset }] ", "]]
     }
     close $file
 }
