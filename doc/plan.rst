@@ -337,8 +337,13 @@ Clocking
 There is one clock, ``clk``, at 1.0 GHz in functional mode and 100 MHz in scan shift. It enters at the west
 edge in the spine. A scripted trunk of large buffers runs along the spine to one tap per column, where the
 spine meets the column channel, balanced by construction; each tap drives a buffer beside the clock pin of
-its north and its south slice (on their west edges at mid height). The top's own registers are clocked at
-the slices' internal register arrival, so that the top's port budgets and the flat timing agree. At six
+its north and its south slice (on their west edges at mid height). The clock reference that the neighbours
+are clocked at is part of the interface: at each corner it stays within 10 ps of release 1.1's figure
+(eight slices 711.7, 546.6 and 452.1 ps at the slow, typical and fast corners, six slices 655.9, 499.9
+and 410.5 ps), which the configuration states once. A chain of BUFx12f at the clock port, ahead of the
+trunk, brings the slices' internal register arrival to that figure, so that a slice tree of another depth
+is made up in the trunk. The top's own registers are clocked at the same figure, so that the top's port
+budgets and the flat timing agree. At six
 slices they are in thirteen groups (the west strip's gated and free registers, each column's spine
 stations, and the credit stations of each column's spine and edge gaps), each with its own small tree
 behind a chain of delay buffers that sets its arrival.
@@ -356,14 +361,23 @@ therefore built as the trunk is, of BUFx12f at about the trunk's spacing (60 um 
 raises the gated chain's wire to 82 ps. The lever is small, since the tree below the chain still grows
 1.65 times, and the gated group, with the weaker buffers that the trim puts in, again grows 1.61 times.
 
-The chains are set 20 ps early. The trim then takes one move at a time, a buffer of another size of no
-larger footprint or a chain buffer taken out, and keeps the move that most reduces the group's worst offset
-from the slices over the slow, typical and fast corners. In a column's chain of BUFx4, a BUFx3 is faster,
+The trunk's chain is set first, in whole stages (about 27 ps at the slow corner), from the slices' arrival on
+the estimate with the trunk's routed shift, so that the slices come early by less than one stage; on the
+routed wires its buffers get other sizes until the slices are nearest the reference over the three
+corners. The groups' chains are set 20 ps early, and the west strip's 45 ps, since their chains of BUFx12f
+can only be made later on the routed wires and the estimate strays by some 20 ps from round to round. The
+trim then takes one move at a time, a buffer of another size of no larger footprint or a chain buffer taken
+out, and keeps the move that most reduces the group's worst offset from the reference over the slow,
+typical and fast corners. In a column's chain of BUFx4, a BUFx3 is faster,
 since it loads the stage before it less, so the trim can also make a group earlier (about 6 ps at the slow
 corner and 4 ps at the fast one a buffer). The credit stations' trees are mostly wire, so a credit station
 behind its tree alone came 87 ps early at the slow corner and 82 ps late at the fast one. Their groups are
 set 150 ps early, and each station's clock pin gets a short chain of delay cells (HB4) and buffers beside
-it, whose length brings the station nearest the slices' register arrival over the three corners.
+it, whose length brings the station nearest the reference over the three corners. The chains that the sum
+of their cells' delays ranks best are built and timed in place, since a cell's delay hangs on the slew it
+is given and its load, and the stations are trimmed in a stage of their own after the top's scan chains
+are stitched again and routed: the new scan links run beside the stations' long clock wires in the edge
+gaps, and routed after the trim they had moved a station's clock by 7 ps.
 
 The trim splits what is left of each group's different growth between the corners. In the flow's final
 clock report of release 1.0 the top's mean register arrival ends 2.8 ps before the slices' at the slow
@@ -384,8 +398,8 @@ Reset and scan
 station) and two in each slice, so the whole block leaves reset at the same edge. Scan uses SDFH flops,
 swapped in after the floorplan and stitched by placement after the first global placement: 8 balanced
 chains per slice and 2 in the top, 50 in all at six slices and 66 at eight. The chains invert, because SDFH has only an inverted output.
-The top's two chains are stitched again once its clock tree is built, and again after the clock trims on
-the routed wires. Its flops are taken branch by branch, a branch being the cell that drives their clock
+The top's two chains are stitched again once its clock tree is built, and again on the routed wires after
+the trunk's and the groups' chains are trimmed, ahead of the credit stations' trim. Its flops are taken branch by branch, a branch being the cell that drives their clock
 pins, from the latest branch to the earliest at the fast corner, and by nearest neighbour within a
 branch, and the order is cut into two chains of equal length. A link between branches then runs from a
 later clock to an earlier one, so clock skew adds to shift hold rather than taking from it. Each chain

@@ -433,7 +433,7 @@ for {set round 0} {$round < 6} {incr round} {
         lassign $figures mean target low high count
         lassign [dict get $fast_groups $group] fast_mean fast_target
         set shift [dict get $clock_routed_shift [expr {[dict exists $clock_routed_shift $group] ? $group : [string index $group 0]}]]
-        set shift [expr {$shift + ([string match *_credit $group] ? $clock_credit_lead : $clock_group_lead)}]
+        set shift [expr {$shift + ([string match *_credit $group] ? $clock_credit_lead : ([string match west* $group] ? $clock_west_lead : $clock_group_lead))}]
         set offset [expr {$mean - $target + $shift}]
         set length [dict get $lengths $group]
         if {![dict exists $best $group] || abs($offset) < [lindex [dict get $best $group] 0]} {

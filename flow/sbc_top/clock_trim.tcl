@@ -6,5 +6,5 @@ set ::clock_tree_built 1
 load_stage $build/5_3_chains.odb $build/5_3_chains.rcx.spef
 
 eco_begin
-trim_credit_clocks $reports/5_3_clock_trim.rpt
+trim_credit_clocks $reports/5_3_clock_trim.rpt reference
 eco_end 5_3_clock

@@ -90,9 +90,14 @@ set clock_trim_buffer BUFx4_ASAP7_75t_L
 # also has the smallest delay cell.
 set clock_trim_fine HB1xp67_ASAP7_75t_L
 # The other groups are set this much (ps) before the slices, and their chains' buffers then get
-# other sizes from this list, or leave the chain, until they meet the slices on the extracted
-# wires.
+# other sizes from this list, or leave the chain, until they meet the clock reference on the
+# extracted wires. The west strip's chains of BUFx12f can only be made later there, by more at the
+# slow corner than at the fast one, so they are set further ahead: a stage, about 27 ps at the
+# slow corner, and the 20 ps by which the estimate strayed from round to round. The gated group
+# set on the slices came out 1.2 ps before the reference at the slow corner and 9.3 ps after it
+# at the fast one, where no weaker buffer could help.
 set clock_group_lead 20
+set clock_west_lead 45
 set clock_trim_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # Repair buffers long wires every 25 um unless told otherwise, which cost the 500 um scan wires
@@ -226,16 +231,19 @@ proc station_offsets {pin means} {
 # each kind timed in place missed the built chain by up to 14 ps. The chains that this sum ranks
 # best are therefore built and timed one by one, and the best of them as timed is kept. A new
 # chain's nets carry no extracted wires until they are routed, so every cell is also given the
-# wire delay that the station's routed chain showed against the same cells without wires.
-proc trim_credit_clocks {report} {
+# wire delay that the station's routed chain showed against the same cells without wires. The
+# stations are trimmed to the slices' register arrival on the global route's estimate, and to the
+# configuration's clock reference on routed wires (target reference), since the port registers
+# are held to the reference.
+proc trim_credit_clocks {report {target slices}} {
     global clock_trim_delay clock_trim_fine clock_trim_buffer
     set block [ord::get_db_block]
     set means [dict create]
     foreach corner $::timing_corners {
-        dict set means $corner [slices_register_mean $corner]
+        dict set means $corner [expr {$target eq "reference" ? [dict get $::clock_reference $corner] : [slices_register_mean $corner]}]
     }
     set file [open $report w]
-    puts $file "Offsets of each station from the slices' register arrival (ps), before, as the cells' sum predicted and as timed, at the corners $::timing_corners"
+    puts $file "Offsets of each station from the [expr {$target eq "reference" ? "clock reference" : "slices' register arrival"}] (ps), before, as the cells' sum predicted and as timed, at the corners $::timing_corners"
     set stations [lmap inst [$block getInsts] {
         expr {[string match g_credit* [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
     }]
@@ -391,21 +399,26 @@ proc bypass_buffer {inst} {
 # leaves a group up to half a buffer and the estimate's error off the slices. On the extracted
 # wires each chain is trimmed one move at a time: a buffer swapped for another of no larger
 # footprint, or a buffer taken out of the chain, which removes one stage. Each move is judged at
-# every corner loaded, and the move that most reduces the group's worst offset from the slices
-# over the corners is taken, until none gains half a picosecond. A weaker buffer in place of a
-# BUFx12f adds 1.8 to 2.8 times as much at the slow corner as at the fast one, against 1.57 for
-# the slices' registers, so a group that is early by the same amount at every corner ends between
-# them. A BUFx3 in place of a BUFx4 is faster, since it loads the stage before it less, and takes
-# about 6 ps (slow) and 4 ps (fast) off a column's chain.
+# every corner loaded, and the move that most reduces the group's worst offset from the
+# configuration's clock reference over the corners is taken, until none gains half a picosecond.
+# The groups hold most of the top's registers, whose mean is the reference, and the trunk brings
+# the slices to the same figure. A weaker buffer in place of a BUFx12f adds 1.8 to 2.8 times as
+# much at the slow corner as at the fast one, against 1.6 for the reference, so a group that is
+# early by the same amount at every corner ends between them. A BUFx3 in place of a BUFx4 is
+# faster, since it loads the stage before it less, and takes about 6 ps (slow) and 4 ps (fast) off
+# a column's chain. A buffer taken out is judged by its own delay, which overstates the gain, since
+# the buffer before it then drives both wires: two taken out of the west strip's gated chain, with
+# two weaker ones swapped in, were to leave the group 2.1 ps early at the slow corner, and the top's
+# registers came out 17 ps late.
 proc trim_group_chains {report} {
-    global clock_trim_sizes timing_corners
+    global clock_trim_sizes timing_corners clock_reference
     set block [ord::get_db_block]
     set targets [dict create]
     foreach corner $timing_corners {
-        dict set targets $corner [slices_register_mean $corner]
+        dict set targets $corner [dict get $clock_reference $corner]
     }
     set file [open $report w]
-    puts $file "Offsets of each group's mean register arrival from the slices' (ps), at the corners $timing_corners"
+    puts $file "Offsets of each group's mean register arrival from the clock reference $clock_reference (ps), at the corners $timing_corners"
     # A buffer taken out destroys its net, so the groups' nets are listed by name first.
     set group_nets {}
     foreach net [$block getNets] {
@@ -444,20 +457,18 @@ proc trim_group_chains {report} {
         set moves 0
         while {$moves < 8} {
             set base [mean_arrivals $sample]
-            set best {}
-            set best_worst [expr {[worst_offset $estimate] - 0.5}]
+            set candidates {}
             foreach link [lrange $chain 0 3] position {0 1 2 3} {
                 lassign $link inst width
                 if {$inst eq ""} continue
                 set name [string map {\\ {}} [$inst getName]]
                 set original [[$inst getMaster] getName]
-                set candidates {}
                 foreach size $clock_trim_sizes {
                     set master [[ord::get_db] findMaster $size]
                     if {$master eq "NULL" || [$master getWidth] > $width || $size eq $original} continue
                     replace_cell [get_cells $name] $size
                     set after [mean_arrivals $sample]
-                    lappend candidates [list swap $size [dict map {corner mean} $after { expr {$mean - [dict get $base $corner]} }]]
+                    lappend candidates [list $position swap $size [dict map {corner mean} $after { expr {$mean - [dict get $base $corner]} }]]
                 }
                 replace_cell [get_cells $name] $original
                 # The last buffer drives the tree and stays.
@@ -466,19 +477,21 @@ proc trim_group_chains {report} {
                     foreach corner $timing_corners {
                         dict set change $corner [expr {[clock_arrival [get_pins $name/A] $corner] - [clock_arrival [get_pins $name/Y] $corner]}]
                     }
-                    lappend candidates [list remove {} $change]
+                    lappend candidates [list $position remove {} $change]
                 }
-                foreach candidate $candidates {
-                    lassign $candidate kind size change
-                    set next [dict map {corner offset} $estimate { expr {$offset + [dict get $change $corner]} }]
-                    if {[worst_offset $next] < $best_worst} {
-                        set best [list $position $kind $size $change $next]
-                        set best_worst [worst_offset $next]
-                    }
+            }
+
+            set best {}
+            set best_worst [expr {[worst_offset $estimate] - 0.5}]
+            foreach candidate $candidates {
+                set next [dict map {corner offset} $estimate { expr {$offset + [dict get [lindex $candidate 3] $corner]} }]
+                if {[worst_offset $next] < $best_worst} {
+                    set best [list {*}$candidate $next]
+                    set best_worst [worst_offset $next]
                 }
             }
             if {$best eq {}} break
-            lassign $best position kind size change next
+            lassign $best position kind size change estimate
             set inst [lindex $chain $position 0]
             set name [$inst getName]
             if {$kind eq "swap"} {
@@ -489,7 +502,6 @@ proc trim_group_chains {report} {
                 lset chain $position 0 ""
                 set what "[expr {$position + 1}]. from the end taken out"
             }
-            set estimate $next
             incr moves
             puts $file [format "  %-44s %s; predicted %s" $what \
                             [join [lmap {corner delay} $change { format "%s %+.1f" $corner $delay }] ", "] \
