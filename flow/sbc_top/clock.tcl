@@ -358,6 +358,26 @@ foreach group [dict keys $group_sinks] {
     }
 }
 
+# A credit group in an edge gap was fed from its chain's end in the spine over one net, 340 um to
+# the stations of column 1 at six slices. Its 70 ps of wire grew not at all from the fast corner to
+# the slow one, which left the stations too little delay to make up at the slow corner for their
+# trim to meet every corner, and it moved by up to 7 ps with the nets routed beside it. A buffer
+# among the group's leaf buffers in the gap now drives them.
+foreach group [dict keys $group_sinks] {
+    if {![regexp {^\d+_(north|south)_credit$} $group]} continue
+    set net [dict get $register_nets $group]
+    set leaves [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    lassign [centre_of $leaves] x y
+    set gap_net [odb::dbNet_create $block [$block makeNewNetName ${group}_gap]]
+    $gap_net setSigType CLOCK
+    foreach iterm $leaves {
+        $iterm disconnect
+        $iterm connect $gap_net
+    }
+    clock_buffer $clock_buffers clock_gap $net $x $y $gap_net
+    place_fixed [[$gap_net getFirstOutput] getInst] $x $y
+}
+
 # Mean register arrival of each group and its slices' internal register arrival, at the slow
 # corner. Registers that no group lists are the clock gates' registers.
 proc report_clock_groups {{corner slow}} {
