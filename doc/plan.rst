@@ -373,7 +373,10 @@ since it loads the stage before it less, so the trim can also make a group earli
 corner and 4 ps at the fast one a buffer). The credit stations' trees are mostly wire, so a credit station
 behind its tree alone came 87 ps early at the slow corner and 82 ps late at the fast one. Their groups are
 set 150 ps early, and each station's clock pin gets a short chain of delay cells (HB4) and buffers beside
-it, whose length brings the station nearest the reference over the three corners. The chains that the sum
+it, whose length brings the station nearest the reference over the three corners. Each edge gap's group
+drives its stations' leaf buffers through a buffer among them in the gap, since one net of up to 340 um
+from the spine, some 70 ps of wire that grows not at all between the corners, left a station too little
+delay to make up at the slow corner for its trim to meet every corner. The chains that the sum
 of their cells' delays ranks best are built and timed in place, since a cell's delay hangs on the slew it
 is given and its load, and the stations are trimmed in a stage of their own after the top's scan chains
 are stitched again and routed: the new scan links run beside the stations' long clock wires in the edge
