@@ -135,6 +135,7 @@ at a time):
 case                    release 1.1                   hold repaired once
 ======================= ============================= ==============================
 func, SS                setup +4.6, hold +21.5 ps     setup +37.1, hold +14.2 ps
+func, TT                setup +135.4, hold +11.8 ps   setup +174.9, hold +10.9 ps
 func, FF                setup +210.7, hold +3.8 ps    setup +233.6, hold +2.6 ps
 shift, SS               setup +5,408.1, hold +21.1 ps setup +5,513.7, hold +11.3 ps
 shift, FF               setup +5,685.9, hold +3.8 ps  setup +5,712.1, hold +2.6 ps
@@ -150,9 +151,8 @@ and 1 some 10 ps later already before the ECO (slice 0's clock pin 503.1 to 513.
 clock trim's extracted wires). The top's stage report reads the reference at 720.2, 555.5 and
 461.2 ps (eight slices, SS, TT, FF; release 1.1 711.7, 546.6 and 452.1), within the 10 ps that the
 interface allows but close to it, and 653.5, 501.6 and 414.6 ps at six slices (655.9, 499.9 and
-410.5). ``make targets`` was not run, since it reads whole sign-off runs. The typical-corner case of flat
-timing (func, TT) was started last and had not finished when the work stopped, so it is not in
-the table.
+410.5). ``make targets`` was not run, since it reads whole sign-off runs. All five flat cases pass. The
+six-slice layouts had no flat timing run.
 
 What did not work, and what was not run
 ---------------------------------------
