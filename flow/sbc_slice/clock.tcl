@@ -13,13 +13,16 @@ open_stage 3_place
 set block [ord::get_db_block]
 set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
 set sram_gates {}
+set sram_clocks {}
 foreach sram $srams {
     set gate [[[[$sram findITerm clk] getNet] getFirstOutput] getInst]
     if {![string match ICG* [[$gate getMaster] getName]]} {
         error "[$sram getName]: clock pin driven by [$gate getName], not by a clock gate"
     }
     lappend sram_gates $gate
+    lappend sram_clocks $sram [[$sram findITerm clk] getNet]
     [$gate findITerm CLK] disconnect
+    [$sram findITerm clk] disconnect
     $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate]
 
     # The gate stands just outside the SRAM's edge at its clock pin, so that the gated clock
@@ -38,6 +41,9 @@ foreach sram $srams {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_sinks -apply_ndr root_only
+foreach {sram net} $sram_clocks {
+    [$sram findITerm clk] connect $net
+}
 
 # Leaves of the free tree: buffers reached from the clock pin through buffers alone that
 # drive registers. A gated leaf would stop the SRAM clock with its gate.

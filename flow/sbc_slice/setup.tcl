@@ -43,7 +43,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_max_slew 50
-set clock_leaf_sinks 36
+set clock_leaf_sinks 24
 # The SRAMs' clock gates drive the macro's heavy clock pin (25 fF), which an ICGx2 gave a 160 ps
 # slew. They are hung one level up, since the gate adds a stage beside the SRAM.
 set sram_clock_gate ICGx5_ASAP7_75t_L
