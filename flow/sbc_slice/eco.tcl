@@ -80,11 +80,12 @@ repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 repair_design
 eco_end
 
-# The new wires move hold on the nets that were routed again, by up to 7 ps on the long wires to
-# the SRAMs' data pins, so the ends that fell under the margin get a second round on them.
-set hold [worst_slack -min]
-puts [format "eco: hold WNS %.1f ps on the new wires" $hold]
-if {$hold < $eco_hold_margin} {
+# The new wires move hold on the nets that were routed again, by up to 13 ps on the long wires
+# to the SRAMs' data pins, so the ends that fell under the margin get further rounds on them.
+for {set round 2} {$round <= 4} {incr round} {
+    set hold [worst_slack -min]
+    puts [format "eco: hold WNS %.1f ps on the new wires" $hold]
+    if {$hold >= $eco_hold_margin} break
     eco_begin
     eco_standing
     repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
