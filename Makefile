@@ -234,6 +234,7 @@ unit-equivalence:
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(UNIT_EQUIV_RUN) $(UNIT_EQUIV_BASE) $(B)/unit-equivalence $(UNITS)
 
 # unit testbenches of tests/ against the reference model
+CI_TARGETS += unit-tests
 unit-tests:
 	$(UNIT_TEST_RUN) $(B)/unit_tests
 
