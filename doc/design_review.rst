@@ -7,8 +7,9 @@ its failing case. A second reading of the plan added three cases (rows 9 to 11).
 each fault. The changed clock and power plan of the top's sign-off round was reviewed the same way (rows
 12 to 16), and the fix column says which of those rows are closed, open or stated as risks. The
 eight-slice configuration changed the architecture after release 1.0 and was reviewed in the same way,
-from the requirements, the released plan and the built outlines (rows D1 to D3). The last column names
-the bench run, model or layout run that covers the row.
+from the requirements, the released plan and the built outlines (rows D1 to D3), and so was the plan's
+area and power recovery after release 1.1 (rows R1 to R4). The last column names the bench run, model or
+layout run that covers the row.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +219,55 @@ the bench run, model or layout run that covers the row.
      - the eight-slice top's sign-off goal on die area (at most 278,000 um2); the derivation in the
        plan's section Eight-slice configuration; ``make targets CONFIG=8`` in the release 1.1 run (outline
        ratio 3.105, channels 9.05 um, starting utilization 46.27%)
+   * - R1
+     - The recovery kept the neighbours unchanged and also derived the outline again at 46%. Removing the
+       inverters alone takes a slice from 30,357 to about 29,400 um2. At 22 power-via columns the 3.15
+       ratio limit allows only 3 to 5% less slice area, and 21 columns leave a 2.2 um channel at the 1.1
+       slice height, so either the floorplan stops on its channel check or the pitch moves under the L2
+       slices.
+     - high
+     - Fixed. The outline is derived again by the 1.1 rules, with the ratio setting as the free choice.
+       The eight-slice slice (9,036.6 um2 of cells) is 206.658 x 138.78 um at 21 columns (215.04 um,
+       channels 8.382 um, die 880.254 x 293.22 um, 3.00:1), the six-slice one 235.764 x 121.77 um at
+       24 columns (245.76 um, channels 9.996 um, die 755.784 x 260.28 um, 2.90:1). The pin order stays,
+       and the integration notes give the moved pitch and pin positions.
+     - the derivation in the plan's section Area and power recovery, from the floorplan scripts'
+       reports on the development build; ``make targets`` at both slice counts (outline ratio, channels,
+       starting utilization) in the release run; the west-pin check of both rows in CI
+   * - R2
+     - A recovered slice tree one buffer level shorter moves the slices' insertion by about 15 ps at the
+       slow corner, the top's trims follow, and the reference falls from 711.7 to about 697 ps. Neighbours
+       clocked at 1.1's figure then sit past the north window's +4.6 ps late bound. ``make targets``
+       checked only the spread around the reference.
+     - high
+     - Fixed in the checks, open in the layout at eight slices. The configuration holds release 1.1's
+       reference, the top's trunk chain is set from it, and ``make targets`` checks the reference within
+       10 ps at each corner. On the development build the six-slice reference is within 2.0 ps at every
+       corner; the eight-slice one is 14.4 ps late at the slow corner, since the recovered slice tree is
+       later, not earlier, and the trunk is at its one-stage minimum.
+     - ``make targets`` with its test ``make targets-test``, which moves the reference of a copy of flat
+       timing's reports by 10.5 ps and expects the row to fail (run record "Clock reference held to
+       release 1.1's"); the flow's final clock report (development build)
+   * - R3
+     - The plan put the top's 22,600 added cells down to repeaters. About 9,900 are die-pin buffers, one a
+       signal pin, which sign-off's electrical check requires; sizing every class from slew alone would
+       take them first and change the die pins' drive and load.
+     - medium
+     - Fixed. The die-pin buffers stay as interface cells. Hold cells at the top are repaired once, on the
+       routed wires and only where a path misses the margin, and the slice no longer pads the die-pin
+       inputs for 0 ps from outside.
+     - the breakdown by class in the run records "Release 1.1 baseline" and "Hold repaired once"
+       (``make breakdown``, ``make hold-cells top-hold-cells``)
+   * - R4
+     - A recoded tag lookup adds way-select logic. A mutant there that only shows when both ways of one set
+       are pending survives if the twelve locked runs never reach that case, and the locked bench cannot
+       take a new test during the job.
+     - medium
+     - Fixed. Each recoded unit is proven equal to its release 1.1 form with registers paired, of either
+       polarity. The scatter crossbar, which no pairing proves, has a unit testbench against the reference
+       model's expand, and the SRAM wrappers with gated clocks a testbench against the macro models.
+     - ``make unit-equivalence`` (store_rx, load_rx, store_tx, load_tx, classify, gather and merge proved
+       equal; a broken merge copy fails), ``make unit-tests`` (scatter, two seeds; a broken copy fails),
+       ``make sram-gate-test`` (a copy with closed gates fails); sign-off's mutants at both slice counts
+       in ``make ci-function``, one survivor that holds a constant output bit (run record "Slice
+       cells: register polarity")

@@ -445,3 +445,30 @@ least 200 of the slice's 330 windows and 1,083 of the top's 2,790
 (run record of release 1.1), and the others were not checked. No run has placed the
 chip's clock tree against the neighbours' window above, which at eight slices leaves 3.8 ps on the early
 side at the fast corner and 4.6 ps on the late side at the slow one.
+
+Changes coming in release 1.2
+-----------------------------
+
+Release 1.2 keeps the ports, the die pin order, the port budgets, the links and credits and the clock
+reference of release 1.1, and takes cells and power out of both configurations. The recovered slice is
+smaller, so the slice pitch and the die shrink and every die pin moves along its edge, keeping its
+place in the order. The figures below are those of the development build (run record "Release 1.2
+development build"); release 1.2's own notes will replace them, and the pin positions will be given by
+its generated pin order. Until then release 1.1's notes above stand.
+
+=================== =============================== ===============================
+item                six slices, 1.1 -> 1.2 build    eight slices, 1.1 -> 1.2 build
+=================== =============================== ===============================
+die                 787.752 x 261.36 ->             920.484 x 296.46 ->
+                    755.784 x 260.28 um             880.254 x 293.22 um
+slice outline       247.32 x 122.85 ->              216.216 x 140.4 ->
+                    235.764 x 121.77 um             206.658 x 138.78 um
+slice pitch         255.984 -> 245.76 um            225.264 -> 215.04 um
+                    (25 -> 24 power columns)        (22 -> 21 power columns)
+clock reference,    655.9 / 499.9 / 410.5 ->        711.7 / 546.6 / 452.1 ->
+SS / TT / FF        653.9 / 500.2 / 411.8 ps        726.1 / 556.4 / 459.7 ps
+=================== =============================== ===============================
+
+The clock reference must stay within 10 ps of release 1.1's at every corner. The six-slice build
+keeps it; the eight-slice build is 14.4 ps late at the slow corner, an open item, so the eight-slice
+neighbours must not be clocked to these development figures.

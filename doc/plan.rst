@@ -641,3 +641,83 @@ registers and not about 80 ps early. With the tree built, the SRAMs' input paths
 head's decision to the SRAM enables, address and data) had +32.5 ps at the leaves' level and would
 miss by about 9 ps with the SRAMs 40 ps early, while the read side had +37.4 ps. The run record of
 the slice's clock tree gives the paths.
+
+Area and power recovery (release 1.2)
+-------------------------------------
+
+Release 1.1 met every target, but the eight-slice block as placed held 560,751 cells and drew
+411.6 mW on the workload. Release 1.2 takes at least 15% of the cells (to 476,600) and 10% of the
+power (to 370 mW) out of the eight-slice block without changing its function, ports, depths,
+latency, SRAMs or die-pin budgets, and builds the six-slice configuration from the same RTL and
+scripts. The run record "Release 1.1 baseline" breaks the four layouts of release 1.1 down by unit
+and class with sign-off's power of every instance. Two findings set the order of the work. Half of a
+slice's 49.4 mW is its SRAMs, and 8.07 mW of that is the SRAMs' clock pins, which the Liberty
+charges on every edge whether the SRAM is enabled or not, while the workload never enables them.
+And one inverter survives synthesis on half of the registers, because the kit's flip-flop has an
+inverted output only and synthesis keeps every register at the RTL's polarity.
+
+Recovery items
+^^^^^^^^^^^^^^
+
+Each item was judged at synthesis or at the placed and routed slice before it went into the flow.
+The estimates are those of the baseline record; the results are from the runs named.
+
+==== ============================== ========================== ==========================================
+rank item                           estimate (eight slices)    result
+==== ============================== ========================== ==========================================
+1    SRAM clock gated by the        +24 gates, -64.6 mW        slice 49.405 -> 42.216 mW with this change
+     SRAM's own enable                                         alone (sign-off's power run); the SRAMs'
+                                                               Liberty power 8.46 -> 0.39 mW
+2    register polarity: stored      -64,768 cells, -8.6 mW     slice synthesized 54,104 -> 50,921 cells,
+     inverted where the inverted                               INVx1 9,975 -> 7,733 (run record "Slice
+     output feeds the next stage                               cells: register polarity")
+3    store-in head's tag lookup:    -64,700 cells, -2.9 mW     50,921 -> 46,077; the return lookup keeps
+     the two ways of the set read                              a comparator an entry, since the same form
+     out and compared                                          there missed setup by 55 ps
+4    scatter crossbar: lane L       -25,000 cells, -7.4 mW     46,077 -> 43,283
+     selects among bytes 0 to L
+5    FIFO read multiplexers         -19,700 cells, -3.9 mW     not recoded: an AND-OR over seven entries
+                                                               is already close to the smallest form
+6    hold fixed once                -10,720 cells, -1.2 mW     on release 1.1's RTL: slice hold cells
+                                                               3,722 -> 846, top 7,631 -> 6,002 (run
+                                                               record "Hold repaired once")
+==== ============================== ========================== ==========================================
+
+The SRAM gate sits in each SRAM wrapper (``sbc_sram_64x256``, ``sbc_sram_256x64``), enabled by the
+SRAM's own enable, with its test enable on ``scan_en`` like the other gates. An SRAM with its enable
+low does nothing at an edge, so the gated clock changes no function. The slice's clock stage places
+each SRAM's gate beside its clock pin, sizes it to ICGx5 (the macro's 25 fF clock pin gave an ICGx2
+a 160 ps slew) and hangs it on the tree one level up, since the gate adds a stage.
+
+Hold is now repaired once at each level, on the routed and extracted wires, and only at the ends
+under the margin. The slice counts 13 ps from outside on the data inputs that die pins feed (the top
+always puts a die-pin buffer and wire in front of them, at least 13.6 ps at the fast corner), and the
+top checks every die-pin-to-slice-pin path against it. The run record gives the paths that showed
+the causes.
+
+Outlines
+^^^^^^^^
+
+The slice's cells fell from 9,794.8 to 9,036.6 um2, so at 46% starting utilization the slice shrinks
+by about 5.5%. At the eight-slice ratio of 3.1 its width would leave a channel of 5.1 um at 21 power
+columns and 15.3 um at 22, so the ratio setting is derived again. At 3.0 the eight-slice slice is
+206.658 x 138.78 um (28,680 um2), and 21 columns (215.04 um) leave channels of 8.382 um. The die is
+then 880.254 x 293.22 um (258,108 um2, 3.00:1), with a spine of 6.756 um. At six slices the ratio
+setting of 3.0 would give a slice 240.4 um wide and a channel of 5.4 um at 24 columns, and 25
+columns would give a die of 3.22:1, outside the band of ``make targets``. At 2.9 the six-slice slice
+is 235.764 x 121.77 um (28,709 um2), 24 columns (245.76 um) leave 9.996 um channels, and the die is
+755.784 x 260.28 um (196,716 um2, 2.90:1) with a spine of 7.83 um. The power columns start 80 M7
+tracks into each six-slice slice and 16 into each eight-slice one, which puts each slice's centre,
+where the drop analysis feeds it, within 0.2 um of a column. Both dies keep the die pin order; the
+pitch and the pins' positions move (integration notes).
+
+Clock reference
+^^^^^^^^^^^^^^^
+
+The neighbours are clocked at the clock reference, so it is part of the interface. The configuration
+gives release 1.1's figures (``CLOCK_REFERENCE``), the top's trunk chain is set from them, and
+``make targets`` checks the reference within 10 ps of them at each corner as well as the port
+registers' spread around it. A slice clock tree with leaf clusters of at most 24 registers has 7
+levels. The tree builder's own clusters gave a tree with the clock gates' enables 31.5 ps short at
+global route, and clusters of 36 gave 9 levels and a register arrival 80 ps later than release 1.1's,
+more than the top's trunk can give back, since it is already at its one-stage minimum.
