@@ -84,7 +84,10 @@ arrival at the slow corner), and the top's trunk chain is already at its one-sta
 slice trees were tried at eight slices: the tree builder's own clusters (global route of the slice
 31.5 ps short at the clock gates' enables), clusters of 36 (a 9-level tree 40 ps later still) and
 clusters of 20 (8 ps earlier than 24, but the top's group chains then did not settle and its global
-route read -156.4 ps at the die outputs, under the floor for detailed routing). The item stays open
+route read -156.4 ps at the die outputs, under the floor for detailed routing). A fourth attempt let
+the trunk's routed trim take a BUFx16f or BUFx24 for its one buffer, and the trim found no move that
+gained half a picosecond (slices +11.8, +9.1 and +9.4 ps from the reference before the groups'
+trim). The item stays open
 in signoff/pending. At six slices the trunk makes up the later tree and the reference holds.
 
 What was not run

@@ -29,6 +29,24 @@ and `make signoff` ends with that error; the top's timing models read far-row ou
 5 ps below flat timing at the slow corner (pessimistic; largest 7.2 ps at six slices and 7.4 ps at
 eight). DRC beyond the windows that sign-off and the further draws checked is not covered.
 
+Release 1.2, in development, takes cells and power out of both configurations without changing the
+function, ports, pin order, budgets or SRAMs (doc/plan.rst, section Area and power recovery): each SRAM's
+clock is gated by its own enable, registers are stored inverted where the flip-flop's inverted output
+then feeds the logic, the store-in tag lookup and the scatter crossbar take smaller forms, and hold is
+repaired once at each level. The development build (runs/2026-12-25-recovery.rst, sign-off's slack,
+electrical and power checks at all four levels, nothing more) gives:
+
+| figure | six slices, 1.1 -> 1.2 build | eight slices, 1.1 -> 1.2 build | eight-slice target |
+|---|---|---|---|
+| cells as placed | 414,536 -> 331,901 | 560,751 -> 443,127 | at most 476,600 |
+| power on the workload | 310.1 -> 253.2 mW | 411.6 -> 339.1 mW | at most 370 mW |
+| die | 205,887 -> 196,716 um2 | 272,886 -> 258,108 um2 | at most 278,000 um2 |
+| clock reference, slow corner | 655.9 -> 653.9 ps | 711.7 -> 726.1 ps | within 10 ps of 1.1's |
+
+Release 1.2 is not made yet: the eight-slice clock reference is 14.4 ps late at the slow corner, and no
+whole sign-off, flat timing, target check, hand-off or DRC draw has been run on these layouts
+(signoff/pending). Release 1.1 remains the release.
+
 ## Targets and results
 
 Every figure of the two configuration columns comes from the runs of release 1.1 recorded in
