@@ -720,4 +720,7 @@ gives release 1.1's figures (``CLOCK_REFERENCE``), the top's trunk chain is set 
 registers' spread around it. A slice clock tree with leaf clusters of at most 24 registers has 7
 levels. The tree builder's own clusters gave a tree with the clock gates' enables 31.5 ps short at
 global route, and clusters of 36 gave 9 levels and a register arrival 80 ps later than release 1.1's,
-more than the top's trunk can give back, since it is already at its one-stage minimum.
+more than the top's trunk can give back, since it is already at its one-stage minimum. On the
+development build the six-slice reference holds within 2.0 ps at every corner, and the eight-slice one
+is 14.4 ps late at the slow corner, which stays open until the trunk can be shorter than one stage or
+the slice's tree earlier without moving the clock gates' enables.
