@@ -117,10 +117,11 @@ The test command, which the landing check runs, is
     make ci
 
 It runs both configurations, one after the other: the sign-off command on the RTL (lock, design
-description, testbench, coverage and mutants), the four-state reset check, the slice flow through
-global placement with its floorplan and scan check, the early sign-off of both levels, the equivalence
-of the placed slice with its RTL, and the top's west-pin check with its test. It took 26 minutes at
-THREADS=2 beside other runs on this machine.
+description, testbench, coverage and mutants), the four-state reset check, the SRAM wrappers' gated
+clocks against the macro models, the unit testbenches, the slice flow through global placement with
+its floorplan and scan check, the early sign-off of both levels, the equivalence of the placed slice
+with its RTL, and the top's west-pin check with its test. It took 30 minutes at THREADS=2 beside other
+runs on this machine.
 
 `make signoff` rebuilds the levels of both configurations from a clean checkout to GDS (`make -j2` runs
 them side by side, with `FLAT_JOBS=1`) and runs the sign-off command at each level, then the project's
@@ -130,7 +131,9 @@ draws of the DRC windows run with `make drc-seed LEVEL=sbc_top SEED=2`, and
 `scripts/drc_coverage.py` (in a Python with the klayout module) counts the windows that several draws
 covered and their markers by rule. `make report-figures`,
 `make hold-cells top-hold-cells` and `make ir-timing IR_RUN=build/signoff-top` give the figures of the
-stated risks, the hold cells by class and the top's timing with the static drop. `make model` runs the
+stated risks, the hold cells by class and the top's timing with the static drop. `make breakdown`
+splits both levels' cells, area and (given each level's power run) workload power by class and unit,
+and `make unit-equivalence` proves the recoded slice units equal to their release 1.1 form. `make model` runs the
 Murphi models of the partial-write protocol (outside CI).
 
 ## Hand-off views
