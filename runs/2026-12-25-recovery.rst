@@ -90,11 +90,24 @@ gained half a picosecond (slices +11.8, +9.1 and +9.4 ps from the reference befo
 trim). The item stays open
 in signoff/pending. At six slices the trunk makes up the later tree and the reference holds.
 
+Flat timing
+-----------
+
+Two cases of flat timing ran on the eight-slice layouts (``make CONFIG=8 -j 2`` of
+build/sbc8_top/flat/func.slow.summary and func.fast.summary, the same layouts rebuilt from commit
+2b8c8f4)::
+
+    flat timing func slow: setup WNS 7.9 ps, TNS 0.0 ps, hold WNS 21.1 ps (top netlist 6_final.v, top wires extracted)
+    flat timing func fast: setup WNS 190.3 ps, TNS 0.0 ps, hold WNS 1.4 ps (top netlist 6_final.v, top wires extracted)
+
+Both meet. Flat timing's reference register reads 726.2 ps at the slow corner and 459.7 ps at the
+fast one, as the flow's clock report does.
+
 What was not run
 ----------------
 
-No whole sign-off run, flat timing, ``make targets``, ``make scan-shift``, model-against-flat harness,
-``make handoff`` or DRC draw was made on these layouts, and the committed hand-off views, pin order
-and pictures are still release 1.1's. The slices' hold at the fast corner in sign-off is thin (+1.4
-and +2.0 ps), against about 10 ps in release 1.1, and flat timing reads hold inside a block some ps
-worse than the block alone, so flat timing must be run before a release.
+No whole sign-off run, ``make targets``, ``make scan-shift``, model-against-flat harness, ``make
+handoff`` or DRC draw was made on these layouts, nor flat timing's typical and shift cases or any
+six-slice case, and the committed hand-off views, pin order and pictures are still release 1.1's. The
+slices' hold at the fast corner is thin (+1.4 and +2.0 ps in sign-off, +1.4 ps in eight-slice flat
+timing), against about 10 ps in release 1.1.
