@@ -43,9 +43,10 @@ electrical and power checks at all four levels, nothing more) gives:
 | die | 205,887 -> 196,716 um2 | 272,886 -> 258,108 um2 | at most 278,000 um2 |
 | clock reference, slow corner | 655.9 -> 653.9 ps | 711.7 -> 726.1 ps | within 10 ps of 1.1's |
 
-Release 1.2 is not made yet: the eight-slice clock reference is 14.4 ps late at the slow corner, and no
-whole sign-off, flat timing, target check, hand-off or DRC draw has been run on these layouts
-(signoff/pending). Release 1.1 remains the release.
+Release 1.2 is not made yet: the eight-slice clock reference is 14.4 ps late at the slow corner, no whole
+sign-off, target check, hand-off or DRC draw has been run on these layouts, and flat timing only in its
+eight-slice functional cases at the slow and fast corners (met, +7.9 ps setup, +1.4 ps hold;
+signoff/pending). Release 1.1 remains the release.
 
 ## Targets and results
 
