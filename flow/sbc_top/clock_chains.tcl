@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 eco_begin
 
 # Trunk trim. The trunk's chain at the clock port was set in whole stages to bring the slices'
-# registers to the configuration's reference at the slow corner, early by up to one stage. Here its
+# registers to the configuration's reference at the slow corner, early by up to one stage, or late
+# where the chain's one stage is too many. Here its
 # buffers get other sizes from the trim's list, or leave the chain, one move at a time, taking the
 # move that most reduces the slices' worst offset from the reference over the corners, until none
 # gains half a picosecond. Every group and station is trimmed to the slices after it.
@@ -50,16 +51,17 @@ while {$moves < 8} {
             }
         }
         replace_cell [get_cells $name] $original
-        # The buffer that drives the trunk stays. One taken out is judged by its own delay, since
-        # its wires go with it.
-        if {$position > 0} {
-            set next [dict map {corner offset} $offsets {
-                expr {$offset - [clock_arrival [get_pins $name/Y] $corner] + [clock_arrival [get_pins $name/A] $corner]}
-            }]
-            if {[worst_offset $next] < $best_worst} {
-                set best [list $position remove {} $next]
-                set best_worst [worst_offset $next]
-            }
+        # One taken out is judged by its own delay, since its wires go with it. The buffer that
+        # drives the trunk may go too: the clock port then drives the trunk's first buffer, a few
+        # microns away, and the chain is shorter than one stage. The recovered eight-slice slice's
+        # tree is later than release 1.1's, and with the one stage the slices' registers stood
+        # 11.8 ps after the reference at the slow corner on these wires.
+        set next [dict map {corner offset} $offsets {
+            expr {$offset - [clock_arrival [get_pins $name/Y] $corner] + [clock_arrival [get_pins $name/A] $corner]}
+        }]
+        if {[worst_offset $next] < $best_worst} {
+            set best [list $position remove {} $next]
+            set best_worst [worst_offset $next]
         }
     }
     if {$best eq {}} break
