@@ -30,6 +30,8 @@ TOP_BUMP_ROWS := 6
 # The power-via columns start this many M7 tracks into every slice, and every 160 tracks after.
 # The drop analysis feeds a slice at its centre, which this shift puts within 0.2 um of a column.
 POWER_COLUMN_SHIFT := 80
+# A second M6 pair in each edge gap, beside the slices (flow/sbc_top/pdn.tcl): 0 or 1.
+TOP_GAP_STRAPS := 0
 else ifeq ($(CONFIG),8)
 SLICE_LEVEL := sbc8_slice
 TOP_LEVEL := sbc8_top
@@ -47,6 +49,8 @@ CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 trunk -96 0 0 1 -35 2 -26 3 -26
 TOP_BUMP_ROWS := 7
 # The drop analysis feeds a slice at its centre, which this shift puts within 0.1 um of a column.
 POWER_COLUMN_SHIFT := 16
+# The north edge gap dropped 2.15% without the second pair.
+TOP_GAP_STRAPS := 1
 else
 $(error CONFIG is 6 or 8, not $(CONFIG))
 endif
@@ -60,7 +64,7 @@ $(error $(TOP_DESIGN) sets no SBC_SLICES)
 endif
 COLUMNS := $(shell echo $$(( $(SLICES) / 2 )))
 
-export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_REFERENCE CLOCK_ROUTED_SHIFT TOP_BUMP_ROWS POWER_COLUMN_SHIFT
+export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_REFERENCE CLOCK_ROUTED_SHIFT TOP_BUMP_ROWS POWER_COLUMN_SHIFT TOP_GAP_STRAPS
 
 # build folders of the configuration's levels
 SLICE_BUILD := build/$(SLICE_LEVEL)

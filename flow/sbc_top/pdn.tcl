@@ -92,6 +92,27 @@ while {$strip_offset + 1.75 * $power_column_pitch + 0.12 > [to_um [expr {$west_s
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing [expr {$power_column_pitch / 4 - 0.12}] \
     -pitch [expr {$power_column_pitch / 2}] -offset $strip_offset -starts_with GROUND -number_of_straps 4
 row_stripes M6 $strap_width $strap_spacing $strap_offset $north_strap_offset $strap_first
+# Edge-gap straps. The edge gaps hold the die-pin buffers and the die-pin inputs' hold cells, and
+# their rails reach the grid only through the M5 stubs between the pins, which end in the one M6
+# pair that the strap pattern puts in each gap, at the die's edge. In the eight-slice top of
+# release 1.2 the rail beside the slices, which two rows share and which lies farthest from that
+# pair, dropped 15.0 mV (2.15%) in the middle of a slice's north gap, 3.6 mV more than the rail
+# above it, while the slices' own feed points stood at 5.5 mV. A second pair beside the slices'
+# edge, on the stubs' other end, feeds every stub from both ends. TOP_GAP_STRAPS in
+# flow/configurations.mk turns the pairs on.
+if {$::env(TOP_GAP_STRAPS)} {
+    set gap_strap_width 0.288
+    set gap_strap_spacing 0.096
+    set gap_strap_pair [expr {2 * $gap_strap_width + $gap_strap_spacing}]
+    # clear of the slices' edge by 0.47 um, inside the stubs of both nets
+    set gap_strap_clearance 0.47
+    set north_gap_strap [expr {[to_um [expr {$north_y + $slice_height - $core_margin}]] + $gap_strap_clearance}]
+    set south_gap_strap [expr {[to_um [expr {$south_y - $core_margin}]] - $gap_strap_clearance - $gap_strap_pair}]
+    foreach offset [list $north_gap_strap $south_gap_strap] starts_with {GROUND POWER} {
+        add_pdn_stripe -grid top -layer M6 -width $gap_strap_width -spacing $gap_strap_spacing \
+            -pitch [expr {2 * $gap_strap_pair}] -offset $offset -starts_with $starts_with -number_of_straps 1
+    }
+}
 # The drop analysis puts a slice's whole current on each of its M6 straps at the slice's centre,
 # 0.5 um from a column of one net and 10.8 um from the nearest of the other, and that strap alone
 # dropped 4.5%. So every column carries an M7 strap of each net, and the M8 straps, which carry no

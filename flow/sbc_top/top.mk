@@ -65,7 +65,8 @@ top-synth: $(TOP_B)/1_synth.v
 TOP_FLOORPLAN_INPUTS := $(TOP_B)/1_synth.v $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SLICE_LEF) flow/sbc_top/floorplan.tcl \
 	flow/sbc_top/pins.tcl flow/sbc_top/pdn.tcl scripts/die_pin_order.tcl
 $(TOP_STAMP)/2_floorplan: $(TOP_FLOORPLAN_INPUTS) FORCE
-	$(call write_stamp,$(TOP_FLOORPLAN_INPUTS))
+	$(call write_stamp,$(TOP_FLOORPLAN_INPUTS),'power columns from M7 track $(POWER_COLUMN_SHIFT)' \
+		'bump rows $(TOP_BUMP_ROWS)' 'edge-gap straps $(TOP_GAP_STRAPS)')
 
 $(TOP_B)/2_floorplan.odb: $(TOP_STAMP)/2_floorplan
 	@mkdir -p $(TOP_B)/reports $(TOP_B)/logs
