@@ -25,6 +25,9 @@ CLOCK_REFERENCE := slow 655.9 typical 499.9 fast 410.5
 # later (ps, slow corner) the routed and extracted clock reaches them than the global route's
 # estimate.
 CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 trunk -68 0 0 1 -35 2 -26
+# How much later (ps at the slow, typical and fast corners) the slices' registers come in the final
+# layout than on the routed wires where the trunk is trimmed.
+CLOCK_FINAL_SHIFT := slow 0 typical 0 fast 0
 # bump rows a rail, from the top's drop
 TOP_BUMP_ROWS := 6
 # The power-via columns start this many M7 tracks into every slice, and every 160 tracks after.
@@ -45,6 +48,10 @@ PIN_ORDER_DOC := doc/sbc8_die_pin_order.csv
 SLICE_DIE_RATIO := 3.0
 CLOCK_REFERENCE := slow 711.7 typical 546.6 fast 452.1
 CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 trunk -96 0 0 1 -35 2 -26 3 -26
+# Two eight-slice builds of release 1.2 put the slices 4.9 and 5.2 ps later at the slow corner in the
+# final layout than the routed trim had them, 3.9 and 2.7 at the typical one and 3.2 and 1.4 at the fast
+# one. The six-slice trunk lands within 2 ps without the shift.
+CLOCK_FINAL_SHIFT := slow 5.0 typical 3.3 fast 2.3
 # Six rows a rail dropped 2.02% (VDD) and 2.21% (VSS) with the slices at 49.4 mW.
 TOP_BUMP_ROWS := 7
 # The drop analysis feeds a slice at its centre, which this shift puts within 0.1 um of a column.
@@ -64,7 +71,7 @@ $(error $(TOP_DESIGN) sets no SBC_SLICES)
 endif
 COLUMNS := $(shell echo $$(( $(SLICES) / 2 )))
 
-export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_REFERENCE CLOCK_ROUTED_SHIFT TOP_BUMP_ROWS POWER_COLUMN_SHIFT TOP_GAP_STRAPS
+export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_REFERENCE CLOCK_ROUTED_SHIFT CLOCK_FINAL_SHIFT TOP_BUMP_ROWS POWER_COLUMN_SHIFT TOP_GAP_STRAPS
 
 # build folders of the configuration's levels
 SLICE_BUILD := build/$(SLICE_LEVEL)

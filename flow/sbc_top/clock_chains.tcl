@@ -16,8 +16,14 @@ eco_begin
 # buffers get other sizes from the trim's list, or leave the chain, one move at a time, taking the
 # move that most reduces the slices' worst offset from the reference over the corners, until none
 # gains half a picosecond. Every group and station is trimmed to the slices after it.
+# From these routed wires to the final layout (the stations' trim, hold repair and the last route)
+# the slices' registers come later by the configuration's CLOCK_FINAL_SHIFT (ps at each corner,
+# flow/configurations.mk), which the trim adds to the offsets that it judges.
+set clock_final_shift $::env(CLOCK_FINAL_SHIFT)
 proc trunk_offsets {} {
-    dict map {corner target} $::clock_reference { expr {[slices_register_mean $corner] - $target} }
+    dict map {corner target} $::clock_reference {
+        expr {[slices_register_mean $corner] - $target + [dict get $::clock_final_shift $corner]}
+    }
 }
 set file [open $reports/5_3_chains_trunk.rpt w]
 set chain {}
@@ -29,7 +35,8 @@ while {[set driver [$stage getFirstOutput]] ne "NULL" && [string match BUF* [[[$
     if {[llength [$stage getITerms]] > 2} break
 }
 set offsets [trunk_offsets]
-puts $file [format "trunk chain of %d, the slices' registers from the reference %s: %s" [llength $chain] $clock_reference \
+puts $file [format "trunk chain of %d, the slices' registers from the reference %s, with the final shift %s: %s" \
+                [llength $chain] $clock_reference $clock_final_shift \
                 [join [lmap {corner offset} $offsets { format "%s %+.1f" $corner $offset }] ", "]]
 set moves 0
 while {$moves < 8} {

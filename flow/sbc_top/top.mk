@@ -124,7 +124,7 @@ clean-top:
 # A stage after placement: $(1) stage name, $(2) script, $(3) inputs
 define top_stage
 $(TOP_STAMP)/$(1): $(3) FORCE
-	$$(call write_stamp,$(3))
+	$$(call write_stamp,$(3),$(4))
 
 $(TOP_B)/$(1).odb: $(TOP_STAMP)/$(1)
 	@mkdir -p $(TOP_B)/reports $(TOP_B)/logs
@@ -150,7 +150,7 @@ $(TOP_STAMP)/%_report: $(TOP_B)/%.odb $(TOP_B)/%.rcx.spef flow/sbc_top/report.tc
 	@touch $@
 
 # clock: trunk, taps, register trees and their delays, repair against the tree
-$(eval $(call top_stage,4_cts,flow/sbc_top/clock.tcl,$(TOP_B)/3_place.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/clock.tcl flow/sbc_top/scan.tcl $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)))
+$(eval $(call top_stage,4_cts,flow/sbc_top/clock.tcl,$(TOP_B)/3_place.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/clock.tcl flow/sbc_top/scan.tcl $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB),'clock reference $(CLOCK_REFERENCE)' 'routed shift $(CLOCK_ROUTED_SHIFT)'))
 top-cts: $(TOP_B)/4_cts.odb
 
 # global route on M2 to M7 and repair; the stage fails on overflow or setup far from met
@@ -164,7 +164,7 @@ top-route: $(TOP_B)/5_2_route.odb $(TOP_STAMP)/5_2_route_report
 # the trunk's and the groups' clock chains with the top's scan chains, the credit stations' clock
 # trim, then repair, each on the extracted wires of the stage before and with only the touched
 # nets routed again
-$(eval $(call top_stage,5_3_chains,flow/sbc_top/clock_chains.tcl,$(TOP_B)/5_2_route.odb $(TOP_B)/5_2_route.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/clock_chains.tcl flow/sbc_top/scan.tcl $(TOP_SLICE_TYPICAL_LIB)))
+$(eval $(call top_stage,5_3_chains,flow/sbc_top/clock_chains.tcl,$(TOP_B)/5_2_route.odb $(TOP_B)/5_2_route.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/clock_chains.tcl flow/sbc_top/scan.tcl $(TOP_SLICE_TYPICAL_LIB),'clock reference $(CLOCK_REFERENCE)' 'final shift $(CLOCK_FINAL_SHIFT)'))
 $(eval $(call top_stage,5_3_clock,flow/sbc_top/clock_trim.tcl,$(TOP_B)/5_3_chains.odb $(TOP_B)/5_3_chains.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/clock_trim.tcl $(TOP_SLICE_TYPICAL_LIB)))
 $(eval $(call top_stage,5_4_eco,flow/sbc_top/eco.tcl,$(TOP_B)/5_3_clock.odb $(TOP_B)/5_3_clock.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/eco.tcl))
 top-eco: $(TOP_B)/5_4_eco.odb $(TOP_STAMP)/5_4_eco_report
