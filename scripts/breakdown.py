@@ -102,8 +102,18 @@ def read_power(folder, cells, config):
         elif cell["class"] == "block" and cell["master"] not in blocks:
             sys.exit(f"breakdown: {config} names no run of block {cell['master']}")
     total = sum(item["total"] for item in power.values())
-    if abs(total - figures["power_mw"]) > 0.005 * figures["power_mw"]:
-        sys.exit(f"breakdown: instance power adds up to {total:.2f} mW, sign-off's figure is {figures['power_mw']:.2f} mW")
+    tolerance = 0.005 * figures["power_mw"]
+    if abs(total - figures["power_mw"]) > tolerance:
+        # In a whole run each hardened block counts at its own run's power, which its instance's
+        # row leaves out.
+        block_cells = [cell for cell in cells if cell["class"] == "block"]
+        with_blocks = total + sum(blocks[cell["master"]] for cell in block_cells)
+        if not block_cells or abs(with_blocks - figures["power_mw"]) > tolerance:
+            sys.exit(f"breakdown: instance power adds up to {total:.2f} mW ({with_blocks:.2f} with the hardened "
+                     f"blocks' own runs), sign-off's figure is {figures['power_mw']:.2f} mW")
+        for cell in block_cells:
+            power[cell["instance"]]["added"] = blocks[cell["master"]]
+            power[cell["instance"]]["total"] += blocks[cell["master"]]
     return power, figures, blocks
 
 

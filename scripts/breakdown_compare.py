@@ -3,7 +3,8 @@
 (the .json files that scripts/breakdown.py writes), such as a release's against the one before.
 
 Every class of either breakdown gets a row, a class that one of them lacks counting 0 there; the
-hold classes are summed in a row of their own as well, and the last row is the whole level. A
+hold classes are summed in a row of their own as well, then comes the whole level, and last the
+level without its hardened blocks, whose power a whole run counts and a power run alone does not. A
 breakdown without power (made without a power run) stops the script, as does one of another level.
 
 Usage: breakdown_compare.py --before OLD.json --after NEW.json [--labels OLD NEW] [--out FILE]
@@ -72,7 +73,14 @@ def main():
         hold_sum[side] = {key: sum(data["classes"].get(name, zero)[key] for name in HOLD)
                           for key in ("cells", "area", "total")}
     row("hold, all classes", hold_sum["before"], hold_sum["after"])
+    # A level's own cells: a whole run counts each hardened block at its own run's power, which a
+    # power run alone leaves out, so the blocks stay out of this row.
+    own = {}
+    for side, data in (("before", before), ("after", after)):
+        block = data["classes"].get("block", zero)
+        own[side] = {key: data["all"][key] - block[key] for key in ("cells", "area", "total")}
     row("all", before["all"], after["all"])
+    row("all but hardened blocks", own["before"], own["after"])
 
     old, new = args.labels
     header = ["class", f"cells {old}", f"cells {new}", "change", f"area {old}", f"area {new}",
