@@ -218,7 +218,7 @@ FLAT_B := $(TOP_B)/flat
 # The timer's searches run on FLAT_THREADS threads; its results do not depend on the count.
 FLAT_THREADS ?= 4
 FLAT_RUN = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
-FLAT_CASES := func.slow func.typical func.fast shift.slow shift.fast
+FLAT_CASES := func.slow func.typical func.fast shift.slow shift.typical shift.fast
 FLAT_LIBS.slow = $(call lib_files,SS,LVT SLVT) $(MACRO_LIBS)
 FLAT_LIBS.typical = $(call lib_files,TT,LVT SLVT) $(MACRO_LIBS)
 FLAT_LIBS.fast = $(call lib_files,FF,LVT SLVT) $(patsubst $(LIB_DIR)/%.lib,$(B)/libs/%_fast.lib,$(MACRO_LIBS))
