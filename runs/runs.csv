@@ -45,3 +45,7 @@ date,level,stage,commit,rtl,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-25,sbc8_top,signoff-quick,3da137c,3fda16b,57.7,0.0,9.9,,,,2026-12-25-hold-once.rst
 2026-12-25,sbc_slice,signoff-quick,3da137c,3fda16b,37.0,0.0,1.8,,,,2026-12-25-hold-once.rst
 2026-12-25,sbc_top,signoff-quick,3da137c,3fda16b,39.7,0.0,3.3,,,,2026-12-25-hold-once.rst
+2026-12-25,sbc_slice,signoff,8917bc4,0a92319,12.2,0.0,2.0,,0,10066,2026-12-25-release-1.2.rst
+2026-12-25,sbc8_slice,signoff,8917bc4,0a92319,8.0,0.0,1.4,,0,10085,2026-12-25-release-1.2.rst
+2026-12-25,sbc_top,signoff,8917bc4,0a92319,59.2,0.0,10.0,,0,2290,2026-12-25-release-1.2.rst
+2026-12-25,sbc8_top,signoff,8917bc4,0a92319,54.5,0.0,7.2,,0,2923,2026-12-25-release-1.2.rst
