@@ -240,14 +240,19 @@ layout run that covers the row.
        clocked at 1.1's figure then sit past the north window's +4.6 ps late bound. ``make targets``
        checked only the spread around the reference.
      - high
-     - Fixed in the checks, open in the layout at eight slices. The configuration holds release 1.1's
-       reference, the top's trunk chain is set from it, and ``make targets`` checks the reference within
-       10 ps at each corner. On the development build the six-slice reference is within 2.0 ps at every
-       corner; the eight-slice one is 14.4 ps late at the slow corner, since the recovered slice tree is
-       later, not earlier, and the trunk is at its one-stage minimum.
+     - Fixed for the reference, open for the spread at eight slices. The configuration holds release
+       1.1's reference, the top's trunk chain is set from it,
+       and ``make targets`` checks the reference within 10 ps at each corner. The recovered eight-slice
+       slice tree came out later, not earlier, and the trunk was at its one-stage minimum (14.4 ps late at
+       the slow corner); the routed trunk trim may now take the trunk's last buffer out, judged with the
+       slices' measured shift from the routed wires to the final layout. Release 1.2's sign-off puts the
+       reference at 654.0, 500.2 and 411.8 ps (six slices) and 717.4, 548.3 and 451.8 ps (eight slices),
+       within 5.7 ps of release 1.1's at every corner. At eight slices the trunk's whole stage leaves
+       the slices 11.4 ps early at the slow corner, and ``make targets`` misses the 30 ps windows of the
+       top's registers (+30.4 ps) and the port registers (-35.5 ps) there (signoff/pending).
      - ``make targets`` with its test ``make targets-test``, which moves the reference of a copy of flat
        timing's reports by 10.5 ps and expects the row to fail (run record "Clock reference held to
-       release 1.1's"); the flow's final clock report (development build)
+       release 1.1's"); ``make targets`` and flat timing in the release run (run record "Release 1.2")
    * - R3
      - The plan put the top's 22,600 added cells down to repeaters. About 9,900 are die-pin buffers, one a
        signal pin, which sign-off's electrical check requires; sizing every class from slew alone would

@@ -722,5 +722,37 @@ levels. The tree builder's own clusters gave a tree with the clock gates' enable
 global route, and clusters of 36 gave 9 levels and a register arrival 80 ps later than release 1.1's,
 more than the top's trunk can give back, since it is already at its one-stage minimum. On the
 development build the six-slice reference holds within 2.0 ps at every corner, and the eight-slice one
-is 14.4 ps late at the slow corner, which stays open until the trunk can be shorter than one stage or
-the slice's tree earlier without moving the clock gates' enables.
+was 14.4 ps late at the slow corner.
+
+The routed trunk trim may now take out the buffer that drives the trunk, so that the trunk's chain can
+be shorter than one stage (about 21.6 ps at the slow corner), and it judges the slices' offsets with the
+configuration's shift from the routed wires to the final layout (``CLOCK_FINAL_SHIFT``). Two eight-slice
+builds put the slices 4.9 and 5.2 ps later at the slow corner in the final layout than their routed
+trim had them (3.9 and 2.7 ps typical, 3.2 and 1.4 ps fast); the stations' trim, hold repair and the
+last route come after the trunk's trim. Without the shift, the second build's routed offset of 7.1 ps
+at the slow corner kept the buffer, since one stage out read 14.5 ps early, and the slices ended 12.0 ps
+late, with the reference at 726.1 ps. With it, the trim takes the buffer out (predicted 9.5 ps early
+at the slow corner), and the development build's reference is 717.2, 548.3 and 451.8 ps, within 10 ps
+of release 1.1's at every corner. The top's registers are trimmed to the slices after the trunk, and
+their mean, the reference, ends 14.4 ps after the slices' at the slow corner. The six-slice trunk keeps
+a shift of 0, with which it lands within 2 ps. Release 1.2's sign-off puts the reference at 654.0, 500.2
+and 411.8 ps at six slices (-1.9, +0.3 and +1.3 ps from release 1.1's) and at 717.4, 548.3 and 451.8 ps
+at eight (+5.7, +1.7 and -0.3 ps). At eight slices the slices end 11.4 ps before release 1.1's
+reference at the slow corner and the top's groups, trimmed to them on the routed wires, 17.1 ps after
+them in the final layout, so ``make targets`` misses its 30 ps windows of the top's registers and of the
+port registers there, by 0.4 and 5.5 ps (signoff/pending). A trunk step finer than one buffer stage and
+the groups' own shift from the routed wires to the final layout are what remain.
+
+Top power grid
+^^^^^^^^^^^^^^
+
+The edge gaps hold the die-pin buffers and, since hold is repaired once, the hold cells of the die-pin
+inputs. Their rails reach the grid only through the M5 stubs between the die pins, which end in the
+one M6 pair that the strap pattern puts in each gap, at the die's edge. On the eight-slice top of
+release 1.2 the rail beside the slices, which two rows share and which lies farthest from that pair,
+dropped 15.0 mV (2.15%, over the top's 2.0%) in the middle of slice 1's north gap, 3.6 mV more than the
+rail above it, while the slices' own feed points stood at 4.6 to 5.5 mV. The eight-slice configuration
+therefore draws a second M6 pair in each edge gap beside the slices (``TOP_GAP_STRAPS``), which feeds
+every stub from both ends. In release 1.2's whole sign-off run the eight-slice top drops 1.72% on VDD
+and 1.56% on VSS (release 1.1: 1.72% and 1.81%). The six-slice top, 1.74% and 1.56%, passes without the
+pair and keeps its grid.
