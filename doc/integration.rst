@@ -8,17 +8,18 @@ runs on one clock, ``clk``, at 1.0 GHz. These notes give the crossbar team, the 
 they must match at the block's boundary. The pins, headers and protocol are specified in the interface
 specification, and sizes, floorplan and budgets are derived in the implementation plan.
 
-The block is built in two configurations from the same design: six slices in two rows of three, which is
-release 1.0, and eight slices in two rows of four. The sections up to the hand-off give the six-slice
-configuration and its figures. What they say of the links, credits, configuration, reset and port budgets
-holds for both. The section Eight-slice configuration gives what differs at eight slices.
+The block is built in two configurations from the same design: six slices in two rows of three, and
+eight slices in two rows of four. The sections up to the hand-off give the six-slice configuration and
+its figures. What they say of the links, credits, configuration, reset and port budgets holds for both.
+The section Eight-slice configuration gives what differs at eight slices, and the section Changes in
+release 1.2 what moved from release 1.1.
 
-Figures marked "figures run" come from ``make report-figures`` on the layouts of release 1.1 (commit
-da79e40, build/checks-sbc_top/figures/ and build/checks-sbc8_top/figures/), which reads those layouts,
-the flat timing of ``make flat-timing`` on them and the report and bench logs of the top's sign-off run.
-Sign-off figures come from the whole sign-off runs of that release (run record "Release 1.1: six and
-eight slices signed off from one commit"). Release 1.0's six-slice layout differs from release 1.1's in
-the top's clock and station buffering, and its figures are given where they differ.
+These notes are release 1.2's (commit 8917bc4). Figures marked "figures run" come from
+``make report-figures`` on its layouts (build/checks-sbc_top/figures/ and build/checks-sbc8_top/figures/),
+which reads those layouts, the flat timing of ``make flat-timing`` on them and the report and bench logs
+of the top's sign-off run. Sign-off figures come from the whole sign-off runs of that release (run record
+"Release 1.2: area and power recovery, six and eight slices signed off from one commit"). Release 1.1's
+figures are given where the neighbours need them.
 
 Clock
 -----
@@ -30,19 +31,19 @@ links must be clocked at that arrival too, measured from the same clock source a
 the whole block.
 
 ========= ======================= ========================= ===================== ==================
-corner    reference from ``clk``  top's registers, range    slices' registers     release 1.0's
+corner    reference from ``clk``  top's registers, range    slices' registers     release 1.1's
                                                                                   reference
 ========= ======================= ========================= ===================== ==================
-slow      655.9 ps                625.4 to 670.5 ps         651.1 ps mean         657.8 ps
-typical   499.9 ps                491.3 to 517.0 ps         498.6 ps mean         508.7 ps
-fast      410.5 ps                405.6 to 437.6 ps         413.9 ps mean         422.9 ps
+slow      654.0 ps                641.0 to 663.8 ps         646.6 ps mean         655.9 ps
+typical   500.2 ps                496.4 to 515.6 ps         496.9 ps mean         499.9 ps
+fast      411.8 ps                406.6 to 430.3 ps         413.4 ps mean         410.5 ps
 ========= ======================= ========================= ===================== ==================
 
 The reference is sign-off's figure at each corner, the mean arrival at the top level's own registers.
 Flat timing reads the same mean at every corner, and the ranges and the slices' mean are its figures
-(figures run). Sign-off's port skew over the block's port registers is 30.4 ps (limit 50). One port
-register, the north store credit station of column 1, lies 30.5 ps before the reference at the slow
-corner, 0.5 ps beyond the project's own 30 ps window; its paths are in the window below.
+(figures run). Sign-off's port skew over the block's port registers is 18.4 ps (limit 50), and the
+block's 7,380 port registers lie from 634.7 to 665.4 ps at the slow corner, 486.4 to 515.0 ps typical and
+402.2 to 430.7 ps fast, within the project's own 30 ps window around the reference.
 
 The window is how far a neighbour's link registers may sit from the reference before one of the block's
 die-pin paths fails, with the neighbour keeping to its own share of the cycle and 0 ps outside the block
@@ -53,18 +54,19 @@ counted from sign-off's reference, from the slacks of flat timing (figures run).
 ========= =================== =================== ==========================================
 corner    north edge window   south edge window   bound by
 ========= =================== =================== ==========================================
-slow      -35.4 to +18.0 ps   -37.9 to +18.2 ps   late: input setup into the credit stations
-typical   -18.4 to +80.5 ps   -17.8 to +81.1 ps   early: input hold into the slices' port
-                                                  registers
-fast      -4.7 to +62.8 ps    -4.9 to +62.4 ps    early: input hold into the slices' port
-                                                  registers
+slow      -33.5 to +107.2 ps  -36.5 to +60.1 ps   early: input hold; late: input setup
+typical   -22.3 to +78.8 ps   -25.9 to +84.1 ps   early: input hold; late: output hold
+fast      -10.1 to +62.0 ps   -12.3 to +65.2 ps   early: input hold into the slices' port
+                                                  registers; late: output hold
 ========= =================== =================== ==========================================
 
 A negative figure is an earlier clock at the neighbour. At the fast corner a neighbour clocked more than
-4.7 ps before the reference breaks hold at the die pins, so the chip's clock tree must not put the
+10.1 ps before the reference breaks hold at the die pins, so the chip's clock tree must not put the
 neighbours' link registers early at that corner. Sign-off itself, with the slice as its timing model,
-gives +8.2 ps of hold over the whole top at the fast corner, and flat timing +4.7 ps at the die pins
-(``n_st_data[415]`` into slice 1).
+gives +10.0 ps of hold over the whole top at the fast corner, and flat timing +10.1 ps at the die pins
+(``n_st_hdr[99]`` into slice 2). The die-pin input hold is repaired at the top since release 1.2 (the
+slice counts 13 ps from outside on its data inputs), which widened the early side from release 1.1's
+4.7 ps.
 
 Flat timing counts its port delays from the top's own register nearest sign-off's reference, found at
 each corner. Release 1.0's figures run came before that definition: its flat timing counted from a
@@ -203,15 +205,16 @@ are the bump map that the chip must repeat.
 =================== ===========================================================================
 item                VDD and VSS
 =================== ===========================================================================
-bumps               16 um pads over the two 2 um M9 straps of a power column, 114 a rail (19
+bumps               16 um pads over the two 2 um M9 straps of a power column, 108 a rail (18
                     columns of 6 rows), every pad inside the block's outline
-pitch               40.96 um by 43.56 um for each rail, VSS 10.24 um east and 21.78 um north of
-                    VDD; first VDD bump at (24.69, 10.89) um, first VSS bump at (34.93, 32.67) um
+pitch               40.96 um by 43.38 um for each rail, VSS 10.24 um east and 21.69 um north of
+                    VDD; first VDD bump at (29.808, 10.845) um, first VSS bump at (40.048,
+                    32.535) um
 static drop budget  3% in all, 1.0% in the slice and 2.0% in the top, with 5 mW for each SRAM
-static drop         slice 0.45%, top 1.51% (VDD) and 1.59% (VSS), 2.04% in all (release 1.0:
-                    top 1.36% and 1.49%)
-power               49.7 mW per slice on the workload, with the stated 5 mW for each SRAM, and
-                    310.1 mW for the block
+static drop         slice 0.45%, top 1.74% (VDD) and 1.56% (VSS), 2.19% in all (release 1.1:
+                    top 1.51% and 1.59%)
+power               40.1 mW per slice on the workload, with the stated 5 mW for each SRAM, and
+                    253.2 mW for the block (release 1.1: 49.7 and 310.1 mW)
 =================== ===========================================================================
 
 Power is sign-off's figure on the testbench's sustained workload, and the drop is from sign-off's static
@@ -245,12 +248,12 @@ signoff/                              static drop maps of VDD and VSS, power of 
                                       the workload, and the sign-off report of the top
 die_pin_order.csv                     pin order of both edges
 sbc_slice.port_budgets.csv            the slice's port budgets by mode, edge and port group
-flat_timing/                          flat timing reports of both modes at both corners
+flat_timing/                          flat timing reports of both modes at the three corners
 model_against_flat.rpt                the top's models against flat timing (see below)
 ===================================== ===============================================================
 
 The text views of moderate size are kept in views/: both abstracts (1.19 MB and 0.23 MB), the slice's
-timing models (3.8 MB each), the pin order (0.39 MB) and the port budgets. ``make committed-views``
+timing models (3.8 to 4.0 MB each), the pin order (0.39 MB) and the port budgets. ``make committed-views``
 copies them there from build/handoff/, and the sign-off of each level fails when a committed view
 differs from the rebuilt one. The top's timing models (19 to 20 MB each) are left out for their size.
 
@@ -276,7 +279,13 @@ models. On the layouts of release 1.0 (``make handoff`` on the release build, ne
 far-row data outputs, the largest by 7.2 ps on the pessimistic side. The harness now clocks the
 neighbours at flat timing's reference of each corner. On the layouts of release 1.1 (655.9 and
 410.5 ps) the count is the same, 279 of 288 within 5 ps and 9 far-row output setups at the slow corner
-beyond it, the largest 7.2 ps on the pessimistic side; every hold slack agrees within 3.1 ps.
+beyond it, the largest 7.2 ps on the pessimistic side; every hold slack agrees within 3.1 ps. On the
+layouts of release 1.2 (654.0 and 411.8 ps), 276 of the 288 agree within 5 ps. The 12 that differ are
+all setup at the slow corner and all pessimistic: six far-row data outputs (5.1 to 6.1 ps) and, new in
+1.2, the north input ``n_st_data`` bit 200 of slices 0 to 2 (6.0 and 6.1 ps, 5.8 of it from the slice's
+model). On the same inputs the model reads up to 5.0 ps more hold slack than flat timing at the slow
+corner (4.4 to 5.0 ps); every other hold slack agrees within 3.6 ps (build/handoff/model_against_flat.rpt; listed in
+signoff/pending).
 
 What the hand-off does not cover
 --------------------------------
@@ -285,14 +294,14 @@ The SRAMs have a typical view only. Their timing is derated by 10% at the slow a
 every SRAM path, the power and the drop rest on that view and the stated 5 mW each, so they are
 estimates.
 
-The DRC of the sign-off command draws a sample of windows. With further draws it covered at least 187
-of the slice's 325 windows and 789 of the top's 2,133 on release 1.0's layouts (run record of release
-1.0), and the others were not checked. Release 1.1's six-slice slice is release 1.0's layout; its
-six-slice top differs from 1.0's, and on it only sign-off's own draw of 427 windows was checked.
+The DRC of the sign-off command draws a sample of windows. With further draws it covered at least 155
+of the slice's 312 windows and 627 of the top's 2,052 on release 1.2's layouts (run record of release
+1.2), and the others were not checked.
 
-Release 1.0's flat timing ran at the slow and fast corners only; release 1.1's runs at all three. The
-neighbours' clock window at the fast corner leaves 4.7 ps on the early side of the reference (section
-Clock), and no run has placed the chip's clock tree against it.
+Release 1.0's flat timing ran at the slow and fast corners only; release 1.1's runs the functional mode
+at all three, and release 1.2's both modes. The neighbours' clock window at the fast corner leaves
+10.1 ps on the early side of the reference (section Clock), and no run has placed the chip's clock tree
+against it.
 
 The design review's rows 12 to 15 are closed or measured (Design review). The top's registers meet the
 slices' arrival within a few ps at every corner, the credit stations and die pins are timed with the
@@ -309,8 +318,8 @@ K = 6), reset (R = 8, out of reset at E0+4), port budgets and supply pair are th
 and die outlines are derived in the implementation plan (section Eight-slice configuration). This section
 gives what the neighbours and the chip must take differently.
 
-The figures of this section come from the layouts, sign-off runs and figures run of release 1.1 (run
-record "Release 1.1: six and eight slices signed off from one commit").
+The figures of this section come from the layouts, sign-off runs and figures run of release 1.2 (run
+record "Release 1.2: area and power recovery, six and eight slices signed off from one commit").
 
 Outline and pin order
 ^^^^^^^^^^^^^^^^^^^^^
@@ -318,7 +327,7 @@ Outline and pin order
 ==================== ==========================================================================
 item                 eight slices
 ==================== ==========================================================================
-die                  920.484 x 296.46 um
+die                  880.254 x 293.22 um
 north edge           5,088 signal pins (8 x 636)
 south edge           4,840 signal pins (8 x 605)
 west edge            ``clk``, ``rst_n``, ``scan_en``, ``scan_in[65:0]`` and ``scan_out[65:0]`` on M4
@@ -329,9 +338,9 @@ The pin order of both edges is generated in the eight-slice top's floorplan, fro
 slice abstract, in the same form as the six-slice one. ``make handoff CONFIG=8`` writes it to
 build/handoff8/die_pin_order.csv, and views/sbc8 keeps a copy. Half the pins of each edge are on M5 for
 the near-row slices (0 to 3 on the north edge, 4 to 7 on the south edge) and half on M7 for the far-row
-slices. The power columns, which show as regular gaps in the order, start 5.12 um into each slice at eight
-slices, where at six they start at the slice's west edge, so the gaps fall at other places in a slice's
-span than in the six-slice order.
+slices. The power columns, which show as regular gaps in the order, start 1.024 um (16 M7 tracks) into
+each slice at eight slices and 5.12 um (80 tracks) at six, which puts a column on each slice's centre, so
+the gaps fall at other places in a slice's span in the two orders.
 
 Clock
 ^^^^^
@@ -339,58 +348,62 @@ Clock
 The reference is defined as at six slices: the mean arrival at the top's own registers as sign-off takes
 it, from the same clock source at each corner, and flat timing counts from the register nearest it. The
 trunk is an H-tree to four column taps, and its insertion differs from the six-slice one, so the
-neighbours' link registers must be clocked at these figures and not at those of release 1.0.
+neighbours' link registers must be clocked at these figures and not at the six-slice ones.
 
 ======= ============================== ================================ =================================
 corner  reference from ``clk``         top's registers, range           slices' registers, mean
 ======= ============================== ================================ =================================
-slow    711.7 ps                       696.1 to 725.3 ps                712.1 ps
-typical 546.6 ps                       531.7 to 560.6 ps                543.1 ps
-fast    452.1 ps                       436.5 to 474.2 ps                449.5 ps
+slow    717.4 ps (1.1: 711.7 ps)       699.2 to 730.7 ps                700.3 ps
+typical 548.3 ps (1.1: 546.6 ps)       527.3 to 562.1 ps                535.2 ps
+fast    451.8 ps (1.1: 452.1 ps)       433.1 to 465.3 ps                443.3 ps
 ======= ============================== ================================ =================================
 
 The reference is sign-off's figure, and flat timing reads the same mean; the ranges and the slices' mean
-are flat timing's (figures run). The block's 9,840 port registers lie within 22.1 ps of the reference at
-every corner (``make targets``: -15.6 ps at the slow corner, -16.2 ps typical, +22.1 ps fast). The
-window of the neighbours' link registers is defined as at six slices and counted from this reference:
+are flat timing's (figures run). Sign-off's port skew is 14.7 ps (limit 50). In flat timing the block's
+9,840 port registers lie from 681.9 to 725.4 ps at the slow corner, 519.4 to 556.9 ps typical and 428.6
+to 463.2 ps fast; at the slow corner the earliest slice port registers stand 35.5 ps before the
+reference and the latest top register 30.4 ps after the slices' mean, beyond the project's own 30 ps
+windows (``make targets``, 12 of 14; signoff/pending). The window of the neighbours' link registers is
+defined as at six slices and counted from this reference:
 
 ========= =================== =================== ==========================================
 corner    north edge window   south edge window   bound by
 ========= =================== =================== ==========================================
-slow      -32.1 to +4.6 ps    -21.5 to +7.6 ps    late: input setup into the credit stations
-typical   -15.4 to +91.5 ps   -11.8 to +92.8 ps   early: input hold into the slices' port
-                                                  registers
-fast      -4.4 to +68.2 ps    -3.8 to +68.5 ps    early: input hold into the slices' port
-                                                  registers
+slow      -25.0 to +62.3 ps   -27.8 to +111.1 ps  early: input hold; late: input setup into
+                                                  the far-row slices
+typical   -18.8 to +82.9 ps   -21.8 to +88.3 ps   early: input hold; late: output hold
+fast      -9.3 to +61.3 ps    -13.4 to +66.8 ps   early: input hold into the slices' port
+                                                  registers; late: output hold
 ========= =================== =================== ==========================================
 
-At eight slices the window is narrower than at six on both sides: a neighbour on the north edge may be
-clocked at most 4.6 ps after the reference at the slow corner (input setup into the credit stations,
-the same +4.6 ps that sign-off gives over the whole top), and one on the south edge at most 3.8 ps
-before it at the fast corner (``s_ld_hdr[301]`` into slice 7).
+A neighbour on the north edge may be clocked at most 9.3 ps before the reference at the fast corner
+(``n_st_data[1065]`` into slice 4) and 62.3 ps after it at the slow corner. Release 1.1's window was
+-3.8 to +4.6 ps at its narrowest; since release 1.2 the top repairs the die-pin input hold, and the
+credit stations' setup no longer binds.
 
 Power and bumps
 ^^^^^^^^^^^^^^^
 
 The bumps follow the rules of the six-slice map on the larger die, with seven rows a rail where the
 six-slice die has six, because six rows dropped more than the top's 2.0% (implementation plan, section
-Eight-slice configuration). The power columns, and with them the bumps, stand 5.12 um further east within
-each slice than at six slices. The power sources of the eight-slice top's sign-off configuration
-(signoff/sbc8_top.power.toml) are the feed points under the bumps and are the bump map that the chip must
-repeat.
+Eight-slice configuration). Each edge gap of the eight-slice top carries a second supply pair on M6 beside
+the slices (implementation plan, section Area and power recovery, Top power grid). The power sources of
+the eight-slice top's sign-off configuration (signoff/sbc8_top.power.toml) are the feed points under the
+bumps and are the bump map that the chip must repeat.
 
 =================== ===========================================================================
 item                VDD and VSS
 =================== ===========================================================================
 bumps               16 um pads over the two 2 um M9 straps of a power column,
-                    154 a rail (22 columns of 7 rows), every pad inside the block's outline
-pitch               40.96 um by 42.35 um for each rail, VSS 10.24 um east and
+                    147 a rail (21 columns of 7 rows), every pad inside the block's outline
+pitch               40.96 um by 41.889 um for each rail, VSS 10.24 um east and
                     half a row north of VDD
-first bumps         centred at (29.808, 10.588) um for VDD and (40.048, 31.764) um for VSS
+first bumps         centred at (25.712, 10.472) um for VDD and (35.952, 31.416) um for VSS
 static drop budget  3% in all, 1.0% in the slice and 2.0% in the top, with 5 mW for each SRAM
-static drop         slice 0.54%, top 1.72% (VDD) and 1.81% (VSS)
-power               49.4 mW per slice on the workload, with the stated 5 mW for each SRAM, and
-                    411.6 mW for the block
+static drop         slice 0.50%, top 1.72% (VDD) and 1.56% (VSS) (release 1.1: 0.54%, 1.72% and
+                    1.81%)
+power               40.2 mW per slice on the workload, with the stated 5 mW for each SRAM, and
+                    338.2 mW for the block (release 1.1: 49.4 and 411.6 mW)
 =================== ===========================================================================
 
 As at six slices, power is sign-off's figure on the testbench's sustained workload, and the drop is from
@@ -430,34 +443,39 @@ build/handoff8 for their size.
 
 ``make model-against-flat CONFIG=8`` times 96 die pins (two data bits and the credit of each link of every
 slice) through the top's models and flat, as at six slices, with the neighbours clocked at the reference
-(711.7 ps slow, 452.1 ps fast). On the layouts of release 1.1, 372 of the 384 setup and hold slacks agree
-within 5 ps. The 12 that differ are the slow corner's setup of far-row data outputs, where the models read
-6.7 to 7.4 ps less slack than flat timing, 5.2 to 6.1 ps of it from the slice's model: pessimistic, as
-at six slices. Every input agrees within 3.0 ps and every hold slack within 3.1 ps (build/handoff8/
-model_against_flat.rpt; listed in signoff/pending).
+(flat timing's reference of each corner). On the layouts of release 1.1, 372 of the 384 setup and hold
+slacks agreed within 5 ps, the 12 others far-row output setups at the slow corner (up to 7.4 ps,
+pessimistic). On the layouts of release 1.2, 346 agree within 5 ps. The 38 that differ are all on data
+outputs and come mostly from the slice's model: 33 setups where the models read less slack than flat
+timing (the north near-row output ``n_ld_data`` bit 200 of slices 0 to 3 by 10.4 to 10.5 ps at the slow
+corner and 7.3 ps at the fast one, far-row outputs by 5.0 to 8.3 ps, south near-row outputs by 5.0 to
+5.9 ps), and 5 holds at the slow corner where they read 5.1 to 7.1 ps more slack than flat timing, on
+the same north outputs, whose flat hold slack is 100.9 ps or more. At the fast corner every hold slack
+agrees within 4.8 ps, and every input within 5 ps (build/handoff8/model_against_flat.rpt; listed in
+signoff/pending).
 
 What the eight-slice hand-off does not cover
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The SRAMs have a typical view only, as at six slices, so every SRAM path, the power and the drop are
 estimates. The DRC of the sign-off command draws a sample of windows; with further draws it covered at
-least 200 of the slice's 330 windows and 1,083 of the top's 2,790
-(run record of release 1.1), and the others were not checked. No run has placed the
-chip's clock tree against the neighbours' window above, which at eight slices leaves 3.8 ps on the early
-side at the fast corner and 4.6 ps on the late side at the slow one.
+least 147 of the slice's 294 windows and 812 of the top's 2,670 (run record of release 1.2), and the
+others were not checked. No run has placed the chip's clock tree against the neighbours' window above,
+which at eight slices leaves 9.3 ps on the early side at the fast corner.
 
-Changes coming in release 1.2
------------------------------
+Changes in release 1.2
+----------------------
 
-Release 1.2 keeps the ports, the die pin order, the port budgets, the links and credits and the clock
-reference of release 1.1, and takes cells and power out of both configurations. The recovered slice is
-smaller, so the slice pitch and the die shrink and every die pin moves along its edge, keeping its
-place in the order. The figures below are those of the development build (run record "Release 1.2
-development build"); release 1.2's own notes will replace them, and the pin positions will be given by
-its generated pin order. Until then release 1.1's notes above stand.
+Release 1.2 keeps the ports, the pin order of each edge on each layer, the port budgets, the links and
+credits, the scan chains and the clock reference of release 1.1, and takes cells and power out of both
+configurations. The recovered slice is smaller, so the slice pitch and the die shrink, and every die
+pin moves along its edge. Within each layer the pins keep their order; since the near-row pins (M5) and
+the far-row pins (M7) move by different amounts, the merged order of an edge interleaves them anew. The
+generated pin orders (doc/die_pin_order.csv, doc/sbc8_die_pin_order.csv, views/die_pin_order.csv and
+views/sbc8/die_pin_order.csv) give every pin's position.
 
 =================== =============================== ===============================
-item                six slices, 1.1 -> 1.2 build    eight slices, 1.1 -> 1.2 build
+item                six slices, 1.1 -> 1.2          eight slices, 1.1 -> 1.2
 =================== =============================== ===============================
 die                 787.752 x 261.36 ->             920.484 x 296.46 ->
                     755.784 x 260.28 um             880.254 x 293.22 um
@@ -465,10 +483,16 @@ slice outline       247.32 x 122.85 ->              216.216 x 140.4 ->
                     235.764 x 121.77 um             206.658 x 138.78 um
 slice pitch         255.984 -> 245.76 um            225.264 -> 215.04 um
                     (25 -> 24 power columns)        (22 -> 21 power columns)
+power columns       from the slice's west edge ->   5.12 -> 1.024 um into each slice
+                    5.12 um into each slice
+bumps a rail        114 (19 x 6) -> 108 (18 x 6)    154 (22 x 7) -> 147 (21 x 7)
 clock reference,    655.9 / 499.9 / 410.5 ->        711.7 / 546.6 / 452.1 ->
-SS / TT / FF        653.9 / 500.2 / 411.8 ps        726.1 / 556.4 / 459.7 ps
+SS / TT / FF        654.0 / 500.2 / 411.8 ps        717.4 / 548.3 / 451.8 ps
+power on the        310.1 -> 253.2 mW               411.6 -> 338.2 mW
+workload
 =================== =============================== ===============================
 
-The clock reference must stay within 10 ps of release 1.1's at every corner. The six-slice build
-keeps it; the eight-slice build is 14.4 ps late at the slow corner, an open item, so the eight-slice
-neighbours must not be clocked to these development figures.
+The clock reference is sign-off's figure at each corner and stays within 10 ps of release 1.1's, so
+neighbours clocked at release 1.1's figures stay where they were; the windows above are counted from
+release 1.2's reference, and a neighbour at release 1.1's reference sits the difference away from it
+(eight slices: 5.7 ps before it at the slow corner, 1.7 ps typical, 0.3 ps after it fast).

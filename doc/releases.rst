@@ -1,6 +1,67 @@
 Releases
 ========
 
+1.2
+---
+
+Commit 8917bc4. It takes cells and power out of both configurations for the next base-layer tape-out,
+with nothing that the block does, its ports, pin order, budgets, credit classes, depths, latency or SRAMs
+changed (implementation plan, section Area and power recovery). Each SRAM's clock is gated by the SRAM's
+own enable; registers are stored inverted where the flip-flop's inverted output then feeds the logic; the
+store-in head's tag lookup compares the two ways of the set read out, and the scatter crossbar's lane L
+selects among bytes 0 to L; hold is repaired once at each level, on the routed wires. Each recoded unit is
+proven equal to its release 1.1 form, and the scatter crossbar, which no register pairing proves, has a
+unit testbench against the reference model. The outlines are derived again by release 1.1's rules, so the
+slice pitch and the die shrink and every die pin moves along its edge, keeping its place in each layer's
+order; the clock reference stays within 10 ps of release 1.1's at every corner (integration notes,
+section Changes in release 1.2). From a clean checkout of the commit with an empty build folder,
+``make -j2 signoff`` rebuilt all four levels to GDS and gave SIGNOFF PASS at each, and the release runs
+gave SIGNOFF PASS at all four with the release bars. The run record is runs/2026-12-25-release-1.2.rst.
+
+``make handoff`` and ``make handoff CONFIG=8`` build the views as in 1.1; the committed text views in
+views/ and views/sbc8 are release 1.2's.
+
+======================================= ============================== ==============================
+figure                                  six slices                     eight slices
+======================================= ============================== ==============================
+slices, die                             2 rows of 3, 755.8 x 260.3 um  2 rows of 4, 880.3 x 293.2 um
+cells, synthesized                      6 x 43,557 + 2,875 = 264,217   8 x 43,557 + 3,094 = 351,550
+cells, placed                           6 x 52,315 + 18,011 = 331,901  8 x 52,084 + 24,288 = 440,960
+                                        (1.1: 414,536)                 (1.1: 560,751; target 476,600)
+slice setup / hold                      +12.2 ps (SS) / +2.0 ps (FF)   +8.0 ps / +1.4 ps
+top setup / hold (slice as its model)   +59.2 ps (SS) / +10.0 ps (FF)  +54.5 ps / +7.2 ps
+flat timing, func                       +12.2 ps setup (SS),           +7.9 ps setup (SS),
+                                        +2.0 ps hold (FF)              +1.4 ps hold (FF)
+static drop                             slice 0.45%, top 1.74% /       slice 0.50%, top 1.72% /
+                                        1.56%                          1.56%
+power on the workload                   40.1 mW a slice, 253.2 mW      40.2 mW a slice, 338.2 mW
+                                        (1.1: 310.1 mW)                (1.1: 411.6 mW; target 370)
+clock reference SS / TT / FF            654.0 / 500.2 / 411.8 ps       717.4 / 548.3 / 451.8 ps
+``make targets``                        14 of 14                       12 of 14 (see below)
+======================================= ============================== ==============================
+
+Known limits:
+
+* ``make signoff`` ends with an error, since the eight-slice configuration's ``make targets`` misses two
+  items at the slow corner: the top's latest register is clocked 30.4 ps after the slices' register mean,
+  and the earliest slice port registers 35.5 ps before the clock reference, where the project's windows
+  are 30 ps (signoff/pending). The reference itself is within 10 ps of release 1.1's at every corner,
+  sign-off's port skew is 14.7 ps (limit 50), and every die-pin path meets in flat timing.
+* Every die pin moved along its edge with the new slice pitch; each layer's pin order is release 1.1's
+  (integration notes, section Changes in release 1.2).
+* The slices' hold at the fast corner is thin, +2.0 ps (six slices) and +1.4 ps (eight) in sign-off and
+  flat timing alike.
+* The block as placed holds about 332,000 cells at six slices and 441,000 at eight, against the estimate
+  of about 228,000.
+* The SRAMs have a typical timing view only; SRAM paths, power and drop are estimates.
+* Sign-off's DRC checks a drawn fifth of the windows; further draws covered at least half of each slice's
+  and 30% of each top's windows (run record), and the windows that no draw covered were not checked.
+* The top's timing models read some setups at the slow corner more than 5 ps below flat timing
+  (pessimistic): 12 of 288 at six slices (largest 6.1 ps) and 38 of 384 at eight (largest 10.5 ps, and five output holds at the slow corner up to 7.1 ps optimistic where flat timing reads 100.9 ps or more) at eight, listed in signoff/pending.
+* One mutant survives at the slices and the eight-slice top: a header bit that is always 0.
+* Flat timing's shift mode times only the registers that no clock gate drives; sign-off times the shift
+  mode in full at each level.
+
 1.1
 ---
 

@@ -16,82 +16,76 @@ moves the port's full 256 B/cycle each way, built from the same RTL and scripts 
 
 ## Status
 
-**Release 1.1 is commit da79e40** (six and eight slices; doc/releases.rst). From a clean checkout with
-an empty build folder, one `make -j2 signoff` rebuilt all four levels to GDS and gave **SIGNOFF PASS at
-`sbc_slice`, `sbc8_slice`, `sbc_top` and `sbc8_top`**, and `make release` gave SIGNOFF PASS at all four
-with the release bars (runs/2026-12-25-release-1.1.rst). Scan shift passes through all 50 and all 66
-chains, flat timing meets in both modes at the slow, typical and fast corners in both configurations,
-and `make targets` passes 14 of 14 at eight slices.
+**Release 1.2 is commit 8917bc4** (six and eight slices; doc/releases.rst). It takes cells and power out
+of both configurations without changing the function, ports, pin order, budgets, depths, latency or
+SRAMs (doc/plan.rst, section Area and power recovery): each SRAM's clock is gated by its own enable,
+registers are stored inverted where the flip-flop's inverted output then feeds the logic, the store-in
+tag lookup and the scatter crossbar take smaller forms, and hold is repaired once at each level. From a
+clean checkout with an empty build folder, one `make -j2 signoff` rebuilt all four levels to GDS and gave
+**SIGNOFF PASS at `sbc_slice`, `sbc8_slice`, `sbc_top` and `sbc8_top`**, and the release runs gave
+SIGNOFF PASS at all four with the release bars (runs/2026-12-25-release-1.2.rst). Scan shift passes through all 50 and all 66 chains, flat timing meets in both modes at the slow,
+typical and fast corners in both configurations, and `make targets` passes 14 of 14 at six slices and
+12 of 14 at eight, so `make signoff` ended with an error at the eight-slice targets.
 
-Open items (signoff/pending): at six slices `make targets` passes 13 of 14, since one credit station
-is clocked 30.5 ps before the clock reference at the slow corner against the project's 30 ps window,
-and `make signoff` ends with that error; the top's timing models read far-row output setup more than
-5 ps below flat timing at the slow corner (pessimistic; largest 7.2 ps at six slices and 7.4 ps at
-eight). DRC beyond the windows that sign-off and the further draws checked is not covered.
-
-Release 1.2, in development, takes cells and power out of both configurations without changing the
-function, ports, pin order, budgets or SRAMs (doc/plan.rst, section Area and power recovery): each SRAM's
-clock is gated by its own enable, registers are stored inverted where the flip-flop's inverted output
-then feeds the logic, the store-in tag lookup and the scatter crossbar take smaller forms, and hold is
-repaired once at each level. The development build (runs/2026-12-25-recovery.rst, sign-off's slack,
-electrical and power checks at all four levels, nothing more) gives:
-
-| figure | six slices, 1.1 -> 1.2 build | eight slices, 1.1 -> 1.2 build | eight-slice target |
+| figure | six slices, 1.1 -> 1.2 | eight slices, 1.1 -> 1.2 | eight-slice target |
 |---|---|---|---|
-| cells as placed | 414,536 -> 331,901 | 560,751 -> 443,127 | at most 476,600 |
-| power on the workload | 310.1 -> 253.2 mW | 411.6 -> 339.1 mW | at most 370 mW |
-| die | 205,887 -> 196,716 um2 | 272,886 -> 258,108 um2 | at most 278,000 um2 |
-| clock reference, slow corner | 655.9 -> 653.9 ps | 711.7 -> 726.1 ps | within 10 ps of 1.1's |
+| cells as placed | 414,536 -> 331,901 (-19.9%) | 560,751 -> 440,960 (-21.4%) | at most 476,600 |
+| power on the workload | 310.1 -> 253.2 mW (-18.3%) | 411.6 -> 338.2 mW (-17.8%) | at most 370 mW |
+| die | 787.8 x 261.4 -> 755.8 x 260.3 um, 205,887 -> 196,715 um2 | 920.5 x 296.5 -> 880.3 x 293.2 um, 272,886 -> 258,108 um2 | at most 278,000 um2 |
+| clock reference SS / TT / FF | 655.9 / 499.9 / 410.5 -> 654.0 / 500.2 / 411.8 ps | 711.7 / 546.6 / 452.1 -> 717.4 / 548.3 / 451.8 ps | within 10 ps of 1.1's |
 
-Release 1.2 is not made yet: the eight-slice clock reference is 14.4 ps late at the slow corner, no whole
-sign-off, target check, hand-off or DRC draw has been run on these layouts, and flat timing only in its
-eight-slice functional cases at the slow and fast corners (met, +7.9 ps setup, +1.4 ps hold;
-signoff/pending). Release 1.1 remains the release.
+Open items (signoff/pending): at eight slices the top's latest register is clocked 30.4 ps after the
+slices' mean at the slow corner and the earliest slice port registers 35.5 ps before the reference, beyond
+the project's 30 ps windows, since the trunk moves the slices in whole stages of about 21.6 ps (sign-off's
+port skew is 14.7 ps against 50, and every die-pin path meets in flat timing); the top's timing models
+read some output and input setups more than 5 ps below flat timing (pessimistic; largest 6.1 ps at six
+slices, 10.5 ps at eight), and at eight slices five output holds at the slow corner up to 7.1 ps above it
+(flat timing reads 100.9 ps or more there). The slices' hold at the fast corner is thin in sign-off (+2.0 and +1.4 ps),
+and DRC beyond the windows that sign-off and the further draws checked is not covered.
+
+Release 1.1 (commit da79e40) stays available with its own record (runs/2026-12-25-release-1.1.rst).
 
 ## Targets and results
 
-Every figure of the two configuration columns comes from the runs of release 1.1 recorded in
-runs/2026-12-25-release-1.1.rst (sign-off runs with `--record`, `make scan-shift`, `make flat-timing`,
+Every figure of the two configuration columns comes from the runs of release 1.2 recorded in
+runs/2026-12-25-release-1.2.rst (sign-off runs with `--record`, `make scan-shift`, `make flat-timing`,
 `make targets`, `make report-figures` and `make hold-cells top-hold-cells` on their build). Release
-1.0's figures are in runs/2026-12-24-release-1.0.rst.
+1.1's figures are in runs/2026-12-25-release-1.1.rst and release 1.0's in runs/2026-12-24-release-1.0.rst.
 
 | target | requirement | six slices | eight slices |
 |---|---|---|---|
 | throughput per slice, each direction | 32 B/cycle | 32.0 / 32.0 (192 B/cycle block) | 32.0 / 32.0 (256 B/cycle block) |
 | latency, store / load, pin to pin | at most 9 cycles, equal over slices | 6 / 5, spread 0 | 6 / 5, spread 0 |
-| slice setup / hold (sign-off) | no violation | +31.9 ps (SS) / +10.4 ps (FF) | +43.7 ps / +9.8 ps |
-| top setup / hold (sign-off, slices as models) | no violation | +18.0 ps / +8.2 ps | +4.6 ps / +5.2 ps |
-| flat timing, func: setup SS / hold FF | no violation | +18.0 ps / +4.7 ps | +4.6 ps / +3.8 ps |
-| flat timing, shift: setup SS / hold FF | no violation | +5,304 ps / +10.4 ps | +5,408 ps / +3.8 ps |
+| slice setup / hold (sign-off) | no violation | +12.2 ps (SS) / +2.0 ps (FF) | +8.0 ps / +1.4 ps |
+| top setup / hold (sign-off, slices as models) | no violation | +59.2 ps / +10.0 ps | +54.5 ps / +7.2 ps |
+| flat timing, func: setup SS / hold FF | no violation | +12.2 ps / +2.0 ps | +7.9 ps / +1.4 ps |
+| flat timing, shift: setup SS / hold FF | no violation | +5,464 ps / +11.5 ps | +5,518 ps / +7.6 ps |
 | slices | 8 planned, 6 accepted | 6 | 8 |
-| cells | about 228,000 | synthesized 6 x 54,101 + 2,867 = 327,473; placed 6 x 65,690 + 20,396 = 414,536 | synthesized 8 x 54,101 + 3,097 = 435,905; placed 8 x 66,877 + 25,735 = 560,751 |
-| hold cells (make hold-cells) | fixed at their cause | slice 3,205 (81 on scan links); top 5,893 (99) | slice 3,722 (79); top 7,631 (178) |
+| cells | about 228,000 | synthesized 6 x 43,557 + 2,875 = 264,217; placed 6 x 52,315 + 18,011 = 331,901 | synthesized 8 x 43,557 + 3,094 = 351,550; placed 8 x 52,084 + 24,288 = 440,960 |
+| hold cells (make hold-cells) | fixed at their cause | slice 1,060 (4 on scan links); top 3,881 (50) | slice 975 (4); top 6,314 (66) |
 | SRAMs | 24 for eight slices | 18 | 24 |
-| slice outline | at most 30,400 um2, 46% starting utilization | 247.32 x 122.85 um, 30,383 um2 | 216.216 x 140.4 um, 30,357 um2 |
-| die | about 3:1; 206,000 / 278,000 um2 | 787.8 x 261.4 um, 205,887 um2, 3.01:1 | 920.5 x 296.5 um, 272,886 um2, 3.10:1 |
-| channels, spine | at most 12 um | 8.664 um, 6.75 um | 9.048 um, 6.864 um |
-| static IR drop | 1.0% slice, 2.0% top a rail | slice 0.45%; top 1.51% / 1.59% | slice 0.54%; top 1.72% / 1.81% |
-| power on the workload | stated | slice 49.7 mW; block 310.1 mW | slice 49.4 mW; block 411.6 mW |
-| clock skew at port registers (sign-off) | 50 ps | slice 16.1 ps; top 30.4 ps | slice 13.1 ps; top 22.1 ps |
+| slice outline | at most 30,400 um2, 46% starting utilization | 235.764 x 121.77 um, 28,709 um2 | 206.658 x 138.78 um, 28,680 um2 |
+| die | about 3:1; 206,000 / 278,000 um2 | 755.8 x 260.3 um, 196,715 um2, 2.90:1 | 880.3 x 293.2 um, 258,108 um2, 3.00:1 |
+| channels, spine | at most 12 um | 9.996 um, 7.83 um | 8.382 um, 6.756 um |
+| static IR drop | 1.0% slice, 2.0% top a rail | slice 0.45%; top 1.74% / 1.56% | slice 0.50%; top 1.72% / 1.56% |
+| power on the workload | stated | slice 40.1 mW; block 253.2 mW | slice 40.2 mW; block 338.2 mW |
+| clock skew at port registers (sign-off) | 50 ps | slice 24.5 ps; top 18.4 ps | slice 21.3 ps; top 14.7 ps |
 | scan shift, every chain | passes | 50 chains | 66 chains |
-| make targets | all pass | 13 of 14 (port register 30.5 ps from the reference at SS, window 30) | 14 of 14 |
-| DRC, LVS, router | clean | no rule beyond a stock block's on the drawn windows (top: sign-off's 427 of 2,133; slice as in 1.0, at least 187 of 325); LVS clean | same, on at least 200 of 330 slice windows and 1,083 of 2,790 top windows over several draws |
-| coverage, mutants | 90%; 85% / 70% | 100% / 100%; 100% / 100% at every level | same |
+| make targets | all pass | 14 of 14 | 12 of 14 (at SS a top register 30.4 ps after the slices' mean, and port registers 35.5 ps before the reference, windows 30) |
+| DRC, LVS, router | clean | no rule beyond a stock block's on the drawn windows (top at least 627 of 2,052; slice at least 155 of 312); LVS clean | same (top at least 812 of 2,670; slice at least 147 of 294) |
+| coverage, mutants | 90%; 85% / 70% | coverage 100% at both levels; mutants 100% at the top, 96.7% at the slice | coverage 100%; mutants 96.7% at both levels (one survivor, a header bit that is always 0, listed in the run record "Slice cells: register polarity") |
 
 The reference of the top's port budgets is the mean clock arrival at the top's own registers, as
-sign-off takes it and flat timing reads it: 655.9, 499.9 and 410.5 ps (six slices) and 711.7, 546.6 and
-452.1 ps (eight slices) at the slow, typical and fast corners. The neighbours' link registers must be
-clocked at it; doc/integration.rst gives the window (at eight slices -3.8 ps at the fast corner and
-+4.6 ps at the slow one at its narrowest). Every top register lies within 30 ps of the slices' register
-arrival at every corner (eight slices: 696.1 to 725.3 ps against 712.1 slow, 531.7 to 560.6 against
-543.1 typical, 436.5 to 474.2 against 449.5 fast).
+sign-off takes it and flat timing reads it: 654.0, 500.2 and 411.8 ps (six slices) and 717.4, 548.3 and
+451.8 ps (eight slices) at the slow, typical and fast corners, each within 10 ps of release 1.1's
+(655.9, 499.9, 410.5 and 711.7, 546.6, 452.1 ps), at which the neighbours are clocked. doc/integration.rst
+gives the window of the neighbours' link registers (at its narrowest, 9.3 ps early at the fast corner at
+eight slices and 10.1 ps at six). Every top register lies within 30 ps of the slices' register arrival
+at every corner at six slices; at eight slices the slow corner misses by 0.4 ps (699.2 to 730.7 ps
+against the slices' 700.3 ps), as stated above.
 
 SRAM paths, power and drop rest on the SRAMs' typical-only views, with the stated 5 mW for each SRAM,
 and are estimates.
-
-The slice's scan chains are stitched a second time along its clock tree, which took the hold cells on
-scan links from 12,951 to 81 and the slice's placed cells from 77,815 to 65,690. The run record gives
-the before-and-after table of both levels.
 
 ![Floorplan of the top: slices, top-logic strip, spine, channels, pin edges and bumps](doc/images/sbc_top_floorplan.png)
 
