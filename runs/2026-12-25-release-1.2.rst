@@ -38,7 +38,7 @@ sbc8_top                   SIGNOFF PASS, 30 passed          SIGNOFF PASS, 31 pas
 
 Sign-off's figures: ``setup_slack_ns`` 0.012167, 0.00796, 0.0592 and 0.054526, ``hold_slack_ns``
 0.001965, 0.001428, 0.010019 and 0.007232, ``power_mw`` 40.115, 40.176, 253.245 and 338.210 (slices, then
-tops). The slice's release run ran a second time from 18:08 with the same verdict after an accidental
+tops). The slice's release run ran a second time, 18:08 to 18:53, with the same verdict after an accidental
 second start of the level had emptied its folder; the first run's log is kept.
 
 The project's own checks:
