@@ -21,7 +21,7 @@ export SLICE_REPORTS := $(SLICE_BUILD)/reports
 B := $(SLICE_BUILD)
 STAMP := $(B)/stamps
 
-.PHONY: all slice synth floorplan place cts grt route eco final gds views equivalence unit-equivalence unit-tests ci ci-6 ci-8 ci-config ci-slice check-floorplan \
+.PHONY: all slice synth floorplan place cts grt route eco final gds views equivalence unit-equivalence unit-tests ci ci-6 ci-8 ci-config ci-slice check-floorplan check-floorplan-test \
 	early-slice pictures hold-cells clean-slice tool-versions signoff signoff-config signoff-slice signoff-slice-quick FORCE
 all: slice
 slice: gds views
@@ -208,6 +208,22 @@ check-floorplan: $(B)/3_place.odb
 	CHECK_STAGE=floorplan $(PNR_RUN) -log $(B)/logs/check_floorplan.log scripts/check_floorplan.tcl
 	CHECK_STAGE=place $(PNR_RUN) -log $(B)/logs/check_placed.log scripts/check_floorplan.tcl
 
+# The placed check again with a spare cluster removed, and with a scan flop's SE tied, in memory.
+# The fault's line must pass on the layout as it is and fail with the fault.
+FLOORPLAN_FAULTS := spare_cluster:spare_clusters tied_enable:scan_enable
+check-floorplan-test: $(B)/3_place.odb
+	CHECK_STAGE=place $(PNR_RUN) -log $(B)/logs/check_placed.intact.log scripts/check_floorplan.tcl > /dev/null 2>&1 || true
+	for case in $(FLOORPLAN_FAULTS); do \
+		fault=$${case%%:*}; line=$${case#*:}; log=$(B)/logs/check_placed.$$fault.log; \
+		grep -q "^PASS $$line " $(B)/logs/check_placed.intact.log || \
+			{ echo "floorplan check: $$line does not pass without a fault, so $$fault shows nothing" >&2; exit 1; }; \
+		if CHECK_FAULT=$$fault CHECK_STAGE=place $(PNR_RUN) -log $$log scripts/check_floorplan.tcl > /dev/null 2>&1; then \
+			echo "floorplan check passed with the fault $$fault" >&2; exit 1; fi; \
+		grep '^fault: \|^FAIL ' $$log; \
+		grep -q "^FAIL $$line " $$log; \
+	done
+	@echo "floorplan check fails on each fault, as it should"
+
 # hold cells of a stage by class, with its placed cells and their area
 HOLD_STAGE ?= 6_final
 hold-cells: $(B)/$(HOLD_STAGE).odb
@@ -250,7 +266,7 @@ ci: ci-6 ci-8
 ci-6 ci-8: ci-%:
 	$(MAKE) CONFIG=$* ci-config
 ci-config: $(CI_TARGETS)
-ci-slice: place check-floorplan early-slice equivalence
+ci-slice: place check-floorplan check-floorplan-test early-slice equivalence
 
 # Sign-off of the slice, from a clean build to GDS with its ECO: the whole run, and a quick one
 # of slack and electrical checks between layouts

@@ -13,16 +13,16 @@ from collections import defaultdict
 CLASSES = [
     "register", "clock_gate", "logic", "inverter", "port_buffer", "repair_buffer", "repair_inverter",
     "repair_remap", "tap_tie", "hold_scan_link", "hold_port_input", "hold_sram_input", "hold_block_input",
-    "hold_other", "clock_tree", "scan_buffer", "flow_repeater", "macro", "block",
+    "hold_other", "clock_tree", "scan_buffer", "flow_repeater", "spare", "macro", "block",
 ]
 REPAIR = {"repair_buffer", "repair_inverter", "repair_remap"}
 HOLD = {name for name in CLASSES if name.startswith("hold_")}
-FLOW = REPAIR | HOLD | {"port_buffer", "tap_tie", "clock_tree", "scan_buffer", "flow_repeater"}
+FLOW = REPAIR | HOLD | {"port_buffer", "tap_tie", "clock_tree", "scan_buffer", "flow_repeater", "spare"}
 # columns of the unit tables
 GROUPS = [
     ("registers", {"register"}), ("gates", {"clock_gate"}), ("logic", {"logic"}), ("inverters", {"inverter"}),
     ("repair", REPAIR), ("hold", HOLD), ("port buffers", {"port_buffer"}), ("clock tree", {"clock_tree"}),
-    ("other", {"tap_tie", "scan_buffer", "flow_repeater"}), ("macros", {"macro", "block"}),
+    ("other", {"tap_tie", "scan_buffer", "flow_repeater"}), ("spares", {"spare"}), ("macros", {"macro", "block"}),
 ]
 POWER_FIGURES = [
     "power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
@@ -349,7 +349,8 @@ def main():
     if power:
         rows = []
         for title, members in (("repair", REPAIR), ("hold", HOLD), ("port buffers", {"port_buffer"}),
-                               ("clock tree and gates", {"clock_tree", "clock_gate"}), ("all flow cells", FLOW)):
+                               ("clock tree and gates", {"clock_tree", "clock_gate"}), ("spares", {"spare"}),
+                               ("all flow cells", FLOW)):
             cells_sum = sum(totals[("class", name)]["cells"] for name in members if ("class", name) in totals)
             power_sum = sum(totals[("class", name)]["total"] for name in members if ("class", name) in totals)
             rows.append([title, cells_sum, mw(power_sum), f"{100 * power_sum / whole['total']:.1f}"])

@@ -17,6 +17,9 @@ set repair_pattern {^(rebuffer|load_slew|max_length|max_cap|fanout|split|wire|cl
 set remap_pattern {^remap[0-9]+$}
 set script_pattern {^inst[0-9]+$}
 set synthesized_pattern {^_[0-9]+_$}
+# Spare cells, with the tie cells that repair puts behind their inputs under their names, are a
+# class and a unit of their own, taken before any other rule.
+set spare_pattern {^spare[0-9]{3}_}
 
 proc master_kind {master} {
     set name [$master getName]
@@ -54,6 +57,15 @@ set clock_gate {}
 set excluded 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp $spare_pattern [$inst getName]]} {
+        foreach table {class unit part} {
+            dict set $table [$inst getName] spare
+        }
+        dict set method [$inst getName] name
+        dict set part_method [$inst getName] name
+        lappend cells $inst
+        continue
+    }
     if {[physical_only $master]} {
         if {[string match TAPCELL* [$master getName]]} {
             dict set class [$inst getName] tap_tie
@@ -182,7 +194,7 @@ proc spread {direction unit_name method_name {fallback_name ""}} {
         set votes {}
         foreach name $frontier {
             set from [dict get $unit $name]
-            if {$from eq "flow"} continue
+            if {$from in {flow spare}} continue
             if {$direction eq "loads"} {
                 set neighbours [expr {[info exists drivers($name)] ? $drivers($name) : {}}]
             } else {

@@ -1,10 +1,12 @@
 # Floorplan and scan targets of the slice, held against its settings and its databases.
 # CHECK_STAGE is floorplan (starting utilization) or place (the rest, on the placed slice).
 # CHECK_FAULT names a fault to put into the database in memory first, to see the check fail:
-# utilization, macro_orientation, halo, pin_side, pin_track, chain, routing_layer.
+# utilization, macro_orientation, halo, pin_side, pin_track, chain, tied_enable, spare_cluster,
+# routing_layer.
 
 source [file join [file dirname [info script]] .. flow sbc_slice setup.tcl]
 source [file join [file dirname [info script]] .. flow sbc_slice pins.tcl]
+source [file join [file dirname [info script]] spare_checks.tcl]
 
 set fault [expr {[info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : ""}]
 set stage $::env(CHECK_STAGE)
@@ -22,8 +24,9 @@ proc microns {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPer
 proc box_area {box} { expr {[microns [$box dx]] * [microns [$box dy]]} }
 
 proc finish {} {
-    global results failures reports stage
-    set channel [open [file join $reports check_floorplan.$stage.rpt] w]
+    global results failures reports stage fault
+    set suffix [expr {$fault eq "" ? "" : ".$fault"}]
+    set channel [open [file join $reports check_floorplan.$stage$suffix.rpt] w]
     foreach line $results {
         puts $channel $line
         puts $line
@@ -218,6 +221,61 @@ foreach inst [$block getInsts] {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 result scan_chains [expr {$scan_chains == 8 && ![llength $chain_faults] && $chained == $flops && $spread <= 1}] \
     "lengths $lengths, $chained of $flops scan flops[expr {[llength $chain_faults] ? "; [join $chain_faults {, }]" : ""}]"
+
+# Every scan flop's SE on the scan-enable tree, spare flops too
+lassign [spare_clusters $block] clusters strays
+if {$fault eq "tied_enable"} { tie_one_enable $block $clusters SDFH* }
+lassign [enable_faults $block scan_en SDFH*] enabled enable_repeaters enable_faults
+result scan_enable [expr {$enabled == $flops && ![llength $enable_faults]}] \
+    "[expr {$enabled - [llength $enable_faults]}] of $enabled scan flops with SE on the tree from scan_en ($enable_repeaters repeaters)[expr {[llength $enable_faults] ? "; [join [lrange $enable_faults 0 4] {, }]" : ""}]"
+
+# Spare clusters: each complete, fixed and tied, and a cluster within check_reach um of every
+# standard cell on each axis, taken as max(|dx|, |dy|) from the cell's centre to the nearest
+# cluster's centre. Standard cells here are all but the SRAMs, taps, fill, decap and the spares.
+set check_reach 20.0
+set reach_dbu [expr {round($check_reach * [$block getDbUnitsPerMicron])}]
+set served [lmap inst [$block getInsts] { expr {[spare_served $inst] ? $inst : [continue]} }]
+if {$fault eq "spare_cluster" && [dict size $clusters]} {
+    set centres [lmap index [dict keys $clusters] { spare_cluster_centre [dict get $clusters $index] }]
+    set owned [lindex [spare_reach $served $centres $reach_dbu] 3]
+    set clusters [remove_cluster $block $clusters [spare_busiest $clusters $owned]]
+}
+set spare_faults [lmap name $strays { string cat "$name is no cell of a cluster" }]
+set spare_cells 0
+set added_ties 0
+dict for {index cluster} $clusters {
+    lappend spare_faults {*}[spare_cluster_faults $index $cluster 1]
+    incr spare_cells [expr {[dict size $cluster] - [dict exists $cluster added_ties]}]
+    if {[dict exists $cluster added_ties]} { incr added_ties [llength [dict get $cluster added_ties]] }
+}
+set centres [lmap index [dict keys $clusters] { spare_cluster_centre [dict get $clusters $index] }]
+if {[llength $centres]} {
+    lassign [spare_reach $served $centres $reach_dbu] worst worst_cell beyond
+    set reach_text [format "largest distance %.1f um (%s), %d cells beyond %.0f um" [microns $worst] [$worst_cell getName] $beyond $check_reach]
+} else {
+    set beyond [llength $served]
+    set reach_text "no cluster"
+}
+# Every place that the flow's rule gives a cluster holds one, its centre within 4 um.
+source [file join [file dirname [info script]] .. flow lib spares.tcl]
+set planned [spare_slice_points]
+set missing 0
+foreach point $planned {
+    set found 0
+    foreach centre $centres {
+        set near [expr {4 * [$block getDbUnitsPerMicron]}]
+        if {abs([lindex $centre 0] - [lindex $point 0]) <= $near && abs([lindex $centre 1] - [lindex $point 1]) <= $near} {
+            set found 1
+        }
+    }
+    if {!$found} {
+        incr missing
+        lappend spare_faults [format "no cluster at (%.1f, %.1f) um" [microns [lindex $point 0]] [microns [lindex $point 1]]]
+    }
+}
+set reach_text "[expr {[llength $planned] - $missing}] of [llength $planned] planned places held, $reach_text"
+result spare_clusters [expr {[dict size $clusters] && ![llength $spare_faults] && !$beyond}] \
+    "[dict size $clusters] clusters of $spare_cells cells, $added_ties tie cells added behind their inputs by repair; [llength $served] standard cells (all but SRAMs, taps, fill, decap and spares), $reach_text[expr {[llength $spare_faults] ? "; [join [lrange $spare_faults 0 4] {, }]" : ""}]"
 
 # Routing layers: the settings and every pin and supply shape within M1 to M6
 if {$fault eq "routing_layer"} { set max_routing_layer M7 }

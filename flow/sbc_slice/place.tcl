@@ -4,12 +4,21 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib checks.tcl]
+source [file join [file dirname [info script]] .. lib spares.tcl]
 
 open_stage 2_floorplan
 set placement_density 0.60
 
 # first placement, for the chain order
 global_placement -skip_io -density $placement_density
+
+# Spare clusters on a grid over the standard-cell area, clear of the SRAMs' halos and of the
+# pin-access band along the west edge. Their flops hang on the clock pin's net, above every clock
+# gate, and join the chains below like every register.
+set block [ord::get_db_block]
+set points [spare_slice_points]
+set spare_count [spare_insert $points 0 [[$block findBTerm clk] getNet] [[$block findBTerm scan_en] getNet] 1]
+puts "place: [llength $points] spare clusters of $spare_count cells"
 
 # scan chains and the enable tree
 set lengths [scan_stitch_chains $scan_chains scan_in scan_out SDFH* $scan_buffer [file join $build sbc_slice.scan_chains.tsv]]
@@ -18,7 +27,14 @@ set levels [scan_buffer_tree scan_en $scan_buffer 24]
 puts "place: scan enable tree of $levels levels"
 
 # port buffers, then the placement that counts
+# The nets between the edge ports and their buffers are left alone, since repair otherwise takes
+# out a port's buffer where that helps a path, and sign-off wants one at every port.
 buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+    if {[regexp {^[ns]_} [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
 global_placement -timing_driven -density $placement_density
 
 # repair at the slow corner, with both corners loaded

@@ -49,6 +49,15 @@ set clock_leaf_sinks 24
 set sram_clock_gate ICGx5_ASAP7_75t_L
 set sram_clock_levels_up 1
 
+# Spare clusters: grid pitch, the pin-access band kept clear along the west edge, and how far
+# beyond an SRAM's halo a cluster moves when its grid point falls inside it (um)
+set spare_pitch 30.0
+set spare_west_band 5.0
+set spare_margin 2.5
+# every place of the standard-cell area within this of a cluster on each axis (um), against the
+# 20 um that the floorplan check allows a cell
+set spare_reach 18.0
+
 # Setup repair margin in ps
 set setup_margin 10
 
@@ -62,18 +71,24 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # repaired there alone, and only at the ends under the margin: by default repair also pads ends
 # that meet it narrowly, and with a margin of 10 ps on the placement's and the global route's
 # estimates as well, release 1.1 left its port inputs 16 to 47 ps of hold at the fast corner. The
-# margin covers the few ps that flat timing at the top reads worse than the block alone.
+# margin covers the few ps that flat timing at the top reads worse than the block alone, and the
+# gap between the flow's extraction and sign-off's minimum-RC corner: with 5 ps, the six-slice
+# slice with spares met hold by 5.1 ps in the flow and missed by 1.7 ps in sign-off at the fast
+# corner, on 32 die-pin inputs.
 set eco_setup_margin 0
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # fill
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
-# routing; detailed routing starts only above this setup WNS at global route (ps)
+# routing; detailed routing starts only above this setup WNS at global route (ps). With the spare
+# flops on the clock the eight-slice global route read -24.1 and -34.1 ps (TNS -835 and -504 ps) on
+# the store-in head's clock-gate enable, against -17.9 at release 1.2, and the first of them met
+# +12.7 ps in the flow once routed and repaired.
 set min_routing_layer M2
 set max_routing_layer M6
-set grt_wns_floor -20
+set grt_wns_floor -40
 
 # Flops and clock buffers stay LVT. SLVT is loaded for later swaps and barred until a stage allows it.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG* *_ASAP7_75t_SL}

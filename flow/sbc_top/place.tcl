@@ -1,6 +1,7 @@
 # sbc_top placement: port buffers and stations held to their strips, then global placement
 source flow/sbc_top/setup.tcl
 source flow/sbc_top/scan.tcl
+source flow/lib/spares.tcl
 load_stage $build/2_floorplan.odb
 
 # Scan flops for the top's own registers. The registers that the RTL puts at both ends of each
@@ -245,6 +246,29 @@ foreach inst [$block getInsts] {
 puts "place: $west_cells cells of the top's own logic held to the west strip"
 
 global_placement -timing_driven -density 0.6
+
+# Spare clusters. Full ones stand in the west strip, east of its clock chains, with their flops on
+# the clock port's net, so that they join the strip's ungated group. The spine gets clusters
+# without flops over each column's slices, clear of the channels. The edge gaps get none.
+set micron [$block getDbUnitsPerMicron]
+set spare_pitch_dbu [expr {round($spare_pitch * $micron)}]
+set strip_x [expr {$strip_end - round($spare_strip_inset * $micron)}]
+set strip_points [lmap point [spare_grid [list $strip_x [$core yMin] $strip_x [$core yMax]] $spare_pitch_dbu] {
+    list $strip_x [lindex $point 1]
+}]
+set spine_box [lindex [[dict get $strips spine] getBoundaries] 0]
+set spine_y [expr {([$spine_box yMin] + [$spine_box yMax]) / 2}]
+set spine_area [list $strip_end $spine_y [[[lindex $slices end] getBBox] xMax] $spine_y]
+set channels {}
+for {set column 0} {$column < $columns - 1} {incr column} {
+    lappend channels [list [[[lindex $slices $column] getBBox] xMax] [$core yMin] [[[lindex $slices [expr {$column + 1}]] getBBox] xMin] [$core yMax]]
+}
+set margin [expr {round($spare_margin * $micron)}]
+set spine_points [spare_clear_points [spare_grid $spine_area $spare_pitch_dbu] $spine_area $channels $margin $spare_pitch_dbu]
+set clock_net [[$block findBTerm clk] getNet]
+set spare_cells [spare_insert $strip_points 0 $clock_net [[$block findBTerm scan_en] getNet] 1 [dict get $strips west]]
+incr spare_cells [spare_insert $spine_points [llength $strip_points] $clock_net "" 0 [dict get $strips spine]]
+puts "place: [llength $strip_points] spare clusters in the west strip, [llength $spine_points] along the spine, $spare_cells cells"
 
 # Broadcast and reset repeaters. Each net into the spine stations runs east along the spine through a
 # repeater every $repeater_pitch um, placed by script, and each station takes the repeater just
