@@ -33,7 +33,9 @@ def main():
     misses = []
     largest = 0.0
     groups = {}
+    optimistic = {}
     for corner in arguments.corners:
+        optimistic[corner] = (0.0, "none")
         model = read_table("%s/model.%s.tsv" % (arguments.results, corner))
         flat = read_table("%s/flat.%s.tsv" % (arguments.results, corner))
         slices = read_table("%s/slices.%s.tsv" % (arguments.results, corner))
@@ -47,6 +49,8 @@ def main():
                 slices_slack = float(slices[port][check + "_ps"])
                 difference = model_slack - flat_slack
                 largest = max(largest, abs(difference))
+                if check == "hold" and difference > optimistic[corner][0]:
+                    optimistic[corner] = (difference, port)
                 key = (corner, check, sample["edge"], sample["row"], sample["direction"])
                 groups.setdefault(key, []).append(difference)
                 flag = ""
@@ -64,11 +68,14 @@ def main():
             *key, sum(differences) / len(differences), min(differences), max(differences)))
     summary = "model against flat: %d comparisons, largest difference %.1f ps, %d beyond %.1f ps" % (
         len(samples) * 2 * len(arguments.corners), largest, len(misses), arguments.tolerance)
-    lines += ["", summary]
+    hold_line = "largest hold of the model above flat (optimistic): " + ", ".join(
+        "%s %+.2f ps (%s)" % (corner, *optimistic[corner]) for corner in arguments.corners)
+    lines += ["", summary, hold_line]
 
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(summary)
+    print(hold_line)
     return 1 if misses else 0
 
 

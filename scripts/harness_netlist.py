@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the sample of the top's pins that the harness times, and a wrapper for the top's model."""
+"""Writes the sample of the top's pins that the harness times, a wrapper for the top's model, and the
+slice's parasitics as flat timing of the hierarchy reads them."""
 
 import argparse
 import os
@@ -20,13 +21,47 @@ SAMPLED = [
 DATA_BITS = (7, 200)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True, help="the top's netlist, for its ports")
-    parser.add_argument("--wrapper", required=True)
-    parser.add_argument("--samples", required=True)
-    arguments = parser.parse_args()
+def ground_port_coupling(source, target):
+    """Copies a block's SPEF with each coupling capacitor at the node of the block's own port turned into a
+    capacitor to ground at that node. The timer grounds every coupling capacitor, but under read_spef -path
+    it finds the port node on the parent's net, takes both ends for another net's and drops the capacitor
+    (0.88 fF on the slice's n_ld_data[200]). Its other end's net keeps its copy."""
+    names = {}
+    section = None
+    port = None
+    grounded = 0
+    partial = target + ".part"
+    with open(source) as inp, open(partial, "w") as out:
+        for line in inp:
+            if line.startswith("*NAME_MAP"):
+                section = "names"
+            elif line.startswith("*D_NET"):
+                net = line.split()[1]
+                port = names.get(net, net)
+                section = "net"
+            elif line.startswith("*CAP"):
+                section = "caps"
+            elif line.startswith("*RES") or line.startswith("*END") or line.startswith("*PORTS"):
+                section = "net"
+            elif section == "names":
+                fields = line.split()
+                if len(fields) == 2:
+                    names[fields[0]] = fields[1]
+            elif section == "caps":
+                fields = line.split()
+                if len(fields) == 4 and port in fields[1:3]:
+                    out.write("%s %s %s\n" % (fields[0], port, fields[3]))
+                    grounded += 1
+                    continue
+            out.write(line)
+    if not names or grounded == 0:
+        os.remove(partial)
+        raise ValueError("%s: no name map or no coupling capacitor at a port node" % source)
+    os.replace(partial, target)
+    return grounded
 
+
+def write_samples(arguments):
     with open(arguments.netlist) as handle:
         text = handle.read()
     module = re.search(r"^module sbc_top \(.*?^endmodule", text, re.M | re.S)
@@ -63,6 +98,30 @@ def main():
     with open(arguments.samples, "w") as handle:
         handle.write("\n".join(samples) + "\n")
     print("harness: %d pins of %d slices" % (len(samples) - 1, slices))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", help="the top's netlist, for its ports")
+    parser.add_argument("--wrapper")
+    parser.add_argument("--samples")
+    parser.add_argument("--slice-spef", help="the slice's extracted parasitics")
+    parser.add_argument("--flat-spef", help="their copy for flat timing")
+    arguments = parser.parse_args()
+    sample_options = [arguments.netlist, arguments.wrapper, arguments.samples]
+    spef_options = [arguments.slice_spef, arguments.flat_spef]
+    if any(sample_options) and not all(sample_options):
+        parser.error("--netlist, --wrapper and --samples go together")
+    if any(spef_options) and not all(spef_options):
+        parser.error("--slice-spef and --flat-spef go together")
+    if not any(sample_options + spef_options):
+        parser.error("nothing to write")
+
+    if arguments.netlist:
+        write_samples(arguments)
+    if arguments.slice_spef:
+        grounded = ground_port_coupling(arguments.slice_spef, arguments.flat_spef)
+        print("harness: %d coupling capacitors at the slice's port nodes grounded in %s" % (grounded, arguments.flat_spef))
     return 0
 
 
