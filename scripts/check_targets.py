@@ -14,7 +14,7 @@ OUTLINE_TOLERANCE = 0.15
 CHANNEL_MAX_UM = 12.0
 SLVT_MAX_PCT = 25.0
 CLOCK_WINDOW_PS = 30.0
-CLOCK_REFERENCE_TOLERANCE_PS = 10.0
+CLOCK_REFERENCE_EARLY_PS = 10.0
 IR_SLICE_PCT = 1.0
 IR_TOP_PCT = 2.0
 IR_TOTAL_PCT = 3.0
@@ -168,31 +168,36 @@ def check_clock_top(flat, corner, slices):
             f"within {CLOCK_WINDOW_PS:.0f} ps of the slices' mean {target:.1f} ps", spread <= CLOCK_WINDOW_PS)
 
 
-def check_port_registers(flat, corner, slices, target):
-    """The reference that the port budgets count from, the mean of the top's own registers, lies near
-    the figure that the neighbours are clocked at, and the registers on the die pins' paths, in the
-    slices and in the top's stations, lie near the reference, all read in flat timing."""
+def check_port_registers(flat, corner, slices, target, late):
+    """The reference that the port budgets count from, the mean of the top's own registers, lies at
+    most 10 ps before the figure that the neighbours are clocked at and at most the late limit after
+    it, and the registers on the die pins' paths, in the slices and in the top's stations, lie near
+    the reference, all read in flat timing. A later reference makes the neighbours early and takes
+    the die pins' input hold, so the late limit is the neighbours' early window less a margin."""
     (_, _, reference), groups, _ = read_flat_clock(flat, corner, slices)
     count, low, _, high = groups["ports"]
     worst = max(low, high, key=lambda value: abs(value - reference))
-    reference_ok = abs(reference - target) <= CLOCK_REFERENCE_TOLERANCE_PS
+    # The reports give arrivals to 0.1 ps, so the distance is judged at that resolution.
+    distance = round(reference - target, 1) + 0.0
+    reference_ok = -CLOCK_REFERENCE_EARLY_PS <= distance <= late
     registers_ok = abs(worst - reference) <= CLOCK_WINDOW_PS
-    return (f"reference {reference:.1f} ps, {reference - target:+.1f} from {target:.1f} "
+    return (f"reference {reference:.1f} ps, {distance:+.1f} from {target:.1f} "
             f"({'PASS' if reference_ok else 'FAIL'}); {low:.1f} to {high:.1f} ps over {count} registers "
             f"(worst {worst - reference:+.1f})",
-            f"reference within {CLOCK_REFERENCE_TOLERANCE_PS:.0f} ps of {target:.1f}, registers within "
-            f"{CLOCK_WINDOW_PS:.0f} ps of the reference", reference_ok and registers_ok)
+            f"reference {CLOCK_REFERENCE_EARLY_PS:.0f} ps before to {late:.1f} ps after {target:.1f}, "
+            f"registers within {CLOCK_WINDOW_PS:.0f} ps of the reference", reference_ok and registers_ok)
 
 
-def parse_reference(text):
-    """{corner: ps} from the configuration's clock reference, such as 'slow 655.9 typical 499.9 fast 410.5'."""
+def parse_corners(text, name):
+    """{corner: ps} from a figure of the configuration at each corner, such as the clock reference
+    'slow 717.4 typical 548.3 fast 451.8'."""
     words = text.split()
     if len(words) % 2:
-        raise ValueError(f"clock reference '{text}' is not pairs of corner and figure")
+        raise ValueError(f"{name} '{text}' is not pairs of corner and figure")
     figures = {corner: float(value) for corner, value in zip(words[::2], words[1::2])}
     missing = {"slow", "typical", "fast"} - set(figures)
     if missing:
-        raise ValueError(f"clock reference '{text}' has no figure for {', '.join(sorted(missing))}")
+        raise ValueError(f"{name} '{text}' has no figure for {', '.join(sorted(missing))}")
     return figures
 
 
@@ -240,13 +245,19 @@ def main():
     parser.add_argument("--top-signoff", type=Path, required=True, help="the top's sign-off report.json")
     parser.add_argument("--flat", type=Path, required=True, help="the flat timing folder")
     parser.add_argument("--reference", required=True,
-                        help="the clock reference that the neighbours are clocked at, e.g. 'slow 655.9 typical 499.9 fast 410.5'")
+                        help="the clock reference that the neighbours are clocked at, e.g. 'slow 717.4 typical 548.3 fast 451.8'")
+    parser.add_argument("--late-limit", required=True,
+                        help="how far (ps) the reference may lie after that figure, e.g. 'slow 20.0 typical 13.8 fast 4.3'")
     parser.add_argument("--out", type=Path, required=True)
     arguments = parser.parse_args()
     checks = arguments.checks
     flat = arguments.flat
     slices = arguments.slices
-    reference = parse_reference(arguments.reference)
+    reference = parse_corners(arguments.reference, "clock reference")
+
+    # A late limit that can't be read leaves the three reference rows not run, and the rest stand.
+    def late():
+        return parse_corners(arguments.late_limit, "clock late limit")
 
     rows = [
         ("slice starting utilization", lambda: check_utilization(checks)),
@@ -258,9 +269,9 @@ def main():
         ("clock insertion and skew, top, SS", lambda: check_clock_top(flat, "slow", slices)),
         ("clock insertion and skew, top, TT", lambda: check_clock_top(flat, "typical", slices)),
         ("clock insertion and skew, top, FF", lambda: check_clock_top(flat, "fast", slices)),
-        ("clock reference and port registers, SS", lambda: check_port_registers(flat, "slow", slices, reference["slow"])),
-        ("clock reference and port registers, TT", lambda: check_port_registers(flat, "typical", slices, reference["typical"])),
-        ("clock reference and port registers, FF", lambda: check_port_registers(flat, "fast", slices, reference["fast"])),
+        ("clock reference and port registers, SS", lambda: check_port_registers(flat, "slow", slices, reference["slow"], late()["slow"])),
+        ("clock reference and port registers, TT", lambda: check_port_registers(flat, "typical", slices, reference["typical"], late()["typical"])),
+        ("clock reference and port registers, FF", lambda: check_port_registers(flat, "fast", slices, reference["fast"], late()["fast"])),
         ("static IR drop, slice + top", lambda: check_ir(arguments.slice_signoff, arguments.top_signoff)),
         ("slice port budgets, flat", lambda: check_port_budgets(flat)),
     ]

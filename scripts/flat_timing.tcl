@@ -1,8 +1,9 @@
 # Flat timing of the top with every slice as its own netlist and parasitics, one mode and one
 # corner a session: FLAT_MODE (func or shift), FLAT_CORNER (slow, typical or fast), FLAT_LIBS,
 # FLAT_NETLISTS (top first), FLAT_TOP_SPEF (empty before the top is routed), FLAT_SLICE_SPEF,
-# FLAT_SDC and FLAT_REPORTS.
-# Prints one summary line and exits 1 on any setup or hold violation.
+# FLAT_SDC, FLAT_REPORTS and CLOCK_REFERENCE (the neighbours' clock at each corner, in ps).
+# Prints one summary line and exits 1 on any setup or hold violation, and on any register or SRAM
+# of either level without a rising clock arrival.
 source scripts/clock_reference.tcl
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -37,48 +38,128 @@ foreach slice $slices {
     read_spef -path $slice $::env(FLAT_SLICE_SPEF)
 }
 
-# The port delays count from the reference that the top's sign-off takes, the mean arrival at the
-# top's own registers, with the slices as blocks. Read on the propagated tree, the constraints would
-# take the mean of every register here, the slices' too. So they are read before the tree, which
-# leaves every port delay on the clock alone, and each delay is then set again from the top's
-# register nearest that mean.
+# The constraints are read before the tree, which leaves every port delay on the clock alone. Read
+# on the propagated tree they would take the mean of every register here, the slices' too.
 set ::clock_tree_built 0
 read_sdc $::env(FLAT_SDC)
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $prefix.read.sdc
+set failures {}
 
-# In the shift mode the kit's clock gates, whose clock arcs hold a condition on their enables, pass
-# no rising clock in this timer, so the registers behind them have no rising arrival. They are left
-# out of the means, and the clock report counts them.
+# scan shift with every register clocked
+if {$mode eq "shift"} {
+    set gates [get_cells -hierarchical -filter "is_clock_gate" *]
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+    if {![llength $gates] || ![llength $scan_flops]} {
+        error "flat timing: [llength $gates] clock gates and [llength $scan_flops] scan flops in the netlists"
+    }
+    set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    set test_enables [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    set gate_enables [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
+    set shifting [lmap pin $scan_enables { expr {[sta::pin_sim_logic_value $pin] eq "1" ? $pin : [continue]} }]
+    set open_gates [lmap pin $test_enables { expr {[sta::pin_sim_logic_value $pin] eq "1" ? $pin : [continue]} }]
+    foreach {group all high} [list "scan flops' SE pins" $scan_enables $shifting "clock gates' test enables" $test_enables $open_gates] {
+        if {[llength $high] != [llength $all]} {
+            lappend failures "[expr {[llength $all] - [llength $high]}] of the $group not at 1 with scan_en at 1"
+        }
+    }
+
+    # The timer passes no rising edge through a clock gate whose enable or test enable is a
+    # constant 1, so the constraints' case value on scan_en would leave every gated register without
+    # a clock. The value is set instead on the scan flops' SE pins, where the constraints put it too,
+    # and the gates' enables stay free.
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $shifting
+
+    # The gates' own enable checks are left out of the shift mode. Every gate's test enable reads 1
+    # above with scan_en at 1, which holds the gate open through the shift whatever ENA does.
+    set_false_path -to [concat $gate_enables $test_enables]
+}
+
+# A test holds one clock gate's enable at 1, which stops the timer's rising edge there, and the
+# case must then fail.
+set held_gate ""
+if {[info exists ::env(FLAT_HELD_GATE)] && $::env(FLAT_HELD_GATE) ne ""} {
+    set held_gate $::env(FLAT_HELD_GATE)
+    set gate [get_cells -quiet $held_gate]
+    if {[llength $gate] != 1 || ![get_property $gate is_clock_gate]} {
+        error "flat timing: $held_gate is not one clock gate"
+    }
+    set_case_analysis 1 [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+}
+
+# Registers and SRAMs of both netlists, every slice copy counted, found from the cells' own
+# functions and not from the clock, so that one the clock does not reach is counted too
+set netlist_registers {}
+set netlist_srams {}
+foreach pin [concat [all_registers -edge_triggered -clock_pins] [all_registers -level_sensitive -clock_pins]] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_clock_gate]} continue
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+        lappend netlist_srams $pin
+    } else {
+        lappend netlist_registers $pin
+    }
+}
+if {![llength $netlist_registers]} {
+    error "flat timing: no register in the netlists"
+}
 proc timed {pins} {
     lmap pin $pins { expr {[rising_arrival $pin] eq "" ? [continue] : $pin} }
 }
-set counted [reference_registers]
-set registers [timed $counted]
+set registers [timed $netlist_registers]
+set srams [timed $netlist_srams]
+set untimed [expr {[llength $netlist_registers] - [llength $registers]}]
+if {$untimed} {
+    lappend failures "$untimed registers without a rising clock arrival"
+}
+if {[llength $srams] != [llength $netlist_srams]} {
+    lappend failures "[expr {[llength $netlist_srams] - [llength $srams]}] SRAM clock pins without a rising clock arrival"
+}
+
+# The reference that the layout makes, the mean arrival at the top's own registers, as sign-off
+# takes it with the slices as blocks
 set top_registers [timed [reference_registers $slices]]
 set reference_mean [clock_reference $top_registers]
 set reference [lindex [reference_register $top_registers] 0]
 set reference_name [get_full_name $reference]
 
-write_sdc -no_timestamp $prefix.read.sdc
+# The die pins' port delays count from the clock of the neighbours' registers, the configuration's
+# figure for the corner, and not from the layout's reference, so that a move of the layout's
+# reference shows in the die-pin slacks. Each delay stands on the top's register nearest the mean,
+# as sign-off's do, and moves by the figure less that register's arrival. The neighbours' clock so
+# keeps the early and late arrivals of a register on the tree, with its midpoint on the figure.
+if {![info exists ::env(CLOCK_REFERENCE)] || ![dict exists $::env(CLOCK_REFERENCE) $corner]} {
+    error "flat timing: CLOCK_REFERENCE gives no figure for the $corner corner"
+}
+set neighbours [dict get $::env(CLOCK_REFERENCE) $corner]
+if {![string is double -strict $neighbours]} {
+    error "flat timing: the $corner figure of CLOCK_REFERENCE is '$neighbours'"
+}
 set channel [open $prefix.read.sdc]
 set port_delays [lsearch -all -inline -regexp [split [read $channel] \n] {^set_(input|output)_delay }]
 close $channel
 if {![llength $port_delays]} {
     error "flat timing: the constraints set no port delay"
 }
+set offset [expr {$neighbours - [clock_arrival $reference]}]
 set delayed [dict create input {} output {}]
+set moved {}
 foreach line $port_delays {
-    if {![regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{clk\}\] .*\[get_ports \{(.*)\}\]$} $line -> direction port]} {
+    if {![regexp {^set_(input|output)_delay (-?[0-9.]+) (-clock \[get_clocks \{clk\}\] .*\[get_ports \{(.*)\}\])$} $line -> direction delay rest port] ||
+        [string match "* -reference_pin *" $line]} {
         error "flat timing: unread port delay: $line"
     }
     dict lappend delayed $direction $port
+    set delay [expr {$direction eq "input" ? $delay + $offset : $delay - $offset}]
+    set at [string first " \[get_ports " $rest]
+    lappend moved "set_${direction}_delay $delay [string range $rest 0 $at-1] -reference_pin \[get_pins [list $reference_name]\][string range $rest $at end]"
 }
 unset_input_delay -clock clk [get_ports [lsort -unique [dict get $delayed input]]]
 unset_output_delay -clock clk [get_ports [lsort -unique [dict get $delayed output]]]
-foreach line $port_delays {
-    set at [string first " \[get_ports " $line]
-    eval "[string range $line 0 $at-1] -reference_pin \[get_pins [list $reference_name]\][string range $line $at end]"
+foreach command $moved {
+    eval $command
 }
 
 # every endpoint, then the paths of the far-row crossing: north pins to the south row and south
@@ -195,8 +276,7 @@ foreach pin $registers {
 set levels [open $prefix.clock.rpt w]
 puts $levels [format "reference pin %s arrival %.1f ps, mean of the top's %d registers %.1f ps" $reference_name \
                   [clock_arrival $reference] [llength $top_registers] $reference_mean]
-puts $levels [format "without a rising clock arrival: %d of %d registers" \
-                  [expr {[llength $counted] - [llength $registers]}] [llength $counted]]
+puts $levels [format "without a rising clock arrival: %d of %d registers" $untimed [llength $netlist_registers]]
 foreach group $groups {
     if {![dict exists $arrivals $group]} {
         error "flat timing: no register in the group $group"
@@ -220,12 +300,21 @@ set hold [sta::worst_slack_cmd min]
 set setup_ps [expr {$setup * 1e12}]
 set hold_ps [expr {$hold * 1e12}]
 set tns_ps [expr {[sta::total_negative_slack_cmd max] * 1e12}]
-puts [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps (top netlist %s, top wires %s)" \
-          $mode $corner $setup_ps $tns_ps $hold_ps [file tail [lindex $::env(FLAT_NETLISTS) 0]] $top_wires]
-set summary [open $prefix.summary w]
-puts $summary [format "%s %s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f top_wires %s" $mode $corner $setup_ps $tns_ps $hold_ps [string map {" " _} $top_wires]]
-close $summary
-if {$setup < 0 || $hold < 0} {
-    exit 1
+if {$setup < 0} {
+    lappend failures "setup WNS below 0"
 }
-exit 0
+if {$hold < 0} {
+    lappend failures "hold WNS below 0"
+}
+set result [expr {[llength $failures] ? "FAIL ([join $failures {, }])" : "PASS"}]
+set test [expr {$held_gate eq "" ? "" : ", clock gate $held_gate held by a test"}]
+puts [format "flat timing %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, registers timed %d of %d, SRAM clocks timed %d of %d, die pins from %.1f ps, layout reference %.1f ps (top netlist %s, top wires %s%s): %s" \
+          $mode $corner $setup_ps $tns_ps $hold_ps [llength $registers] [llength $netlist_registers] [llength $srams] \
+          [llength $netlist_srams] $neighbours $reference_mean [file tail [lindex $::env(FLAT_NETLISTS) 0]] $top_wires $test $result]
+set summary [open $prefix.summary w]
+puts $summary [format "%s %s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f top_wires %s registers_timed %d registers %d sram_clocks_timed %d srams %d die_pin_reference_ps %.1f layout_reference_ps %.1f result %s" \
+                   $mode $corner $setup_ps $tns_ps $hold_ps [string map {" " _} $top_wires] [llength $registers] \
+                   [llength $netlist_registers] [llength $srams] [llength $netlist_srams] $neighbours $reference_mean \
+                   [expr {[llength $failures] ? "FAIL" : "PASS"}]]
+close $summary
+exit [expr {[llength $failures] ? 1 : 0}]

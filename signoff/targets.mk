@@ -37,39 +37,47 @@ targets:
 	$(CHECK_RUN) scripts/check_targets.tcl > $(CHECKS)/top.log 2>&1,true)
 	python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --flat $(FLAT_B) --out $(CHECKS)/targets.txt
 
-TARGETS_ARGUMENTS = --checks $(CHECKS) --slices $(SLICES) --reference "$(CLOCK_REFERENCE)" \
+TARGETS_ARGUMENTS = --checks $(CHECKS) --slices $(SLICES) --reference "$(CLOCK_REFERENCE)" --late-limit "$(CLOCK_LATE_LIMIT)" \
 	--slice-signoff $(SIGNOFF_SLICE_OUT)/report.json --top-signoff $(SIGNOFF_TOP_OUT)/report.json
 
 # The test moves every clock arrival of one corner in a copy of flat timing's reports, so that the
 # reference stands a given distance from the configuration's figure, and runs the table on the
-# copy. A case is the corner, the distance (ps) and what that corner's row must read: FAIL, or the
-# row's verdict on the unmoved reports, since a uniform move leaves the registers' spread as it is.
-# The row must also give the moved reference with its own verdict.
+# copy. At each corner the reference goes onto the figure, 10.5 and 9.5 ps before it, and 0.5 ps
+# within and beyond the late limit after it. Beyond either bound the row must read FAIL. Within
+# them it must read as with the reference on the figure, since a uniform move leaves the registers'
+# spread as it is. The row must also give the moved reference with its own verdict.
 TARGETS_TEST := $(CHECKS)/test
-TARGETS_TEST_CASES := slow:+10.5:FAIL slow:-10.5:FAIL slow:+9.5:same slow:-9.5:same typical:+10.5:FAIL \
-	typical:-9.5:same fast:-10.5:FAIL fast:+9.5:same
 targets-test: scripts/check_targets.py tests/move_clock_reference.py
 	@mkdir -p $(TARGETS_TEST)
 	python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --flat $(FLAT_B) --out $(TARGETS_TEST)/unmoved.txt \
 		> /dev/null || true
 	declare -A rows=([slow]=SS [typical]=TT [fast]=FF); declare -A figures=($(CLOCK_REFERENCE)); \
-	for case in $(TARGETS_TEST_CASES); do \
-		IFS=: read corner offset expected <<< "$$case"; row="clock reference and port registers, $${rows[$$corner]}"; \
-		unmoved=$$(grep "^$$row " $(TARGETS_TEST)/unmoved.txt | awk '{print $$NF}' || true); \
-		test -n "$$unmoved" || { echo "targets test: no row '$$row' on the unmoved reports" >&2; exit 1; }; \
-		python3 tests/move_clock_reference.py --flat $(FLAT_B) --corner $$corner --figure $${figures[$$corner]} \
-			--offset $$offset --out $(TARGETS_TEST)/flat > /dev/null; \
-		python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --flat $(TARGETS_TEST)/flat \
-			--out $(TARGETS_TEST)/moved.txt > /dev/null || true; \
-		line=$$(grep "^$$row " $(TARGETS_TEST)/moved.txt || true); verdict=$$(awk '{print $$NF}' <<< "$$line"); \
-		want=$$(test "$$expected" = same && echo $$unmoved || echo FAIL); \
-		echo "reference $$offset ps from $${figures[$$corner]} at $$corner: $$line"; \
-		test "$$verdict" = "$$want" || { echo "targets test: '$$row' reads $$verdict, where $$want is due" >&2; exit 1; }; \
-		part=$$(test "$$expected" = same && echo PASS || echo FAIL); \
-		grep -qF -e "$$(printf '%+.1f' $$offset) from $${figures[$$corner]} ($$part)" <<< "$$line" || \
-			{ echo "targets test: the row does not give the moved reference as $$part" >&2; exit 1; }; \
+	declare -A late=($(CLOCK_LATE_LIMIT)); \
+	for corner in slow typical fast; do \
+		test -n "$${figures[$$corner]}" -a -n "$${late[$$corner]}" || \
+			{ echo "targets test: no clock reference or late limit for the $$corner corner" >&2; exit 1; }; \
+		row="clock reference and port registers, $${rows[$$corner]}"; \
+		echo "unmoved at $$corner: $$(grep "^$$row " $(TARGETS_TEST)/unmoved.txt || echo "no row '$$row'")"; \
+		within=; \
+		for case in 0:same -10.5:FAIL -9.5:same $$(awk -v limit=$${late[$$corner]} \
+				'BEGIN { printf "%+.1f:same %+.1f:FAIL", limit - 0.5, limit + 0.5 }'); do \
+			IFS=: read offset expected <<< "$$case"; \
+			python3 tests/move_clock_reference.py --flat $(FLAT_B) --corner $$corner --figure $${figures[$$corner]} \
+				--offset $$offset --out $(TARGETS_TEST)/flat > /dev/null; \
+			python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --flat $(TARGETS_TEST)/flat \
+				--out $(TARGETS_TEST)/moved.txt > /dev/null || true; \
+			line=$$(grep "^$$row " $(TARGETS_TEST)/moved.txt || true); verdict=$$(awk '{print $$NF}' <<< "$$line"); \
+			test -n "$$within" || within=$$verdict; \
+			want=$$(test "$$expected" = same && echo $$within || echo FAIL); \
+			echo "reference $$offset ps from $${figures[$$corner]} at $$corner: $$line"; \
+			test -n "$$verdict" -a "$$verdict" = "$$want" || \
+				{ echo "targets test: '$$row' reads '$$verdict', where $$want is due" >&2; exit 1; }; \
+			part=$$(test "$$expected" = same && echo PASS || echo FAIL); \
+			grep -qF -e "$$(printf '%+.1f' $$offset) from $${figures[$$corner]} ($$part)" <<< "$$line" || \
+				{ echo "targets test: the row does not give the moved reference as $$part" >&2; exit 1; }; \
+		done; \
 	done
-	@echo "the reference check fails on a reference beyond 10 ps of the configuration's figure, as it should"
+	@echo "the reference check fails on a reference more than 10 ps before the configuration's figure or beyond the late limit after it, as it should"
 
 # The floorplan picture of the documents, generated by scripts/floorplan_picture.py from the
 # final DEF and the bump feed points

@@ -164,7 +164,7 @@ top-route: $(TOP_B)/5_2_route.odb $(TOP_STAMP)/5_2_route_report
 # the trunk's and the groups' clock chains with the top's scan chains, the credit stations' clock
 # trim, then repair, each on the extracted wires of the stage before and with only the touched
 # nets routed again
-$(eval $(call top_stage,5_3_chains,flow/sbc_top/clock_chains.tcl,$(TOP_B)/5_2_route.odb $(TOP_B)/5_2_route.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/clock_chains.tcl flow/sbc_top/scan.tcl $(TOP_SLICE_TYPICAL_LIB),'clock reference $(CLOCK_REFERENCE)' 'final shift $(CLOCK_FINAL_SHIFT)'))
+$(eval $(call top_stage,5_3_chains,flow/sbc_top/clock_chains.tcl,$(TOP_B)/5_2_route.odb $(TOP_B)/5_2_route.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/clock_chains.tcl flow/sbc_top/scan.tcl $(TOP_SLICE_TYPICAL_LIB),'clock reference $(CLOCK_REFERENCE)' 'final shift $(CLOCK_FINAL_SHIFT)' 'group final shift $(CLOCK_GROUP_FINAL_SHIFT)'))
 $(eval $(call top_stage,5_3_clock,flow/sbc_top/clock_trim.tcl,$(TOP_B)/5_3_chains.odb $(TOP_B)/5_3_chains.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/clock_trim.tcl $(TOP_SLICE_TYPICAL_LIB)))
 $(eval $(call top_stage,5_4_eco,flow/sbc_top/eco.tcl,$(TOP_B)/5_3_clock.odb $(TOP_B)/5_3_clock.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/eco.tcl))
 top-eco: $(TOP_B)/5_4_eco.odb $(TOP_STAMP)/5_4_eco_report
@@ -184,23 +184,36 @@ $(TOP_B)/6_final.gds: $(TOP_B)/6_final.def $(SLICE_GDS) scripts/merge_top_gds.py
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --gds "$(SLICE_GDS) $(CELL_GDS)" --out $@ 2>&1 | tee $(TOP_B)/logs/6_gds.log
 top-gds: $(TOP_B)/6_final.gds top-final
 
-# Abstract views of the top for the chip, from the final database and its extracted wires: a LEF,
-# and a timing model of the functional mode per corner, each corner in a session of its own
+# Abstract views of the top for the chip: a LEF from the final database, and a timing model of the
+# functional mode per corner, each corner in a session of its own, from the final netlists of both
+# levels and their extracted wires
 TOP_VIEWS := $(TOP_B)/views
-TOP_TYPICAL_LIBS = $(call lib_files,TT,LVT SLVT) $(SLICE_VIEWS)/sbc_slice_typical.lib
-TOP_VIEW_INPUTS := $(TOP_B)/6_final.odb $(TOP_B)/6_final.rcx.spef $(TOP_FUNC_SDC) flow/sbc_top/views.tcl flow/sbc_top/top.mk \
-	$(TOP_SLICE_SLOW_LIB) $(SLICE_VIEWS)/sbc_slice_typical.lib $(TOP_SLICE_FAST_LIB)
+
+# The timer drops a coupling capacitor at a block's port node when it reads the block's wires under
+# read_spef -path (0.88 fF on n_ld_data[200]), so the sessions that time both levels read this copy,
+# in which those capacitors go to ground, as the timer takes every other one.
+TOP_SLICE_FLAT_SPEF := $(TOP_VIEWS)/sbc_slice.flat.spef
+$(TOP_SLICE_FLAT_SPEF): $(SLICE_BUILD)/6_final.rcx.spef scripts/harness_netlist.py
+	@mkdir -p $(@D)
+	python3 scripts/harness_netlist.py --slice-spef $< --flat-spef $@
+
+TOP_VIEW_INPUTS := $(TOP_B)/6_final.odb $(TOP_B)/6_final.v $(TOP_B)/6_final.rcx.spef $(SLICE_BUILD)/6_final.v \
+	$(TOP_SLICE_FLAT_SPEF) $(TOP_FUNC_SDC) flow/sbc_top/views.tcl flow/sbc_top/top.mk
 $(TOP_STAMP)/views: $(TOP_VIEW_INPUTS) FORCE
 	$(call write_stamp,$(TOP_VIEW_INPUTS))
+
+top_view = VIEW_CORNER=$(1) VIEW_LIBS="$(2)" VIEW_SLICE_NETLIST=$(SLICE_BUILD)/6_final.v VIEW_SLICE_SPEF=$(TOP_SLICE_FLAT_SPEF) \
+	$(PNR_RUN) -log $(TOP_B)/logs/views_$(1).log flow/sbc_top/views.tcl
 
 # The clock port alone loses its driving cell, so the data inputs keep the neighbours' drive.
 $(TOP_VIEWS)/sbc_top.abstract.lef: $(TOP_STAMP)/views
 	@mkdir -p $(TOP_VIEWS) $(TOP_B)/logs
 	sed '/^ *set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' $(TOP_FUNC_SDC) > $(TOP_VIEWS)/sbc_top.views.sdc
 	grep -q 'set_driving_cell .*all_inputs -no_clocks' $(TOP_VIEWS)/sbc_top.views.sdc
-	VIEW_CORNER=slow VIEW_LIBS="$(TOP_SLOW_LIBS)" $(PNR_RUN) -log $(TOP_B)/logs/views_slow.log flow/sbc_top/views.tcl
-	VIEW_CORNER=typical VIEW_LIBS="$(TOP_TYPICAL_LIBS)" $(PNR_RUN) -log $(TOP_B)/logs/views_typical.log flow/sbc_top/views.tcl
-	VIEW_CORNER=fast VIEW_LIBS="$(TOP_FAST_LIBS)" $(PNR_RUN) -log $(TOP_B)/logs/views_fast.log flow/sbc_top/views.tcl
+	VIEW_CORNER= $(PNR_RUN) -log $(TOP_B)/logs/views_abstract.log flow/sbc_top/views.tcl
+	$(call top_view,slow,$(SLOW_LIBS))
+	$(call top_view,typical,$(TYPICAL_LIBS))
+	$(call top_view,fast,$(FAST_LIBS))
 	@test -s $(TOP_VIEWS)/sbc_top_slow.lib && test -s $(TOP_VIEWS)/sbc_top_typical.lib && \
 		test -s $(TOP_VIEWS)/sbc_top_fast.lib && test -s $@
 $(TOP_VIEWS)/sbc_top_slow.lib $(TOP_VIEWS)/sbc_top_typical.lib $(TOP_VIEWS)/sbc_top_fast.lib: $(TOP_VIEWS)/sbc_top.abstract.lef ;
@@ -225,21 +238,42 @@ FLAT_LIBS.fast = $(call lib_files,FF,LVT SLVT) $(patsubst $(LIB_DIR)/%.lib,$(B)/
 # FLAT_TOP_STAGE=5_1_grt times the globally routed top, whose wires are not annotated.
 FLAT_TOP_STAGE ?= 6_final
 FLAT_TOP_SPEF := $(if $(filter 6_final 5_2_route,$(FLAT_TOP_STAGE)),$(TOP_B)/$(FLAT_TOP_STAGE).rcx.spef)
-FLAT_INPUTS := $(TOP_B)/$(FLAT_TOP_STAGE).v $(FLAT_TOP_SPEF) $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.rcx.spef
+# The slices' wires come from the grounded copy above.
+FLAT_INPUTS := $(TOP_B)/$(FLAT_TOP_STAGE).v $(FLAT_TOP_SPEF) $(SLICE_BUILD)/6_final.v $(TOP_SLICE_FLAT_SPEF)
 $(FLAT_B)/stamps/%: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_reference.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) FORCE
-	$(call write_stamp,$(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_reference.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC))
+	$(call write_stamp,$(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_reference.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(CLOCK_REFERENCE))
+
+# One case's settings: mode, corner and reports folder. The die pins count from CLOCK_REFERENCE,
+# which the configuration exports.
+flat_case = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(3) FLAT_LIBS="$(FLAT_LIBS.$(2))" \
+	FLAT_NETLISTS="$(TOP_B)/$(FLAT_TOP_STAGE).v $(SLICE_BUILD)/6_final.v" FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" \
+	FLAT_SLICE_SPEF=$(TOP_SLICE_FLAT_SPEF) FLAT_SDC=constraints/sbc_top.$(1).sdc
 
 # The stamps are kept, or make would take them for intermediate files and run every case again.
 .PRECIOUS: $(FLAT_B)/stamps/%
 $(FLAT_B)/%.summary: $(FLAT_B)/stamps/%
 	@mkdir -p $(FLAT_B)
-	FLAT_MODE=$(firstword $(subst ., ,$*)) FLAT_CORNER=$(lastword $(subst ., ,$*)) FLAT_REPORTS=$(FLAT_B) \
-	FLAT_LIBS="$(FLAT_LIBS.$(lastword $(subst ., ,$*)))" \
-	FLAT_NETLISTS="$(TOP_B)/$(FLAT_TOP_STAGE).v $(SLICE_BUILD)/6_final.v" FLAT_TOP_SPEF="$(FLAT_TOP_SPEF)" \
-	FLAT_SLICE_SPEF=$(SLICE_RCX_SPEF) FLAT_SDC=constraints/sbc_top.$(firstword $(subst ., ,$*)).sdc \
+	$(call flat_case,$(firstword $(subst ., ,$*)),$(lastword $(subst ., ,$*)),$(FLAT_B)) \
 	$(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_B)/$*.log 2>&1; status=$$?; grep '^flat timing' $(FLAT_B)/$*.log; exit $$status
 
 flat-timing: $(FLAT_CASES:%=$(FLAT_B)/%.summary)
+
+# A case must fail where the timer gives a register no rising clock, as it did behind every clock
+# gate in release 1.2's shift cases. The test holds the enable of one slice gate at 1, which stops
+# the rising clock there, in the shift case at the fast corner, and passes only where that case
+# fails on its count of registers.
+FLAT_TEST_B := $(FLAT_B)/test
+FLAT_TEST_GATE := u_slice0/u_windows.u_gate_port.u_icg
+.PHONY: flat-timing-test
+flat-timing-test: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_reference.tcl $(TOP_SHIFT_SDC)
+	@mkdir -p $(FLAT_TEST_B)
+	$(call flat_case,shift,fast,$(FLAT_TEST_B)) FLAT_HELD_GATE=$(FLAT_TEST_GATE) \
+	$(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_TEST_B)/shift.fast.log 2>&1; status=$$?; \
+	line=$$(grep '^flat timing' $(FLAT_TEST_B)/shift.fast.log || true); echo "$$line"; \
+	test $$status -ne 0 || { echo "flat timing test: the case passed with $(FLAT_TEST_GATE) held" >&2; exit 1; }; \
+	grep -q ': FAIL (.*registers without a rising clock arrival' <<< "$$line" || \
+		{ echo "flat timing test: the case did not fail on the register count" >&2; exit 1; }
+	@echo "flat timing fails on a register that the timer gives no rising clock, as it should"
 
 # Supply sensitivity of the top's cells, simulated on the kit's cell netlists at each corner
 SENSITIVITY_B := build/supply_sensitivity
@@ -381,6 +415,45 @@ check-top-pins-test: $(TOP_B)/2_floorplan.def $(TOP_SLICE_LEF) scripts/check_top
 	done
 	@echo "top pin check fails on the moved row's pins, as it should"
 
+# Spare clusters of the top by region (full ones in the west strip, ones without flops along the
+# spine, none in the edge gaps or channels, every cell of the strip and spine within 20 um of one on
+# each axis) and every scan flop's SE on the enable tree, after placement and in the final layout
+TOP_SPARES_STAGES := 3_place 6_final
+.PHONY: check-top-spares check-top-spares-test $(TOP_SPARES_STAGES:%=check-top-spares-%)
+check-top-spares: $(TOP_SPARES_STAGES:%=check-top-spares-%)
+$(TOP_SPARES_STAGES:%=check-top-spares-%): check-top-spares-%: $(TOP_B)/%.odb scripts/check_spares.tcl scripts/spare_checks.tcl
+	@mkdir -p $(TOP_B)/reports $(TOP_B)/logs
+	SPARES_DB=$< $(PNR_RUN) -log $(TOP_B)/logs/$*.spares.log scripts/check_spares.tcl \
+		| grep -v '^read \|^generated-by' | tee $(TOP_B)/reports/$*.spares.rpt
+
+# The test removes the cluster nearest the most cells, then ties a spare flop's SE, in memory. The
+# fault's line must pass on the layout as it is and fail with the fault.
+TOP_SPARES_FAULTS := spare_cluster:spare_reach tied_enable:scan_enable
+check-top-spares-test: $(TOP_B)/3_place.odb scripts/check_spares.tcl scripts/spare_checks.tcl
+	@mkdir -p $(TOP_B)/test
+	SPARES_DB=$< $(PNR_RUN) scripts/check_spares.tcl > $(TOP_B)/test/spares.intact.log 2>&1 || true
+	for case in $(TOP_SPARES_FAULTS); do \
+		fault=$${case%%:*}; line=$${case#*:}; log=$(TOP_B)/test/spares.$$fault.log; \
+		grep -q "^PASS $$line " $(TOP_B)/test/spares.intact.log || \
+			{ echo "spare check: $$line does not pass without a fault, so $$fault shows nothing" >&2; exit 1; }; \
+		if CHECK_FAULT=$$fault SPARES_DB=$< $(PNR_RUN) scripts/check_spares.tcl > $$log 2>&1; then \
+			cat $$log; echo "spare check passed with the fault $$fault" >&2; exit 1; fi; \
+		grep '^fault: \|^FAIL \|^spare check' $$log; \
+		grep -q "^FAIL $$line " $$log; \
+	done
+	@echo "spare check fails on each fault, as it should"
+
+# Spare lists of both levels for the hand-off, from the final layouts
+SPARE_LISTS := $(HANDOFF)/$(SLICE_LEVEL).spares.tsv $(HANDOFF)/$(TOP_LEVEL).spares.tsv
+.PHONY: spare-lists
+spare-lists: $(SPARE_LISTS)
+$(HANDOFF)/$(SLICE_LEVEL).spares.tsv: $(SLICE_BUILD)/6_final.odb scripts/spare_list.tcl scripts/spare_checks.tcl
+	@mkdir -p $(@D) $(SLICE_BUILD)/logs
+	SPARES_DB=$< SPARES_LEVEL=$(SLICE_LEVEL) SPARES_OUT=$@ $(PNR_RUN) -log $(SLICE_BUILD)/logs/spare_list.log scripts/spare_list.tcl
+$(HANDOFF)/$(TOP_LEVEL).spares.tsv: $(TOP_B)/6_final.odb scripts/spare_list.tcl scripts/spare_checks.tcl
+	@mkdir -p $(@D) $(TOP_B)/logs
+	SPARES_DB=$< SPARES_LEVEL=$(TOP_LEVEL) SPARES_OUT=$@ $(PNR_RUN) -log $(TOP_B)/logs/spare_list.log scripts/spare_list.tcl
+
 # Pictures of the top's signal wires (M2 to M7) in the final layout: the whole die, one column with
 # its channels and edge gaps, and the spine where it crosses a channel
 top-signal-pictures: $(TOP_B)/6_final.def $(TOP_SLICE_LEF) scripts/signal_picture.tcl
@@ -419,10 +492,10 @@ $(HARNESS_B)/slices.%.tsv: $(HARNESS_B)/samples.tsv $(TOP_B)/6_final.v $(TOP_B)/
 	HARNESS_INSERTION=$$insertion HARNESS_OUT=$@ $(FLAT_RUN) scripts/model_against_flat.tcl > $(HARNESS_B)/slices.$*.log 2>&1
 
 $(HARNESS_B)/flat.%.tsv: $(HARNESS_B)/samples.tsv $(TOP_B)/6_final.v $(TOP_B)/6_final.rcx.spef $(SLICE_BUILD)/6_final.v \
-		$(SLICE_BUILD)/6_final.rcx.spef scripts/model_against_flat.tcl $(FLAT_B)/func.%.summary
+		$(TOP_SLICE_FLAT_SPEF) scripts/model_against_flat.tcl $(FLAT_B)/func.%.summary
 	$(call harness_insertion,$*) HARNESS_VIEW=flat HARNESS_CORNER=$* HARNESS_LIBS="$(call harness_cells,$*) $(call harness_macros,$*)" \
 	HARNESS_NETLISTS="$(TOP_B)/6_final.v $(SLICE_BUILD)/6_final.v" HARNESS_TOP_SPEF=$(TOP_B)/6_final.rcx.spef \
-	HARNESS_SLICE_SPEF=$(SLICE_BUILD)/6_final.rcx.spef HARNESS_SAMPLES=$< HARNESS_INSERTION=$$insertion \
+	HARNESS_SLICE_SPEF=$(TOP_SLICE_FLAT_SPEF) HARNESS_SAMPLES=$< HARNESS_INSERTION=$$insertion \
 	HARNESS_OUT=$@ $(FLAT_RUN) scripts/model_against_flat.tcl > $(HARNESS_B)/flat.$*.log 2>&1
 
 HARNESS_CASES := model.slow slices.slow flat.slow model.fast slices.fast flat.fast
@@ -438,7 +511,7 @@ TOP_SIGNOFF_RUN ?= $(SIGNOFF_TOP_OUT)
 HANDOFF_SIGNOFF := $(TOP_SIGNOFF_RUN)/ir/VDD.voltage.csv $(TOP_SIGNOFF_RUN)/ir/VSS.voltage.csv $(TOP_SIGNOFF_RUN)/ir/VDD.log \
 	$(TOP_SIGNOFF_RUN)/ir/VSS.log $(TOP_SIGNOFF_RUN)/power/instances.tsv $(TOP_SIGNOFF_RUN)/report.json
 
-handoff: $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) check-abstract-pins check-abstract-pins-test $(TOP_B)/6_final.gds \
+handoff: $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) spare-lists check-abstract-pins check-abstract-pins-test $(TOP_B)/6_final.gds \
 		$(TOP_B)/6_final.v $(TOP_B)/6_final.rcx.spef $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/6_final.v \
 		$(SLICE_BUILD)/6_final.rcx.spef flat-timing $(HARNESS_CASES:%=$(HARNESS_B)/%.tsv)
 	@for file in $(HANDOFF_SIGNOFF); do test -s $$file || { echo "handoff: $$file is missing" >&2; exit 1; }; done
@@ -470,7 +543,7 @@ handoff: $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) check-abstract-pins check-a
 # floorplan's
 CI_TARGETS += ci-top
 .PHONY: ci-top
-ci-top: top-synth early-top check-power-sources check-top-pins-2_floorplan check-top-pins-test
+ci-top: top-synth early-top check-power-sources check-top-pins-2_floorplan check-top-pins-test check-top-spares-3_place check-top-spares-test
 
 # Sign-off of the top, after the slice's own whole run ('levels' reads it)
 signoff-config: signoff-top
