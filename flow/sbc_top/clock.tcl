@@ -421,14 +421,14 @@ proc settle_clock {} {
 # chain, so that the slices come early by less than one stage. The trim on the routed wires makes
 # up the rest at every corner.
 settle_clock
-set trunk_offset [expr {[slices_register_mean slow] + [dict get $clock_routed_shift trunk] - [dict get $clock_reference slow]}]
+set trunk_offset [expr {[slices_register_mean slow] + [dict get $clock_routed_shift trunk] - [dict get $clock_target slow]}]
 set west_chain [dict get $chains west_gated]
 set trunk_stage [expr {([clock_arrival [get_pins [[lindex $west_chain end] getName]/Y] slow] \
                         - [clock_arrival [get_pins [[lindex $west_chain 0] getName]/A] slow]) / [llength $west_chain]}]
 dict set lengths trunk [expr {max(1, [dict get $lengths trunk] - int(ceil($trunk_offset / $trunk_stage)))}]
 set_delay_chain trunk [dict get $lengths trunk]
-puts [format "clock: trunk chain of %d, the slices %+.1f ps from the reference %.1f ps before, %.1f ps a stage" \
-          [dict get $lengths trunk] $trunk_offset [dict get $clock_reference slow] $trunk_stage]
+puts [format "clock: trunk chain of %d, the slices %+.1f ps from the target %.1f ps before, %.1f ps a stage" \
+          [dict get $lengths trunk] $trunk_offset [dict get $clock_target slow] $trunk_stage]
 
 # Each round sets every chain from the last round's figures.
 # The groups' trees and the slices' own scale apart between the corners, so each chain is set

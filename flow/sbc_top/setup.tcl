@@ -77,6 +77,12 @@ set clock_max_slew 50
 # set to, by corner.
 set clock_routed_shift $::env(CLOCK_ROUTED_SHIFT)
 set clock_reference $::env(CLOCK_REFERENCE)
+# The trims aim at the middle of the band that make targets allows the layout's reference, from
+# 10 ps before the configuration's figure to CLOCK_LATE_LIMIT after it, at each corner.
+set clock_late_limit $::env(CLOCK_LATE_LIMIT)
+set clock_target [dict map {corner figure} $clock_reference { format %.2f [expr {$figure + ([dict get $clock_late_limit $corner] - 10.0) / 2}] }]
+set narrowest [tcl::mathfunc::min {*}[dict values $clock_late_limit]]
+set clock_band_weight [dict map {corner late} $clock_late_limit { expr {($narrowest + 10.0) / ($late + 10.0)} }]
 # The credit stations, which register die pins, are set this much (ps) before the slices, and a
 # trim then gives each of them the delay cells that bring it to the slices' register arrival at
 # every corner. A delay cell takes twice as long at the slow corner as at the fast one, and the
@@ -99,6 +105,12 @@ set clock_trim_fine HB1xp67_ASAP7_75t_L
 set clock_group_lead 20
 set clock_west_lead 45
 set clock_trim_sizes {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+# Spare clusters: grid pitch, how far west of the strip's end the strip's clusters stand (east of
+# its clock chains), and how far from a channel a spine cluster moves (um)
+set spare_pitch 30.0
+set spare_strip_inset 4.0
+set spare_margin 2.5
 
 # Repair buffers long wires every 25 um unless told otherwise, which cost the 500 um scan wires
 # 800 ps. A repeater every 150 um of M4 to M7 keeps their slew under 60 ps.
@@ -240,7 +252,7 @@ proc trim_credit_clocks {report {target slices}} {
     set block [ord::get_db_block]
     set means [dict create]
     foreach corner $::timing_corners {
-        dict set means $corner [expr {$target eq "reference" ? [dict get $::clock_reference $corner] : [slices_register_mean $corner]}]
+        dict set means $corner [expr {$target eq "reference" ? [dict get $::clock_target $corner] : [slices_register_mean $corner]}]
     }
     set file [open $report w]
     puts $file "Offsets of each station from the [expr {$target eq "reference" ? "clock reference" : "slices' register arrival"}] (ps), before, as the cells' sum predicted and as timed, at the corners $::timing_corners"
@@ -377,8 +389,24 @@ proc mean_arrivals {pins} {
     return $means
 }
 
+# The groups and stations follow the slices, within the band that the reference may take less 2 ps
+# at its early end and the configuration's CLOCK_LATE_MARGIN at its late end, so that the port
+# registers of both levels stand around one reference. The trunk can only bring the slices down to
+# its chain without a buffer, and the eight-slice slice with spares stood 9 to 17 ps after the
+# middle of the band there.
+proc follow_slices {slice_means} {
+    dict map {corner figure} $::clock_reference {
+        set low [expr {$figure - 8.0}]
+        set high [expr {$figure + [dict get $::clock_late_limit $corner] - $::env(CLOCK_LATE_MARGIN)}]
+        format %.2f [expr {min(max([dict get $slice_means $corner], $low), $high)}]
+    }
+}
+
+# The worst offset over the corners, each weighed by how narrow the reference's band is there
+# against the narrowest corner's: at eight slices the fast corner's band is 14.3 ps wide and the
+# slow one's 30 ps, so a picosecond at the fast corner counts twice.
 proc worst_offset {offsets} {
-    tcl::mathfunc::max {*}[lmap {corner offset} $offsets { expr {abs($offset)} }]
+    tcl::mathfunc::max {*}[lmap {corner offset} $offsets { expr {abs($offset) * [dict get $::clock_band_weight $corner]} }]
 }
 
 # A chain buffer taken out: its loads go to the net that fed it.
@@ -395,30 +423,88 @@ proc bypass_buffer {inst} {
     odb::dbNet_destroy $output
 }
 
-# Group chain trim. The chains are set in whole buffers on the global route's estimate, which
-# leaves a group up to half a buffer and the estimate's error off the slices. On the extracted
-# wires each chain is trimmed one move at a time: a buffer swapped for another of no larger
-# footprint, or a buffer taken out of the chain, which removes one stage. Each move is judged at
-# every corner loaded, and the move that most reduces the group's worst offset from the
-# configuration's clock reference over the corners is taken, until none gains half a picosecond.
-# The groups hold most of the top's registers, whose mean is the reference, and the trunk brings
-# the slices to the same figure. A weaker buffer in place of a BUFx12f adds 1.8 to 2.8 times as
-# much at the slow corner as at the fast one, against 1.6 for the reference, so a group that is
-# early by the same amount at every corner ends between them. A BUFx3 in place of a BUFx4 is
-# faster, since it loads the stage before it less, and takes about 6 ps (slow) and 4 ps (fast) off
-# a column's chain. A buffer taken out is judged by its own delay, which overstates the gain, since
-# the buffer before it then drives both wires: two taken out of the west strip's gated chain, with
-# two weaker ones swapped in, were to leave the group 2.1 ps early at the slow corner, and the top's
-# registers came out 17 ps late.
-proc trim_group_chains {report} {
-    global clock_trim_sizes timing_corners clock_reference
+# A chain buffer taken out saves its own delay and its wires on both sides, less the new wire from
+# the driver before it to its load, taken at the old wires' delay per micron. Its wires go with it,
+# so the change cannot be timed. Judged by its own delay alone, the six-slice trunk's last buffer,
+# 59 um from its load, came out 15 ps earlier than predicted at the slow corner.
+# Behind the clock port, whose arrival the timer gives ahead of its driving cell, the buffer's own
+# delay is taken: at eight slices that landed within 1 ps, and the wires' share read 13 ps too much.
+proc removal_gain {inst corner} {
+    set name [string map {\\ {}} [$inst getName]]
+    set input [[$inst findITerm A] getNet]
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} {
+        return [expr {[clock_arrival [get_pins $name/Y] $corner] - [clock_arrival [get_pins $name/A] $corner]}]
+    }
+    set from [get_pins [string map {\\ {}} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+    lassign [$driver getAvgXY] - from_x from_y
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set load [lindex $loads 0]
+    set to [get_pins [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+    lassign [$load getAvgXY] - to_x to_y
+    lassign [[$inst findITerm A] getAvgXY] - in_x in_y
+    lassign [[$inst findITerm Y] getAvgXY] - out_x out_y
+    set wires [expr {[clock_arrival [get_pins $name/A] $corner] - [clock_arrival $from $corner] \
+                     + [clock_arrival $to $corner] - [clock_arrival [get_pins $name/Y] $corner]}]
+    set old_length [expr {abs($in_x - $from_x) + abs($in_y - $from_y) + abs($to_x - $out_x) + abs($to_y - $out_y)}]
+    set new_length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    expr {[clock_arrival $to $corner] - [clock_arrival $from $corner] - $wires * $new_length / max($old_length, 1)}
+}
+
+# Group chain trim, in two steps on extracted wires. The chains are set in whole buffers on the
+# global route's estimate, which strays by some 25 ps from round to round. A weaker buffer in place
+# of a BUFx12f adds 1.8 to 2.8 times as much at the slow corner as at the fast one, against 1.6 for
+# the reference, so a group that is level at the slow corner and late at the fast one needs a stage
+# taken out and weaker buffers after it. A buffer taken out cannot be timed, since its wires go with
+# it, and the nets that it touches have no extracted wires until they are routed again.
+# In the first step (remove), each of the three buffers before the last is judged taken out by
+# removal_gain, and every swap of the last four for another size of no larger footprint is timed
+# alone at a sample of the group's registers; with the swaps taken as adding up, the removal (or
+# none) after which the swaps end nearest the target is made, and only it. In the second step
+# (swap), on the wires routed and extracted after it, the last four buffers are swapped one move at a
+# time, each move timed, taking the move that most reduces the group's worst offset from the target
+# over the corners, until none gains half a picosecond. Swaps taken as adding up missed by up to
+# 35 ps on a spine group. A BUFx3 in place of a BUFx4 is faster, since it loads the stage before it
+# less.
+proc group_chain {net} {
+    set chain {}
+    set stage $net
+    while {[set driver [$stage getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set inst [$driver getInst]
+        lappend chain [list [string map {\\ {}} [$inst getName]] [[$inst getMaster] getWidth]]
+        set stage [[$inst findITerm A] getNet]
+        if {[llength [$stage getITerms]] > 2} break
+    }
+    lrange $chain 0 3
+}
+
+proc timed_swaps {chain sample} {
+    set block [ord::get_db_block]
+    set base [mean_arrivals $sample]
+    set swaps {}
+    foreach link $chain position [lsearch -all $chain *] {
+        lassign $link name width
+        set original [[[$block findInst $name] getMaster] getName]
+        foreach size $::clock_trim_sizes {
+            set master [[ord::get_db] findMaster $size]
+            if {$master eq "NULL" || [$master getWidth] > $width || $size eq $original} continue
+            replace_cell [get_cells $name] $size
+            lappend swaps [list $position $size [dict map {corner mean} [mean_arrivals $sample] { expr {$mean - [dict get $base $corner]} }]]
+        }
+        replace_cell [get_cells $name] $original
+    }
+    return $swaps
+}
+
+proc trim_group_chains {report mode} {
+    global timing_corners clock_target
     set block [ord::get_db_block]
     set targets [dict create]
     foreach corner $timing_corners {
-        dict set targets $corner [dict get $clock_reference $corner]
+        dict set targets $corner [expr {[dict get $clock_target $corner] - [dict get $::env(CLOCK_GROUP_FINAL_SHIFT) $corner]}]
     }
     set file [open $report w]
-    puts $file "Offsets of each group's mean register arrival from the clock reference $clock_reference (ps), at the corners $timing_corners"
+    puts $file "Offsets of each group's mean register arrival from the trim's target $targets (ps), at the corners $timing_corners"
     # A buffer taken out destroys its net, so the groups' nets are listed by name first.
     set group_nets {}
     foreach net [$block getNets] {
@@ -433,80 +519,114 @@ proc trim_group_chains {report} {
         if {![llength $sinks]} continue
         set offsets [dict map {corner mean} [mean_arrivals $sinks] { expr {$mean - [dict get $targets $corner]} }]
         puts $file [format "%-10s %4d registers, before %s" $group [llength $sinks] [join [lmap {corner offset} $offsets { format "%s %+.1f" $corner $offset }] ", "]]
+        set chain [group_chain $net]
 
-        # the chain, from its end back to its source net, with each buffer's own footprint
-        set chain {}
-        set stage $net
-        while {[set driver [$stage getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set inst [$driver getInst]
-            lappend chain [list $inst [[$inst getMaster] getWidth]]
-            set stage [[$inst findITerm A] getNet]
-            if {[llength [$stage getITerms]] > 2} break
-        }
-
-        # Moves are tried on the last four buffers. A weaker last buffer slows the tree below it
-        # too, so each move is judged at a sample of the group's registers. The arrival through a
-        # buffer taken out is not timed, since its wires are gone: that move is judged by the
-        # buffer's own delay at each corner.
+        # A weaker last buffer slows the tree below it too, so each swap is timed at a sample of
+        # the group's registers.
         set step [expr {max(1, [llength $sinks] / 40)}]
         set sample {}
         for {set index 0} {$index < [llength $sinks]} {incr index $step} {
             lappend sample [lindex $sinks $index]
         }
-        set estimate $offsets
-        set moves 0
-        while {$moves < 8} {
-            set base [mean_arrivals $sample]
-            set candidates {}
-            foreach link [lrange $chain 0 3] position {0 1 2 3} {
-                lassign $link inst width
-                if {$inst eq ""} continue
-                set name [string map {\\ {}} [$inst getName]]
-                set original [[$inst getMaster] getName]
-                foreach size $clock_trim_sizes {
-                    set master [[ord::get_db] findMaster $size]
-                    if {$master eq "NULL" || [$master getWidth] > $width || $size eq $original} continue
-                    replace_cell [get_cells $name] $size
-                    set after [mean_arrivals $sample]
-                    lappend candidates [list $position swap $size [dict map {corner mean} $after { expr {$mean - [dict get $base $corner]} }]]
-                }
-                replace_cell [get_cells $name] $original
-                # The last buffer drives the tree and stays.
-                if {$position > 0} {
-                    set change [dict create]
-                    foreach corner $timing_corners {
-                        dict set change $corner [expr {[clock_arrival [get_pins $name/A] $corner] - [clock_arrival [get_pins $name/Y] $corner]}]
-                    }
-                    lappend candidates [list $position remove {} $change]
-                }
-            }
 
+        if {$mode eq "remove"} {
+            set swaps [timed_swaps $chain $sample]
+            set plans [list [list {} $offsets]]
+            for {set position 1} {$position < [llength $chain]} {incr position} {
+                set inst [$block findInst [lindex $chain $position 0]]
+                lappend plans [list $position [dict map {corner offset} $offsets { expr {$offset - [removal_gain $inst $corner]} }]]
+            }
             set best {}
-            set best_worst [expr {[worst_offset $estimate] - 0.5}]
-            foreach candidate $candidates {
-                set next [dict map {corner offset} $estimate { expr {$offset + [dict get [lindex $candidate 3] $corner]} }]
-                if {[worst_offset $next] < $best_worst} {
-                    set best [list {*}$candidate $next]
-                    set best_worst [worst_offset $next]
+            foreach plan $plans {
+                lassign $plan removed estimate
+                set frozen [expr {$removed eq "" ? {} : [list $removed [expr {$removed + 1}]]}]
+                set taken {}
+                while 1 {
+                    set pick {}
+                    set pick_worst [expr {[worst_offset $estimate] - 0.5}]
+                    foreach swap $swaps {
+                        lassign $swap position size change
+                        if {$position in $frozen || $position in $taken} continue
+                        set next [dict map {corner offset} $estimate { expr {$offset + [dict get $change $corner]} }]
+                        if {[worst_offset $next] < $pick_worst} {
+                            set pick [list $position $next]
+                            set pick_worst [worst_offset $next]
+                        }
+                    }
+                    if {$pick eq {}} break
+                    lassign $pick position estimate
+                    lappend taken $position
+                }
+                puts $file [format "  %-22s swaps would end at %s" [expr {$removed eq "" ? "none taken out" : "[expr {$removed + 1}]. from the end out"}] \
+                                [join [lmap {corner offset} $estimate { format "%s %+.1f" $corner $offset }] ", "]]
+                if {$best eq {} || [worst_offset $estimate] < [lindex $best 0]} {
+                    set best [list [worst_offset $estimate] $removed]
                 }
             }
-            if {$best eq {}} break
-            lassign $best position kind size change estimate
-            set inst [lindex $chain $position 0]
-            set name [$inst getName]
-            if {$kind eq "swap"} {
-                replace_cell [get_cells [string map {\\ {}} $name]] $size
-                set what "[expr {$position + 1}]. from the end to $size"
-            } else {
-                bypass_buffer $inst
-                lset chain $position 0 ""
-                set what "[expr {$position + 1}]. from the end taken out"
+            lassign $best - removed
+            if {$removed ne ""} {
+                bypass_buffer [$block findInst [lindex $chain $removed 0]]
+                puts $file [format "  %d. from the end taken out" [expr {$removed + 1}]]
             }
+            continue
+        }
+
+        set moves 0
+        set estimate $offsets
+        while {$moves < 8} {
+            set swaps [timed_swaps $chain $sample]
+            set pick {}
+            set pick_worst [expr {[worst_offset $estimate] - 0.5}]
+            foreach swap $swaps {
+                lassign $swap position size change
+                set next [dict map {corner offset} $estimate { expr {$offset + [dict get $change $corner]} }]
+                if {[worst_offset $next] < $pick_worst} {
+                    set pick [list $position $size $change $next]
+                    set pick_worst [worst_offset $next]
+                }
+            }
+            if {$pick eq {}} break
+            lassign $pick position size change estimate
+            replace_cell [get_cells [lindex $chain $position 0]] $size
             incr moves
-            puts $file [format "  %-44s %s; predicted %s" $what \
+            puts $file [format "  %d. from the end to %-22s %s; predicted %s" [expr {$position + 1}] $size \
                             [join [lmap {corner delay} $change { format "%s %+.1f" $corner $delay }] ", "] \
                             [join [lmap {corner offset} $estimate { format "%s %+.1f" $corner $offset }] ", "]]
         }
+    }
+    close $file
+}
+
+# Each slice's leaf buffer beside its clock pin is swapped for the size of no larger footprint that
+# brings the slice's registers nearest the trim's target over the corners, each size timed. The
+# trunk's move was made on the wires before.
+proc trim_slice_leaves {report} {
+    global clock_trim_sizes clock_target
+    set block [ord::get_db_block]
+    set shift $::env(CLOCK_FINAL_SHIFT)
+    set file [open $report w]
+    puts $file "Offsets of each slice's registers from the trim's target $clock_target (ps), with the final shift $shift"
+    foreach slice [slice_instances] {
+        set leaf [[[[$slice findITerm clk] getNet] getFirstOutput] getInst]
+        set name [string map {\\ {}} [$leaf getName]]
+        set original [[$leaf getMaster] getName]
+        set width [[$leaf getMaster] getWidth]
+        set best {}
+        foreach size [concat [list $original] $clock_trim_sizes] {
+            set master [[ord::get_db] findMaster $size]
+            if {$master eq "NULL" || [$master getWidth] > $width} continue
+            replace_cell [get_cells $name] $size
+            set offsets [dict map {corner target} $clock_target {
+                expr {[slice_register_arrival $slice $corner] - $target + [dict get $shift $corner]}
+            }]
+            if {$best eq {} || [worst_offset $offsets] < [lindex $best 0] - 0.5} {
+                set best [list [worst_offset $offsets] $size $offsets]
+            }
+        }
+        lassign $best - size offsets
+        replace_cell [get_cells $name] $size
+        puts $file [format "%-10s leaf %-16s %-22s %s" [$slice getName] $name $size \
+                        [join [lmap {corner offset} $offsets { format "%s %+.1f" $corner $offset }] ", "]]
     }
     close $file
 }
@@ -635,6 +755,18 @@ proc report_clock_levels {stage} {
         puts $file [format "  top's registers from the slices' mean: %+6.1f to %+6.1f ps" [expr {$low - $slice_mean}] [expr {$high - $slice_mean}]]
         puts $file [format "  reference %7.1f ps, the top's registers' mean; reference register %s, %.1f ps from it" \
                         $top_mean [get_full_name $reference] $offset]
+        foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getNets]] {
+            if {![regexp {^clock_registers_(.*)$} [$net getName] -> group]} continue
+            set sinks [clock_sinks $net]
+            if {![llength $sinks]} continue
+            set sum 0.0
+            foreach pin $sinks {
+                set sum [expr {$sum + [clock_arrival $pin $corner]}]
+            }
+            set mean [expr {$sum / [llength $sinks]}]
+            puts $file [format "  group %-16s %4d registers, mean %7.1f ps, %+6.1f from the configuration's reference, %+6.1f from the slices'" \
+                            $group [llength $sinks] $mean [expr {$mean - [dict get $::clock_reference $corner]}] [expr {$mean - $slice_mean}]]
+        }
         dict set means $corner [list $top_mean $slice_mean]
     }
     close $file

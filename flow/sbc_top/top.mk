@@ -164,7 +164,7 @@ top-route: $(TOP_B)/5_2_route.odb $(TOP_STAMP)/5_2_route_report
 # the trunk's and the groups' clock chains with the top's scan chains, the credit stations' clock
 # trim, then repair, each on the extracted wires of the stage before and with only the touched
 # nets routed again
-$(eval $(call top_stage,5_3_chains,flow/sbc_top/clock_chains.tcl,$(TOP_B)/5_2_route.odb $(TOP_B)/5_2_route.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/clock_chains.tcl flow/sbc_top/scan.tcl $(TOP_SLICE_TYPICAL_LIB),'clock reference $(CLOCK_REFERENCE)' 'final shift $(CLOCK_FINAL_SHIFT)' 'group final shift $(CLOCK_GROUP_FINAL_SHIFT)'))
+$(eval $(call top_stage,5_3_chains,flow/sbc_top/clock_chains.tcl,$(TOP_B)/5_2_route.odb $(TOP_B)/5_2_route.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/clock_chains.tcl flow/sbc_top/scan.tcl $(TOP_SLICE_TYPICAL_LIB),'clock reference $(CLOCK_REFERENCE)' 'final shift $(CLOCK_FINAL_SHIFT)' 'group final shift $(CLOCK_GROUP_FINAL_SHIFT)' 'late margin $(CLOCK_LATE_MARGIN)'))
 $(eval $(call top_stage,5_3_clock,flow/sbc_top/clock_trim.tcl,$(TOP_B)/5_3_chains.odb $(TOP_B)/5_3_chains.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/clock_trim.tcl $(TOP_SLICE_TYPICAL_LIB)))
 $(eval $(call top_stage,5_4_eco,flow/sbc_top/eco.tcl,$(TOP_B)/5_3_clock.odb $(TOP_B)/5_3_clock.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/eco.tcl))
 top-eco: $(TOP_B)/5_4_eco.odb $(TOP_STAMP)/5_4_eco_report
