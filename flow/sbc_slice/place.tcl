@@ -27,20 +27,17 @@ set levels [scan_buffer_tree scan_en $scan_buffer 24]
 puts "place: scan enable tree of $levels levels"
 
 # port buffers, then the placement that counts
-# The nets between the edge ports and their buffers are left alone, since repair otherwise takes
-# out a port's buffer where that helps a path, and sign-off wants one at every port.
 buffer_ports -inputs -outputs
-foreach bterm [$block getBTerms] {
-    if {[regexp {^[ns]_} [$bterm getName]]} {
-        [$bterm getNet] setDoNotTouch 1
-    }
-}
 global_placement -timing_driven -density $placement_density
 
 # repair at the slow corner, with both corners loaded
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100
+# Repair takes out no buffer here: with the spares it took out the buffer of a six-slice port, and
+# sign-off wants one at every port. Held to their nets instead, the port buffers stayed where the
+# placement left them, and the far-row pins' lumped wire doubled (22.9 fF) and broke the slew limit
+# at the top.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 detailed_placement
 check_placement -verbose -report_file_name [file join $reports 3_place.placement.rpt]
 
