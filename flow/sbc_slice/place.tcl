@@ -28,6 +28,7 @@ puts "place: scan enable tree of $levels levels"
 
 # port buffers, then the placement that counts
 buffer_ports -inputs -outputs
+
 global_placement -timing_driven -density $placement_density
 
 # repair at the slow corner, with both corners loaded
@@ -38,6 +39,28 @@ repair_design
 # placement left them, and the far-row pins' lumped wire doubled (22.9 fF) and broke the slew limit
 # at the top.
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
+
+# Repair left the six-slice slice's n_st_hdr[12] on its register's D with no buffer, taken into a
+# cone it rebuilt, and sign-off wants one at every port, so such an edge input gets one here.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^[ns]_} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {![llength $loads] || ([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} continue
+    set buffered [odb::dbNet_create $block [$block makeNewNetName port_buffered]]
+    set buffer [odb::dbInst_create $block $port_buffer [$block makeNewInstName port_buffer]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "place: [$bterm getName] buffered by [$buffer getName]"
+}
 detailed_placement
 check_placement -verbose -report_file_name [file join $reports 3_place.placement.rpt]
 
