@@ -8,8 +8,9 @@ each fault. The changed clock and power plan of the top's sign-off round was rev
 12 to 16), and the fix column says which of those rows are closed, open or stated as risks. The
 eight-slice configuration changed the architecture after release 1.0 and was reviewed in the same way,
 from the requirements, the released plan and the built outlines (rows D1 to D3), and so was the plan's
-area and power recovery after release 1.1 (rows R1 to R4). The last column names the bench run, model or
-layout run that covers the row.
+area and power recovery after release 1.1 (rows R1 to R4), and the spare cells and last misses after
+release 1.2 (rows S1 to S4). The last column names the bench run, model or layout run that covers the
+row.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +277,50 @@ layout run that covers the row.
        ``make sram-gate-test`` (a copy with closed gates fails); sign-off's mutants at both slice counts
        in ``make ci-function``, one survivor that holds a constant output bit (run record "Slice
        cells: register polarity")
+   * - S1
+     - Flat timing in scan shift with ``scan_en`` held at 1. The timer passes no rising edge through a
+       clock gate whose enable or test enable is a constant 1, so the registers behind gates (121,716 of
+       130,118 at eight slices) stay untimed, and a gated slice chain end fed by a top scan-port
+       register stays untimed across the boundary.
+     - high
+     - Fixed. The flat shift cases set the case value 1 on the scan flops' SE pins and leave the gates'
+       enables free, so every gate passes the clock, and the gates' enable checks are left out of that
+       case with the reason. Every case fails when any register of either level has no rising arrival.
+     - ``make flat-timing`` in the release 1.3 run at three corners in both modes at both slice counts,
+       with the registers timed against the netlists' (run record of release 1.3);
+       ``make flat-timing-test`` (one slice gate's enable held: 130,041 of 130,118 timed, the case fails)
+   * - S2
+     - The reference was let move 10 ps either way from 1.2's. The neighbours, clocked at 1.2's figure,
+       may be only 9.3 ps early at the fast corner at eight slices, so a reference 9.7 ps later misses
+       die-pin input hold by 0.4 ps, while flat timing, counting the port delays from the moving
+       reference, would not show it.
+     - medium
+     - Fixed. The reference may lie up to 10 ps before 1.2's at each corner and after it only by the
+       neighbours' early window less 5 ps (``CLOCK_LATE_LIMIT``: 20.0, 13.8 and 4.3 ps at eight slices,
+       28.5, 17.3 and 5.1 ps at six). Flat timing counts the die-pin port delays from 1.2's figure.
+     - ``make targets`` with both bounds and ``make targets-test`` (10.5 ps early and 0.5 ps beyond the
+       late limit fail at every corner); flat timing at the fast corner with the neighbours at 1.2's
+       figure (run record of release 1.3)
+   * - S3
+     - Every standard cell of the top within 20 um of a cluster, with clusters kept out of the channels:
+       channel clock buffers and die-pin buffers in the edge gaps lie 70 to 140 um from one, and meeting
+       it there needs about 97 clusters whose flops would join the top's clock windows.
+     - medium
+     - Fixed. Full clusters only in the west strip, their flops in the strip's ungated group; clusters
+       without flops along the spine; none in the edge gaps or channels. The top's coverage rule is by
+       region (strip and spine).
+     - ``make check-top-spares`` at both tops (clusters and largest distance by region) and
+       ``make check-top-spares-test`` (a cluster removed, a flop's SE tied: both fail); ``make
+       targets`` clock windows
+   * - S4
+     - Spare flops with SE tied low: a flop added after global placement would load its tied D in
+       shift, the rest of its chain would shift a constant, and the chain check, which traces only SI to
+       Q, would pass.
+     - medium
+     - Fixed. A spare flop ties only D, takes its clock from an ungated branch, SI from the stitch and SE
+       from ``scan_en`` before the enable tree is built. The chain checks require every scan flop's SE
+       on the enable tree.
+     - scan shift simulation through every chain at both slice counts (``make scan-shift``, run record of
+       release 1.3); the floorplan check's ``scan_enable`` line and ``make check-floorplan-test`` (a
+       flop's SE tied fails), and the top's spare check
+

@@ -69,7 +69,9 @@ slice counts 13 ps from outside on its data inputs), which widened the early sid
 4.7 ps.
 
 Flat timing counts its port delays from the top's own register nearest sign-off's reference, found at
-each corner. Release 1.0's figures run came before that definition: its flat timing counted from a
+each corner, and from release 1.3 moves them onto the neighbours' clock, release 1.2's reference
+(``CLOCK_REFERENCE``), so that a move of the layout's reference shows in the die-pin slacks; the
+register keeps its early and late arrivals, as the neighbours' registers have. Release 1.0's figures run came before that definition: its flat timing counted from a
 register 3.2 ps before sign-off's reference at the fast corner and read the die-pin hold there as
 +1.2 ps, the figure that the release notes give for 1.0 (Releases, section 1.0); on sign-off's reference
 the same paths kept 4.4 ps.
@@ -496,3 +498,45 @@ The clock reference is sign-off's figure at each corner and stays within 10 ps o
 neighbours clocked at release 1.1's figures stay where they were; the windows above are counted from
 release 1.2's reference, and a neighbour at release 1.1's reference sits the difference away from it
 (eight slices: 5.7 ps before it at the slow corner, 1.7 ps typical, 0.3 ps after it fast).
+
+Spare cells
+-----------
+
+From release 1.3 every level carries spare cells in its base layers, so that a later change of
+function can be made in the metal and via layers alone. A cluster holds two NAND2, two NOR2, two
+inverters, an AOI22, an OAI22, an XOR2, a buffer and two scan flip-flops (SDFHx1), all of the smallest
+drive and the design's LVT library, with a tie-high and a tie-low cell. The clusters along the top's
+spine have no flip-flops.
+
+=============== ===================================== =====================================
+level           eight slices                          six slices
+=============== ===================================== =====================================
+slice           40 clusters, 560 cells                35 clusters, 490 cells
+top, west strip 10 clusters                           9 clusters
+top, spine      28 clusters without flip-flops        24 clusters without flip-flops
+=============== ===================================== =====================================
+
+Every standard cell of a slice, and of the top's west strip and spine, has a cluster within 20 um on
+each axis. The top's edge gaps and channels have none, because a fix there is a resize or a buffer.
+The hand-off lists the spares of each level (``LEVEL.spares.tsv``, written by ``make spare-lists`` from
+the final layout): cluster, region, centre, and each cell's role, instance, master, origin and tie net.
+Cells are named ``spare<NNN>_<role>``, and the ties drive ``spare<NNN>_high`` and ``spare<NNN>_low``.
+The NOR2 and OAI22 inputs are tied high, every other gate input and the flops' D low, and every output
+is open. The gates, ties and tie nets are marked do-not-touch in the databases.
+
+A fix takes spares into use as follows, with every cell left where it stands.
+
+#. Find the cells that the change needs in the cluster nearest the logic it changes, from the cluster
+   centres in the spare list, and take a further cluster where one is not enough.
+#. Disconnect each input that the change uses from its tie net and connect it to its new driver.
+   Inputs that stay unused stay tied.
+#. Connect the cell's output, which is open in the base, to its loads.
+#. For a spare flip-flop, reconnect D only. Its clock comes from a branch with no clock gate above it,
+   so an enable is built in logic in front of D and the clock needs no change. Its SI and QN are
+   already in a scan chain and its SE on the scan-enable tree, so the flop stays scanned and the
+   chains keep their lengths. A functional load of QN joins the net that feeds the next flop's SI.
+#. Route the changed nets in the metal and via layers, clear the do-not-touch mark of the tie nets
+   that lose loads, and run the change's own sign-off configuration with the base layers frozen.
+
+The spare flops of a slice sit on its ungated tree, and those of the top in the west strip's ungated
+group, which is trimmed to the reference, so a flop taken into use keeps the clock windows of the base.

@@ -756,3 +756,115 @@ therefore draws a second M6 pair in each edge gap beside the slices (``TOP_GAP_S
 every stub from both ends. In release 1.2's whole sign-off run the eight-slice top drops 1.72% on VDD
 and 1.56% on VSS (release 1.1: 1.72% and 1.81%). The six-slice top, 1.74% and 1.56%, passes without the
 pair and keeps its grid.
+
+Spare cells and the clock windows (release 1.3)
+-----------------------------------------------
+
+Release 1.3 is the block's base-layer tape-out. It keeps release 1.2's RTL, outlines, slice pitch,
+die-pin positions and bump pattern, and adds spare cells to the base of every level, so that a later
+change of function can be made in the metal layers alone. It also closes the clock windows at eight
+slices, the timing models against flat timing, and flat timing in scan shift.
+
+Spare cells
+^^^^^^^^^^^
+
+A late fix is usually a comparison, a select or an enable in one unit, so a cluster holds the cells
+that such a fix needs, all of the smallest drive that the design uses and of its LVT library.
+
+============ ===================== ===== ==========
+role         cell                  count width (um)
+============ ===================== ===== ==========
+nand2_0, 1   NAND2x1_ASAP7_75t_L   2     0.324
+nor2_0, 1    NOR2x1_ASAP7_75t_L    2     0.324
+inv_0, 1     INVx1_ASAP7_75t_L     2     0.162
+aoi22        AOI22x1_ASAP7_75t_L   1     0.540
+oai22        OAI22x1_ASAP7_75t_L   1     0.540
+xor2         XOR2x1_ASAP7_75t_L    1     0.648
+buf          BUFx2_ASAP7_75t_L     1     0.270
+flop_0, 1    SDFHx1_ASAP7_75t_L    2     1.350
+tiehi, tielo TIEHIx1, TIELOx1      2     0.162
+============ ===================== ===== ==========
+
+A full cluster is 6.642 um of row (1.79 um2) in two rows, the flops and ties in the lower one and the
+ten gates in the upper one, about 3.6 by 0.54 um. Cells are named ``spare<NNN>_<role>`` and the ties
+drive ``spare<NNN>_high`` and ``spare<NNN>_low``. The NOR2 and OAI22 inputs are tied high, all other
+gate inputs and the flops' D low, and every output is open. The gates, the ties and their nets are
+marked do-not-touch, because placement repair otherwise gave every tied input a tie cell of its own
+(3,472 cells at eight slices) and could remove a gate whose output is open. A flop takes its clock
+from the clock port's net before the tree is built, so no clock gate lies above it and a flop taken
+into use can carry any enable in logic. Its SE is on ``scan_en`` before the enable buffer tree is
+built and its SI and QN come from the stitch, so it shifts in its chain like every register. The
+clusters are inserted after the first global placement and before scan stitching, and are fixed
+from then on.
+
+Every standard cell must have a cluster within 20 um on each axis (the larger of the two distances
+from the cell's centre to the cluster's centre). A square grid of pitch p reaches p/2, so a pitch of
+30 um leaves 5 um for clusters that must move out of a keep-out. In a slice the grid covers the core
+less a 5 um pin-access band along the west edge, with the nearest whole number of columns and rows
+at 30 um. A grid point inside an SRAM's halo moves to the nearest edge of the halo that lies in the
+core, 2.5 um beyond it, and one that then lands within half a pitch of another is dropped. Clusters
+are then added where any place of the core outside the halos lies more than 18 um from a cluster on
+either axis, because the metadata SRAM's halo pushed the six-slice grid points beside it 5.3 um
+east and left the cells south of the SRAM 23 um from a cluster.
+
+=============================== ========================== ==========================
+figure                          eight slices               six slices
+=============================== ========================== ==========================
+core (um)                       204.498 x 136.62           233.604 x 119.61
+grid, pitch (um)                7 x 5, 28.5 x 27.3         8 x 4, 28.6 x 29.9
+clusters after the halos        32                         30
+clusters after the 18 um fill   40                         35
+spare cells                     560                        490
+=============================== ========================== ==========================
+
+At the top, full clusters stand only in the west strip, in a column 4 um west of the strip's east
+end (east of its clock chains), at the pitch over the core's height. Their flops take the clock
+port's net, so they join the strip's ungated group, which is trimmed to the reference. The spine
+gets clusters without flops (twelve cells) along its length at the pitch, moved out of the channels
+where a point falls within 2.5 um of one. The edge gaps, which hold the die-pin buffers and their
+hold cells, and the channels, which hold repeaters and clock buffers, get none: a fix there is a
+resize or a buffer, which needs no spare, and flops there would join the clock windows. The top's
+coverage rule is therefore by region, every cell of the strip and of the spine within 20 um on each
+axis of a cluster.
+
+=============================== ========================== ==========================
+figure                          eight slices               six slices
+=============================== ========================== ==========================
+strip clusters (full)           10                         9
+spine clusters (no flops)       28                         24
+spare cells                     476                        414
+=============================== ========================== ==========================
+
+At eight slices the spares are 8 x 560 + 476 = 4,956 cells, against the cell target of 476,600 with
+release 1.2's 440,960. The floorplan check (slice) and the spare check (top) count the clusters and
+give the largest distance by region, and the chain checks require every scan flop's SE on the enable
+tree. The breakdown counts the spares as a class of their own.
+
+Clock windows
+^^^^^^^^^^^^^
+
+The neighbours are clocked at release 1.2's reference. A later reference makes them early and eats
+the die-pin input hold, so the layout's reference may lie up to 10 ps before 1.2's figure at each
+corner, but after it only by the neighbours' early window less 5 ps: 20.0, 13.8 and 4.3 ps at the
+slow, typical and fast corners at eight slices, and 28.5, 17.3 and 5.1 ps at six
+(``CLOCK_LATE_LIMIT``). The trunk aims the slices at the middle of that band. The top's groups and
+stations then follow the slices, within the band less 2 ps at its early end and
+``CLOCK_LATE_MARGIN`` (6 ps at eight slices, 3 ps at six) at its late end, so that the port registers
+of both levels stand around one reference, and each corner's offset is weighed by how narrow its
+band is, so that a picosecond at the fast corner counts about twice one at the slow corner. The
+spares changed both slices' clock trees, and the eight-slice slice's now ends later than the trunk
+can make up with its last buffer out, so the slices stand some 10 ps after the reference at the slow
+corner.
+
+The trunk moves the slices in whole stages of 20 to 36 ps at the slow corner, and the taps reach the
+columns up to 12 ps apart. Each slice's clock pin is driven by a leaf buffer of its own, so the
+routed trim now has two kinds of move. On the routed wires of ``5_3_chains`` the trunk's chain takes
+one move (a buffer swapped for another size of no larger footprint, or taken out), chosen with the
+leaves' swaps as they would follow it, and the groups' chains take their removals. A removal is
+judged with its wires (its own delay and both wires, less the new wire at the old wires' delay per
+micron), since they go with it. On the wires routed and extracted after that (``5_3_clock``), each
+slice's leaf buffer and each group's last four chain buffers are swapped one timed move at a time.
+The groups' swapped buffers are routed again after their trim, which put them 3.7, 2.7 and 2.5 ps
+later (eight slices) and 6.4, 5.3 and 4.9 ps later (six) in the final layout than their trim had
+them, and the trim allows for that shift (``CLOCK_GROUP_FINAL_SHIFT``). The run record "Clock
+windows of release 1.3" gives the five attempts and their figures.
