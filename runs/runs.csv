@@ -49,3 +49,7 @@ date,level,stage,commit,rtl,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-25,sbc8_slice,signoff,8917bc4,0a92319,8.0,0.0,1.4,,0,10085,2026-12-25-release-1.2.rst
 2026-12-25,sbc_top,signoff,8917bc4,0a92319,59.2,0.0,10.0,,0,2290,2026-12-25-release-1.2.rst
 2026-12-25,sbc8_top,signoff,8917bc4,0a92319,54.5,0.0,7.2,,0,2923,2026-12-25-release-1.2.rst
+2026-12-26,sbc_slice,signoff,3bbf9e6,0a92319,22.6,0.0,2.8,,0,10111,2026-12-26-release-1.3.rst
+2026-12-26,sbc8_slice,signoff,3bbf9e6,0a92319,17.6,0.0,6.8,,0,10106,2026-12-26-release-1.3.rst
+2026-12-26,sbc_top,signoff,3bbf9e6,0a92319,34.2,0.0,10.3,,0,2528,2026-12-26-release-1.3.rst
+2026-12-26,sbc8_top,signoff,3bbf9e6,0a92319,47.1,0.0,10.1,,0,3017,2026-12-26-release-1.3.rst
