@@ -14,7 +14,10 @@ its figures. What they say of the links, credits, configuration, reset and port 
 The section Eight-slice configuration gives what differs at eight slices, and the section Changes in
 release 1.2 what moved from release 1.1.
 
-These notes are release 1.2's (commit 8917bc4). Figures marked "figures run" come from
+Release 1.3 (commit 3bbf9e6) keeps release 1.2's ports, outlines, die-pin positions, bumps and the
+neighbours' clock, and adds spare cells at every level; the sections Changes in release 1.3 and Spare
+cells give what moved and how the spares are used. The other figures of these notes are release
+1.2's (commit 8917bc4). Figures marked "figures run" come from
 ``make report-figures`` on its layouts (build/checks-sbc_top/figures/ and build/checks-sbc8_top/figures/),
 which reads those layouts, the flat timing of ``make flat-timing`` on them and the report and bench logs
 of the top's sign-off run. Sign-off figures come from the whole sign-off runs of that release (run record
@@ -498,6 +501,39 @@ The clock reference is sign-off's figure at each corner and stays within 10 ps o
 neighbours clocked at release 1.1's figures stay where they were; the windows above are counted from
 release 1.2's reference, and a neighbour at release 1.1's reference sits the difference away from it
 (eight slices: 5.7 ps before it at the slow corner, 1.7 ps typical, 0.3 ps after it fast).
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 keeps release 1.2's ports, pin order and positions, outlines, slice pitch, bumps and
+port budgets. The neighbours stay clocked at release 1.2's reference (eight slices 717.4, 548.3 and
+451.8 ps; six slices 654.0, 500.2 and 411.8 ps at the slow, typical and fast corners). The layout's
+reference may lie up to 10 ps before that figure and after it only by the neighbours' early window
+less 5 ps, and flat timing counts the die-pin port delays from that figure, so the windows below are
+the room that a neighbour's link registers have around it (figures run of release 1.3, flat timing
+of ``make flat-timing``).
+
+====================== ======================================== ========================================
+corner                 eight slices                             six slices
+====================== ======================================== ========================================
+reference, SS / TT /   713.5 / 547.2 / 452.6 ps (-3.9, -1.1,    664.9 / 502.7 / 410.1 ps (+10.9, +2.5,
+FF (sign-off)          +0.8 from release 1.2's)                 -1.7 from release 1.2's)
+window, slow           north -39.8 to +80.9 ps,                 north -29.3 to +46.8 ps,
+                       south -44.1 to +73.6 ps                  south -27.6 to +115.6 ps
+window, typical        north -25.3 to +81.7 ps,                 north -23.9 to +80.3 ps,
+                       south -27.8 to +84.8 ps                  south -24.7 to +79.0 ps
+window, fast           north -11.1 to +64.4 ps,                 north -14.4 to +59.9 ps,
+                       south -12.5 to +68.9 ps                  south -12.9 to +59.0 ps
+port registers, slow   690.6 to 720.0 ps                        634.9 to 668.8 ps
+====================== ======================================== ========================================
+
+A negative figure is an earlier clock at the neighbour. At eight slices a north neighbour may now be
+clocked 11.1 ps before release 1.2's reference at the fast corner (release 1.2: 9.3 ps), and at six
+slices 14.4 ps (10.1 ps). Sign-off's port skew is 22.9 ps at eight slices and 30.0 ps at six (limit 50),
+and every top register lies within 30 ps of the slices' mean at every corner (``make targets``, 14 of 14
+at both slice counts). The top's timing models are written from both levels' netlists and extracted
+wires and agree with flat timing within 2.0 ps on every sampled slack at six slices; each hold of the
+model reads at most 0.40 ps above flat timing (slow corner, ``n_st_data[712]``).
 
 Spare cells
 -----------

@@ -1,6 +1,52 @@
 Releases
 ========
 
+1.3
+---
+
+Commit 3bbf9e6, the block's base-layer tape-out. It keeps release 1.2's RTL, function, ports, outlines,
+slice pitch, die-pin positions and bumps, and adds spare cells to the base of every level, so that a
+later change of function can be made in the metal layers alone (integration notes, section Spare
+cells). The neighbours stay clocked at release 1.2's reference; the eight-slice clock windows now pass,
+the top's timing models are written from both levels' netlists and wires, and flat timing in scan
+shift times every register (implementation plan, section Spare cells and the clock windows). From a
+clean checkout of the commit with an empty build folder, ``make -j2 signoff`` rebuilt all four levels
+to GDS and gave SIGNOFF PASS at both slices and at the six-slice top; its eight-slice top run was killed
+by the machine's memory limit, and the eight-slice configuration's sign-off and own checks were run
+again on the same build, with SIGNOFF PASS at both levels. The release runs gave SIGNOFF PASS at all
+four levels. The run record is runs/2026-12-26-release-1.3.rst.
+
+======================================= ============================== ==============================
+figure                                  eight slices                   six slices
+======================================= ============================== ==============================
+cells, placed                           8 x 52,425 + 25,270 = 444,670  6 x 52,301 + 20,695 = 334,501
+                                        (1.2: 440,960; target 476,600) (1.2: 331,901)
+spare cells                             8 x 560 + 476 = 4,956          6 x 490 + 414 = 3,354
+slice setup / hold                      +17.6 ps (SS) / +6.8 ps (FF)   +22.6 ps / +2.8 ps
+top setup / hold (slice as its model)   +47.1 ps / +10.1 ps            +34.2 ps / +10.3 ps
+flat timing, func                       +17.6 ps setup (SS),           +22.6 ps setup (SS),
+                                        +6.8 ps hold (FF)              +4.8 ps hold (FF)
+flat timing, shift, registers timed     130,778 of 130,778             98,355 of 98,355
+static drop                             slice 0.48%, top 1.63%         slice 0.44%, top 1.82%
+power on the workload                   40.4 mW a slice, 339.9 mW      40.0 mW a slice, 253.1 mW
+                                        (1.2: 338.2; target 370)       (1.2: 253.2)
+clock reference SS / TT / FF            713.5 / 547.2 / 452.6 ps       664.9 / 502.7 / 410.1 ps
+``make targets``                        14 of 14                       14 of 14
+======================================= ============================== ==============================
+
+Known limits:
+
+* A hold through the top's timing models reads up to 0.40 ps (six slices) and 0.30 ps (eight) above flat
+  timing at the slow corner, where none may (signoff/pending). Every sampled slack agrees within 2.0 ps.
+* At six slices the earliest slice port register stands 30.0 ps before the reference at the slow
+  corner, on the project's window.
+* The slices carry more hold cells than in 1.2 (1,715 at eight slices, 1,421 at six), since the ECO
+  repairs hold to 10 ps; the slices' hold at the fast corner is +6.8 and +2.8 ps.
+* The spare clusters' flops and gates are unused; a fix that takes them into use needs its own
+  sign-off configuration with the base layers frozen (integration notes, section Spare cells).
+* The SRAMs have a typical timing view only; SRAM paths, power and drop are estimates.
+* The windows that no DRC draw covered were not checked (run record).
+
 1.2
 ---
 
