@@ -268,8 +268,8 @@ Sign-off's draw and a further draw with seed 2 (``signoff run ... --only drc --s
 blocks break:
 
 * sbc_slice: at least 103 of 312 windows; sbc8_slice: at least 101 of 294 windows.
-* the tops: sign-off's own draw of each run; a further draw of the six-slice top (seed 2) had not
-  ended when this record was written and is not counted.
+* the tops: sign-off's own draw of each run; a further draw of the six-slice top (seed 2) was stopped
+  unfinished after 355 windows, to land the release, and is not counted.
 
 Not run or not met
 ------------------
