@@ -64,7 +64,8 @@
       "+test=unexpected",
       "+test=drain",
       "+test=loadhold",
-      "+test=mergecredit"
+      "+test=mergecredit",
+      "+test=strayhang"
     ]
   },
   "spec": "doc/interface.rst",

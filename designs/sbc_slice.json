@@ -65,7 +65,8 @@
       "+test=unexpected",
       "+test=drain",
       "+test=loadhold",
-      "+test=mergecredit"
+      "+test=mergecredit",
+      "+test=strayhang"
     ]
   },
   "spec": "doc/interface.rst",

@@ -202,6 +202,7 @@ module sbc_tb;
   int l2_drain_percent[SLICES];
   logic l2_hold[SLICES];
   logic l2_early_credit[SLICES];
+  logic l2_merge_wait[SLICES];
   logic l2_merge_open[key_t];
 
   // L2 slice load-in sender
@@ -783,6 +784,11 @@ module sbc_tb;
       return;
     end
     beat = lane.l2_fifo[0];
+    // This L2 keeps a merge credit for every return that it owes, so a merge read waits at its buffer head
+    // until a merge credit is free.
+    if (beat.header[1:0] == OP_MERGE_READ && l2_merge_wait[s] && merge_credits[s] <= lane.merge_jobs.size()) begin
+      return;
+    end
     void'(lane.l2_fifo.pop_front());
     key = make_key(s, beat.header[36:2]);
     if (beat.header[1:0] == OP_MERGE_READ) begin
@@ -2307,6 +2313,85 @@ module sbc_tb;
     end
   endtask
 
+  // A merge return with no pending entry behind merge returns that wait for a store-out credit. The L2 has
+  // four store-buffer entries, takes a merge read off its buffer only with a merge credit free for its
+  // return, and returns the read's store-out credit as it takes it. Twelve partial stores to different
+  // sets fill its buffer with three merge reads while it holds the four returns; the block keeps its last
+  // credit. The returns then go, the first is accepted on that credit, and the merge credit that it frees
+  // is spent ahead of the merge read on a return that matches no pending entry: one for a sector with no
+  // entry in the first round, a second return for the sector just accepted in the second. That return
+  // must be dropped and its merge credit returned, or the merge read never leaves the L2 and nothing
+  // drains.
+  task automatic test_strayhang();
+    slice_lane lane;
+    bit blocked;
+    bit stray_sent [SLICES];
+    sector_address_t first_return [SLICES];
+    int start;
+    standard_windows();
+    wait_edges(30);
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        lane = lanes[s];
+        l2_early_credit[s] = 1'b1;
+        l2_merge_wait[s] = 1'b1;
+        merge_hold[s] = 1'b1;
+        merge_release_edge[s] = 0;
+        stray_sent[s] = 1'b0;
+        for (int i = 0; i < 12; i++) begin
+          push_random_partial(s, sector_in_set(s, 26'(8 + i % 10), 6'(5 * i + round)));
+        end
+      end
+
+      // four returns held, three merge reads in the L2 buffer, one store-out credit with the block
+      start = now_edge;
+      blocked = 1'b0;
+      while (!blocked && now_edge - start < 400) begin
+        @(posedge clk);
+        blocked = 1'b1;
+        for (int s = 0; s < SLICES; s++) begin
+          lane = lanes[s];
+          blocked &= lane.merge_jobs.size() == MERGE_CREDITS && lane.l2_fifo.size() == l2_capacity[s] - 1 &&
+                     l2_given[s] - l2_received[s] == 1;
+        end
+      end
+      if (!blocked) begin
+        fail("strayhang: the L2 did not reach its blocked state");
+        report_outstanding();
+      end
+      wait_edges(20);
+
+      // the returns go; the first merge credit that comes back is spent on the unmatched return
+      for (int s = 0; s < SLICES; s++) begin
+        lane = lanes[s];
+        first_return[s] = lane.merge_jobs[0].address;
+        merge_hold[s] = 1'b0;
+      end
+      start = now_edge;
+      while (now_edge - start < 200) begin
+        @(posedge clk);
+        for (int s = 0; s < SLICES; s++) begin
+          lane = lanes[s];
+          if (!stray_sent[s] && merge_credits[s] > lane.merge_jobs.size()) begin
+            lane.merge_jobs.push_front('{address: (round == 0) ? on_slice(s, UNUSED_BASE) : first_return[s], ready_edge: 0,
+                                         unexpected: 1'b1, holds_credit: 1'b0});
+            stray_sent[s] = 1'b1;
+          end
+        end
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (!stray_sent[s]) begin
+          fail($sformatf("strayhang: slice %0d never freed a merge credit for the unmatched return", s));
+        end
+      end
+      wait_idle(1500, "unmatched merge return behind returns that wait for store-out credits");
+      for (int s = 0; s < SLICES; s++) begin
+        l2_early_credit[s] = 1'b0;
+        l2_merge_wait[s] = 1'b0;
+      end
+    end
+  endtask
+
   // neighbour settings of each run, taken at the end of reset
 
   task automatic neighbour_defaults();
@@ -2318,6 +2403,7 @@ module sbc_tb;
       l2_drain_percent[s] = 100;
       l2_hold[s] = 1'b0;
       l2_early_credit[s] = 1'b0;
+      l2_merge_wait[s] = 1'b0;
       merge_delay[s] = 2;
       merge_use_limit[s] = MERGE_CREDITS;
       merge_hold[s] = 1'b0;
@@ -2374,6 +2460,11 @@ module sbc_tb;
         for (int s = 0; s < SLICES; s++) begin
           lane = lanes[s];
           crossbar_capacity[s] = 1 + s % 8;
+        end
+      end
+      "strayhang": begin
+        for (int s = 0; s < SLICES; s++) begin
+          l2_capacity[s] = 4;
         end
       end
       default: begin
@@ -2500,6 +2591,7 @@ module sbc_tb;
       "drain": test_drain();
       "loadhold": test_loadhold();
       "mergecredit": test_mergecredit();
+      "strayhang": test_strayhang();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run(3000);
