@@ -2,8 +2,9 @@
 //
 // Every beat is sampled into the port register. When its class queue is empty the port register is also
 // the queue head, so a beat that is taken at once bypasses the queue. A taken head frees an entry and owes
-// one credit pulse. The credit line first pays the queue depth once credit_enable rises after
-// reset, then one pulse for each freed entry, at most one pulse per cycle.
+// one credit pulse, and so does a beat that the receiver discards in the port register, which never enters
+// its queue. The credit line first pays the queue depth once credit_enable rises after reset, then one
+// pulse for each freed entry and each discarded beat, at most one pulse per cycle.
 module sbc_link_rx #(
   parameter int WIDTH = 336,
   parameter int CLASSES = 1,
@@ -20,6 +21,11 @@ module sbc_link_rx #(
   input  logic                      in_valid,
   input  logic [WIDTH-1:0]          in_payload,
   output logic [CLASSES-1:0]        credit,
+
+  // the beat in the port register, before its class queue
+  output logic [CLASSES-1:0]        arrival,
+  output logic [WIDTH-1:0]          arrival_payload,
+  input  logic [CLASSES-1:0]        discard,
 
   // queue heads
   output logic [CLASSES-1:0]        head_valid,
@@ -43,6 +49,8 @@ module sbc_link_rx #(
     port_payload <= in_payload;
   end
 
+  assign arrival_payload = port_payload;
+
   // one queue per credit class
   // The oldest beat of a class sits in its head register, the others in a ring of QDEPTH-1 entries. The
   // head register is refilled from the ring, or from the port register when the ring is empty, so the
@@ -53,7 +61,9 @@ module sbc_link_rx #(
     localparam int PTR_BITS = $clog2(RING);
     localparam int COUNT_BITS = $clog2(QDEPTH + 1);
 
+    logic                  arrive_any;
     logic                  arrive;
+    logic                  dropped;
     logic                  bypass;
     logic                  refill;
     logic                  from_ring;
@@ -71,12 +81,17 @@ module sbc_link_rx #(
     logic                  head_clk;
 
     if (CLASSES == 1) begin : g_single
-      assign arrive = port_valid;
+      assign arrive_any = port_valid;
     end else if (c == 0) begin : g_first
-      assign arrive = port_valid & ~port_payload[CLASS_BIT];
+      assign arrive_any = port_valid & ~port_payload[CLASS_BIT];
     end else begin : g_second
-      assign arrive = port_valid & port_payload[CLASS_BIT];
+      assign arrive_any = port_valid & port_payload[CLASS_BIT];
     end
+
+    // A discarded beat is neither queued nor offered at the head.
+    assign arrival[c] = arrive_any;
+    assign arrive = arrive_any & ~discard[c];
+    assign dropped = arrive_any & discard[c];
 
     assign bypass = ~head_full & pop[c];
     assign refill = ~head_full | pop[c];
@@ -86,7 +101,8 @@ module sbc_link_rx #(
 
     // ring entries
     // The entry at the write pointer is written for every arriving beat, whether it is kept there or not,
-    // so that the late pop decision stays off the clock-gate enables. The pointer only advances on a push.
+    // so that the late pop and discard decisions stay off the clock-gate enables. The pointer only advances
+    // on a push.
     // Entries hold the beat inverted, which lets them load the port register's inverted flop output as it is.
     for (genvar e = 0; e < RING; e++) begin : g_entry
       logic             entry_clk;
@@ -94,7 +110,7 @@ module sbc_link_rx #(
 
       sbc_clock_gate u_entry_gate (
         .clk(clk),
-        .enable(arrive & (write_pointer == PTR_BITS'(e))),
+        .enable(arrive_any & (write_pointer == PTR_BITS'(e))),
         .test_enable(scan_en),
         .gated_clk(entry_clk)
       );
@@ -160,17 +176,19 @@ module sbc_link_rx #(
 
     // credit return
     // owed starts at the queue depth, so the first QDEPTH pulses after credit_enable are the initial credits.
+    // A pop and a discard in one cycle owe two pulses; owed never exceeds the queue depth, since every
+    // credit is in the sender's hands, on the link, queued here or owed.
     logic [COUNT_BITS-1:0] owed;
     logic                  send;
 
-    assign send = credit_enable & ((owed != '0) | pop[c]);
+    assign send = credit_enable & ((owed != '0) | pop[c] | dropped);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         owed <= COUNT_BITS'(QDEPTH);
         credit[c] <= 1'b0;
       end else begin
-        owed <= owed + COUNT_BITS'(pop[c]) - COUNT_BITS'(send);
+        owed <= owed + COUNT_BITS'(pop[c]) + COUNT_BITS'(dropped) - COUNT_BITS'(send);
         credit[c] <= send;
       end
     end

@@ -1,12 +1,15 @@
 // Partial-write staging: tag and state flops, staging SRAMs, head decisions and the merge of returned sectors
 //
-// The store-in head and the merge-return head are both looked up in the cycle in which they decide, the
-// store-in head against the two ways of its set and the merge-return head against all 128 tags. A
-// partial store allocates the lowest free way of its folded set and writes its bytes, and a store into a
-// pending entry writes it (full) or reads it and writes the merged word in the next cycle (partial). An
-// accepted merge return marks its entry merging, reads the entry's data and byte enables while the return
-// is in scatter stage 2, lays the staged bytes over the expanded return in stage 3 and hands the merged
-// write to classify with the format kept since allocation, which frees the entry.
+// The store-in head is looked up in the cycle in which it decides, against the two ways of its set. A
+// merge return is looked up against all 128 tags as it arrives, in the load-in port register, before it
+// can enter the merge-return buffer: one that finds a pending entry marks it returned and is kept, with
+// its entry number in a queue beside the buffer, and any other is discarded there, its merge credit owed
+// at once, whatever waits in the buffer. A partial store allocates the lowest free way of its folded set
+// and writes its bytes, and a store into a pending or returned entry writes it (full) or reads it and
+// writes the merged word in the next cycle (partial). An accepted merge return marks its entry merging,
+// reads the entry's data and byte enables while the return is in scatter stage 2, lays the staged bytes
+// over the expanded return in stage 3 and hands the merged write to classify with the format kept since
+// allocation, which frees the entry.
 module sbc_merge
   import sbc_pkg::*;
 (
@@ -27,10 +30,11 @@ module sbc_merge
   input  logic                 store_held_two,
   input  logic                 store_held_three,
 
-  // merge-return head
+  // merge return in the port register, and the merge-return head
+  input  logic                 arrival_valid,
+  input  logic [ADDR_BITS-1:0] arrival_address,
+  output logic                 arrival_discard,
   input  logic                 return_valid,
-  input  logic [ADDR_BITS-1:0] return_address,
-  output logic                 return_match,
   input  logic                 return_issue,
 
   // merge pipeline beside the scatter
@@ -47,9 +51,12 @@ module sbc_merge
   localparam int ENTRY_BITS = $clog2(ENTRIES);
 
   // entry states
+  // A returned entry's merge return waits in the merge-return buffer. To the store-in head it is pending
+  // (bit 0 set); only a pending entry takes an arriving return.
   localparam logic [1:0] FREE = 2'b00;
   localparam logic [1:0] PENDING = 2'b01;
   localparam logic [1:0] MERGING = 2'b10;
+  localparam logic [1:0] RETURNED = 2'b11;
 
   // set index and tag
   // Sector-address bits [4:2] select the L2 slice and are the same for every sector of a slice, so they are
@@ -91,8 +98,8 @@ module sbc_merge
 
   // store-in head lookup
   // Both ways of the head's set are read out through an AND-OR over the sets, so that two tag comparators
-  // serve the head. The merge-return lookup keeps one comparator per entry, because its match selects the
-  // scatter's input late in the cycle.
+  // serve the head. The arriving merge return's lookup keeps one comparator per entry, because its match
+  // decides the merge-return head late in the cycle when the buffer is empty.
   logic [SETS-1:0]                         head_in_set;
   logic [TAG_BITS-1:0]                     head_tag;
   logic [STAGING_WAYS-1:0][TAG_BITS-1:0]   head_way_tag;
@@ -130,7 +137,8 @@ module sbc_merge
   end
 
   assign head_pending = |(head_way_match & {head_way_state[1][0], head_way_state[0][0]});
-  assign head_merging = |(head_way_match & {head_way_state[1][1], head_way_state[0][1]});
+  assign head_merging = |(head_way_match & {head_way_state[1][1] & ~head_way_state[1][0],
+                                             head_way_state[0][1] & ~head_way_state[0][0]});
   assign head_hit = |head_way_match;
   assign head_hit_way = head_way_match[1];
   assign head_full = &head_be;
@@ -166,39 +174,95 @@ module sbc_merge
   logic allocate_credit;
 
   assign head_go = head_valid & ~config_hold & ~modify_valid;
-  assign allocate_credit = store_held_two & (store_held_three | ~return_match);
+  assign allocate_credit = store_held_two & (store_held_three | ~return_valid);
   assign head_write = head_go & head_pending & head_full & ~stage2_valid;
   assign head_modify = head_go & head_pending & ~head_full & ~stage1_valid & ~stage2_valid;
   assign head_allocate = head_go & ~head_hit & ~head_full & (free_way0 | free_way1) & ~stage2_valid
                        & ~stage3_valid & allocate_credit;
 
-  // merge-return head lookup
-  logic [SET_BITS-1:0]   return_set;
-  logic [TAG_BITS-1:0]   return_tag;
-  logic [SETS-1:0]       return_in_set;
-  logic [ENTRIES-1:0]    return_hit;
-  logic [ENTRY_BITS-1:0] return_entry;
+  // arriving merge return lookup
+  // A return is kept only for a pending entry. A second return for a sector finds its entry returned,
+  // merging or free, and one for a sector that was never staged finds nothing; both are discarded.
+  logic [SET_BITS-1:0]   arrival_set;
+  logic [TAG_BITS-1:0]   arrival_tag;
+  logic [SETS-1:0]       arrival_in_set;
+  logic [ENTRIES-1:0]    arrival_hit;
+  logic [ENTRY_BITS-1:0] arrival_entry;
+  logic                  arrival_keep;
 
-  assign return_set = fold({return_address[34:5], return_address[1:0]});
-  assign return_tag = {return_address[34:9], return_address[4:2]};
+  assign arrival_set = fold({arrival_address[34:5], arrival_address[1:0]});
+  assign arrival_tag = {arrival_address[34:9], arrival_address[4:2]};
 
   always_comb begin
     for (int set = 0; set < SETS; set++) begin
-      return_in_set[set] = (return_set == SET_BITS'(set));
+      arrival_in_set[set] = (arrival_set == SET_BITS'(set));
     end
     for (int e = 0; e < ENTRIES; e++) begin
-      return_hit[e] = (state[e] == PENDING) && return_in_set[e % SETS] && (tag[e] == return_tag);
+      arrival_hit[e] = (state[e] == PENDING) && arrival_in_set[e % SETS] && (tag[e] == arrival_tag);
     end
   end
 
   always_comb begin
-    return_entry = '0;
+    arrival_entry = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      return_entry = return_entry | ({ENTRY_BITS{return_hit[e]}} & ENTRY_BITS'(e));
+      arrival_entry = arrival_entry | ({ENTRY_BITS{arrival_hit[e]}} & ENTRY_BITS'(e));
     end
   end
 
-  assign return_match = return_valid & (|return_hit);
+  assign arrival_keep = arrival_valid & (|arrival_hit);
+  assign arrival_discard = ~(|arrival_hit);
+
+  // entries of the kept returns, in the order of the merge-return buffer
+  // The queue holds one entry number for each return in the buffer. When the buffer is empty the
+  // arriving return is its head, and so is the arriving return's entry here; one that is accepted at
+  // once is not queued.
+  localparam int RETURNS = MERGE_BUFFER_DEPTH;
+  localparam int RETURN_PTR_BITS = $clog2(RETURNS);
+  localparam int RETURN_COUNT_BITS = $clog2(RETURNS + 1);
+
+  logic [RETURNS-1:0][ENTRY_BITS-1:0] returned_entry;
+  logic [RETURN_PTR_BITS-1:0]         returned_write;
+  logic [RETURN_PTR_BITS-1:0]         returned_read;
+  logic [RETURN_COUNT_BITS-1:0]       returned_count;
+  logic                               returned_empty;
+  logic                               returned_push;
+  logic                               returned_pop;
+  logic [ENTRY_BITS-1:0]              return_entry;
+  logic [ENTRIES-1:0]                 return_hit;
+
+  assign returned_empty = (returned_count == '0);
+  assign returned_push = arrival_keep & ~(returned_empty & return_issue);
+  assign returned_pop = return_issue & ~returned_empty;
+  assign return_entry = returned_empty ? arrival_entry : returned_entry[returned_read];
+
+  // the head's entry, one bit per entry; an arriving head keeps its lookup's bit
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      return_hit[e] = returned_empty ? arrival_hit[e] : (returned_entry[returned_read] == ENTRY_BITS'(e));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned_write <= '0;
+      returned_read <= '0;
+      returned_count <= '0;
+    end else begin
+      if (returned_push) begin
+        returned_write <= returned_write + 1'b1;
+      end
+      if (returned_pop) begin
+        returned_read <= returned_read + 1'b1;
+      end
+      returned_count <= returned_count + RETURN_COUNT_BITS'(returned_push) - RETURN_COUNT_BITS'(returned_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (returned_push) begin
+      returned_entry[returned_write] <= arrival_entry;
+    end
+  end
 
   // tags and formats
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -222,8 +286,9 @@ module sbc_merge
     assign format[e] = entry_format;
 
     // state
-    // An allocation takes a free entry, an accepted return a pending one and a merged write a merging one,
-    // so at most one of the three meets an entry in a cycle.
+    // An allocation takes a free entry, a kept return a pending one, an accepted return a returned one (or
+    // a pending one, when it is accepted as it arrives) and a merged write a merging one, so at most one
+    // change meets an entry in a cycle, the acceptance of a return that arrives in it aside.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[e] <= FREE;
@@ -231,6 +296,8 @@ module sbc_merge
         state[e] <= PENDING;
       end else if (return_issue && return_hit[e]) begin
         state[e] <= MERGING;
+      end else if (arrival_keep && arrival_hit[e]) begin
+        state[e] <= RETURNED;
       end else if (stage3_valid && (stage3_entry == ENTRY_BITS'(e))) begin
         state[e] <= FREE;
       end

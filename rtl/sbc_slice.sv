@@ -65,11 +65,21 @@ module sbc_slice
   logic                     store_head_config;
   logic [1:0]               store_head_format;
   logic                     store_pop;
+  // the store-in port register's beat, which the slice does not read before the head
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                     store_arrival;
+  logic [STORE_WIDTH-1:0]   store_arrival_payload;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                     store_issue;
 
   // load-in heads
   logic [1:0]               load_head_valid;
   logic [1:0][LOAD_WIDTH-1:0] load_head_payload;
+  // the load-in port register's beat: the merge class's arrival and address are looked up there
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]               load_arrival;
+  logic [LOAD_WIDTH-1:0]    load_arrival_payload;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]               load_pop;
   logic                     load_issue;
   logic                     merge_issue;
@@ -107,6 +117,9 @@ module sbc_slice
     .in_valid(n_st_valid),
     .in_payload({n_st_hdr[2 + ADDR_BITS - 1:0], n_st_be, n_st_data}),
     .credit(n_st_credit),
+    .arrival(store_arrival),
+    .arrival_payload(store_arrival_payload),
+    .discard(1'b0),
     .head_valid(store_head_valid),
     .head_payload(store_head_payload),
     .pop(store_pop)
@@ -134,7 +147,7 @@ module sbc_slice
   logic                 head_out;
   logic                 head_read;
   logic                 head_wait;
-  logic                 return_match;
+  logic                 return_discard;
   logic                 merge_pop;
   logic                 classify_busy;
   logic                 merged_valid;
@@ -158,9 +171,10 @@ module sbc_slice
     .config_hold(config_hold),
     .store_held_two(store_held[1]),
     .store_held_three(store_held[2]),
+    .arrival_valid(load_arrival[1]),
+    .arrival_address(load_arrival_payload[DATA_BITS +: ADDR_BITS]),
+    .arrival_discard(return_discard),
     .return_valid(load_head_valid[1]),
-    .return_address(load_head_payload[1][DATA_BITS +: ADDR_BITS]),
-    .return_match(return_match),
     .return_issue(merge_issue),
     .expanded_data(scatter_data),
     .classify_busy(classify_busy),
@@ -181,7 +195,6 @@ module sbc_slice
     .store_issue(store_issue),
     .divert(divert),
     .merge_valid(load_head_valid[1]),
-    .merge_match(return_match),
     .merge_issue(merge_issue),
     .merge_pop(merge_pop),
     .load_valid(load_head_valid[0]),
@@ -316,6 +329,9 @@ module sbc_slice
     .in_valid(s_ld_valid),
     .in_payload({s_ld_hdr, s_ld_data}),
     .credit({s_ld_merge_credit, s_ld_credit}),
+    .arrival(load_arrival),
+    .arrival_payload(load_arrival_payload),
+    .discard({return_discard, 1'b0}),
     .head_valid(load_head_valid),
     .head_payload(load_head_payload),
     .pop(load_pop)

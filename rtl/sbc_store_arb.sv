@@ -1,7 +1,8 @@
 // Issue choice at the queue heads: merge returns, then the store-in head, and loads on the scatter
 //
 // A head only leaves its queue when everything down its path is free in the cycles it will need it, so
-// nothing waits inside the pipeline. A merge return takes a store-out credit for its merged write before
+// nothing waits inside the pipeline. Every merge return in the buffer has its pending entry, since one
+// without is discarded as it arrives. A merge return takes a store-out credit for its merged write before
 // the store-in head counts what is left, and a new store or merge read takes one only while two or more
 // are held, which keeps the last credit for merged writes. Merge returns win the scatter over loads, and a
 // merged write owns the classify input in its cycle there.
@@ -19,7 +20,6 @@ module sbc_store_arb (
 
   // merge-return head
   input  logic       merge_valid,
-  input  logic       merge_match,
   output logic       merge_issue,
   output logic       merge_pop,
 
@@ -37,9 +37,8 @@ module sbc_store_arb (
 );
 
   // merge returns
-  // A return with no pending entry is dropped at once, and its merge credit goes back.
-  assign merge_issue = merge_valid & merge_match & store_held_one;
-  assign merge_pop = merge_issue | (merge_valid & ~merge_match);
+  assign merge_issue = merge_valid & store_held_one;
+  assign merge_pop = merge_issue;
 
   // store-in head
   // A configuration beat is diverted during the fence as well; only stores are held back by it.
