@@ -6,8 +6,13 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# The chains shift only with the scan enable held high, and the clock gates then pass the clock.
-set_case_analysis 1 [get_ports scan_en]
+# The chains shift with scan_en held high. The case value stands on the scan flops' SE pins and not
+# on scan_en, which also drives the clock gates' test enables: an OpenSTA-based timer passes no clock
+# edge through the kit's clock gate whose SE is a constant 1, so every register behind a gate would
+# lose its clock and its checks without an error. Found by cell, these are the level's own scan flops
+# and, where the slices are read as netlists, theirs too.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -42,3 +47,9 @@ set_input_delay {*}$outside -max 4000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 4000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# scan_en, held high by the tester through the shift. The clock gates' test enables are not held by
+# the case value above, so their checks are timed from this delay, and their enables' checks at the
+# shift period, as the timer sees them.
+set_input_delay {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -48,6 +48,10 @@ write_sdc -no_timestamp $prefix.read.sdc
 set failures {}
 
 # scan shift with every register clocked
+# The constraints hold the scan flops' SE pins at 1 and leave scan_en free, since the timer passes no
+# rising edge through a clock gate whose enable or test enable is a constant 1. The case checks that
+# they do so, and that every gate's test enable is on scan_en: each reads 1 while scan_en is held at
+# 1 for the check alone.
 if {$mode eq "shift"} {
     set gates [get_cells -hierarchical -filter "is_clock_gate" *]
     set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
@@ -56,25 +60,22 @@ if {$mode eq "shift"} {
     }
     set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
     set test_enables [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-    set gate_enables [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]
-    set shifting [lmap pin $scan_enables { expr {[sta::pin_sim_logic_value $pin] eq "1" ? $pin : [continue]} }]
-    set open_gates [lmap pin $test_enables { expr {[sta::pin_sim_logic_value $pin] eq "1" ? $pin : [continue]} }]
-    foreach {group all high} [list "scan flops' SE pins" $scan_enables $shifting "clock gates' test enables" $test_enables $open_gates] {
-        if {[llength $high] != [llength $all]} {
-            lappend failures "[expr {[llength $all] - [llength $high]}] of the $group not at 1 with scan_en at 1"
-        }
+    proc at_one {pins} {
+        lmap pin $pins { expr {[sta::pin_sim_logic_value $pin] eq "1" ? $pin : [continue]} }
     }
-
-    # The timer passes no rising edge through a clock gate whose enable or test enable is a
-    # constant 1, so the constraints' case value on scan_en would leave every gated register without
-    # a clock. The value is set instead on the scan flops' SE pins, where the constraints put it too,
-    # and the gates' enables stay free.
+    set shifting [at_one $scan_enables]
+    if {[llength $shifting] != [llength $scan_enables]} {
+        lappend failures "[expr {[llength $scan_enables] - [llength $shifting]}] of the scan flops' SE pins not at 1 in the constraints"
+    }
+    if {[llength [at_one $test_enables]]} {
+        lappend failures "[llength [at_one $test_enables]] of the clock gates' test enables at a constant 1 in the constraints"
+    }
+    set_case_analysis 1 [get_ports scan_en]
+    set open_gates [at_one $test_enables]
     unset_case_analysis [get_ports scan_en]
-    set_case_analysis 1 $shifting
-
-    # The gates' own enable checks are left out of the shift mode. Every gate's test enable reads 1
-    # above with scan_en at 1, which holds the gate open through the shift whatever ENA does.
-    set_false_path -to [concat $gate_enables $test_enables]
+    if {[llength $open_gates] != [llength $test_enables]} {
+        lappend failures "[expr {[llength $test_enables] - [llength $open_gates]}] of the clock gates' test enables not at 1 with scan_en at 1"
+    }
 }
 
 # A test holds one clock gate's enable at 1, which stops the timer's rising edge there, and the

@@ -275,6 +275,44 @@ flat-timing-test: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_reference
 		{ echo "flat timing test: the case did not fail on the register count" >&2; exit 1; }
 	@echo "flat timing fails on a register that the timer gives no rising clock, as it should"
 
+# The hand-off's shift constraints, each read as chip integration reads it: the top's on the top's and
+# the slice's final netlists together, the slice's on the slice's alone. Each fails unless every
+# register and SRAM clock pin of the netlists has a rising clock. The hand-off carries the report.
+SHIFT_B := $(TOP_B)/shift_registers
+SHIFT_RUN = sta -no_init -no_splash -threads $(FLAT_THREADS) -exit
+shift_check = SHIFT_LIBS="$(FLAT_LIBS.slow)" SHIFT_LEVEL=$(1) SHIFT_TOP=$(2) SHIFT_NETLISTS="$(3)" SHIFT_SDC=$(4)
+SHIFT_INPUTS := $(TOP_B)/6_final.v $(SLICE_BUILD)/6_final.v scripts/shift_registers.tcl scripts/clock_reference.tcl
+$(SHIFT_B)/shift_registers.rpt: $(SHIFT_INPUTS) $(TOP_SHIFT_SDC) constraints/sbc_slice.shift.sdc
+	@mkdir -p $(@D)
+	status=0; \
+	$(call shift_check,$(SLICE_LEVEL),sbc_slice,$(SLICE_BUILD)/6_final.v,constraints/sbc_slice.shift.sdc) \
+		$(SHIFT_RUN) scripts/shift_registers.tcl > $(SHIFT_B)/slice.log 2>&1 || status=1; \
+	$(call shift_check,$(TOP_LEVEL),sbc_top,$(TOP_B)/6_final.v $(SLICE_BUILD)/6_final.v,$(TOP_SHIFT_SDC)) \
+		$(SHIFT_RUN) scripts/shift_registers.tcl > $(SHIFT_B)/top.log 2>&1 || status=1; \
+	grep -h '^shift registers' $(SHIFT_B)/slice.log $(SHIFT_B)/top.log > $@.new || status=1; \
+	sha256sum constraints/sbc_slice.shift.sdc $(TOP_SHIFT_SDC) >> $@.new; cat $@.new; \
+	test $$(grep -c ': PASS:' $@.new) -eq 2 || status=1; \
+	if [ $$status -eq 0 ]; then mv $@.new $@; else echo "shift registers: FAIL (logs in $(SHIFT_B))" >&2; exit 1; fi
+
+.PHONY: shift-registers shift-registers-test
+shift-registers: $(SHIFT_B)/shift_registers.rpt
+
+# The check must fail on constraints that hold scan_en itself at 1, as release 1.3's did: the slice's
+# with its case value moved back onto the port.
+shift-registers-test: $(SHIFT_INPUTS) constraints/sbc_slice.shift.sdc
+	@mkdir -p $(SHIFT_B)/test
+	sed -e 's/^set_case_analysis 1 \[get_pins -of_objects $$scan_flops .*/set_case_analysis 1 [get_ports scan_en]/' \
+		constraints/sbc_slice.shift.sdc > $(SHIFT_B)/test/held_scan_en.sdc
+	grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $(SHIFT_B)/test/held_scan_en.sdc || \
+		{ echo "shift registers test: the case value was not moved onto scan_en" >&2; exit 1; }
+	$(call shift_check,$(SLICE_LEVEL),sbc_slice,$(SLICE_BUILD)/6_final.v,$(SHIFT_B)/test/held_scan_en.sdc) \
+		$(SHIFT_RUN) scripts/shift_registers.tcl > $(SHIFT_B)/test/slice.log 2>&1; status=$$?; \
+	line=$$(grep '^shift registers' $(SHIFT_B)/test/slice.log || true); echo "$$line"; \
+	test $$status -ne 0 || { echo "shift registers test: the check passed with scan_en held at 1" >&2; exit 1; }; \
+	grep -q ': FAIL (.*registers without a rising clock arrival' <<< "$$line" || \
+		{ echo "shift registers test: the check did not fail on the register count" >&2; exit 1; }
+	@echo "the shift-register check fails on constraints that hold scan_en at 1, as it should"
+
 # Supply sensitivity of the top's cells, simulated on the kit's cell netlists at each corner
 SENSITIVITY_B := build/supply_sensitivity
 $(SENSITIVITY_B)/stamp: scripts/supply_sensitivity.py FORCE
@@ -513,7 +551,8 @@ HANDOFF_SIGNOFF := $(TOP_SIGNOFF_RUN)/ir/VDD.voltage.csv $(TOP_SIGNOFF_RUN)/ir/V
 
 handoff: $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) spare-lists check-abstract-pins check-abstract-pins-test $(TOP_B)/6_final.gds \
 		$(TOP_B)/6_final.v $(TOP_B)/6_final.rcx.spef $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/6_final.v \
-		$(SLICE_BUILD)/6_final.rcx.spef flat-timing $(HARNESS_CASES:%=$(HARNESS_B)/%.tsv)
+		$(SLICE_BUILD)/6_final.rcx.spef flat-timing $(HARNESS_CASES:%=$(HARNESS_B)/%.tsv) $(SHIFT_B)/shift_registers.rpt \
+		shift-registers-test
 	@for file in $(HANDOFF_SIGNOFF); do test -s $$file || { echo "handoff: $$file is missing" >&2; exit 1; }; done
 	python3 -c 'import json, sys; sys.exit(json.load(open("$(TOP_SIGNOFF_RUN)/report.json"))["inputs"].get("$(TOP_B)/6_final.def") != sys.argv[1])' \
 		$$(sha256sum $(TOP_B)/6_final.def | cut -d' ' -f1) || { echo "handoff: $(TOP_SIGNOFF_RUN) is not a run of this top" >&2; exit 1; }
@@ -525,6 +564,7 @@ handoff: $(HANDOFF_SLICE_VIEWS) $(HANDOFF_TOP_VIEWS) spare-lists check-abstract-
 	cp $(SLICE_BUILD)/6_final.v $(HANDOFF)/sbc_slice.v
 	cp $(SLICE_BUILD)/6_final.rcx.spef $(HANDOFF)/sbc_slice.spef
 	cp constraints/sbc_top.func.sdc constraints/sbc_top.shift.sdc constraints/sbc_slice.func.sdc constraints/sbc_slice.shift.sdc $(HANDOFF)/
+	cp $(SHIFT_B)/shift_registers.rpt $(HANDOFF)/shift_registers.rpt
 	cp signoff/$(TOP_LEVEL).power.toml $(HANDOFF)/sbc_top.bumps.toml
 	cp $(TOP_SIGNOFF_RUN)/ir/VDD.voltage.csv $(HANDOFF)/signoff/sbc_top.VDD.drop.csv
 	cp $(TOP_SIGNOFF_RUN)/ir/VSS.voltage.csv $(HANDOFF)/signoff/sbc_top.VSS.drop.csv
