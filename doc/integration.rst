@@ -128,9 +128,12 @@ load out                  ``n_ld_credit`` (in)        1 to 31      the crossbar
 
 The L2 slice must give at least two store-out credits. The block keeps the last credit for merged
 writes, so with one credit new stores would never leave. A new store takes its credit as it leaves the
-store-in FIFO, about nine cycles before that credit can come back, so the full rate of one beat per cycle
-needs about ten credits. The sustained workload of the top's testbench ran with 16 store-out credits and 8
-load-out credits per slice and measured 32.0 B/cycle per slice in each direction (top sign-off, bench).
+store-in FIFO. With an L2 slice that registers each credit at the edge after it samples the beat, a
+credit taken at the FIFO head can be taken again ten cycles later, so one store per cycle needs 11
+store-out credits, ten in flight and the one kept for merged writes. With 10 credits a slice sends 0.9
+stores per cycle, short of 32 B/cycle. The sustained workload of the top's testbench ran with 16
+store-out credits and 8 load-out credits per slice and measured 32.0 B/cycle per slice in each direction
+(top sign-off, bench).
 
 Merge returns (``s_ld_hdr[39]`` = 1) are sent only against ``s_ld_merge_credit`` and load returns only
 against ``s_ld_credit``. The L2 slice answers every merge read (store-out opcode 01) with exactly one
@@ -149,7 +152,8 @@ A merge read starts a read-modify-write of its sector. The L2 slice must hold ev
 sector, and of no other, until the merged write (store-out opcode 10) of the sector has arrived, so that a
 load never returns the bytes from before a staged store (interface specification, section Partial
 writes). Stores and merge reads of one slice leave store out in the order in which they arrived, and
-there is no order between slices.
+there is no order between slices. A slice can have up to 128 merge reads open at once, one for each
+staging entry, whatever the number of store-out credits.
 
 Configuration
 -------------
@@ -157,11 +161,11 @@ Configuration
 Configuration packets arrive on slice 0's store channel as store-in beats with opcode 11
 (``n_st_hdr[1:0]``). The slice diverts such a beat to the top, returns its store-in credit and sends
 nothing on store out. The data bits give the window index, enable, format, keep flag, base and limit
-(interface specification, section Configuration). Let slice 0 sample the beat at edge E. Every slice
-applies the window write at edge E+K with K = 6, and slice 0 holds its store path so that the next store
-on its channel is matched at E+7 at the earliest. The crossbar sends a keep write (bit 7 = 1) only for a
-window that has had a whole write since reset. Configuration beats on another slice change no window but
-hold that slice's store path in the same way.
+(interface specification, section Configuration, which also gives the edges). Every slice applies the
+window write K = 6 cycles after the beat reaches the head of slice 0's store-in FIFO, so a beat behind
+waiting stores takes effect later, and slice 0 holds its next store until the write is in force. The
+crossbar sends a keep write (bit 7 = 1) only for a window that has had a whole write since reset.
+Configuration beats on another slice change no window but hold that slice's store path in the same way.
 
 Reset
 -----

@@ -291,7 +291,10 @@ Reset
 ``rst_n`` resets the whole L2 port: the block, the crossbar's port and the L2 slice's port. It is
 synchronous and must be held low for at least 8 consecutive edges. Edge E0 is the first edge at which
 ``rst_n`` is sampled high. The block leaves reset in one cycle everywhere, at edge E0+4, because the
-reset passes a two-stage pipeline in the top and another two stages in each slice.
+reset passes a two-stage pipeline in the top and another two stages in each slice. Let F be the first edge
+at which ``rst_n`` is sampled low. Store-out and load-out beats can still be sampled up to edge F+4 and
+credit pulses up to F+5, and from F+6 every valid and credit output stays low until the first credit at
+E0+9.
 
 Credits after reset (R = 8):
 
@@ -338,12 +341,15 @@ it writes window ``index`` with {enable, format, limit, base} and broadcasts it.
 A sector address A lies in window w when w is enabled and base <= A < limit. Where several windows hold
 A, the lowest index wins. After reset every window is disabled.
 
-Timing of a window write (K = 6): let slice 0 sample the configuration beat at edge E. Every slice
-applies the write at edge E+K. A store uses the windows in force in the cycle of its window match,
-which is the cycle before its second pipeline register is loaded. A store whose second stage is loaded
-at edge E+K+1 or later sees the new window, one loaded at E+K or earlier sees the old one. After slice 0
-diverts a configuration beat it holds its store path so that the next store on its channel is matched at
-E+K+1 at the earliest.
+Timing of a window write (K = 6): let E be the edge from which the configuration beat is at the head of
+slice 0's store-in FIFO. That is the edge at which the beat is sampled when the FIFO is empty. When stores
+wait ahead of it (for store-out credits, say), E is later, those stores use the old windows and the write
+waits on every slice. Every slice applies the write at edge E+K. A store uses the windows in force in the
+cycle of its window match, which is the cycle before its second pipeline register is loaded. A store
+whose second stage is loaded at edge E+K+1 or later sees the new window, one loaded at E+K or earlier
+sees the old one. After slice 0 diverts a configuration beat it holds its store path so that the next
+store on its channel is matched at E+K+1 at the earliest. Configuration beats are not held, so three
+beats at the head in consecutive cycles from edge E are applied at E+K, E+K+1 and E+K+2.
 
 Partial writes
 --------------
@@ -372,8 +378,10 @@ full store to a sector with a pending entry        written into the entry; all b
 partial store to a pending entry                   its bytes are merged into the entry
 store to a sector whose entry is merging           waits at the FIFO head until the merged write is sent
 partial store to a full set                        waits at the FIFO head until a way of the set is freed
-merge return with no pending entry                 dropped; its merge credit is returned; this includes a
-                                                   second return for a sector whose entry is merging
+merge return with no pending entry                 dropped in the cycle after it is sampled, whatever waits
+                                                   in the merge-return buffer, and its merge credit is
+                                                   returned at once. This includes a second return for a
+                                                   sector whose first return is buffered or merging.
 stores on different slices                         no order between slices
 loads and stores                                   no order inside the block; the L2 orders them
 ================================================== =========================================================

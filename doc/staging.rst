@@ -198,8 +198,9 @@ What the models leave out
 * Loads and load returns. The scatter's priority over load returns is taken as given, and the L2's hold of
   later loads is checked only through the rule that no store-out beat of a sector reaches the L2 between
   its merge read and its merged write.
-* Reset. A merge return with no pending entry can only follow a reset, so the models treat it as an error.
-  The drop and the credit return after a reset are for the testbench.
+* Reset, and merge returns with no pending entry. A reset clears both ends of every link (interface
+  specification, section Reset), so such a return comes only from an L2 slice that breaks its contract of
+  one return per merge read. The models treat it as an error, and the testbench covers its drop.
 * Configuration, windows, formats and compression. A merged sector travels as plain bytes.
 * More than one set, more than two bytes, other slices and the store-in credit link. The FIFO has its
   8 entries, but a run has 4 stores. At 5 stores the C = 3 pipeline run would pass the five-minute limit.
