@@ -131,9 +131,12 @@ writes, so with one credit new stores would never leave. A new store takes its c
 store-in FIFO. With an L2 slice that registers each credit at the edge after it samples the beat, a
 credit taken at the FIFO head can be taken again ten cycles later, so one store per cycle needs 11
 store-out credits, ten in flight and the one kept for merged writes. With 10 credits a slice sends 0.9
-stores per cycle, short of 32 B/cycle. The sustained workload of the top's testbench ran with 16
-store-out credits and 8 load-out credits per slice and measured 32.0 B/cycle per slice in each direction
-(top sign-off, bench).
+stores per cycle, short of 32 B/cycle. A load takes its load-out credit as it leaves the load FIFO, and
+with a crossbar that also registers each credit at the edge after it samples the beat, the credit can be
+taken again nine cycles later. One load per cycle then needs 9 load-out credits, and 8 give 8/9 of the
+rate. The testbench's crossbar returns a credit in the cycle in which it samples the beat, which saves a
+cycle, so its sustained workload, with 16 store-out credits and 8 load-out credits per slice, measured
+32.0 B/cycle per slice in each direction (top sign-off, bench).
 
 Merge returns (``s_ld_hdr[39]`` = 1) are sent only against ``s_ld_merge_credit`` and load returns only
 against ``s_ld_credit``. The L2 slice answers every merge read (store-out opcode 01) with exactly one
