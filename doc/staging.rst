@@ -25,7 +25,7 @@ The metadata word of entry e holds its byte enables, so the upper 128 words of t
 ============== ========================================== ====================================
 item           storage                                    contents
 ============== ========================================== ====================================
-tag, state     flops                                      tag bits, free, pending or merging
+tag, state     flops                                      tag bits, free, pending, returned or merging
 format         flops                                      format from the window at allocation
 data, way 0    ``sbc_sram_64x256``, address = set         staged bytes, unset bytes zero
 data, way 1    ``sbc_sram_64x256``, address = set         staged bytes, unset bytes zero
@@ -69,9 +69,15 @@ Merge pipeline
 --------------
 
 Merge returns wait in a 4-entry buffer, which the L2 fills against ``s_ld_merge_credit``. A merge return is
-accepted at the buffer head in cycle a when its sector has a pending entry and a store-out credit is held
-(one suffices). Acceptance takes the credit, sets the entry to merging, frees the buffer entry and returns
-the merge credit.
+looked up against all 128 tags as it arrives, in the cycle after it is sampled, while it is in the load-in
+port register. If its sector has a pending entry, the entry becomes returned and the return enters the
+buffer, with the entry's number in a 4-entry queue beside it. Otherwise the return is dropped there and its
+merge credit is returned, so it never waits behind returns in the buffer. A returned entry is still pending
+to the store-in FIFO head, and a second return for its sector finds no pending entry.
+
+A merge return is accepted at the buffer head in cycle a when a store-out credit is held (one suffices).
+When the buffer is empty, a return can be accepted in the cycle of its lookup. Acceptance takes the credit,
+sets the entry to merging, frees the buffer entry and returns the merge credit.
 
 ========== ===================================================================================
 cycle      step
