@@ -99,7 +99,7 @@ synth: $(B)/1_synth.v
 FLOORPLAN_INPUTS := $(B)/1_synth.v $(SETUP) $(SLICE_FUNC_SDC) flow/sbc_slice/floorplan.tcl \
 	flow/sbc_slice/pins.tcl flow/sbc_slice/pdn.tcl flow/lib/scan.tcl
 $(STAMP)/2_floorplan: $(FLOORPLAN_INPUTS) FORCE
-	$(call write_stamp,$(FLOORPLAN_INPUTS),'parameter int SLICES = $(SLICES)' 'ratio $(SLICE_DIE_RATIO)' 'power columns from M7 track $(POWER_COLUMN_SHIFT)' $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+	$(call write_stamp,$(FLOORPLAN_INPUTS),'parameter int SLICES = $(SLICES)' 'ratio $(SLICE_DIE_RATIO)' 'outline $(SLICE_OUTLINE)' 'power columns from M7 track $(POWER_COLUMN_SHIFT)' $(SLOW_LIBS) $(FAST_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
 
 $(B)/2_floorplan.odb: $(STAMP)/2_floorplan | $(FAST_LIBS)
 	@mkdir -p $(SLICE_REPORTS) $(B)/logs

@@ -17,6 +17,10 @@ VIEWS_DIR := views
 PIN_ORDER_DOC := doc/die_pin_order.csv
 # The slice's outline follows from a die of this ratio (width over height).
 SLICE_DIE_RATIO := 2.9
+# The slice outline of release 1.3 (width and height, um), kept so that the slice pins, the die, its
+# pins and bumps stay where they are. The floorplan fails if the starting utilization then moves more
+# than half a point from the plan's 46%. Empty, the outline is derived from the ratio.
+SLICE_OUTLINE := 235.764 121.77
 # The clock reference that the neighbours are clocked at, release 1.2's, in ps at the slow,
 # typical and fast corners. The top's trunk is set to bring the slices' registers to it, and flat
 # timing counts the die pins' port delays from it. make targets holds the layout's reference to at
@@ -57,6 +61,7 @@ HANDOFF := build/handoff8
 VIEWS_DIR := views/sbc8
 PIN_ORDER_DOC := doc/sbc8_die_pin_order.csv
 SLICE_DIE_RATIO := 3.0
+SLICE_OUTLINE := 206.658 138.78
 CLOCK_REFERENCE := slow 717.4 typical 548.3 fast 451.8
 CLOCK_LATE_LIMIT := slow 20.0 typical 13.8 fast 4.3
 CLOCK_ROUTED_SHIFT := west_gated 58 west_free 47 trunk -96 0 0 1 -35 2 -26 3 -26
@@ -86,7 +91,7 @@ $(error $(TOP_DESIGN) sets no SBC_SLICES)
 endif
 COLUMNS := $(shell echo $$(( $(SLICES) / 2 )))
 
-export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO CLOCK_REFERENCE CLOCK_LATE_LIMIT CLOCK_ROUTED_SHIFT CLOCK_FINAL_SHIFT CLOCK_GROUP_FINAL_SHIFT CLOCK_LATE_MARGIN TOP_BUMP_ROWS POWER_COLUMN_SHIFT TOP_GAP_STRAPS
+export CONFIG SLICES COLUMNS SLICE_LEVEL TOP_LEVEL SLICE_DIE_RATIO SLICE_OUTLINE CLOCK_REFERENCE CLOCK_LATE_LIMIT CLOCK_ROUTED_SHIFT CLOCK_FINAL_SHIFT CLOCK_GROUP_FINAL_SHIFT CLOCK_LATE_MARGIN TOP_BUMP_ROWS POWER_COLUMN_SHIFT TOP_GAP_STRAPS
 
 # build folders of the configuration's levels
 SLICE_BUILD := build/$(SLICE_LEVEL)

@@ -88,18 +88,26 @@ set offset [expr {($die_ratio * ($spine + 2 * $edge_gap) - $top_strip - ($column
 puts [format "floorplan: %d slices in %d columns, die ratio %.2f, slice width = %.2f x height + %.2f um" $slices $columns $die_ratio $slope $offset]
 
 # Core at the starting utilization. The taps are counted from a first try and the core is
-# sized again with them.
+# sized again with them. A configuration that keeps an earlier release's outline (SLICE_OUTLINE,
+# width and height in um) places the core in it once, and the starting utilization must then stay
+# within half a point of the plan's.
+set kept_outline [expr {[info exists ::env(SLICE_OUTLINE)] ? $::env(SLICE_OUTLINE) : ""}]
 set tap_density 0.0
 for {set attempt 0} {$attempt < 3} {incr attempt} {
-    set core_area [expr {($cell_area + $macro_area) / ($core_utilization - $tap_density)}]
+    if {[llength $kept_outline] == 2} {
+        set core_width [expr {[lindex $kept_outline 0] - 2 * $core_margin}]
+        set core_height [expr {[lindex $kept_outline 1] - 2 * $core_margin}]
+    } else {
+        set core_area [expr {($cell_area + $macro_area) / ($core_utilization - $tap_density)}]
 
-    # (slope h + offset - 2 margin)(h - 2 margin) = core area, for the outline height h
-    set a $slope
-    set b [expr {$offset - 2 * $core_margin - 2 * $slope * $core_margin}]
-    set c [expr {-2 * $core_margin * ($offset - 2 * $core_margin) - $core_area}]
-    set outline_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-    set core_height [snap_up [expr {$outline_height - 2 * $core_margin}] $row_height]
-    set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+        # (slope h + offset - 2 margin)(h - 2 margin) = core area, for the outline height h
+        set a $slope
+        set b [expr {$offset - 2 * $core_margin - 2 * $slope * $core_margin}]
+        set c [expr {-2 * $core_margin * ($offset - 2 * $core_margin) - $core_area}]
+        set outline_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+        set core_height [snap_up [expr {$outline_height - 2 * $core_margin}] $row_height]
+        set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
+    }
     set core_box [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
     set die_box [list 0 0 [expr {2 * $core_margin + $core_width}] [expr {2 * $core_margin + $core_height}]]
     initialize_floorplan -die_area $die_box -core_area $core_box -site asap7sc7p5t
@@ -116,6 +124,12 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
     set utilization [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
     puts [format "floorplan: core %.3f x %.3f um, cells %.1f, macros %.1f, taps %.1f um2, utilization %.2f%%" \
               $core_width $core_height $cell_area $macro_area $tap_area [expr {100 * $utilization}]]
+    if {[llength $kept_outline] == 2} {
+        if {abs($utilization - $core_utilization) > 0.005} {
+            error [format "floorplan: the kept outline %s gives a starting utilization of %.2f%%" $kept_outline [expr {100 * $utilization}]]
+        }
+        break
+    }
     if {abs($utilization - $core_utilization) < 0.003} break
     set tap_density [expr {$tap_area / ($core_width * $core_height)}]
     tapcell_ripup
