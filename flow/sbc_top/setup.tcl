@@ -137,8 +137,10 @@ set far_row_buffer BUFx12f_ASAP7_75t_L
 # the slow corner against the extracted wires (see the routed shifts above). The far-row outputs,
 # which run from a slice to the die pin against the strip's mean, then read up to 75 ps short
 # there and are met once routed. At eight slices the far-row wire is 155 um against 134, and the
-# first eight-slice layout read -91 ps there and +3 ps once routed.
-set grt_wns_floor -150
+# first eight-slice layout read -91 ps there and +3 ps once routed. The eight-slice layouts with
+# spare cells read -120 to -155 ps on those paths, and release 1.3's (-120 ps) closed at +47 ps in
+# sign-off.
+set grt_wns_floor -200
 
 # fill
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
