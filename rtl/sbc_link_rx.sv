@@ -60,6 +60,7 @@ module sbc_link_rx #(
     localparam int RING = QDEPTH - 1;
     localparam int PTR_BITS = $clog2(RING);
     localparam int COUNT_BITS = $clog2(QDEPTH + 1);
+    localparam int HEAD_GATES = 4;
 
     logic                  arrive_any;
     logic                  arrive;
@@ -78,7 +79,6 @@ module sbc_link_rx #(
     logic [WIDTH-1:0]      ring_head;
     logic                  head_full;
     logic [WIDTH-1:0]      head;
-    logic                  head_clk;
 
     if (CLASSES == 1) begin : g_single
       assign arrive_any = port_valid;
@@ -152,15 +152,27 @@ module sbc_link_rx #(
       end
     end
 
-    sbc_clock_gate u_head_gate (
-      .clk(clk),
-      .enable(refill),
-      .test_enable(scan_en),
-      .gated_clk(head_clk)
-    );
+    // The head register is clocked through four gates, a quarter of its bits each. The tree under a
+    // gate of the whole register put the gate's clock some 150 ps ahead of the registers', and
+    // refill, which waits for the issue choice, is checked against that clock.
+    for (genvar g = 0; g < HEAD_GATES; g++) begin : g_head
+      localparam int LOW = g * WIDTH / HEAD_GATES;
+      localparam int HIGH = (g + 1) * WIDTH / HEAD_GATES;
+      logic              head_clk;
+      logic [HIGH-1:LOW] head_part;
 
-    always_ff @(posedge head_clk) begin
-      head <= ring_nonempty ? ring_head : port_payload;
+      sbc_clock_gate u_head_gate (
+        .clk(clk),
+        .enable(refill),
+        .test_enable(scan_en),
+        .gated_clk(head_clk)
+      );
+
+      always_ff @(posedge head_clk) begin
+        head_part <= ring_nonempty ? ring_head[HIGH-1:LOW] : port_payload[HIGH-1:LOW];
+      end
+
+      assign head[HIGH-1:LOW] = head_part;
     end
 
     always_ff @(posedge clk) begin
