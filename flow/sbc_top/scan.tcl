@@ -359,9 +359,14 @@ proc top_scan_restitch {flop_pattern first_chain chains file corner strip_end} {
             incr position
         }
 
-        # the buffer at the scan output port, and the repair buffers that fed it before
+        # the buffer at the scan output port, and the repair buffers that fed it before. Hold cells
+        # that repair put between the buffer and the port stay until the ECO takes them out, so the
+        # port keeps its own buffer.
         set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
         set driver [$port_net getFirstOutput]
+        while {$driver ne "NULL" && [regexp {^hold[0-9]+$} [[$driver getInst] getName]]} {
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
             error "scan restitch: scan_out\[$chain\] is not driven by a buffer"
         }
