@@ -70,6 +70,45 @@ if {[llength $early_hold_cells] > 0} {
     remove_buffers $early_hold_cells
 }
 
+# Useful skew at the store-in head. Its full flag starts the slice's longest logic, the issue
+# choice through the staging lookup, which ends at the clock gates of the head register and the
+# staging tags, while the flag's own input has some 50 ps to spare. Where the tree hangs the flag
+# on a late leaf, its clock is taken from the net that feeds the leaf, one buffer earlier, as long
+# as its input keeps the margin on the extracted wires and its clock stays within half the margin of
+# the registers' mean. Both clock nets are routed again below.
+proc late_clock {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 1 $pin }
+    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+        error "eco: no rising clock arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+set head_flags [lmap inst [$block getInsts] {
+    expr {[regexp {^u_store_rx\.g_class\\?\[0\\?\]\.head_full} [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $head_flags] != 1} {
+    error "eco: [llength $head_flags] store-in head flags found, where one is due"
+}
+foreach inst $head_flags {
+    set clock_pin [$inst findITerm CLK]
+    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+    set upper [[$leaf findITerm A] getNet]
+    set flag_clock [late_clock [get_pins [$inst getName]/CLK]]
+    set leaf_clock [late_clock [get_pins [$leaf getName]/A]]
+    set input_slack [path_slack max -to [get_pins [$inst getName]/D]]
+    set shift [expr {$flag_clock - $leaf_clock}]
+    set mean [mean_clock_arrival clk slow]
+    if {$input_slack eq "none" || $input_slack - $shift < $skew_margin || $leaf_clock < $mean - $skew_margin / 2.0} {
+        puts [format "eco: [$inst getName] stays on [$leaf getName] at %.1f ps, mean %.1f ps (input slack %s ps, %.1f ps earlier one level up)" \
+                  $flag_clock $mean $input_slack $shift]
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    puts [format "eco: [$inst getName] taken from [$leaf getName] to [$upper getName], %.1f ps earlier at %.1f ps, mean %.1f ps, input slack was %s ps" \
+              $shift $leaf_clock $mean $input_slack]
+}
+
 eco_standing
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin

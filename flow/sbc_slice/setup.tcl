@@ -77,6 +77,9 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # corner, on 32 die-pin inputs.
 set eco_setup_margin 0
 set eco_hold_margin 10
+# least setup slack (ps) that a register's input keeps when the ECO takes the register one tree
+# level earlier
+set skew_margin 20
 
 # fill
 set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
