@@ -3,7 +3,7 @@
 
 export CHECKS := build/checks-$(TOP_LEVEL)
 CHECK_RUN = openroad -no_init -no_splash -threads 2 -exit
-CHECK_STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_3_chains 5_3_clock 5_4_eco 6_final
+CHECK_STAGES := 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 5_3_chains 5_3_clock 5_4_eco 5_5_hold 6_final
 latest_def = $(lastword $(wildcard $(CHECK_STAGES:%=$(1)/%.def)))
 check_spef = $(firstword $(wildcard $(basename $(1)).rcx.spef $(basename $(1)).spef))
 

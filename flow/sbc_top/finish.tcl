@@ -2,7 +2,7 @@
 # DEF, and the netlist
 source flow/sbc_top/setup.tcl
 set ::clock_tree_built 1
-load_stage $build/5_4_eco.odb
+load_stage $build/5_5_hold.odb
 
 filler_placement [concat $decap_cells $filler_cells]
 global_connect

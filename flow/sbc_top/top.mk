@@ -37,7 +37,7 @@ TOP_SETUP := flow/sbc_top/setup.tcl scripts/clock_reference.tcl flow/sbc_top/top
 export TOP_THREADS := 4
 $(TOP_B)/% top-picture top-signal-pictures flat-timing: private THREADS = $(TOP_THREADS)
 
-.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-picture top-pin-order \
+.PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-hold top-final top-gds top-picture top-pin-order \
 	top-power-sources check-power-sources early-top top-hold-cells flat-timing supply-sensitivity ir-timing handoff signoff-top clean-top
 top: top-gds
 
@@ -169,8 +169,12 @@ $(eval $(call top_stage,5_3_clock,flow/sbc_top/clock_trim.tcl,$(TOP_B)/5_3_chain
 $(eval $(call top_stage,5_4_eco,flow/sbc_top/eco.tcl,$(TOP_B)/5_3_clock.odb $(TOP_B)/5_3_clock.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/eco.tcl))
 top-eco: $(TOP_B)/5_4_eco.odb $(TOP_STAMP)/5_4_eco_report
 
+# a hold round where the ECO's routed wires miss hold
+$(eval $(call top_stage,5_5_hold,flow/sbc_top/hold.tcl,$(TOP_B)/5_4_eco.odb $(TOP_B)/5_4_eco.rcx.spef $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/hold.tcl))
+top-hold: $(TOP_B)/5_5_hold.odb
+
 # fill, final database and netlist
-$(eval $(call top_stage,6_final,flow/sbc_top/finish.tcl,$(TOP_B)/5_4_eco.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/finish.tcl))
+$(eval $(call top_stage,6_final,flow/sbc_top/finish.tcl,$(TOP_B)/5_5_hold.odb $(TOP_SETUP) $(TOP_FUNC_SDC) flow/sbc_top/finish.tcl))
 top-final: $(TOP_B)/6_final.odb $(TOP_STAMP)/6_final_report
 $(TOP_B)/6_final.v: $(TOP_B)/6_final.odb
 	@test -s $@
