@@ -258,7 +258,7 @@ flat_case = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(3) FLAT_LIBS="$(FLAT_
 $(FLAT_B)/%.summary: $(FLAT_B)/stamps/%
 	@mkdir -p $(FLAT_B)
 	$(call flat_case,$(firstword $(subst ., ,$*)),$(lastword $(subst ., ,$*)),$(FLAT_B)) \
-	$(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_B)/$*.log 2>&1; status=$$?; grep '^flat timing' $(FLAT_B)/$*.log; exit $$status
+	$(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_B)/$*.log 2>&1 && status=0 || status=$$?; grep '^flat timing' $(FLAT_B)/$*.log; exit $$status
 
 flat-timing: $(FLAT_CASES:%=$(FLAT_B)/%.summary)
 
@@ -272,7 +272,7 @@ FLAT_TEST_GATE := u_slice0/u_windows.u_gate_port.u_icg
 flat-timing-test: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/clock_reference.tcl $(TOP_SHIFT_SDC)
 	@mkdir -p $(FLAT_TEST_B)
 	$(call flat_case,shift,fast,$(FLAT_TEST_B)) FLAT_HELD_GATE=$(FLAT_TEST_GATE) \
-	$(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_TEST_B)/shift.fast.log 2>&1; status=$$?; \
+	$(FLAT_RUN) scripts/flat_timing.tcl > $(FLAT_TEST_B)/shift.fast.log 2>&1 && status=0 || status=$$?; \
 	line=$$(grep '^flat timing' $(FLAT_TEST_B)/shift.fast.log || true); echo "$$line"; \
 	test $$status -ne 0 || { echo "flat timing test: the case passed with $(FLAT_TEST_GATE) held" >&2; exit 1; }; \
 	grep -q ': FAIL (.*registers without a rising clock arrival' <<< "$$line" || \
@@ -310,7 +310,7 @@ shift-registers-test: $(SHIFT_INPUTS) constraints/sbc_slice.shift.sdc
 	grep -q '^set_case_analysis 1 \[get_ports scan_en\]$$' $(SHIFT_B)/test/held_scan_en.sdc || \
 		{ echo "shift registers test: the case value was not moved onto scan_en" >&2; exit 1; }
 	$(call shift_check,$(SLICE_LEVEL),sbc_slice,$(SLICE_BUILD)/6_final.v,$(SHIFT_B)/test/held_scan_en.sdc) \
-		$(SHIFT_RUN) scripts/shift_registers.tcl > $(SHIFT_B)/test/slice.log 2>&1; status=$$?; \
+		$(SHIFT_RUN) scripts/shift_registers.tcl > $(SHIFT_B)/test/slice.log 2>&1 && status=0 || status=$$?; \
 	line=$$(grep '^shift registers' $(SHIFT_B)/test/slice.log || true); echo "$$line"; \
 	test $$status -ne 0 || { echo "shift registers test: the check passed with scan_en held at 1" >&2; exit 1; }; \
 	grep -q ': FAIL (.*registers without a rising clock arrival' <<< "$$line" || \
