@@ -868,3 +868,69 @@ The groups' swapped buffers are routed again after their trim, which put them 3.
 later (eight slices) and 6.4, 5.3 and 4.9 ps later (six) in the final layout than their trim had
 them, and the trim allows for that shift (``CLOCK_GROUP_FINAL_SHIFT``). The run record "Clock
 windows of release 1.3" gives the five attempts and their figures.
+
+Unmatched merge returns and shift constraints (release 1.4)
+-----------------------------------------------------------
+
+Release 1.4 mends two faults of release 1.3. A merge return with no pending entry was dropped only at
+the head of the merge-return buffer. Behind returns that wait for a store-out credit it kept its buffer
+entry and its merge credit, so an L2 slice that keeps a merge read at its buffer head until a merge
+credit is free could hang the port. The shift-mode constraints held ``scan_en`` at 1, and an
+OpenSTA-based timer then passes no clock through the kit's clock gates, so chip integration would have
+timed only the ungated registers in shift.
+
+Merge returns
+^^^^^^^^^^^^^
+
+A merge return is now looked up against the 128 staging tags in the load-in port register, in the cycle
+after it is sampled, before it can enter the buffer. A return that finds a pending entry sets that entry
+to a fourth state, returned (code 11), and enters the buffer, while its entry number goes into a
+four-entry queue beside the buffer. Any other return is dropped there and its merge credit is owed at
+once, whatever waits in the buffer; a second return for a sector finds its entry returned, merging or
+free and is dropped the same way. A returned entry is still pending to the store-in head, so stores go
+into it as before. The buffer head needs no lookup, since every buffered return has its entry, and it is
+accepted as soon as a store-out credit is held. The lookup moves rather than grows, and the queue adds
+35 flops to a slice.
+
+The change does not fit the spare cells. Each of the 128 entries needs a new transition and a decode of
+the queued entry number in its state logic, some 640 gates spread over the whole tag table, against the
+400 spare gates and 80 spare flops of an eight-slice slice. Release 1.4 is therefore a new layout from
+synthesis on. It keeps release 1.3's slice outlines (``SLICE_OUTLINE``), so the slice pins, the dies,
+the die pins and the bumps stay where they are. In the kept outline the repaired netlist starts at
+46.46% utilization at six slices and 46.48% at eight, and the floorplan fails beyond half a point from
+46%.
+
+Closure
+^^^^^^^
+
+The store-in head decides in one cycle, through the head's two-way lookup, whether its beat leaves, and
+that decision also enables the clock gate of the 325-bit head register. Under one gate for the whole
+register the tree put the gate's clock about 150 ps ahead of the registers', and the repaired
+eight-slice slice missed that gating check by 1.5 ps in sign-off. The head register now has four gates
+of a quarter each, whose shallower trees put the gates' clocks later.
+
+The same lookup starts at the head's full flag. Where the tree hangs the flag on a leaf well after the
+registers' mean, the slice ECO takes its clock from the net that feeds the leaf, one buffer earlier, as
+long as the flag's own input keeps 20 ps and its clock stays within 10 ps of the mean
+(``skew_margin``). On the six-slice slice that moved it 31.1 ps earlier, with 54.8 ps on its input,
+and the paths that had missed by 16.7 ps on the routed wires met. At eight slices the flag stays.
+
+At the top, the scan restitch now finds a scan output's own buffer behind the hold cells that repair
+put at the port, since the ECO takes those cells out again; at eight slices it had kept a hold cell as
+the port's buffer and removed the real one. A hold round after the ECO (``5_5_hold``) repairs, on the
+ECO's own extracted wires, the ends that its routing left short: at eight slices the window broadcast
+into column 0's station, whose early hold cell the ECO had taken out, missed by 18.2 ps at the fast
+corner until the round gave it a delay cell. The eight-slice far-row outputs read 138 ps short at
+global route (155 ps on a layout whose outline was still derived), against 120 ps in release 1.3, so
+the global route's floor for detailed routing is -200 ps.
+
+Shift constraints
+^^^^^^^^^^^^^^^^^
+
+The shift-mode constraints of both levels hold the scan flops' SE pins at 1 and leave ``scan_en``
+free, with the tester's port delay. Every register then keeps its clock in an OpenSTA-based timer,
+and the clock gates' test enables and enables are timed as the timer sees them, from that delay and at
+the shift period. ``make handoff`` reads each handed-off shift constraint file on the final netlists,
+the slice's alone and the top's together with the slice's, and fails unless every register and SRAM
+clock pin has a rising clock. Held on ``scan_en`` instead, the slice's file leaves 1,100 of its
+16,151 registers timed.
