@@ -14,9 +14,11 @@ its figures. What they say of the links, credits, configuration, reset and port 
 The section Eight-slice configuration gives what differs at eight slices, and the section Changes in
 release 1.2 what moved from release 1.1.
 
-Release 1.3 (commit 3bbf9e6) keeps release 1.2's ports, outlines, die-pin positions, bumps and the
-neighbours' clock, and adds spare cells at every level; the sections Changes in release 1.3 and Spare
-cells give what moved and how the spares are used. The other figures of these notes are release
+Release 1.4 (commit 1e1eae0) keeps release 1.3's ports, outlines, die-pin positions, bumps and the
+neighbours' clock. It drops a merge return with no pending entry as the return arrives, hands off shift
+constraints that keep every register's clock, and is laid out again; the section Changes in release
+1.4 gives what moved. Release 1.3 (commit 3bbf9e6) added spare cells at every level; the sections
+Changes in release 1.3 and Spare cells give what moved then and how the spares are used. The other figures of these notes are release
 1.2's (commit 8917bc4). Figures marked "figures run" come from
 ``make report-figures`` on its layouts (build/checks-sbc_top/figures/ and build/checks-sbc8_top/figures/),
 which reads those layouts, the flat timing of ``make flat-timing`` on them and the report and bench logs
@@ -255,6 +257,8 @@ sbc_slice_{slow,typical,fast}.lib     timing model of the slice, one per corner
 sbc_top.v, sbc_slice.v                final netlists, scan chains included
 sbc_top.spef, sbc_slice.spef          parasitics as sign-off extracts them (ASAP7 has one RC set)
 {sbc_top,sbc_slice}.{func,shift}.sdc  constraints by mode (ps, fF)
+shift_registers.rpt                   registers that each shift constraint file times on the final
+                                      netlists (see below)
 sbc_top.bumps.toml                    bump map and feed points of VDD and VSS
 signoff/                              static drop maps of VDD and VSS, power of each instance on
                                       the workload, and the sign-off report of the top
@@ -268,6 +272,15 @@ The text views of moderate size are kept in views/: both abstracts (1.19 MB and 
 timing models (3.8 to 4.0 MB each), the pin order (0.39 MB) and the port budgets. ``make committed-views``
 copies them there from build/handoff/, and the sign-off of each level fails when a committed view
 differs from the rebuilt one. The top's timing models (19 to 20 MB each) are left out for their size.
+
+The shift constraints hold the scan flops' SE pins at 1 and leave ``scan_en`` free, with the tester's
+port delay. Held on ``scan_en`` itself, the value would close every clock gate's test enable in an
+OpenSTA-based timer, which then passes no clock through the gate and drops the checks of every
+register behind it without an error. The gates' enables and test enables are timed as the timer sees
+them. ``make handoff`` reads ``sbc_slice.shift.sdc`` on the slice's final netlist and
+``sbc_top.shift.sdc`` on the top's and the slice's together, as the chip would, and fails unless every
+register and SRAM clock pin has a rising clock; shift_registers.rpt gives the counts and the files'
+checksums. Its test moves the case value back onto ``scan_en`` and expects the check to fail.
 
 ``make check-abstract-pins`` checks that every pin shape of the top's abstract lies on its net's pin,
 or on its supply strap, in the final DEF, by name, layer and box. Its test moves one pin of a copy by a
@@ -541,6 +554,27 @@ and every top register lies within 30 ps of the slices' mean at every corner (``
 at both slice counts). The top's timing models are written from both levels' netlists and extracted
 wires and agree with flat timing within 2.0 ps on every sampled slack at six slices; each hold of the
 model reads at most 0.40 ps above flat timing (slow corner, ``n_st_data[712]``).
+
+Changes in release 1.4
+----------------------
+
+The ports, pin order and positions, outlines, slice pitch, bumps, port budgets and the neighbours'
+clock are release 1.3's, and the abstracts are the same files. Two things change at the boundary.
+
+* A merge return with no pending entry, which only an L2 slice that breaks its contract of one return
+  per merge read can send, is dropped in the cycle after it is sampled, whatever waits in the
+  merge-return buffer, and its merge credit is returned at once (interface specification, section
+  Order where requests meet). So is a second return for a sector whose first return is buffered or
+  merging.
+* The shift constraints of both levels hold the scan flops' SE pins at 1 and leave ``scan_en`` free
+  (section Hand-off views).
+
+The layout is new, in the same outlines, so its base layers differ from release 1.3's and its spares
+stand in the same clusters. The layout's clock reference at eight slices is 719.1, 550.2 and 453.9 ps (release 1.3:
+713.5, 547.2 and 452.6 ps), and at six slices 655.5, 496.8 and 406.1 ps (664.9, 502.7 and 410.1 ps), at
+the slow, typical and fast corners, within the band of section Changes in release 1.3. The slices' port
+registers lie within 30 ps of it at every corner (``make targets``: 696.7 to 726.8 ps at eight
+slices, 629.1 to 665.7 ps at six at the slow corner).
 
 Spare cells
 -----------
