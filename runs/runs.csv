@@ -53,3 +53,7 @@ date,level,stage,commit,rtl,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-26,sbc8_slice,signoff,3bbf9e6,0a92319,17.6,0.0,6.8,,0,10106,2026-12-26-release-1.3.rst
 2026-12-26,sbc_top,signoff,3bbf9e6,0a92319,34.2,0.0,10.3,,0,2528,2026-12-26-release-1.3.rst
 2026-12-26,sbc8_top,signoff,3bbf9e6,0a92319,47.1,0.0,10.1,,0,3017,2026-12-26-release-1.3.rst
+2026-12-26,sbc_slice,signoff,6197fff,6f12a4c,6.5,0.0,4.5,,0,10092,2026-12-26-release-1.4.rst
+2026-12-26,sbc8_slice,signoff,6197fff,6f12a4c,11.6,0.0,6.3,,0,10151,2026-12-26-release-1.4.rst
+2026-12-26,sbc_top,signoff,6197fff,6f12a4c,23.0,0.0,10.2,,0,2333,2026-12-26-release-1.4.rst
+2026-12-26,sbc8_top,signoff,6197fff,6f12a4c,13.2,0.0,10.2,,0,2966,2026-12-26-release-1.4.rst
