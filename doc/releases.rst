@@ -1,6 +1,60 @@
 Releases
 ========
 
+1.4
+---
+
+Commit 6197fff. It mends two faults of release 1.3 and changes nothing else that the block does. A
+merge return with no pending entry is now dropped as it arrives, whatever waits in the merge-return
+buffer, with its merge credit returned at once (interface specification, section Order where requests
+meet), and the shift-mode constraints that the hand-off carries hold the scan flops' SE pins at 1 in
+place of ``scan_en``, so that every register keeps its clock in an OpenSTA-based timer (implementation
+plan, section Unmatched merge returns and shift constraints). The repair needs more cells than the
+spares hold, so the block is laid out again from synthesis on, in release 1.3's outlines, with its
+pins, die pins, bumps and neighbours' clock kept. From a clean checkout of the commit with an empty
+build folder, ``make -j2 signoff`` rebuilt all four levels to GDS and gave SIGNOFF OPEN at each: every
+check passed but the design check's limit of twelve bench runs, which the bench's thirteen runs
+exceed (signoff/pending, a tool row), and at the tops the levels check, which an open slice leaves
+open. No release run was made, since the release bars allow nothing open. The run record is
+runs/2026-12-26-release-1.4.rst.
+
+======================================= ============================== ==============================
+figure                                  eight slices                   six slices
+======================================= ============================== ==============================
+bench run ``strayhang``, 1.3 -> 1.4     fails -> passes                fails -> passes
+cells, placed                           8 x 53,429 + 24,744 = 452,176  6 x 52,960 + 18,091 = 335,851
+                                        (1.3: 444,670; target 476,600) (1.3: 334,501)
+slice setup / hold                      +11.6 ps (SS) / +6.3 ps (FF)   +6.5 ps / +4.5 ps
+top setup / hold (slice as its model)   +13.2 ps / +10.2 ps            +23.0 ps / +10.2 ps
+flat timing, func                       +11.6 ps setup (SS),           +6.5 ps setup (SS),
+                                        +5.7 ps hold (FF)              +4.5 ps hold (FF)
+flat timing, shift, registers timed     131,058 of 131,058             98,565 of 98,565
+shift constraints, registers timed      slice 16,155, top 131,058      slice 16,145, top 98,565
+static drop                             slice 0.39%, top 1.65%         slice 0.47%, top 1.61%
+power on the workload                   40.8 mW a slice, 343.6 mW      40.3 mW a slice, 254.7 mW
+                                        (1.3: 339.9; target 370)       (1.3: 253.1)
+clock reference SS / TT / FF            719.1 / 550.2 / 453.9 ps       655.5 / 496.8 / 406.1 ps
+``make targets``                        14 of 14                       14 of 14
+======================================= ============================== ==============================
+
+Known limits:
+
+* No level is signed off: the four verdicts are SIGNOFF OPEN on the bench-run count alone (see
+  above). The bench, gatesim, coverage and mutant checks run and pass all thirteen runs.
+* The slices' setup margin is thinner than in 1.3 (+11.6 and +6.5 ps against +17.6 and +22.6 ps),
+  on the store-in head's issue choice, and the eight-slice top's (+13.2 against +47.1 ps) on the
+  far-row outputs.
+* A hold through the top's timing models reads up to 0.30 ps (six slices) and 0.28 ps (eight) above
+  flat timing at the slow corner, where none may (signoff/pending). Every sampled slack agrees within
+  1.6 ps.
+* The units that changed, the link receivers and the staging unit, differ from their release 1.1 form
+  in function, so ``make unit-equivalence`` ends with an error on those three (their ports differ);
+  the other four units prove equal.
+* Release 1.3's base layers and its spare cells are not reused; this layout has its own spares, in the
+  same clusters.
+* The SRAMs have a typical timing view only; SRAM paths, power and drop are estimates.
+* The windows that no DRC draw covered were not checked (run record).
+
 1.3
 ---
 

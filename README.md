@@ -17,64 +17,72 @@ of function can be made in the metal layers alone.
 
 ## Status
 
-**Release 1.3 is commit 3bbf9e6**, the block's base-layer tape-out (doc/releases.rst). It keeps release
-1.2's function, ports, outlines, die pins and bumps, and adds spare clusters at every level, brings the
-eight-slice clock windows in, writes the top's timing models from both levels' netlists, and times every
-register in scan shift (doc/plan.rst, section Spare cells and the clock windows). From a clean checkout
-with an empty build folder, `make -j2 signoff` rebuilt all four levels to GDS and gave **SIGNOFF PASS at
-`sbc8_slice`, `sbc_slice` and `sbc_top`**; its `sbc8_top` run was killed by the machine's memory limit
-while four sign-off runs shared it, and the eight-slice configuration's sign-off was run again on the same
-build, giving **SIGNOFF PASS at `sbc8_slice` and `sbc8_top`** (runs/2026-12-26-release-1.3.rst). The release runs, each level with its own --out, gave SIGNOFF PASS at all four levels with the release bars, and `make handoff` ended without an error at both configurations.
-Scan shift passes through all 66 and all 50 chains, flat timing meets in both modes at the slow, typical and
-fast corners with every register of both levels timed, and `make targets` passes 14 of 14 at eight slices
-and 14 of 14 at six.
+**Release 1.4 is commit 1e1eae0** (doc/releases.rst). It mends two faults of release 1.3: a merge
+return with no pending entry is now dropped as it arrives, whatever waits in the merge-return buffer,
+and the shift-mode constraints that the hand-off carries keep every register's clock in an
+OpenSTA-based timer (doc/plan.rst, section Unmatched merge returns and shift constraints). The repair
+needs more cells than the spares hold, so the block is laid out again from synthesis on, in release
+1.3's outlines, with its pins, die pins, bumps and neighbours' clock kept. From a clean checkout of
+6197fff (1e1eae0 changes only the test recipes of the top's make file; the six-slice top rebuilt from
+it is byte for byte the same) with an empty build folder, `make -j2 signoff` rebuilt all four levels to
+GDS and gave **SIGNOFF OPEN at all four levels**: every check passed except the design check's limit of
+twelve bench runs, which the bench's thirteen runs exceed since its `strayhang` run joined them, and at
+the tops the levels check, which an open slice leaves open (runs/2026-12-26-release-1.4.rst). The
+design is therefore not signed off. The row stands in signoff/pending as a sign-off tool limit, and the
+sign-off command's own bench, gatesim, coverage and mutant checks run and pass all thirteen runs, which
+is what stands in for it. Scan shift passes through all 66 and all 50 chains, flat timing meets in both
+modes at the slow, typical and fast corners with every register of both levels timed, the hand-off's
+shift constraints time every register of both levels, `make targets` passes 14 of 14 at eight slices
+and 14 of 14 at six, and `make handoff` at 1e1eae0 ended without an error at both configurations.
 
-| figure | eight slices, 1.2 -> 1.3 | six slices, 1.2 -> 1.3 | eight-slice target |
+| figure | eight slices, 1.3 -> 1.4 | six slices, 1.3 -> 1.4 | eight-slice target |
 |---|---|---|---|
-| cells as placed | 440,960 -> 444,670 | 331,901 -> 334,501 | at most 476,600 |
-| spare cells | 0 -> 4,956 (8 x 560 + 476) | 0 -> 3,354 (6 x 490 + 414) | clusters at every level |
-| power on the workload | 338.2 -> 339.9 mW | 253.2 -> 253.1 mW | at most 370 mW |
-| clock reference SS / TT / FF | 717.4 / 548.3 / 451.8 -> 713.5 / 547.2 / 452.6 ps | 654.0 / 500.2 / 411.8 -> 664.9 / 502.7 / 410.1 ps | 10 ps before to 20.0 / 13.8 / 4.3 ps after 1.2's |
-| hold cells, slice + top (make breakdown) | 975 + 7,823 -> 1,715 + 6,367 | 1,060 + 3,881 -> 1,421 + 5,232 | repaired once |
+| bench run `strayhang` | fails -> passes | fails -> passes | passes |
+| cells as placed | 444,670 -> 452,176 | 334,501 -> 335,851 | at most 476,600 |
+| power on the workload | 339.9 -> 343.6 mW | 253.1 -> 254.7 mW | at most 370 mW |
+| slice setup / hold (sign-off) | +17.6 / +6.8 -> +11.6 / +6.3 ps | +22.6 / +2.8 -> +6.5 / +4.5 ps | no violation |
+| top setup / hold (sign-off) | +47.1 / +10.1 -> +13.2 / +10.2 ps | +34.2 / +10.3 -> +23.0 / +10.2 ps | no violation |
+| clock reference SS / TT / FF | 713.5 / 547.2 / 452.6 -> 719.1 / 550.2 / 453.9 ps | 664.9 / 502.7 / 410.1 -> 655.5 / 496.8 / 406.1 ps | 10 ps before to 20.0 / 13.8 / 4.3 ps after 1.2's |
+| registers timed by the hand-off's shift constraints | slice 1,104 of 16,155 (held on scan_en, as in 1.3) -> slice 16,155 of 16,155, top 131,058 of 131,058 | slice 1,094 of 16,145 -> slice 16,145 of 16,145, top 98,565 of 98,565 | every register |
 | die | 880.3 x 293.2 um, 258,108 um2 (unchanged) | 755.8 x 260.3 um, 196,715 um2 (unchanged) | at most 278,000 um2 |
 
-Open (signoff/pending): a hold through the top's timing models reads up to 0.40 ps (six slices) and
-0.30 ps (eight) above flat timing at the slow corner, where the plan allows none, since the models lump
-the die-pin input wire into the top's input pin. At six slices the earliest slice port register stands
-30.0 ps before the reference at the slow corner, on the window's limit. The DRC windows that no draw
+Open (signoff/pending): the bench-run count above, and a hold through the top's timing models that
+reads up to 0.30 ps (six slices) and 0.28 ps (eight) above flat timing at the slow corner, where the
+plan allows none. The slices' setup margins are thinner than in 1.3. The DRC windows that no draw
 covered are not checked, and the SRAM figures rest on typical-only views.
 
-Releases 1.2 (commit 8917bc4) and 1.1 (da79e40) stay available with their own records.
+Releases 1.3 (commit 3bbf9e6), 1.2 (8917bc4) and 1.1 (da79e40) stay available with their own records.
 
 ## Targets and results
 
-Every figure of the two configuration columns comes from the runs of release 1.3 recorded in
-runs/2026-12-26-release-1.3.rst (sign-off runs with `--record`, `make scan-shift`, `make flat-timing`,
-`make targets`, `make breakdown` and `make handoff` on their build). Release 1.2's figures are in
-runs/2026-12-25-release-1.2.rst.
+Every figure of the two configuration columns comes from the runs of release 1.4 recorded in
+runs/2026-12-26-release-1.4.rst (sign-off runs with `--record`, `make scan-shift`, `make flat-timing`,
+`make targets` and `make handoff` on their build; the spare figures from `make ci` at the same code).
+Release 1.3's figures are in runs/2026-12-26-release-1.3.rst.
 
 | target | requirement | eight slices | six slices |
 |---|---|---|---|
 | throughput per slice, each direction | 32 B/cycle | 32.0 / 32.0 (256 B/cycle block) | 32.0 / 32.0 (192 B/cycle block) |
 | latency, store / load, pin to pin | at most 9 cycles, equal over slices | 6 / 5, spread 0 | 6 / 5, spread 0 |
-| slice setup / hold (sign-off) | no violation | +17.6 ps (SS) / +6.8 ps (FF) | +22.6 ps / +2.8 ps |
-| top setup / hold (sign-off, slices as models) | no violation | +47.1 ps / +10.1 ps | +34.2 ps / +10.3 ps |
-| flat timing, func: setup SS / hold FF | no violation | +17.6 ps / +6.8 ps | +22.6 ps / +4.8 ps |
-| flat timing, shift: setup SS / hold FF, registers timed | no violation, every register | +5,473.6 ps / +6.8 ps, 130,778 of 130,778 | +5,541.5 ps / +4.8 ps, 98,355 of 98,355 |
+| slice setup / hold (sign-off) | no violation | +11.6 ps (SS) / +6.3 ps (FF) | +6.5 ps / +4.5 ps |
+| top setup / hold (sign-off, slices as models) | no violation | +13.2 ps / +10.2 ps | +23.0 ps / +10.2 ps |
+| flat timing, func: setup SS / hold FF | no violation | +11.6 ps / +5.7 ps | +6.5 ps / +4.5 ps |
+| flat timing, shift: setup SS / hold FF, registers timed | no violation, every register | +3,812.7 ps / +5.7 ps, 131,058 of 131,058 | +4,216.5 ps / +4.5 ps, 98,565 of 98,565 |
+| shift constraints of the hand-off, registers timed | every register | slice 16,155 of 16,155; top 131,058 of 131,058 | slice 16,145 of 16,145; top 98,565 of 98,565 |
 | slices | 8 planned, 6 accepted | 8 | 6 |
-| cells | about 228,000 | placed 8 x 52,425 + 25,270 = 444,670 | placed 6 x 52,301 + 20,695 = 334,501 |
+| cells | about 228,000 | placed 8 x 53,429 + 24,744 = 452,176 | placed 6 x 52,960 + 18,091 = 335,851 |
 | SRAMs | 24 for eight slices | 24 | 18 |
-| slice outline | at most 30,400 um2, 46% starting utilization | 206.658 x 138.78 um, 28,680 um2 | 235.764 x 121.77 um, 28,709 um2 |
+| slice outline | at most 30,400 um2, 46% starting utilization | 206.658 x 138.78 um, 28,680 um2, 46.48% | 235.764 x 121.77 um, 28,709 um2, 46.46% |
 | die | about 3:1; 278,000 / 206,000 um2 | 880.3 x 293.2 um, 258,108 um2, 3.00:1 | 755.8 x 260.3 um, 196,715 um2, 2.90:1 |
-| static IR drop | 1.0% slice, 2.0% top a rail | slice 0.48%; top 1.63% | slice 0.44%; top 1.82% |
-| power on the workload | stated | slice 40.4 mW; block 339.9 mW | slice 40.0 mW; block 253.1 mW |
-| clock skew at port registers (sign-off) | 50 ps | slice 10.9 ps; top 22.9 ps | slice 17.6 ps; top 30.0 ps |
+| static IR drop | 1.0% slice, 2.0% top a rail | slice 0.39%; top 1.65% | slice 0.47%; top 1.61% |
+| power on the workload | stated | slice 40.8 mW; block 343.6 mW | slice 40.3 mW; block 254.7 mW |
+| clock skew at port registers (sign-off) | 50 ps | slice 15.1 ps; top 16.7 ps | slice 14.9 ps; top 20.8 ps |
 | scan shift, every chain | passes | 66 chains | 50 chains |
-| spare clusters (largest distance to a cluster) | every cell within about 20 um | slice 40 (14.3 um); strip 10 (19.7 um), spine 28 (16.6 um) | slice 35 (15.0 um); strip 9 (19.7 um), spine 24 (17.3 um) |
-| top timing models against flat timing | within 5 ps | 0 of 384 beyond 5 ps (largest 1.5 ps); holds up to 0.30 ps above flat | 0 of 288 beyond 5 ps (largest 2.0 ps); holds up to 0.40 ps above flat |
+| spare clusters (largest distance to a cluster) | every cell within about 20 um | slice 40 (14.3 um); strip 10 (19.7 um), spine 28 (15.2 um) | slice 35 (15.0 um); strip 9 (19.7 um), spine 24 (15.1 um) |
+| top timing models against flat timing | within 5 ps | 0 of 384 beyond 5 ps (largest 1.6 ps); holds up to 0.28 ps above flat | 0 of 288 beyond 5 ps (largest 1.4 ps); holds up to 0.30 ps above flat |
 | make targets | all pass | 14 of 14 | 14 of 14 |
-| DRC, LVS, router | clean | no rule beyond a stock block's on the drawn windows (slice at least 101 of 294 windows over two draws; top sign-off's own draw); LVS clean | same (slice at least 103 of 312 windows over two draws; top sign-off's own draw) |
-| coverage, mutants | 90%; 85% / 70% | coverage 100%; mutants 96.7% at both levels | coverage 100%; mutants 100% at the top, 96.7% at the slice |
+| DRC, LVS, router | clean | no rule beyond a stock block's on sign-off's own draw (slice 59 of 294 windows, top 534 of 2,670); LVS clean | same (slice 63 of 312, top 411 of 2,052) |
+| coverage, mutants | 90%; 85% / 70% | coverage 100%; mutants 96.7% (slice), 93.3% (top; both survivors change no output) | coverage 100%; mutants 96.7% (slice), 100% (top) |
 
 The neighbours are clocked at release 1.2's reference. The layout's reference is the mean clock arrival
 at the top's own registers, as sign-off takes it and flat timing reads it, and may lie up to 10 ps before
@@ -111,8 +119,8 @@ description, testbench, coverage and mutants), the four-state reset check, the S
 clocks against the macro models, the unit testbenches, the slice flow through global placement with
 its floorplan, spare and scan check and that check's test, the early sign-off of both levels, the
 equivalence of the placed slice with its RTL, and the top's west-pin and spare checks with their tests.
-It took 22 to 30 minutes at THREADS=2 for releases 1.1 and 1.2; the spare checks came after and
-were not timed within it.
+It took 23 minutes at THREADS=2 for release 1.4's code (commit 6197fff, from an empty build folder and
+an empty HOME, beside the release build).
 
 `make signoff` rebuilds the levels of both configurations from a clean checkout to GDS (`make -j2` runs
 them side by side, with `FLAT_JOBS=1`) and runs the sign-off command at each level, then the project's
@@ -124,7 +132,9 @@ covered and their markers by rule. `make report-figures`,
 `make hold-cells top-hold-cells` and `make ir-timing IR_RUN=build/signoff-top` give the figures of the
 stated risks, the hold cells by class and the top's timing with the static drop. `make breakdown`
 splits both levels' cells, area and (given each level's power run) workload power by class and unit,
-and `make unit-equivalence` proves the recoded slice units equal to their release 1.1 form. `make model` runs the
+and `make unit-equivalence` proves the slice units recoded in release 1.2 equal to their release 1.1
+form; since release 1.4 the link receivers and the staging unit differ from that form in function, and
+the target ends with an error on those three (their ports differ). `make model` runs the
 Murphi models of the partial-write protocol (outside CI).
 
 ## Hand-off views
@@ -133,8 +143,9 @@ Murphi models of the partial-write protocol (outside CI).
 models at the slow, typical and fast corners, final netlist with scan, SPEF as sign-off extracts it and
 the SDC of both modes, for `sbc_top` and for `sbc_slice`, with the top's drop maps, power on the
 workload, bump map and feed points, the die pin order, the slice's port budgets and the flat timing
-reports. It also checks that every pin of the top's abstract lies on its net in the final DEF, and
-holds the top's timing models against flat timing. The text views of moderate size are committed in
+reports. It also checks that every pin of the top's abstract lies on its net in the final DEF, that
+each level's shift constraints, read on the final netlists, time every register, and holds the top's
+timing models against flat timing. The text views of moderate size are committed in
 [views/](views/) (both abstracts, the slice's timing models, the pin order and the port budgets), and
 each sign-off run checks that they equal the rebuilt ones. `make handoff CONFIG=8` builds the
 eight-slice views the same way into build/handoff8/, with their text views in [views/sbc8](views/sbc8).
@@ -143,7 +154,11 @@ doc/integration.rst describes them.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS at
-every level signs the design off. Synthesis, place and route, simulation and equivalence run on
+every level signs the design off. Its design check allows a bench twelve runs, and the bench has
+thirteen, so that item stands open in signoff/pending as a limit of the command (a row whose reason
+starts with 'tool:'); the command's bench, gatesim, coverage and mutant checks, which run all thirteen,
+stand in for it, and every level's verdict is SIGNOFF OPEN until the command allows the count.
+Synthesis, place and route, simulation and equivalence run on
 the tools named in [tools/](tools/README.rst), which holds everything that is specific to them.
 The open tools (OpenROAD, KLayout, Verilator, Yosys, ngspice) do the rest. Only the ASAP7 kit is used.
 make builds into build/, which is never committed.
