@@ -131,6 +131,9 @@ largest model hold above flat   +0.28 ps slow, +0.14 ps fast            +0.30 ps
 typical, 443.0 to 473.1 ps fast (worst +19.2 ps), slice starting utilization 46.48%, drop
 0.39 + 1.65 = 2.03%.
 
+``make CONFIG=6 flat-timing-test`` at 1e1eae0 on this build: with one slice gate's enable held, the
+shift case at the fast corner times 98,488 of 98,565 registers and fails, as it should (17:28).
+
 Before and after
 ----------------
 
@@ -155,5 +158,4 @@ Not run or unchecked
   (the neighbours' windows of the integration notes are release 1.3's), and no further DRC draws: the
   DRC windows that sign-off's own draws did not cover (slices 59 of 294 and 63 of 312, tops 534 of
   2,670 and 411 of 2,052 drawn) are unchecked.
-* ``make flat-timing-test`` was not run on this build.
 * The SRAM figures rest on typical-only views.
