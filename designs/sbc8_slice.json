@@ -65,8 +65,7 @@
       "+test=unexpected",
       "+test=drain",
       "+test=loadhold",
-      "+test=mergecredit",
-      "+test=strayhang"
+      "+test=mergecredit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -64,8 +64,7 @@
       "+test=unexpected",
       "+test=drain",
       "+test=loadhold",
-      "+test=mergecredit",
-      "+test=strayhang"
+      "+test=mergecredit"
     ]
   },
   "spec": "doc/interface.rst",

@@ -605,6 +605,18 @@ module sbc_tb;
     return 1'b1;
   endfunction
 
+  // A store of the sector that has not been seen to leave, or whose coalescing is still open. Such a store
+  // can still allocate an entry and send a merge read, so a return for the sector is not unexpected yet.
+  function automatic bit queued(int slice, sector_address_t address);
+    slice_lane lane = lanes[slice];
+    for (int i = 0; i < lane.order_queue.size(); i++) begin
+      if (lane.order_queue[i].address == address && !lane.order_queue[i].skip) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // a store-in beat the block has sampled
 
   function automatic void record_store_in(int slice, send_item_t item, int sample_edge);
@@ -2161,7 +2173,7 @@ module sbc_tb;
           merging[s] = UNUSED_BASE + 35'h100 + 35'(cycle / 100 * 32);
           push_random_partial(s, merging[s]);
           awaiting[s] = 1'b1;
-        end else if (awaiting[s] && quiescent(s, on_slice(s, merging[s]))) begin
+        end else if (awaiting[s] && quiescent(s, on_slice(s, merging[s])) && !queued(s, on_slice(s, merging[s]))) begin
           push_unexpected(s, merging[s]);
           awaiting[s] = 1'b0;
           after_merge[s]++;
@@ -2313,24 +2325,29 @@ module sbc_tb;
     end
   endtask
 
-  // A merge return with no pending entry behind merge returns that wait for a store-out credit. The L2 has
-  // four store-buffer entries, takes a merge read off its buffer only with a merge credit free for its
-  // return, and returns the read's store-out credit as it takes it. Twelve partial stores to different
-  // sets fill its buffer with three merge reads while it holds the four returns; the block keeps its last
-  // credit. The returns then go, the first is accepted on that credit, and the merge credit that it frees
-  // is spent ahead of the merge read on a return that matches no pending entry: one for a sector with no
-  // entry in the first round, a second return for the sector just accepted in the second. That return
-  // must be dropped and its merge credit returned, or the merge read never leaves the L2 and nothing
-  // drains.
+  // A merge return with no pending entry behind merge returns that wait for a store-out credit, at the end
+  // of the unexpected run, whose L2 slices have two to eight store-buffer entries. The L2 takes a merge
+  // read off its buffer only with a merge credit free for its return, and returns the read's store-out
+  // credit as it takes it. Twelve partial stores to different sets fill its buffer with merge reads, all
+  // but one entry, while it holds the four returns; the block keeps its last credit. The returns then go,
+  // the first is accepted on that credit, and the merge credit that it frees is spent ahead of the merge
+  // read on a return that matches no pending entry: one for a sector with no entry in the first round, a
+  // second return for the sector just accepted in the second, and one for the sector whose return waits
+  // next in the buffer in the third. That return must be dropped and its merge credit returned, or the
+  // merge read never leaves the L2 and nothing drains.
   task automatic test_strayhang();
     slice_lane lane;
     bit blocked;
     bit stray_sent [SLICES];
     sector_address_t first_return [SLICES];
+    sector_address_t second_return [SLICES];
     int start;
     standard_windows();
     wait_edges(30);
-    for (int round = 0; round < 2; round++) begin
+    for (int s = 0; s < SLICES; s++) begin
+      merge_delay[s] = 2;
+    end
+    for (int round = 0; round < 3; round++) begin
       for (int s = 0; s < SLICES; s++) begin
         lane = lanes[s];
         l2_early_credit[s] = 1'b1;
@@ -2343,7 +2360,7 @@ module sbc_tb;
         end
       end
 
-      // four returns held, three merge reads in the L2 buffer, one store-out credit with the block
+      // four returns held, merge reads in all but one L2 buffer entry, one store-out credit with the block
       start = now_edge;
       blocked = 1'b0;
       while (!blocked && now_edge - start < 400) begin
@@ -2365,6 +2382,7 @@ module sbc_tb;
       for (int s = 0; s < SLICES; s++) begin
         lane = lanes[s];
         first_return[s] = lane.merge_jobs[0].address;
+        second_return[s] = lane.merge_jobs[1].address;
         merge_hold[s] = 1'b0;
       end
       start = now_edge;
@@ -2373,7 +2391,8 @@ module sbc_tb;
         for (int s = 0; s < SLICES; s++) begin
           lane = lanes[s];
           if (!stray_sent[s] && merge_credits[s] > lane.merge_jobs.size()) begin
-            lane.merge_jobs.push_front('{address: (round == 0) ? on_slice(s, UNUSED_BASE) : first_return[s], ready_edge: 0,
+            lane.merge_jobs.push_front('{address: (round == 0) ? on_slice(s, UNUSED_BASE) :
+                                                  (round == 1) ? first_return[s] : second_return[s], ready_edge: 0,
                                          unexpected: 1'b1, holds_credit: 1'b0});
             stray_sent[s] = 1'b1;
           end
@@ -2460,11 +2479,6 @@ module sbc_tb;
         for (int s = 0; s < SLICES; s++) begin
           lane = lanes[s];
           crossbar_capacity[s] = 1 + s % 8;
-        end
-      end
-      "strayhang": begin
-        for (int s = 0; s < SLICES; s++) begin
-          l2_capacity[s] = 4;
         end
       end
       default: begin
@@ -2587,11 +2601,13 @@ module sbc_tb;
       "order": test_order();
       "hazard": test_hazard();
       "stride": test_stride();
-      "unexpected": test_unexpected();
+      "unexpected": begin
+        test_unexpected();
+        test_strayhang();
+      end
       "drain": test_drain();
       "loadhold": test_loadhold();
       "mergecredit": test_mergecredit();
-      "strayhang": test_strayhang();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run(3000);
