@@ -63,7 +63,8 @@ row.
      - high
      - ``rst_n`` resets both ends of every link; receivers send their first credit R = 8 cycles after
        release and senders ignore credits until then; a merge return with no pending entry is dropped.
-     - bench run ``reset``; bench run ``unexpected`` (merge returns with no pending entry)
+     - bench run ``reset``; bench run ``unexpected`` (merge returns with no pending entry, at its end also
+       behind merge returns that wait for a store-out credit)
    * - 7
      - The slice was sized at 27,000 cells of 0.13 um2, but its flops alone take 4,600 um2, so the core at
        46% came out 45% too small.

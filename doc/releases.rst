@@ -1,6 +1,48 @@
 Releases
 ========
 
+1.5
+---
+
+Commit e1a819f. It is release 1.4's design, unchanged in RTL, constraints, flow and layout, under the
+specification's current testbench. That bench ends its ``unexpected`` run, whose L2 slices have store
+buffers of two to eight entries, with the case of a merge return with no pending entry behind returns
+that wait for a store-out credit, in three rounds, the third a return for the sector whose own return
+waits next in the merge-return buffer; and it sends that run's second return for a merged sector only
+once no store of the sector is still coalescing. The bench has twelve runs. From a clean checkout of
+the commit with an empty build folder, ``make -j2 signoff`` rebuilt all four levels to GDS, each final
+DEF byte for byte release 1.4's, and gave SIGNOFF PASS at sbc_slice, sbc8_slice and sbc_top; the
+machine's memory limit ended its eight-slice top run, and ``make CONFIG=8 signoff-config`` on the same
+build gave SIGNOFF PASS at sbc8_slice and sbc8_top. The release runs gave SIGNOFF PASS at sbc_slice,
+sbc8_slice and sbc_top; the eight-slice top's was stopped unfinished. The run record is
+runs/2026-12-26-release-1.5.rst.
+
+Every figure is release 1.4's, as the layouts are (table of 1.4 below): cells 452,176 and 335,851,
+power 343.6 and 254.7 mW, slice setup +11.6 and +6.5 ps, top setup +13.2 and +23.0 ps (eight and six
+slices), targets 14 of 14 at each. Coverage is 100%; mutants 96.7% at both slices, 100% at the
+six-slice top and 93.3% at the eight-slice top.
+
+Known limits:
+
+* The design is signed off by the requirements' rule only once one whole ``make signoff`` run passes at
+  every level: here the eight-slice top passed in a second make of its configuration on the same build
+  (signoff/pending).
+* The slices' sign-off mutant run leaves one survivor: bit 5 of packed byte 2 into lane 31 of the
+  scatter crossbar stuck at 0, which the bench does not reach (lane 31 takes packed byte 2 only when
+  exactly two lower lanes are kept). The scatter unit testbench (``make unit-tests``) catches it at seed
+  1 and not at seed 2 (run record).
+* The slices' setup margin is thinner than in 1.3 (+11.6 and +6.5 ps against +17.6 and +22.6 ps),
+  on the store-in head's issue choice, and the eight-slice top's (+13.2 against +47.1 ps) on the
+  far-row outputs.
+* A hold through the top's timing models reads up to 0.30 ps (six slices) and 0.28 ps (eight) above
+  flat timing at the slow corner, where none may (signoff/pending). Every sampled slack agrees within
+  1.6 ps.
+* The units that changed in release 1.4, the link receivers and the staging unit, differ from their
+  release 1.1 form in function, so ``make unit-equivalence`` ends with an error on those three (their
+  ports differ); the other four units prove equal.
+* The SRAMs have a typical timing view only; SRAM paths, power and drop are estimates.
+* The windows that no DRC draw covered were not checked (run record).
+
 1.4
 ---
 
@@ -13,10 +55,10 @@ plan, section Unmatched merge returns and shift constraints). The repair needs m
 spares hold, so the block is laid out again from synthesis on, in release 1.3's outlines, with its
 pins, die pins, bumps and neighbours' clock kept. From a clean checkout of the commit with an empty
 build folder, ``make -j2 signoff`` rebuilt all four levels to GDS and gave SIGNOFF OPEN at each: every
-check passed but the design check's limit of twelve bench runs, which the bench's thirteen runs
-exceed (signoff/pending, a tool row), and at the tops the levels check, which an open slice leaves
-open. No release run was made, since the release bars allow nothing open. The run record is
-runs/2026-12-26-release-1.4.rst.
+check passed but the design check's count of bench runs, thirteen where it allows twelve, since the
+unmatched-return case then had a run of its own, and at the tops the levels check, which an open slice
+leaves open. No release run was made. The run record is runs/2026-12-26-release-1.4.rst. Release 1.5
+signs off the same design and layouts.
 
 ======================================= ============================== ==============================
 figure                                  eight slices                   six slices
@@ -40,7 +82,7 @@ clock reference SS / TT / FF            719.1 / 550.2 / 453.9 ps       655.5 / 4
 Known limits:
 
 * No level is signed off: the four verdicts are SIGNOFF OPEN on the bench-run count alone (see
-  above). The bench, gatesim, coverage and mutant checks run and pass all thirteen runs.
+  above).
 * The slices' setup margin is thinner than in 1.3 (+11.6 and +6.5 ps against +17.6 and +22.6 ps),
   on the store-in head's issue choice, and the eight-slice top's (+13.2 against +47.1 ps) on the
   far-row outputs.

@@ -17,27 +17,32 @@ of function can be made in the metal layers alone.
 
 ## Status
 
-**Release 1.4 is commit 1e1eae0** (doc/releases.rst). It mends two faults of release 1.3: a merge
-return with no pending entry is now dropped as it arrives, whatever waits in the merge-return buffer,
-and the shift-mode constraints that the hand-off carries keep every register's clock in an
-OpenSTA-based timer (doc/plan.rst, section Unmatched merge returns and shift constraints). The repair
-needs more cells than the spares hold, so the block is laid out again from synthesis on, in release
-1.3's outlines, with its pins, die pins, bumps and neighbours' clock kept. From a clean checkout of
-6197fff (1e1eae0 changes only the test recipes of the top's make file; the six-slice top rebuilt from
-it is byte for byte the same) with an empty build folder, `make -j2 signoff` rebuilt all four levels to
-GDS and gave **SIGNOFF OPEN at all four levels**: every check passed except the design check's limit of
-twelve bench runs, which the bench's thirteen runs exceed since its `strayhang` run joined them, and at
-the tops the levels check, which an open slice leaves open (runs/2026-12-26-release-1.4.rst). The
-design is therefore not signed off. The row stands in signoff/pending as a sign-off tool limit, and the
-sign-off command's own bench, gatesim, coverage and mutant checks run and pass all thirteen runs, which
-is what stands in for it. Scan shift passes through all 66 and all 50 chains, flat timing meets in both
-modes at the slow, typical and fast corners with every register of both levels timed, the hand-off's
-shift constraints time every register of both levels, `make targets` passes 14 of 14 at eight slices
-and 14 of 14 at six, and `make handoff` at 1e1eae0 ended without an error at both configurations.
+**Release 1.5 is commit e1a819f** (doc/releases.rst). It is release 1.4's design, with
+its RTL, constraints, flow and layouts, under the specification's current testbench, whose
+`unexpected` run ends with the case of a merge return with no pending entry behind returns that wait
+for a store-out credit; the bench has twelve runs. Release 1.4 mended two faults of release 1.3: such a
+return is now dropped as it arrives, whatever waits in the merge-return buffer, and the shift-mode
+constraints that the hand-off carries keep every register's clock in an OpenSTA-based timer
+(doc/plan.rst, section Unmatched merge returns and shift constraints). That repair needs more cells
+than the spares hold, so the block is laid out again from synthesis on, in release 1.3's outlines,
+with its pins, die pins, bumps and neighbours' clock kept. From a clean checkout of e1a819f with an
+empty build folder, `make -j2 signoff` rebuilt all four levels to GDS, each final DEF byte for byte
+release 1.4's, and gave **SIGNOFF PASS at all four levels**, but not all in that one run: sbc_slice,
+sbc8_slice and sbc_top passed in it, while the machine's memory limit ended its eight-slice top run
+(release runs of the slices shared the memory), and sbc8_top passed in `make CONFIG=8 signoff-config`
+on the same build, which ran the eight-slice slice's sign-off again and then that configuration's own
+checks (runs/2026-12-26-release-1.5.rst). The design is signed off by the requirements' rule only once one
+whole `make signoff` run passes at every level, and that run is still to be made. The release runs
+gave SIGNOFF PASS at sbc_slice, sbc8_slice and sbc_top; the eight-slice top's was stopped unfinished.
+Scan shift passes through all 66 and all 50 chains, flat timing meets in both modes at the slow,
+typical and fast corners with every register of both levels timed, the hand-off's shift constraints
+time every register of both levels (at six slices on this build), `make targets` passes 14 of 14 at eight slices and 14 of 14 at six, and
+`make CONFIG=6 handoff` ended without an error on this build; `make CONFIG=8 handoff` was not run on
+it (release 1.4's ended without an error on the same layouts and constraints).
 
-| figure | eight slices, 1.3 -> 1.4 | six slices, 1.3 -> 1.4 | eight-slice target |
+| figure | eight slices, 1.3 -> 1.5 | six slices, 1.3 -> 1.5 | eight-slice target |
 |---|---|---|---|
-| bench run `strayhang` | fails -> passes | fails -> passes | passes |
+| bench: merge return with no pending entry behind returns that wait for a store-out credit (end of run `unexpected`) | fails -> passes | fails -> passes | passes |
 | cells as placed | 444,670 -> 452,176 | 334,501 -> 335,851 | at most 476,600 |
 | power on the workload | 339.9 -> 343.6 mW | 253.1 -> 254.7 mW | at most 370 mW |
 | slice setup / hold (sign-off) | +17.6 / +6.8 -> +11.6 / +6.3 ps | +22.6 / +2.8 -> +6.5 / +4.5 ps | no violation |
@@ -46,7 +51,7 @@ and 14 of 14 at six, and `make handoff` at 1e1eae0 ended without an error at bot
 | registers timed by the hand-off's shift constraints | slice 1,104 of 16,155 (held on scan_en, as in 1.3) -> slice 16,155 of 16,155, top 131,058 of 131,058 | slice 1,094 of 16,145 -> slice 16,145 of 16,145, top 98,565 of 98,565 | every register |
 | die | 880.3 x 293.2 um, 258,108 um2 (unchanged) | 755.8 x 260.3 um, 196,715 um2 (unchanged) | at most 278,000 um2 |
 
-Open (signoff/pending): the bench-run count above, and a hold through the top's timing models that
+Open (signoff/pending): a hold through the top's timing models that
 reads up to 0.30 ps (six slices) and 0.28 ps (eight) above flat timing at the slow corner, where the
 plan allows none. The slices' setup margins are thinner than in 1.3. The DRC windows that no draw
 covered are not checked, and the SRAM figures rest on typical-only views.
@@ -55,10 +60,12 @@ Releases 1.3 (commit 3bbf9e6), 1.2 (8917bc4) and 1.1 (da79e40) stay available wi
 
 ## Targets and results
 
-Every figure of the two configuration columns comes from the runs of release 1.4 recorded in
-runs/2026-12-26-release-1.4.rst (sign-off runs with `--record`, `make scan-shift`, `make flat-timing`,
-`make targets` and `make handoff` on their build; the spare figures from `make ci` at the same code).
-Release 1.3's figures are in runs/2026-12-26-release-1.3.rst.
+Every figure of the two configuration columns comes from the runs of release 1.5 recorded in
+runs/2026-12-26-release-1.5.rst (sign-off runs with `--record`, `make scan-shift`, `make flat-timing`,
+`make targets`, and `make handoff` at six slices, on their build), on layouts byte for byte release
+1.4's; the eight-slice hand-off's figures (its shift constraints and the timing models against flat
+timing) and the spare figures come from release 1.4's `make handoff` and `make ci` on the same layouts
+(runs/2026-12-26-release-1.4.rst). Release 1.3's figures are in runs/2026-12-26-release-1.3.rst.
 
 | target | requirement | eight slices | six slices |
 |---|---|---|---|
@@ -154,11 +161,7 @@ doc/integration.rst describes them.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS at
-every level signs the design off. Its design check allows a bench twelve runs, and the bench has
-thirteen, so that item stands open in signoff/pending as a limit of the command (a row whose reason
-starts with 'tool:'); the command's bench, gatesim, coverage and mutant checks, which run all thirteen,
-stand in for it, and every level's verdict is SIGNOFF OPEN until the command allows the count.
-Synthesis, place and route, simulation and equivalence run on
+every level signs the design off. Synthesis, place and route, simulation and equivalence run on
 the tools named in [tools/](tools/README.rst), which holds everything that is specific to them.
 The open tools (OpenROAD, KLayout, Verilator, Yosys, ngspice) do the rest. Only the ASAP7 kit is used.
 make builds into build/, which is never committed.
