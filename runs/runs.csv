@@ -57,3 +57,7 @@ date,level,stage,commit,rtl,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 2026-12-26,sbc8_slice,signoff,6197fff,6f12a4c,11.6,0.0,6.3,,0,10151,2026-12-26-release-1.4.rst
 2026-12-26,sbc_top,signoff,6197fff,6f12a4c,23.0,0.0,10.2,,0,2333,2026-12-26-release-1.4.rst
 2026-12-26,sbc8_top,signoff,6197fff,6f12a4c,13.2,0.0,10.2,,0,2966,2026-12-26-release-1.4.rst
+2026-12-26,sbc_slice,signoff,e1a819f,6f12a4c,6.5,0.0,4.5,,0,10092,2026-12-26-release-1.5.rst
+2026-12-26,sbc8_slice,signoff,e1a819f,6f12a4c,11.6,0.0,6.3,,0,10151,2026-12-26-release-1.5.rst
+2026-12-26,sbc_top,signoff,e1a819f,6f12a4c,23.0,0.0,10.2,,0,2333,2026-12-26-release-1.5.rst
+2026-12-26,sbc8_top,signoff,e1a819f,6f12a4c,13.2,0.0,10.2,,0,2966,2026-12-26-release-1.5.rst
